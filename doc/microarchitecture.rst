@@ -1,0 +1,209 @@
+Microarchitecture notes
+=======================
+
+These notes fix the unit boundaries inside ``sqrd`` so that units can be
+written and tested apart. Every unit but the TAP and the APB registers runs
+on ``clk``. Every module takes a synchronous active-low reset ``rst_n`` from
+its domain's reset synchronizer, and ``cg_test`` (``test_mode | scan_en``)
+for the test enable of its clock gates. Signal names below are the port
+names of the modules.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - File
+     - Job
+   * - ``sqrd``
+     - ``rtl/sqrd.sv``
+     - top: ports, reset synchronizers, unit instances
+   * - ``sqrd_ingest``
+     - ``rtl/sqrd_ingest.sv``
+     - AXI4-Stream slave, symbol alignment, beat and tone counting, history writes
+   * - ``sqrd_history``
+     - ``rtl/sqrd_history.sv``
+     - history macro port arbitration (scheduler first, then ingest)
+   * - ``sqrd_sched``
+     - ``rtl/sqrd_sched.sv``
+     - rounds and turns, slot bookkeeping, row loads and lane starts,
+       symbol completion
+   * - ``sqrd_sort``
+     - ``rtl/sqrd_sort.sv``
+     - column norms per slot, new order, swap rounds, full fallback
+   * - ``sqrd_lane``
+     - ``rtl/sqrd_lane*.sv``
+     - CORDIC pipeline, register file, sequencer and program ROM
+   * - ``sqrd_factor_store``
+     - ``rtl/sqrd_factor_store.sv``
+     - packing, write queue, write slot, thirteen macros
+   * - ``sqrd_read_port``
+     - ``rtl/sqrd_read_port.sv``
+     - detector address pipeline, one-hot select, read bus, output register
+   * - ``sqrd_apb_regs``
+     - ``rtl/sqrd_apb_regs.sv``
+     - APB3 registers, holding copy, handshake (pclk side)
+   * - ``sqrd_core_cfg``
+     - ``rtl/sqrd_core_cfg.sv``
+     - configuration pull and status push (clk side)
+   * - ``sqrd_tap``
+     - ``rtl/sqrd_tap.sv``
+     - IEEE 1149.1 controller and data registers (tck)
+   * - ``sqrd_mbist``
+     - ``rtl/sqrd_mbist.sv``
+     - March C+ controller, start rules, results
+   * - wrappers
+     - ``rtl/sqrd_sram_256x256.sv``, ``rtl/sqrd_sram_64x256.sv``,
+       ``rtl/sqrd_clock_gate.sv``, ``rtl/sqrd_sync.sv``,
+       ``rtl/sqrd_reset_sync.sv``
+     - macro with BIST mux, clock gate and comparator; ICG; two-flop
+       synchronizer; reset synchronizer
+
+Lane interface
+--------------
+
+One ``sqrd_lane`` per lane, parameters ``LANE`` and ``CONTEXTS``. A row is
+128 bits: four complex entries of 16-bit I (low) and Q (high), as at the
+port, already in the column order of the tone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``load_valid``
+     - in
+     - write one row into the register file this cycle
+   * - ``load_ctx[1:0]``
+     - in
+     - context
+   * - ``load_full``
+     - in
+     - the tone is a full factorization
+   * - ``load_index[1:0]``
+     - in
+     - full: row ``h0`` to ``h3``; incremental: 0 is ``x``, 1 is ``y``
+   * - ``load_row[127:0]``
+     - in
+     - the row
+   * - ``start_valid``
+     - in
+     - start the context's program; its rows were loaded in earlier cycles
+   * - ``start_ctx[1:0]``, ``start_full``
+     - in
+     - context and tone type
+   * - ``start_swaps[5:0]``
+     - in
+     - bit ``3q + j``: round ``q`` swaps columns ``j`` and ``j + 1``
+   * - ``start_tag[23:0]``
+     - in
+     - returned unchanged with the result
+   * - ``ctx_busy[CONTEXTS-1:0]``
+     - out
+     - a tone of that context is in flight or its result not yet taken
+   * - ``done_valid``, ``done_ctx[1:0]``
+     - out
+     - a loop has closed; held until ``done_ready``
+   * - ``done_ready``
+     - in
+     - the factor store takes the result this cycle
+   * - ``done_tag[23:0]``
+     - out
+     - the tone's tag
+   * - ``done_status[1:0]``
+     - out
+     - bit 0 singular, bit 1 saturated
+   * - ``done_r[351:0]``
+     - out
+     - sixteen lane words, 22 bits each, lowest first: ``Re R(0,0)``,
+       ``Re R(1,1)``, ``Re R(2,2)``, ``Re R(3,3)``, then ``R(0,1)``,
+       ``R(0,2)``, ``R(0,3)``, ``R(1,2)``, ``R(1,3)``, ``R(2,3)``, each real
+       then imaginary
+
+The tag is ``{sym, full, r_shift[1:0], perm[7:0], addr[11:0]}`` (bit 23 is
+the symbol parity). The lane keeps R in the context until the next load of
+that context, so ``done_r`` stays valid while ``done_valid`` is high.
+
+Factor store and read port
+--------------------------
+
+``sqrd_factor_store`` takes ``done_*`` of every lane, packs the word (see
+the packed word in the specification), queues it, and writes it to macro
+``addr[11:8]`` at row ``addr[7:0]`` in the write cycle of the next turn
+slot. It reports each write to the scheduler by ``wr_done`` with
+``wr_done_sym`` (tag bit 23). It exports ``wr_block`` to the read port: high
+in the cycle whose accepted read would meet a scheduled write in the macro
+access cycle. ``sqrd_read_port`` owns ``det_addr_ready`` and the four-stage
+read pipeline; it reaches the macros' read side through the factor store
+(``rd_ce[12:0]``, ``rd_addr[7:0]``, ``rd_data[12:0][255:0]``).
+
+Scheduler, sort and ingest
+--------------------------
+
+These three, with ``sqrd_history``, form the control plane and share one
+owner. Their interfaces to the rest are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``cfg_valid``, ``cfg_band[8:0]``, ``cfg_r_shift[1:0]``
+     - core_cfg to ingest
+     - the configuration the core holds
+   * - ``cfg_pull_req``, ``cfg_pull_done``
+     - ingest to core_cfg, back
+     - pull at a symbol start; one-cycle pulses
+   * - lane ``load_*``, ``start_*``, ``ctx_busy``
+     - sched to lanes
+     - see the lane interface
+   * - ``wr_done``, ``wr_done_sym``
+     - factor store to sched
+     - a word was written
+   * - ``engine_idle``
+     - sched to mbist
+     - no symbol in progress and every tone written
+   * - ``mbist_active``
+     - mbist to ingest, sched, read port
+     - a run is in progress; ready outputs low
+   * - ``mbist_clear``
+     - mbist to sched, ingest
+     - one-cycle pulse after a run: clear slot state
+   * - ``ev_symbol_done``, ``ev_stream_err``, ``ev_singular``, ``ev_saturated``
+     - sched, ingest, factor store to core_cfg
+     - one-cycle event pulses for the status registers
+
+Memory BIST bus
+---------------
+
+``sqrd_mbist`` drives one shared bus to every macro wrapper. Wrapper
+``m`` (0 to 12 the factor store, 13 the history) obeys it while
+``bist_sel[m]`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``bist_sel[13:0]``
+     - the wrapper's macro is under BIST control (the group in test)
+   * - ``bist_valid``
+     - an access this cycle
+   * - ``bist_we``
+     - write (else read)
+   * - ``bist_addr[7:0]``
+     - word address; the history wrapper uses bits 5:0
+   * - ``bist_data``
+     - write: the background bit of every data bit; read: the expected bit
+   * - ``bist_clear``
+     - clear the wrapper's fail flag
+   * - ``bist_fail`` (per wrapper)
+     - sticky: a read returned a bit other than the expected one
+
+A wrapper registers the bus once, accesses the macro in the next cycle and
+compares the read data in the cycle after, so the controller never waits on
+a read. The controller's ``done`` follows the last compare.
