@@ -69,9 +69,9 @@ integer bits and ``f`` fraction bits.
      - Q4.18
      - port value shifted left by 3
    * - CORDIC datapath
-     - 26
-     - Q7.19
-     - lane word shifted left by 1; wraps on overflow
+     - 36
+     - Q7.29
+     - lane word shifted left by 11; wraps on overflow
    * - packed R value
      - 15
      - Q3.12
@@ -82,7 +82,15 @@ integer bits and ``f`` fraction bits.
      - sum of ``I*I + Q*Q`` of the port values
 
 Conversion from a port value ``v`` to a lane word is ``w = v << 3``. A lane
-word enters the CORDIC as ``c = w << 1``.
+word enters the CORDIC as ``c = w << 11``.
+
+The eleven guard bits are set by the hyperbolic mode. Its expansion stages
+scale every value by 0.023 before the iterations, so a datapath one bit finer
+than the lane word kept only about 13 significant bits, and the downdate
+amplified that error by ``1 / (1 - ratio**2)`` from tone to tone. Over 1,000
+random RBs the model gave an rms error of 13,400 lane-word LSBs with a 26-bit
+datapath and 30 with 36 bits, against 21 for exact rotations rounded to lane
+words (reference model, ``python3 -m model.reference``).
 
 CORDIC operation
 ----------------
@@ -128,15 +136,19 @@ follower uses the bit its pivot computed at the same stage.
 Both updates of a stage use the values from before the stage. In the
 expansion stages ``tx`` and ``ty`` are formed from the stage's inputs. The
 gain stage computes, for each of ``x`` and ``y``,
-``out = sat22((v * C + 2**16) >>> 17)``, where ``sat22`` clamps to the
+``out = sat22((v * C + 2**26) >>> 27)``, where ``sat22`` clamps to the
 22-bit range. ``C`` is ``round(2**16 / K)`` with ``K`` the mode's CORDIC gain
 (1.6467603 circular, 0.0228897 hyperbolic with the expansion stages). A
-clamp sets the tone's saturation status.
+clamp of a value that is written sets the tone's saturation status. The
+``y`` output of a pivot and both outputs of a singular operation are
+replaced by zero, so their clamps do not count.
 
 A pivot writes ``(out_x, 0)``: the annihilated element is written as an
 exact zero. A follower writes ``(out_x, out_y)``. In hyperbolic mode a pivot
 whose ``z`` is set is *singular*: the pivot and every follower of it write
-``(0, 0)``, and the tone's singular status is set. The ``z`` test bounds the
+``(0, 0)``. A singular pivot in columns 0 to 2 sets the tone's singular
+status. Column 3 is singular on most downdates, because four rows less one
+leave rank 3, so it does not set the status. The ``z`` test bounds the
 pivot ratio below ``1 - 2**-16``, inside the 7.23 rad range of the
 expansion and iteration stages (ratio ``1 - 1.04e-6``).
 
@@ -201,7 +213,8 @@ After the swaps of a tone, if there was at least one, a closing phase step
 runs on each of rows 1 to 3: pivot ``R(i,i)``, followers ``R(i,k)`` for
 ``k > i``.
 
-Full factorization of rows ``h0`` to ``h3`` (in the new column order): row 0
+Full factorization of the applied rows ``h0`` to ``h3`` (each in the new
+column order): row 0
 of R is loaded with ``h0`` and a phase step makes ``R(0,0)`` real (followers
 ``R(0,1)`` to ``R(0,3)``). Rows 1 to 3 of R are cleared. Then ``h1``, ``h2``
 and ``h3`` are added by the update above, in that order.
@@ -220,7 +233,8 @@ The swaps from the current order to the new one are odd-even transposition
 rounds. Let ``a(i)`` be the rank in the new order of the column now at
 position ``i``. The first round uses pairs (0,1) and (2,3) if either is out
 of order, else the pair (1,2); rounds then alternate. In a round every pair
-with ``a(i) > a(i+1)`` is swapped. Rounds stop when ``a`` is sorted. No
+with ``a(i) > a(i+1)`` is swapped. The pairs of one round give identical
+results in either order. Rounds stop when ``a`` is sorted. No
 round in between is empty, and four rounds always suffice.
 
 Tone types
@@ -259,7 +273,8 @@ Word ``t`` of the factor store holds tone ``t`` of the band, where
    * - 249:248
      - ``r_shift`` used for this word
    * - 250
-     - ``full``: the word came from a full factorization
+     - ``full``: the word came from a full factorization (tone 0 or a
+       fallback; a fallback runs no downdate and never sets ``singular``)
    * - 251
      - ``singular``: a downdate pivot of this tone was singular
    * - 252

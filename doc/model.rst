@@ -1,0 +1,196 @@
+Reference model
+===============
+
+The reference model in ``model/`` computes what ``sqrd`` must produce, bit
+for bit, from the number formats, CORDIC operation and algorithm of the
+specification. It works on Python integers only. Every CORDIC stage wraps to
+the 36-bit datapath with arithmetic shifts, the gain stage rounds and clamps
+to the 22-bit lane word, and a packed value is rounded and clamped as the
+packed word defines. The testbench compares the RTL against the case files
+that ``scripts/gen_cases.py`` writes from this model.
+
+Entry points
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Module
+     - Use
+   * - ``pivot(mode, x, y)``, ``follower(directions, x, y)``, ``pass_through(x, y)``
+     - ``model.cordic``
+     - one CORDIC operation on lane words; a pivot returns its ``Directions``
+       (PRE negate flag, HYP singular flag, four expansion bits and 18
+       rotation bits); ``trace`` collects the value after every stage
+   * - ``phase_step(p, followers)``, ``givens_step(mode, a, b, pairs)``
+     - ``model.cordic``
+     - the two steps on complex lane words
+   * - ``update``, ``downdate``, ``swap``, ``closing_phase``, ``full_factorization``
+     - ``model.qr``
+     - the algorithm on R (a 4x4 list of complex lane words)
+   * - ``sort_order``, ``swap_rounds``, ``swap_bits``
+     - ``model.qr``
+     - new order, odd-even rounds and the lane's ``start_swaps`` field
+   * - ``Slot.tone(k, estimate, r_shift)``, ``factor_rb``
+     - ``model.qr``
+     - one tone of an RB slot; returns the packed word, R, ``perm``,
+       status and rounds
+   * - ``pack``, ``unpack``, ``done_r``
+     - ``model.qr``
+     - the 256-bit word and the lane's 352-bit ``done_r`` bus
+   * - ``symbol_beats``, ``expected_words``, ``processing_order``
+     - ``model.stream``
+     - beats of a symbol in stream order and the word of every tone address
+   * - ``sorted_qr``, ``accuracy``
+     - ``model.reference``
+     - floating-point sorted QR and the error study
+       (``python3 -m model.reference``)
+
+``MAX_SWAP_ROUNDS`` is a constant of ``model.qr`` and is read at every
+tone, so a test can change it.
+
+Rules fixed in the model
+------------------------
+
+The specification leaves a few details open. The model takes these, and
+the RTL must do the same.
+
+- Only a clamp of a value that is written sets ``saturated``. The y output of
+  a pivot and both outputs of a singular operation are replaced by zero, so
+  their clamps are ignored.
+- The full factorization takes ``h0`` to ``h3`` as the applied rows 0 to 3,
+  each permuted to the new column order. Tone 0 and every fallback tone set
+  ``full``.
+- A fallback tone runs no downdate, so it never sets ``singular``.
+- The pairs of one swap round can run in either order with identical
+  results, because each pair's followers apply the same operation to every
+  column. The model runs them in ascending ``j``.
+- ``singular`` is set by a singular pivot in columns 0 to 2 of the
+  downdate. Removing one of four rows leaves rank 3, so the column-3 pivot
+  has a ratio of 1 within rounding and is singular on about a third of
+  incremental tones of a random channel. It writes zero like any singular
+  pivot but does not set the status.
+
+Case files
+----------
+
+Each folder in ``tests/cases/`` holds three files for ``$readmemh``. The
+first line of each is a comment that names the generator and its arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+     - Content
+   * - ``beats.hex``
+     - 65 hex digits
+     - one beat in stream order: bit 257 ``s_axis_tlast``, bit 256
+       ``s_axis_tuser``, bits 255:0 ``s_axis_tdata``
+   * - ``expected.hex``
+     - 64 hex digits
+     - the packed word of tone addresses 0 to ``12 * B - 1`` of the first
+       symbol, then those of the next symbol
+   * - ``config.hex``
+     - 4 hex digits
+     - one line per symbol: band size in the first three digits, ``r_shift``
+       in the last
+
+A band is never zero, so a bench that clears its configuration array before
+reading finds the end of the list at the first zero entry. Where two symbols
+write the same address, the second word is the one that remains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Symbols (band, ``r_shift``)
+     - Content
+   * - ``sustained_100rb``
+     - (100, 1)
+     - random channel, the sustained workload
+   * - ``band_1rb``, ``band_4rb``, ``band_273rb``
+     - (1, 0), (4, 2), (273, 1)
+     - random channel, short and full bands
+   * - ``reversal``
+     - (2, 1)
+     - column norms 10, 11, 12, 13, old row adding 0, 3, 6, 9 and new row
+       adding 9, 6, 3, 0, on tone 1 of RB 0 and tone 6 of RB 1
+   * - ``adjacent_swaps``
+     - (10, 0)
+     - each single adjacent swap on tone 1 and tone 7, both even pairs in one
+       round, two rounds starting odd and starting even, and three rounds
+   * - ``hyperbolic``
+     - (9, 0)
+     - ``0.5 * I``, two 2x2 blocks, an upper triangular channel, and one row
+       holding all or almost all of a column (other rows at 0 to 0.1 of it)
+   * - ``saturation``
+     - (4, 3)
+     - full-scale entries and large random channels
+   * - ``two_symbols``
+     - (5, 0), (14, 2)
+     - back-to-back symbols of different size and scale
+
+The random channel is a tapped delay line of 24 taps 50 ns apart with an
+exponential power profile of 300 ns rms delay spread. Every tap is an
+independent 4x4 matrix of complex Gaussian gains, and the channel of tone
+``n`` is the sum of the taps turned by ``n`` times 30 kHz. This correlates
+neighbouring tones closely, but the column order of an RB still changes on
+about one incremental tone in five. The entries have an rms amplitude of
+0.25 before rounding to Q1.15 with clipping. Every case draws from
+``numpy.random.RandomState`` with a fixed seed, whose stream numpy keeps
+unchanged across versions, so the files can be rebuilt exactly:
+
+.. code-block:: sh
+
+   python3 scripts/gen_cases.py             # every case
+   python3 scripts/gen_cases.py --case reversal
+   python3 -m pytest -q tests/model
+
+The tests check that the committed files match the generator, so a change
+of the model needs the cases rebuilt in the same commit.
+
+Accuracy
+--------
+
+We compared R with a floating-point QR of the same applied rows, in the same
+column order and with a real non-negative diagonal, over 1,000 random RBs of
+12 tones (seed 1, ``python3 -m model.reference``). Errors are in lane word
+LSBs (2^-18). One packed LSB at ``r_shift`` 0 is 64 lane LSBs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tones
+     - Max
+     - RMS
+   * - tone 0 (full factorization)
+     - 11
+     - 1.1
+   * - tone 1
+     - 1,618
+     - 13.0
+   * - tone 6
+     - 2,178
+     - 23.4
+   * - tone 11
+     - 4,407
+     - 54.5
+   * - all 12,000 tones
+     - 4,450
+     - 30.1
+
+The median error is 1.1 lane LSBs, and 4.1% of tones have at least one
+value off by more than one packed LSB (rms 0.47 packed LSB). Exact rotations
+rounded to lane words give rms 21 and max 4,483 on the same channels, so the
+remaining error is the downdate's own amplification, ``1 / (1 - ratio**2)``,
+and not the datapath. It grows from tone to tone until the next tone 0.
+
+A first datapath of 26 bits (Q7.19) gave rms 13,421 and max 1,755,570 on
+the same channels. The hyperbolic expansion stages scale the values by
+0.023 before the iterations, so it kept only about 13 significant bits. The
+datapath was widened to 36 bits (Q7.29) for that reason.
+
+The test of the incremental path against the floating-point QR holds rms
+under 64 and max under 8,192 lane LSBs on 40 RBs.

@@ -1,0 +1,404 @@
+Factor store and read path
+==========================
+
+The factor store takes each finished R from the lanes, packs it into the
+256-bit word of the specification, queues it and writes it to one of
+thirteen 256x256 macros at a fixed cycle of every 32-cycle turn. The
+detector read port owns ``det_addr_ready`` and a four-stage read pipeline
+that reaches the same macros. Both run on ``clk`` with the synchronous
+reset from the core's reset synchronizer. Every SRAM, clock gate and
+synchronizer of the block sits behind one of the wrappers described at the
+end of these notes.
+
+Write path
+----------
+
+A lane holds ``done_valid`` with its result until ``done_ready``. The store
+takes one result per cycle, lowest lane first, into a capture register
+whenever the capture register is empty or moves into the queue in the same
+cycle. Results arrive about once per turn on average, so the fixed priority
+cannot hold a lane off for long. The next cycle packs the captured R and
+pushes the word into the write queue.
+
+- Packing follows the packed word of the specification. Each value is
+  computed as ``((w >>> (5 - r_shift)) + 1) >>> 1``, which equals
+  ``(w + 2**(5 - r_shift)) >>> (6 - r_shift)``, and is then clamped to 15
+  bits.
+- ``saturated`` is the lane's status bit ORed with any clamp in packing.
+  ``singular``, ``full``, ``perm`` and ``r_shift`` come from the status and
+  the tag.
+- ``ev_singular`` and ``ev_saturated`` pulse for one cycle after the push of
+  a word with that bit set.
+
+The queue holds four entries of 266 bits (the symbol bit, the 12-bit
+address and bits 252:0 of the word, bits 255:253 being always zero). It
+absorbs the spread of loop lengths. An incremental tone without swaps
+closes after about 190 cycles and one with two swap rounds after about
+300, so closings of tones started in neighbouring turns can bunch up to
+about four in one turn. The capture register and the result that each lane
+holds add one more level of buffering. A lane that is held off keeps its
+context busy, which delays that slot's next load, so the sustained run's
+``tone_cycles`` figure is the measure of whether four entries are enough.
+
+Each queue entry and the capture register load through their own
+``sqrd_clock_gate``.
+
+Write slot
+~~~~~~~~~~
+
+A free-running 5-bit turn counter starts at zero when reset is released.
+The write of a turn is decided in phase 0 and reaches the macro pins in
+phase 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Event
+   * - 0
+     - if the queue holds a word, the write is scheduled and ``wr_block`` is
+       high
+   * - 1
+     - ``det_addr_ready`` is low (the blocked cycle)
+   * - 2
+     - the write select and row are registered at the end of the cycle
+   * - 3
+     - ``ce``, ``we``, address and data of the written macro are at its
+       pins, and the access edge closes the cycle; the queue head is popped
+   * - 4
+     - ``wr_done`` is high for one cycle, with ``wr_done_sym`` (tag bit 23)
+
+A word pushed after phase 0 waits for the next turn. The address bus to the
+macros is shared: it carries the write row in phase 3 and the read row in
+every other cycle. The write data bus is driven from the queue head.
+
+Ready rule
+~~~~~~~~~~
+
+``det_addr_ready`` is a register, loaded with
+``!wr_block && !mbist_active`` and cleared in reset. It is therefore low:
+
+- in exactly one cycle of a turn in which a write is scheduled (phase 1),
+  and in no cycle of a turn without one;
+- in every cycle that follows a cycle with ``mbist_active`` high;
+- during reset and in the first cycle after the release edge.
+
+A read accepted in phase 1 would reach its macro on the write's access
+edge. Blocking that cycle whatever the address keeps ``det_addr`` off the
+ready path, so the detector loses at most one cycle in 32. Note that
+``wr_block`` is high one cycle before the blocked cycle, because the read
+port registers it.
+
+Read pipeline
+-------------
+
+A read accepted in cycle ``c`` moves through four registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register and action
+   * - ``c``
+     - ``det_addr_valid`` and ``det_addr_ready`` high
+   * - ``c + 1``
+     - port register at the east edge holds the address
+   * - ``c + 2``
+     - spine register beside the macros holds the row, the one-hot macro
+       select and the range error; ``rd_ce`` and ``rd_addr`` are at the
+       macro pins and the access edge closes the cycle
+   * - ``c + 3``
+     - the selected macro's ``rd_out`` is gated by a registered copy of the
+       select, ORed with the other twelve and loaded into ``det_data`` at
+       the end of the cycle
+   * - ``c + 4``
+     - ``det_data``, ``det_data_valid`` and ``det_data_err``
+
+The select is decoded from ``det_addr[11:8]`` only for addresses below
+3,276. A higher address selects no macro, so the read bus is zero, and
+``det_data_err`` is set. Only the selected macro sees ``ce`` for a read.
+
+A read returns the word as it stands at its access edge. With the write in
+phase 3, a read accepted in phase 0 returns the old word and one accepted
+in phase 2 returns the new one. ``wr_done`` is high after the write's
+access edge, so any read accepted from then on, including every read after
+``det_symbol_done``, returns the written word.
+
+``det_data`` loads only with a read result and holds otherwise. Its clock
+gate also closes in reset, so a read cut off by a reset never changes it.
+
+Read timing
+~~~~~~~~~~~
+
+The gather from thirteen macros across the band is the one long path of the
+read. The fakeram7_256x256 Liberty gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - Value
+   * - ``clk`` to ``rd_out``
+     - 218 ps, flat over slew and load
+   * - setup and hold of ``ce_in``, ``we_in``, ``addr_in``, ``wd_in``
+     - 50 ps each
+   * - ``clk`` minimum period
+     - 157 ps
+   * - input capacitance, ``clk`` and other pins
+     - 25 fF and 5 fF
+   * - ``rd_out`` maximum capacitance
+     - 500 fF
+
+The same figures apply to fakeram7_64x256. Both files hold one
+characterization (0.7 V, 25 C), which the flow uses at every corner, so
+every figure resting on them is an estimate. With a 1,017 ps period and
+30 ps of setup uncertainty, about 770 ps remain after ``clk`` to
+``rd_out`` for the AND-OR gather, the wire along the band (up to about
+230 um) and the output register's setup, less the skew of the gated macro
+clock. The gather is written as a single flat AND-OR of the thirteen
+buses, so synthesis can build a shallow tree (four to five gate levels).
+
+On the access side the spine register drives the wrapper's 2:1 BIST mux and
+then the macro pins and the enable of the macro's clock gate. The ICG
+enable setup at the slow corner is about 60 to 85 ps.
+
+Wrappers
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Ports
+     - Behaviour
+   * - ``sqrd_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - ICGx1_ASAP7_75t_R; ``enable`` is latched while ``clk`` is low,
+       ``test_enable`` (``test_mode | scan_en``) forces the clock on
+   * - ``sqrd_sync #(WIDTH)``
+     - ``clk``, ``rst_n``, ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
+     - two flops per bit, synchronous reset to 0; ``q`` follows ``d``
+       after two rising edges
+   * - ``sqrd_reset_sync``
+     - ``clk``, ``rst_n_pin``, ``rst_n``
+     - three flops with the pin as data; both edges of ``rst_n`` follow
+       the pin after three rising edges, so ``clk`` must run in reset
+   * - ``sqrd_sram_256x256``
+     - ``clk``, ``cg_test``, ``ce``, ``we``, ``addr[7:0]``,
+       ``wdata[255:0]``, ``rdata[255:0]``, ``bist_sel``, ``bist_valid``,
+       ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_clear``,
+       ``bist_fail``
+     - fakeram7_256x256 behind the BIST mux, with its clock gate and
+       comparator
+   * - ``sqrd_sram_64x256``
+     - as above with ``addr[5:0]``; ``bist_addr[5:0]`` is used
+     - fakeram7_64x256, the history macro
+
+Functional access
+~~~~~~~~~~~~~~~~~
+
+The functional pins reach the macro through the BIST mux alone. An access
+driven in cycle ``k`` takes place on the edge that closes ``k``, and
+``rdata`` carries the read word in cycle ``k + 1``. It holds until the next
+access of that macro. The macro clock is gated with the muxed ``ce`` as
+enable, so the macro is clocked only on access cycles and in scan shift.
+The muxed ``ce`` also drives ``ce_in``, so a macro clocked in shift does not
+write.
+
+Memory BIST bus
+~~~~~~~~~~~~~~~
+
+A wrapper registers the whole BIST bus once. While the registered
+``bist_sel`` is high the macro pins take the bus: ``ce`` from
+``bist_valid``, ``we`` from ``bist_we``, the address, and ``bist_data``
+copied to every data bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Action for a bus access driven in cycle ``n``
+   * - ``n``
+     - the controller drives ``bist_sel``, ``bist_valid``, ``bist_we``,
+       ``bist_addr``, ``bist_data``
+   * - ``n + 1``
+     - the registered bus is at the macro pins and the access edge closes
+       the cycle
+   * - ``n + 2``
+     - a read's ``rd_out`` is compared with 256 copies of the expected bit
+   * - ``n + 3``
+     - ``bist_fail`` shows a mismatch and stays set
+
+``bist_clear`` is registered with the bus and delayed once more, so a clear
+driven in cycle ``n`` removes every mismatch of reads driven before ``n``
+and none of those driven in ``n`` or later. A clear acts only on a wrapper
+whose ``bist_sel`` is high in the same cycle. ``bist_fail`` has no reset and
+is unknown from power-up until the first clear.
+
+The controller must keep to these rules:
+
+- assert ``bist_sel`` no earlier than two cycles after the cycle in which
+  ``mbist_active`` rises, because a read accepted in that cycle still
+  reaches its macro two cycles later;
+- release ``bist_sel`` no later than the cycle in which ``mbist_active``
+  falls;
+- read the fail flags no earlier than three cycles after the last read;
+- start only with the write queue empty (every tone written), because a
+  functional write while ``bist_sel`` is high would be lost.
+
+Simulation models
+-----------------
+
+``tb/models/`` holds behavioural models of the two fakeram masters with the
+kit's pins. A write replaces the word (the kit's Verilog model ORs it into
+the old one), read data is registered on the access edge, ``rd_out`` holds
+while ``ce_in`` is low, and the contents start as the simulator leaves
+them.
+
+A stuck bit is injected from the bench through package
+``sqrd_sram_fault_pkg`` (``tb/sqrd_sram_fault_pkg.sv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Meaning
+   * - ``stuck_enable``
+     - injection on
+   * - ``stuck_macro``
+     - 0 to 12 factor store, 13 history
+   * - ``stuck_addr``
+     - word address
+   * - ``stuck_bit``
+     - bit 0 to 255
+   * - ``stuck_value``
+     - the value the bit always reads
+
+A 256x256 model takes its index from its own instance path, as the number
+in the last brackets (``g_macro[m]`` in the factor store). The 64x256 model
+is always macro 13. The bench therefore never reaches inside the design.
+
+The sign-off bench builds its own model of every kit cell that the RTL
+instantiates, so ``design.json`` lists no model for ICGx1_ASAP7_75t_R. The
+fakeram models and the fault package are named as the ``model`` of each
+``[[macro]]``, and the sign-off bench then simulates them in place of the
+kit's. Simulations run outside sign-off (the unit benches and the
+four-state Icarus run) add ``tb/models/ICGx1_ASAP7_75t_R.sv``.
+
+Ports
+-----
+
+``sqrd_factor_store`` has parameters ``LANES`` (4) and ``QUEUE_DEPTH`` (4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``, ``cg_test``
+     - in
+     - clock, synchronized reset, clock-gate test enable
+   * - ``done_valid[LANES-1:0]``
+     - in
+     - a lane holds a result
+   * - ``done_ready[LANES-1:0]``
+     - out
+     - the result is taken this cycle (at most one lane)
+   * - ``done_tag[LANES-1:0][23:0]``
+     - in
+     - ``{sym, full, r_shift, perm, addr}``
+   * - ``done_status[LANES-1:0][1:0]``
+     - in
+     - bit 0 singular, bit 1 saturated
+   * - ``done_r[LANES-1:0][351:0]``
+     - in
+     - sixteen 22-bit lane words
+   * - ``wr_done``, ``wr_done_sym``
+     - out
+     - a word was written, and its symbol bit
+   * - ``ev_singular``, ``ev_saturated``
+     - out
+     - one-cycle event pulses
+   * - ``wr_block``
+     - out
+     - the next cycle's read would meet the write
+   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``
+     - in
+     - read access from the read port
+   * - ``rd_data[12:0][255:0]``
+     - out
+     - ``rdata`` of each macro
+   * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_addr[7:0]``,
+       ``bist_data``, ``bist_clear``
+     - in
+     - memory BIST bus
+   * - ``bist_fail[12:0]``
+     - out
+     - fail flag of each macro
+
+``sqrd_read_port``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``clk``, ``rst_n``, ``cg_test``
+     - in
+     - clock, synchronized reset, clock-gate test enable
+   * - ``det_addr[11:0]``, ``det_addr_valid``, ``det_addr_ready``
+     - in, in, out
+     - detector request
+   * - ``det_data[255:0]``, ``det_data_valid``, ``det_data_err``
+     - out
+     - detector result
+   * - ``mbist_active``
+     - in
+     - memory BIST run in progress
+   * - ``wr_block``
+     - in
+     - from the factor store
+   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``, ``rd_data[12:0][255:0]``
+     - out, out, in
+     - to and from the factor store
+
+The factor store instantiates the macros as
+``g_macro[m].u_sram.u_macro``.
+
+Unit tests
+----------
+
+``make -C tests/unit/store`` builds the unit testbench with Verilator and
+runs four tests with three seeds each. The bench drives the lanes, the
+detector port and the BIST bus, packs every result again with its own
+arithmetic and keeps a model of the macro contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - What it checks
+   * - ``traffic``
+     - 312 results to addresses over every macro (0, 3072 and 3275 among
+       them) under random reads, every word read back, a burst that fills
+       the queue and holds lanes off, latency 4 on every read,
+       ``det_addr_ready`` low exactly three cycles before each
+       ``wr_done`` and never otherwise, out-of-range reads
+   * - ``order``
+     - a word read every cycle around its second write: the old word
+       before the blocked cycle, the new one after it
+   * - ``reset``
+     - reset synchronizer and synchronizer edges, a reset in mid-traffic
+       with no output active in it, a read in the first cycle after the
+       release
+   * - ``bist``
+     - ``det_addr_ready`` low while ``mbist_active``, march passes on all
+       fourteen wrappers with no fail, stuck bits at random places in
+       four macros (the history among them) caught by that macro's flag
+       alone, the flag three cycles after the read, clears, and function
+       afterwards
+
+Every test also checks that ``det_data`` holds between results and that no
+output moves in reset.

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import channel                                   # noqa: E402
+from model.qr import TONES, ROWS, COLUMNS                   # noqa: E402
+from model.stream import (Symbol, symbol_beats, symbol_tones, beat_line,  # noqa: E402
+                          word_line, config_line)
+
+FULL_SCALE = channel.PORT_MAX
+
+
+# ESTIMATE BUILDERS
+
+def to_port(matrix):
+    """Complex 4x4 array, full scale 1.0, to rows of (I, Q) port values."""
+    return channel.quantize(np.asarray(matrix)[None])[0]
+
+
+def random_phases(rng, shape):
+    return np.exp(2j * np.pi * rng.uniform(size=shape))
+
+
+def from_energies(rng, energies, unit):
+    """Entries of the given energies (in unit**2) with random phases."""
+    return np.sqrt(np.asarray(energies, dtype=float)) * unit * random_phases(rng, np.shape(energies))
+
+
+def reorder_rb(rng, norms, old_row, new_row, unit=0.07, tone=1):
+    """An RB whose row r = tone mod 4 changes its column energies from old_row to new_row at the given tone."""
+    r = tone % ROWS
+    rest = np.asarray(norms, dtype=float) - np.asarray(old_row, dtype=float)
+    shares = rng.dirichlet(np.ones(ROWS - 1), size=COLUMNS).T          # (3 rows, 4 columns)
+    energies = np.insert(shares * rest, r, old_row, axis=0)
+    estimates = []
+    for k in range(TONES):
+        matrix = from_energies(rng, energies, unit)
+        if k == tone:
+            matrix[r] = from_energies(rng, new_row, unit)
+            energies[r] = new_row
+        estimates.append(to_port(matrix))
+    return estimates
+
+
+def repeated_rb(rng, matrix):
+    """The same channel on every tone, each row turned by a random quarter turn."""
+    matrix = np.asarray(matrix, dtype=complex)
+    return [to_port(1j ** rng.randint(4, size=(ROWS, 1)) * matrix) for _ in range(TONES)]
+
+
+# CASES
+
+def case_band(seed, band, r_shift, amplitude=0.25):
+    return [Symbol(band, r_shift, channel.band_estimates(seed, band, amplitude))]
+
+
+def case_reversal():
+    rng = np.random.RandomState(4)
+    estimates = [reorder_rb(rng, [10, 11, 12, 13], [0, 3, 6, 9], [9, 6, 3, 0]),
+                 reorder_rb(rng, [10, 11, 12, 13], [0, 3, 6, 9], [9, 6, 3, 0], tone=6)]
+    return [Symbol(2, 1, estimates)]
+
+
+def case_adjacent_swaps():
+    rng = np.random.RandomState(5)
+    norms = [10, 12, 14, 16]
+    row = [3, 3, 3, 3]
+    estimates = []
+    for j in range(COLUMNS - 1):
+        new_row = list(row)
+        new_row[j + 1] = 0
+        estimates.append(reorder_rb(rng, norms, row, new_row))
+        estimates.append(reorder_rb(rng, norms, row, new_row, tone=7))
+    estimates.append(reorder_rb(rng, norms, row, [5.5, 3, 3, 0.5]))                # both pairs in one round
+    estimates.append(reorder_rb(rng, norms, [3, 3, 6, 3], [3, 3, 1, 3]))           # two rounds, odd pair first
+    estimates.append(reorder_rb(rng, norms, [3, 3, 3, 3], [8, 3, 3, 3]))           # two rounds, even pairs first
+    estimates.append(reorder_rb(rng, norms, [3, 3, 3, 3], [10, 3, 3, 3], tone=2))  # three rounds
+    return [Symbol(len(estimates), 0, estimates)]
+
+
+def case_hyperbolic():
+    rng = np.random.RandomState(6)
+    estimates = []
+
+    # scaled identity and 2x2 blocks
+    estimates.append(repeated_rb(rng, 0.5 * np.eye(4)))
+    blocks = np.zeros((4, 4), dtype=complex)
+    blocks[:2, :2] = [[0.3 + 0.1j, -0.2j], [0.25, 0.35 - 0.05j]]
+    blocks[2:, 2:] = [[0.4, 0.1 + 0.2j], [-0.15j, 0.45]]
+    estimates.append(repeated_rb(rng, blocks))
+
+    # upper triangular, so each row equals a row of R
+    upper = np.triu(0.1 * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4))), 1)
+    upper += np.diag([0.2, 0.3, 0.4, 0.5])
+    estimates.append(repeated_rb(rng, upper))
+
+    # one row holding all or almost all of a column
+    for column, spill in ((0, 0.0), (0, 0.002), (1, 0.005), (2, 0.01), (0, 0.03), (2, 0.1)):
+        rb = []
+        for k in range(TONES):
+            matrix = 0.2 * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+            holder = k % ROWS if k else 1
+            matrix[:, column] *= spill
+            matrix[holder, column] = 0.6 * random_phases(rng, 1)[0]
+            rb.append(to_port(matrix))
+        estimates.append(rb)
+    return [Symbol(len(estimates), 0, estimates)]
+
+
+def case_saturation():
+    rng = np.random.RandomState(7)
+    corner = FULL_SCALE / channel.PORT_SCALE
+    estimates = [repeated_rb(rng, np.full((4, 4), corner * (1 + 1j))),
+                 [to_port(0.9 * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))) for _ in range(TONES)]]
+    estimates.extend(channel.band_estimates(70, 2, amplitude=0.6))
+    return [Symbol(len(estimates), 3, estimates)]
+
+
+def case_two_symbols():
+    return [Symbol(5, 0, channel.band_estimates(80, 5)),
+            Symbol(14, 2, channel.band_estimates(81, 14, amplitude=0.2))]
+
+
+CASES = {
+    "sustained_100rb": lambda: case_band(100, 100, 1),
+    "band_1rb": lambda: case_band(1, 1, 0),
+    "band_4rb": lambda: case_band(4, 4, 2),
+    "band_273rb": lambda: case_band(273, 273, 1),
+    "reversal": case_reversal,
+    "adjacent_swaps": case_adjacent_swaps,
+    "hyperbolic": case_hyperbolic,
+    "saturation": case_saturation,
+    "two_symbols": case_two_symbols,
+}
+
+
+# OUTPUT
+
+def write_case(name, folder):
+    symbols = CASES[name]()
+    folder.mkdir(parents=True, exist_ok=True)
+    header = f"// Generated by scripts/gen_cases.py --case {name}\n"
+    beats = []
+    words = []
+    summary = {"tones": 0, "swapped": 0, "fallback": 0, "singular": 0, "saturated": 0}
+    for symbol in symbols:
+        beats.extend(beat_line(beat) for beat in symbol_beats(symbol))
+        for t, tone in enumerate(symbol_tones(symbol)):
+            words.append(word_line(tone.word))
+            summary["tones"] += 1
+            summary["swapped"] += bool(tone.rounds) and not tone.status.full
+            summary["fallback"] += t % TONES != 0 and tone.status.full
+            summary["singular"] += tone.status.singular
+            summary["saturated"] += tone.status.saturated
+    (folder / "beats.hex").write_text(header + "\n".join(beats) + "\n")
+    (folder / "expected.hex").write_text(header + "\n".join(words) + "\n")
+    (folder / "config.hex").write_text(header + "\n".join(config_line(symbol) for symbol in symbols) + "\n")
+    return summary
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the stream and expected factor words of the test cases")
+    parser.add_argument("--case", action="append", choices=sorted(CASES), help="one case; repeat for more (default: all)")
+    parser.add_argument("--out", default="tests/cases", help="folder that receives one folder per case")
+    arguments = parser.parse_args()
+    for name in arguments.case or CASES:
+        summary = write_case(name, Path(arguments.out) / name)
+        print(name, " ".join(f"{key} {value}" for key, value in summary.items()))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,83 @@
+import sys
+from pathlib import Path
+
+import pytest
+
+from model.qr import TONES, unpack
+from model.stream import parse_beat, symbols_from_beats, expected_words
+
+ROOT = Path(__file__).resolve().parents[2]
+CASES = ROOT / "tests" / "cases"
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import gen_cases  # noqa: E402
+
+
+def read_lines(path):
+    return [line for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def read_case(name):
+    folder = CASES / name
+    configs = [(int(line[:3], 16), int(line[3], 16)) for line in read_lines(folder / "config.hex")]
+    beats = [parse_beat(line) for line in read_lines(folder / "beats.hex")]
+    words = [int(line, 16) for line in read_lines(folder / "expected.hex")]
+    return configs, beats, words
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_committed_case_is_current(name, tmp_path):
+    gen_cases.write_case(name, tmp_path)
+    for file in ("beats.hex", "expected.hex", "config.hex"):
+        assert (tmp_path / file).read_text() == (CASES / name / file).read_text(), file
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_expected_words_follow_from_beats(name):
+    configs, beats, words = read_case(name)
+    assert len(beats) == 24 * sum(band for band, _ in configs)
+    symbols = symbols_from_beats(beats, configs)
+    assert words == [word for symbol in symbols for word in expected_words(symbol)]
+
+
+def words_by_rb(name):
+    _, _, words = read_case(name)
+    return [[unpack(word) for word in words[TONES * rb:TONES * (rb + 1)]] for rb in range(len(words) // TONES)]
+
+
+def test_reversal_case_falls_back():
+    rbs = words_by_rb("reversal")
+    assert rbs[0][0]["perm"] == [0, 1, 2, 3] and rbs[0][1]["perm"] == [3, 2, 1, 0] and rbs[0][1]["full"]
+    assert rbs[1][6]["perm"] == [3, 2, 1, 0] and rbs[1][6]["full"]
+
+
+def test_adjacent_swap_case():
+    rbs = words_by_rb("adjacent_swaps")
+    for j in range(3):
+        expected = [0, 1, 2, 3]
+        expected[j], expected[j + 1] = expected[j + 1], expected[j]
+        assert rbs[2 * j][1]["perm"] == expected and not rbs[2 * j][1]["full"]
+        assert rbs[2 * j + 1][7]["perm"] == expected and not rbs[2 * j + 1][7]["full"]
+    assert rbs[6][1]["perm"] == [1, 0, 3, 2]
+    assert rbs[7][1]["perm"] == [2, 0, 1, 3] and not rbs[7][1]["full"]
+    assert rbs[8][1]["perm"] == [1, 2, 0, 3] and not rbs[8][1]["full"]
+    assert rbs[9][2]["perm"] == [1, 2, 3, 0] and rbs[9][2]["full"]
+
+
+def test_hyperbolic_case_hits_singular_pivots():
+    rbs = words_by_rb("hyperbolic")
+    assert sum(word["singular"] for word in rbs[0]) >= 3
+    assert sum(word["singular"] for word in rbs[1]) >= 1
+    assert sum(word["singular"] for word in rbs[2]) >= 3
+    assert sum(word["singular"] for rb in rbs for word in rb) >= 15
+
+
+def test_saturation_case_saturates():
+    assert all(word["saturated"] for rb in words_by_rb("saturation") for word in rb)
+
+
+def test_two_symbols_case():
+    configs, _, words = read_case("two_symbols")
+    assert configs == [(5, 0), (14, 2)]
+    assert len(words) == 12 * 19
+    assert {unpack(word)["r_shift"] for word in words[60:]} == {2}
