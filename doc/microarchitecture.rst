@@ -97,7 +97,8 @@ port, already in the column order of the tone.
      - context and tone type
    * - ``start_swaps[5:0]``
      - in
-     - bit ``3q + j``: round ``q`` swaps columns ``j`` and ``j + 1``
+     - bit ``3q + j``: round ``q`` swaps columns ``j`` and ``j + 1``; with
+       ``MAX_SWAP_ROUNDS`` = 1 bits 5:3 are zero
    * - ``start_tag[23:0]``
      - in
      - returned unchanged with the result

@@ -44,7 +44,7 @@ Parameters and sizes
      - 273 RBs
      - 3,276 tones, a 100 MHz carrier at 30 kHz
    * - ``MAX_SWAP_ROUNDS``
-     - 2
+     - 1
      - odd-even swap rounds that an incremental tone may run
 
 Number formats

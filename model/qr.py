@@ -6,7 +6,7 @@ from model.cordic import CIRC, HYP, WORD_BITS, lane_word, saturate, phase_step, 
 COLUMNS = 4
 ROWS = 4
 TONES = 12                     # tones of one RB
-MAX_SWAP_ROUNDS = 2            # odd-even rounds that an incremental tone may run
+MAX_SWAP_ROUNDS = 1            # odd-even rounds that an incremental tone may run
 PACKED_BITS = 15               # Q3.12
 ZERO = (0, 0)
 

@@ -59,8 +59,8 @@ def test_adjacent_swap_case():
         assert rbs[2 * j][1]["perm"] == expected and not rbs[2 * j][1]["full"]
         assert rbs[2 * j + 1][7]["perm"] == expected and not rbs[2 * j + 1][7]["full"]
     assert rbs[6][1]["perm"] == [1, 0, 3, 2]
-    assert rbs[7][1]["perm"] == [2, 0, 1, 3] and not rbs[7][1]["full"]
-    assert rbs[8][1]["perm"] == [1, 2, 0, 3] and not rbs[8][1]["full"]
+    assert rbs[7][1]["perm"] == [2, 0, 1, 3] and rbs[7][1]["full"]
+    assert rbs[8][1]["perm"] == [1, 2, 0, 3] and rbs[8][1]["full"]
     assert rbs[9][2]["perm"] == [1, 2, 3, 0] and rbs[9][2]["full"]
 
 
