@@ -193,6 +193,8 @@ accepted.
   ``s_axis_tlast`` on a beat other than the last, or its absence on the
   last, sets the stream error status. The beat counts as data, and the count
   decides where the symbol ends.
+- A first beat without ``s_axis_tuser`` after a symbol that ended by count
+  sets the stream error status and starts the next symbol.
 - ``s_axis_tready`` also stays low while the history word that the next
   beat needs is still full. The stream may be held off for up to about one
   round (384 cycles) at a time.

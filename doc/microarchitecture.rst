@@ -124,6 +124,10 @@ port, already in the column order of the tone.
        ``R(0,2)``, ``R(0,3)``, ``R(1,2)``, ``R(1,3)``, ``R(2,3)``, each real
        then imaginary
 
+A context accepts loads only while its ``ctx_busy`` is low, and
+``start_valid`` comes at least one cycle after the last load. ``ctx_busy``
+of a context must fall within 378 cycles of its last row load.
+
 The tag is ``{sym, full, r_shift[1:0], perm[7:0], addr[11:0]}`` (bit 23 is
 the symbol parity). The lane keeps R in the context until the next load of
 that context, so ``done_r`` stays valid while ``done_valid`` is high.
@@ -167,7 +171,10 @@ owner. Their interfaces to the rest are:
      - a word was written
    * - ``engine_idle``
      - sched to mbist
-     - no symbol in progress and every tone written
+     - no symbol open, every tone written, and ingest can take no beat
+   * - ``mbist_pending``
+     - mbist to ingest
+     - a start request waits; ``s_axis_tready`` stays low between symbols
    * - ``mbist_active``
      - mbist to ingest, sched, read port
      - a run is in progress; ready outputs low

@@ -303,9 +303,10 @@ last beat.
 Row history
 ~~~~~~~~~~~
 
-The 64x256 macro holds, for each of two banks (alternate groups) and each
-slot, two words of applied rows, and one staging word per slot for the
-arriving row of an incremental tone.
+The 64x256 macro holds, for each of two banks and each slot, two words of
+applied rows, and one staging word per slot for the arriving row of an
+incremental tone. Each slot has its own bank bit, which alternates at every
+tone 0 of that slot.
 
 .. list-table::
    :header-rows: 1

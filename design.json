@@ -1,0 +1,104 @@
+{
+  "top": "sqrd",
+  "files": [
+    "rtl/sqrd_lane_pkg.sv",
+    "rtl/sqrd_lane_program_pkg.sv",
+    "rtl/sqrd.sv",
+    "rtl/sqrd_apb_regs.sv",
+    "rtl/sqrd_clock_gate.sv",
+    "rtl/sqrd_core_cfg.sv",
+    "rtl/sqrd_factor_store.sv",
+    "rtl/sqrd_history.sv",
+    "rtl/sqrd_ingest.sv",
+    "rtl/sqrd_lane.sv",
+    "rtl/sqrd_lane_cordic.sv",
+    "rtl/sqrd_lane_direction.sv",
+    "rtl/sqrd_lane_expand.sv",
+    "rtl/sqrd_lane_gain.sv",
+    "rtl/sqrd_lane_pre.sv",
+    "rtl/sqrd_lane_program.sv",
+    "rtl/sqrd_lane_regfile.sv",
+    "rtl/sqrd_lane_rotate.sv",
+    "rtl/sqrd_lane_sequencer.sv",
+    "rtl/sqrd_mbist.sv",
+    "rtl/sqrd_read_port.sv",
+    "rtl/sqrd_reset_sync.sv",
+    "rtl/sqrd_sched.sv",
+    "rtl/sqrd_sort.sv",
+    "rtl/sqrd_sram_256x256.sv",
+    "rtl/sqrd_sram_64x256.sv",
+    "rtl/sqrd_sync.sv",
+    "rtl/sqrd_tap.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sqrd_tb",
+    "files": [
+      "tb/sqrd_sram_fault_pkg.sv",
+      "tb/sqrd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/qr.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/sqrd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_cycles",
+    "claimed": 32.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it, each working concrete cases through it. A second reading of the plan
+added cases 12 to 16. Each row gives the failing case, its severity, the fix
+or the reason for none, and the test or run that covers it. Bench runs are
+named by their ``+test=`` argument (see the verification plan).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A downdate of one of four rows leaves rank 3, so a hyperbolic pivot
+       reaches ratio 1. Plain hyperbolic iterations converge only to 0.807.
+     - critical
+     - Four expansion stages ahead of the iterations reach a ratio of
+       ``1 - 2**-16``. A pivot at or beyond that bound is singular and
+       clears its row (specification, CORDIC operation).
+     - model tests of the worst-case ratios; bench run ``arith`` against
+       the model; the singular status bit in the packed word
+   * - R2
+     - The history macro has no write mask and holds two rows a word, so a
+       tone could overwrite a row that a later downdate needs.
+     - critical
+     - One staging word per slot, row replacement by read-modify-write
+       after the old row was read, ``s_axis_tready`` low while the staging
+       word is full.
+     - bench run ``workload``: every R word compared with the model, which
+       depends on every applied row
+   * - R3
+     - A short group would start a slot's next tone before its loop
+       closes.
+     - critical
+     - Rounds of twelve 32-cycle turns with idle turns; a tone is admitted
+       only after the slot's loop has closed.
+     - bench run ``bands`` (1, 4 and 273 RBs); the scheduler's assertion
+       on every start
+   * - R4
+     - A full column reversal needs six adjacent swaps.
+     - critical
+     - Odd-even swap rounds; a tone that needs more rounds than fit runs
+       the full factorization.
+     - bench run ``arith`` (reversal and every adjacent reorder); model
+       tests of the round rule
+   * - R5
+     - The tone-loop budget assumed too few cycles per step.
+     - high
+     - The lane programs are scheduled by a generator that measures the
+       worst case with three contexts in a lane; the RTL asserts the loop
+       on every tone.
+     - the lane's loop assertion in every run; the lane schedule table
+   * - R6
+     - Two rows of seven macros with wide channels leave too little band
+       for the logic.
+     - critical
+     - Pin channels only as wide as pin access, escapes on M5 to M7 over
+       the macros, a band of about 50 um.
+     - the placed database and its floorplan check in CI; runs/
+   * - R7
+     - MBIST could seize the macros in mission mode from a stale start bit.
+     - high
+     - TAP flops reset asynchronously by ``trst_n``; runs start on a rising
+       edge only, held until the engine is idle; ports not ready during a
+       run; the TAP instruction locks out the APB start.
+     - bench runs ``mbist`` and ``resets``
+   * - R8
+     - A reset of the core alone loses the configuration.
+     - high
+     - The core pulls its configuration after its own reset and at every
+       symbol start; APB stretches writes during a pull.
+     - bench runs ``resets`` and ``apb``
+   * - R9
+     - Macro power counted twice in the IR analysis, and bump density
+       halved.
+     - high
+     - Macro clocks gated; ``macro_mw`` set to the requirement's figure
+       less the Liberty's; the bumps are the grid's only sources.
+     - signoff power and ir; the project's IR script
+   * - R10
+     - Utilization counted before scan and repair would size the outline
+       too small.
+     - medium
+     - The outline is fixed from 56% on the routed design of the first
+       full pass.
+     - the utilization check on the routed database
+   * - R11
+     - ``det_addr_ready`` from ``det_addr`` is a port-to-port path with
+       87 ps of budget.
+     - high
+     - Ready comes from a register and drops for the one cycle of each
+       scheduled write, whatever the address.
+     - signoff timing at the detector ports; bench run ``workload`` counts
+       lost cycles
+   * - 12
+     - With ``H = A*I`` the lost rank is in column 1, and forcing
+       ``R(3,3)`` to zero stores ``diag(A, A, A, 0)``.
+     - critical
+     - The downdate covers all four columns. A singular pivot clears its
+       own row and leaves later rows, and the update's column 3 is a full
+       Givens step.
+     - model test of the block-diagonal channel; bench run ``arith``
+   * - 13
+     - A configuration pull at a new symbol changes the scaling under the
+       old symbol's last tones, and beats of the new symbol are accepted
+       under the old band size.
+     - high
+     - Each tone carries its symbol's configuration; ``s_axis_tready``
+       stays low after a symbol's last beat until the next pull completes.
+     - bench run ``bands``: back-to-back symbols with different band size
+       and scaling
+   * - 14
+     - After a reset of the core alone the beat count restarts in
+       mid-symbol and the stream stays misaligned.
+     - high
+     - ``s_axis_tuser`` marks a symbol's first beat; after a core reset
+       ingest discards beats until that mark.
+     - bench run ``resets``: core reset in mid-symbol
+   * - 15
+     - An asynchronously asserted reset reaches synchronous-reset
+       flip-flops inside their setup window.
+     - high
+     - ``rst_n`` and ``presetn`` pass through their synchronizers as data,
+       so both edges of the internal reset are clocked; the minimum reset
+       lengths include those cycles.
+     - signoff crossings (reset scheme); bench run ``resets`` at the
+       minimum lengths
+   * - 16
+     - A start refused while a symbol is in progress leaves the previous
+       pass to be read as the new result.
+     - high
+     - A start edge is latched until the engine is idle, and ``done`` and
+       ``pass`` clear when the request is seen.
+     - bench run ``mbist``: start requested mid-symbol

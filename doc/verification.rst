@@ -1,0 +1,295 @@
+Verification plan
+=================
+
+The top-level testbench (``tb/sqrd_tb.sv``, module ``sqrd_tb``) tests
+``sqrd`` at its ports only. It was written from the specification and the
+interface specification, not from the RTL. It instantiates the design once
+as ``dut`` with default parameters, does not reach into it, and judges every
+result against the reference model through the case files in
+``tests/cases/``, which ``scripts/gen_cases.py`` writes. Each run is one
+``+test=`` entry, with ``+seed=`` where the run draws random choices.
+Verilator builds the bench with ``--binary --timing``. A run passes when its
+last line is ``BENCH PASS``.
+
+Clocks and resets
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (1.01725 ns). Its edges are
+placed on the exact real grid and rounded to the picosecond, so the mean
+period is exact. ``pclk`` runs at 10 ns and ``tck`` at 20 ns. The three clocks
+start after 0.7071, 3.1416 and 7.3891 ns, so they keep drifting against
+each other. ``tck`` can be stopped in its low phase.
+
+Resets are asserted between clock edges and held for the minimum length of
+the specification (16 ``clk`` cycles, 8 ``pclk`` cycles, 20 ns) unless a
+step says otherwise. No output is judged before a reset has been low for
+five edges of its clock, because gate-level runs start from a random state.
+Reset pins pass three flip-flops inside the block, so the logic is reset at
+the fourth edge that samples the pin low. The bench expects a port to be
+closed from the fifth edge of the reset to the second edge after its
+release:
+
+- ``s_axis_tready`` and ``det_addr_ready`` low, and neither
+  ``det_data_valid`` nor ``det_symbol_done``, while ``rst_n`` holds;
+- ``apb_pready`` low while ``presetn`` holds.
+
+``scan_out`` must be zero in every cycle, since ``test_mode`` stays low.
+
+How results are checked
+-----------------------
+
+Every word that the detector port returns is checked, whenever it is read.
+The bench records, for each address, the newest symbol whose word it has
+already seen there. A read may return the word of any symbol from that one
+(or from the newest symbol whose ``det_symbol_done`` came before the read)
+up to the newest symbol whose first beat was accepted before the read. Until
+anything is known about an address, any value is legal, because the macros
+start undefined. This rule lets the bench read continuously while symbols
+overlap in the engine, and still catches a wrong word, a word that changes
+after it was written, and a word missing at ``det_symbol_done``.
+
+- After each ``det_symbol_done`` the bench reads back every address of that
+  symbol ahead of its other reads.
+- At the end of a run, every word of every symbol must have been read with
+  its expected value at least once. Status bits 250 to 252 and
+  ``r_shift`` are part of the word, so they are compared too.
+- Every read must return exactly four cycles after acceptance, and
+  ``det_data_valid`` must not appear without a read outstanding.
+- An address of 3,276 or more must return zero with ``det_data_err``, and
+  an address inside the band must not set it. Most runs send 1% to 2% of
+  their reads there.
+- Where ``det_addr_ready`` is watched, any two cycles in which it is low
+  must be at least 32 cycles apart, so the detector loses at most one cycle
+  in any 32.
+
+The bench holds ``s_axis_tvalid`` and ``det_addr_valid`` with their data
+until accepted. The core pulls the configuration for a symbol right after
+the previous symbol's last beat, so when symbols differ in band or scaling,
+the bench holds that last beat until the next symbol's ``BAND`` and
+``SCALE`` writes have completed.
+
+Runs
+----
+
+The bench list for sign-off is the eight entries below, in this order. ``+test=case
++case=NAME`` plays one case file on its own and is meant for repeating a
+failure. It is not part of the sign-off list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 12 18
+
+   * - Run
+     - What it checks
+     - Covers
+     - Figures
+   * - ``+test=workload``
+     - The 100-RB case with ``r_shift`` 1 at full rate, with a read offered
+       in every cycle. Every word, the read latency, the ready spacing and
+       the ``SYMBOLS`` count.
+     - R2, R3, R5, R11
+     - ``tone_cycles``, ``tone_cycles_accepted``, ``read_latency``,
+       ``ready_low_percent``, ``steady_from_ns``, ``steady_to_ns``
+   * - ``+test=bands``
+     - Symbols of 1, 4 and 273 RBs back to back, with ``r_shift`` 0, 2
+       and 1, so band and scaling change at each symbol boundary.
+     - R3, 13
+     -
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - The two-symbol case (5 RBs then 14 RBs, ``r_shift`` 0 then 2) with
+       random gaps on ``s_axis_tvalid`` (10% to 60%), pauses of 50 to 600
+       cycles, and random gaps on ``det_addr_valid`` (20% to 70%).
+     - R2, R3, R11, 13
+     -
+   * - ``+test=arith``
+     - The directed cases: a full column reversal (at tone 1 and tone 6),
+       each adjacent reorder and the two-round and three-round orders,
+       hyperbolic worst cases (scaled identity, block-diagonal, upper
+       triangular, a row holding all or almost all of a column), and
+       saturation at ``r_shift`` 3. The run fails if the cases set no
+       ``full``, ``singular`` or ``saturated`` bit, and it checks that
+       ``EVENTS`` shows the singular and saturation events.
+     - R1, R4, R5, 12
+     -
+   * - ``+test=apb``
+     - Reset values of every register with the core held in reset,
+       read-only registers ignoring writes, read-back of every read-write
+       register, ``apb_pslverr`` on refused ``BAND`` values and on
+       undefined addresses, and zero wait states outside a pull.
+       Back-to-back writes of ``BAND`` and ``SCALE`` are swept over 24
+       delays after a core reset, at least one of them must be stretched by
+       the pull, and the values are read back. A symbol with a misplaced
+       ``s_axis_tuser`` (stream error, words still correct), ``EVENTS``
+       write-one-to-clear and ``apb_irq``. TAP: IDCODE after
+       Test-Logic-Reset by TMS and by ``trst_n`` with ``tck`` stopped,
+       instruction capture 0101, BYPASS, an unlisted code acting as BYPASS,
+       ``MBIST_STATUS``.
+     - R7, R8
+     -
+   * - ``+test=mbist +seed=1``
+     - A start from ``TEST[0]`` in mid-symbol is held (``STATUS`` pending)
+       until the symbol's last word is written. That run has a stuck bit
+       injected through ``sqrd_sram_fault_pkg`` in a macro drawn from the
+       seed (0 to 13, macro 5 for seed 1), away from the words the symbol
+       uses, and must end with only that macro's fail flag, in
+       ``MBIST_FAIL`` and in ``MBIST_STATUS``. A clean start from the TAP
+       follows, during which an APB start is locked out and ``trst_n`` is
+       pulsed with ``tck`` stopped, and the run must pass. A new TAP start
+       after the TAP reset must begin, and a core reset cuts it. With both
+       start bits still high, no run may follow and the results must be
+       clear. A symbol is checked after BIST. A run that completes must hold
+       both ready outputs low for 25,088 to 27,000 cycles.
+     - R7, 16
+     -
+   * - ``+test=resets +seed=1``
+     - Each reset alone in mid-symbol, with traffic offered through the
+       reset and in the first cycle after it. After ``rst_n`` the stream
+       sends seven beats without ``s_axis_tuser`` and then the symbol
+       again. After ``presetn``, a read whose setup phase meets the fifth
+       edge of the reset completes only after it. The registers then hold
+       their reset values, ``STATUS`` and ``SYMBOLS`` follow the core
+       again, and the core finishes its symbol. All resets together in
+       mid-symbol, and from a random state (random beats with stray
+       ``s_axis_tuser`` and ``s_axis_tlast``, register writes, TAP moves).
+       ``rst_n`` is swept over 64 cycles of the pull that follows a core
+       reset, and ``presetn`` over 60 ns of it. ``presetn`` is held across
+       a whole pull, after which ``s_axis_tready`` must stay low until the
+       release and the pulled band must be the reset value. Each reset step
+       ends with a symbol checked word by word.
+     - R7, R8, 14, 15
+     -
+
+The runs use the case files ``sustained_100rb``, ``band_1rb``, ``band_4rb``,
+``band_273rb``, ``two_symbols``, ``reversal``, ``adjacent_swaps``,
+``hyperbolic`` and ``saturation``. The reference model is described in the
+model notes.
+
+Figures
+-------
+
+``tone_cycles`` is the throughput over a whole symbol in steady state. The
+bench reads the word of tone 11 of RB 11 (address 143, the RB in slot 11 of
+the first group) and of RB 95 (address 1,151, slot 11 of the eighth group)
+in every even cycle, until each returns its expected value. The figure is
+the distance between the acceptance cycles of those two reads, divided by
+the 1,008 tones between them. Both words are written in the same turn slot,
+so the polling delay is the same at both ends and cancels. The target is 32.
+
+A word's write time also carries the wait in the factor store's write
+queue, which changes from tone to tone by a turn or two. ``tone_cycles``
+therefore moves by a few hundredths around the engine's rate.
+``tone_cycles_accepted`` takes the same two tones at the input. It uses the
+cycles in which their staging beats (beat 1 of tone 11) are accepted, which
+in steady state happens only when the slot's previous tone starts. This
+figure follows the scheduler's turns and has no queue in it.
+
+``read_latency`` is the longest distance, in cycles, from a read's
+acceptance to its ``det_data_valid``. Every read must take exactly 4.
+
+``ready_low_percent`` is the share of cycles with ``det_addr_ready`` low
+during the workload. ``steady_from_ns`` and ``steady_to_ns`` bound the
+steady part of the workload and can serve as the power window.
+
+Results
+-------
+
+On the RTL as integrated now, every run passes. Sign-off's ``bench`` check
+passes all eight runs with 31.5 s of simulation. The times below are single
+runs on this machine under the load of the other builds (Verilator 5.046).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Core cycles
+     - Words matched
+     - Wall time
+   * - ``workload``
+     - pass
+     - 43,326
+     - 14,256
+     - 3.6 s
+   * - ``bands``
+     - pass
+     - 119,010
+     - 54,723
+     - 11.4 s
+   * - ``stalls +seed=1``
+     - pass
+     - 14,759
+     - 3,637
+     - 1.1 s
+   * - ``stalls +seed=2``
+     - pass
+     - 14,979
+     - 6,041
+     - 1.0 s
+   * - ``arith``
+     - pass
+     - 19,103
+     - 12,247
+     - 2.6 s
+   * - ``apb``
+     - pass
+     - 23,665
+     - 6,810
+     - 1.9 s
+   * - ``mbist +seed=1``
+     - pass
+     - 65,692
+     - 3,359
+     - 5.8 s
+   * - ``resets +seed=1``
+     - pass
+     - 51,564
+     - 17,824
+     - 4.8 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+     - Target
+   * - ``tone_cycles``
+     - 32.032
+     - at most 32
+   * - ``tone_cycles_accepted``
+     - 32.000
+     -
+   * - ``read_latency``
+     - 4
+     - at most 4
+   * - ``ready_low_percent``
+     - 2.79
+     - at most 3.125 (one cycle in 32)
+
+``tone_cycles`` misses its target by one turn over the seven groups. From
+group 0 to group 7, the slot-11 word of each group became readable 4,640,
+4,608, 4,640, 4,576, 4,640, 4,640 and 4,544 cycles after the one before.
+The groups never lose a round. The last word of group 7 simply waited one
+turn longer in the write queue than the last word of group 0, while the
+input side keeps exactly 32 cycles a tone.
+
+Seeds 2 to 4 of ``resets``, 3 to 5 of ``stalls`` and 2, 3, 4 and 7 of
+``mbist`` (stuck bits in macros 7, 3, 13 and 4) also pass.
+
+Limits of the bench
+-------------------
+
+- Whether a pull cut by ``presetn`` delivered the old or the reset values is
+  not observed in the ``presetn`` sweep. Either is legal, and the bench
+  only checks that the handshake closes and that the next pull takes the
+  values written afterwards. Only the case of ``presetn`` held over the
+  whole pull is checked for its outcome.
+- A write to a read-only register is checked to be ignored, but its
+  ``apb_pslverr`` is not judged, because the interface specification does
+  not say which answer it gets.
+- A transfer on a port is allowed in the first cycles of a reset, up to the
+  fourth edge that samples the pin low.
+- The bench does not see the tone loop. The lane and scheduler assertions
+  cover it in every run.
+- Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
+  the time goes to Verilator's evaluation of the gated clocks, so the runs
+  are kept to the cycles they need.
