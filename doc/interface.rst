@@ -225,7 +225,10 @@ APB registers
 APB3, 32-bit, byte addresses, no wait state except where stated. A write
 to an undefined address or of an illegal value is ignored and answered with
 ``apb_pslverr``; reads of undefined addresses return zero with
-``apb_pslverr``.
+``apb_pslverr``. A write to a read-only register is answered the same
+way. ``BAND`` accepts only a whole 32-bit value from 1 to 273. Other
+registers ignore bits above their fields. An address with ``apb_paddr[1:0]``
+not zero is undefined.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +307,8 @@ contents come from the core through synchronizers. They follow the core's
 state within eight ``pclk`` cycles. ``EVENTS`` bits are set by the core's
 events and cleared by writing one; an event in the same cycle as the clear
 leaves the bit set. A core reset clears the MBIST results and ``SYMBOLS``,
-but not ``EVENTS``.
+but not ``EVENTS``. An event that has not yet crossed when the core is
+reset can be lost.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -313,8 +317,8 @@ A rising edge of ``TEST[0]`` requests a run, unless the TAP instruction
 register holds ``MBIST_CTRL``. ``done`` and ``pass`` clear when the request
 reaches the core (within eight ``pclk`` cycles) and the request is then held
 until the engine is idle. A request that arrives during a run is held and
-starts a new run after it. Software waits for ``done``, which is set after
-about 25,100 core cycles.
+starts a new run after it. Software waits for ``done``, which is set 25,096
+core cycles after the run starts.
 
 Test access port
 ----------------

@@ -215,3 +215,9 @@ Memory BIST bus
 A wrapper registers the bus once, accesses the macro in the next cycle and
 compares the read data in the cycle after, so the controller never waits on
 a read. The controller's ``done`` follows the last compare.
+
+A wrapper accepts a command only in a cycle with ``bist_valid`` and its
+``bist_sel`` bit both high, and ``bist_sel`` may change from cycle to cycle.
+In group 6, ``bist_sel[13]`` is high only for addresses below 64.
+``bist_clear`` is sent with every ``bist_sel`` bit high. While
+``mbist_active`` is high, the functional ports of every macro stay idle.

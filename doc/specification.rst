@@ -47,6 +47,50 @@ Parameters and sizes
      - 1
      - odd-even swap rounds that an incremental tone may run
 
+Size
+~~~~
+
+The plan put the block at about 50,000 cells and 11,000 to 12,000 um2 of
+standard cells. The first synthesis of the full RTL is far larger, and the
+planned size is corrected here. We set ``LANES`` to 4, the smallest value
+the design accepts and the nearest to the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - ``LANES``
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+   * - quick count (Yosys and ABC, RVT at SS)
+     - 4
+     - 166,270
+     - 29,365
+     - 20,367
+   * - quick count
+     - 5
+     - 196,594
+     - 35,576
+     - 24,550
+   * - quick count
+     - 6
+     - 199,282
+     - 34,153
+     - 24,544
+   * - flow synthesis (mixed Vt, no xp33 cells)
+     - 4
+     - 326,981
+     - 29,462
+     - 38,650
+
+Most of the area is in the lanes. Each lane holds a register file of three
+contexts of 44 lane words (2,904 flip-flops with their write and read
+paths) and a 25-stage pipeline of two 36-bit words. The planned size of the
+block is therefore about 330,000 cells and 44,000 um2 of standard cells
+after scan and repair, and the locked ceiling of 100,000 cells is not met
+(see the pending list). No function was cut or padded to approach the plan.
+
 Number formats
 --------------
 
@@ -433,7 +477,7 @@ Test-Logic-Reset with ``tck`` stopped.
      - core state cleared: ingest, slots, lanes, write queue, read pipeline,
        MBIST controller and results; macro contents are kept; ingest then
        discards beats until one with ``s_axis_tuser``; the configuration is
-       pulled again
+       pulled again 32 cycles after release
    * - ``presetn``
      - 8 ``pclk`` cycles
      - APB registers to reset values; an open configuration request is

@@ -65,7 +65,8 @@ levels, and the data are qualified by the synchronized acknowledge.
 The sequence is as follows:
 
 1. The core raises ``cfg_req`` when a pull is wanted, ``cfg_req`` is low
-   and the synchronized ``cfg_ack`` is low.
+   and the synchronized ``cfg_ack`` is low, but not within 32 cycles of a
+   core reset (see Resets).
 2. ``sqrd_apb_regs`` raises ``cfg_ack`` one ``pclk`` cycle after it sees
    the synchronized ``cfg_req``, and never at an edge that loads the holding
    copy. A write that lands in the same cycle pushes the acknowledge one
@@ -223,8 +224,8 @@ Resets
      - unaffected
    * - ``rst_n`` alone
      - keeps every register, ``EVENTS`` included
-     - pull again; ``SYMBOLS`` and the pending events cleared; status held
-       for 32 cycles after release
+     - both handshakes held for 32 cycles after release, then a new pull;
+       ``SYMBOLS`` and the pending events cleared
      - run aborted, results cleared, bus idle; a start level left high gives
        no run
      - unaffected
@@ -237,13 +238,16 @@ Resets
 
 Two details depend on the reset lengths of the specification:
 
-- The snapshot fields are left out of the core reset on purpose. A capture
-  on ``pclk`` that started on an acknowledge from before the reset can take
-  up to four ``pclk`` cycles (40 ns). The core reset lasts at least 16
-  cycles and the snapshot is then held for 32 more, so no new snapshot is
-  loaded while such a capture is still running. The event bits of the
-  snapshot are reset, so a repeated capture after a core reset adds no
-  event.
+- After a core reset, ``sqrd_core_cfg`` waits 32 cycles before it loads a
+  snapshot or raises ``cfg_req``. The ``pclk`` side may still be acting on a
+  request or acknowledge from before the reset for up to four ``pclk``
+  cycles (40 ns), and the core reset lasts only 16 cycles. Without the wait,
+  a new snapshot could change under a capture that is already running, and
+  a new pull could see a stale ``cfg_ack`` in the same cycle as an APB reset
+  reloads the holding copy. The snapshot fields are also left out of the
+  core reset, so a capture that is running when the reset arrives reads
+  settled data. The event bits of the snapshot are reset, so a repeated
+  capture after a core reset adds no event.
 - After a core reset the synchronized start levels read low for two cycles
   before the real level arrives. ``sqrd_mbist`` treats both start levels as
   high until its synchronizer has refilled, so only a rising edge after the
@@ -368,11 +372,17 @@ the four-state check under Icarus. The bench instantiates the four units,
 both reset synchronizers and fourteen behavioural stand-ins of the wrappers'
 BIST path (``bist_memory_model``). The stand-ins have the same pipeline as
 the wrappers, and can hold one bit of one word stuck. Monitors run in every
-test. They compare every BIST command with the March C+ sequence, check
-that the holding copy changes only while ``cfg_ack`` is low and that every
-pull loads the value held at that moment, and check ``apb_irq`` against
-``EVENTS`` and ``IRQ_ENABLE`` in every cycle. They also check that no port
-accepts a transfer while its logic is in reset.
+test:
+
+- every BIST command against the March C+ sequence, with no bus activity
+  outside a run;
+- the holding copy changes only while ``cfg_ack`` is low, and every pull
+  loads the value held at that moment;
+- qualified data have been stable for at least 8 ns when they are sampled
+  (the snapshot at a ``pclk`` capture, the holding copy at a pull), because
+  a zero-delay simulation would otherwise capture a late change cleanly;
+- ``apb_irq`` against ``EVENTS`` and ``IRQ_ENABLE`` in every cycle;
+- no port accepts a transfer while its logic is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -398,7 +408,8 @@ accepts a transfer while its logic is in reset.
        high
    * - ``reset_sweep``
      - core reset at each of 64 cycles of a pull and 40 cycles of a status
-       transfer, APB reset at each of 12 cycles of a pull and 8 points of a
+       transfer, core reset at 20 points in the 10 ns before a capture whose
+       event software then clears, APB reset at each of 12 cycles of a pull and 8 points of a
        status transfer, both resets together at 12 points, all at the
        minimum lengths (16 ``clk``, 8 ``pclk``)
    * - ``tap``
@@ -424,6 +435,35 @@ accepts a transfer while its logic is in reset.
        reset, core reset during a run
    * - ``xcheck``
      - under Icarus, every output of the four units known after reset
+
+Every test passes on both seeds and the four-state check passes under
+Icarus. The figures the bench prints are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - ``mbist_active`` to ``mbist_done``
+     - 25,096 cycles
+   * - ``TEST`` write completion to ``mbist_active``
+     - 3 ``clk`` cycles
+   * - worst ``SYMBOLS`` latency, 40 events at random phases
+     - 5.8 ``pclk`` cycles (limit 8)
+   * - wait states of three back-to-back writes during a pull
+     - 3, 0, 0
+   * - writes stretched in the 90-offset sweep
+     - 58
+   * - least settling before a capture, status and configuration
+     - 20.0 ns and 12.0 ns (check at 8 ns)
+
+To show that the bench can fail, twelve faults were planted one at a time
+in a scratch copy of the RTL, and each made its test fail: no write
+stretch, the acknowledge rising with a write, clear winning over set, no
+start-level settling, no TAP lockout, the history macro selected at every
+address, a short drain, no reset guard, unreset snapshot events, no pull
+after a core reset, ``tap_tdo`` on the rising edge, and a start bit that
+survives ``trst_n``.
 
 The bench checks the wrappers' BIST timing only through the stand-in. The
 real wrappers and the fakeram models are not in this bench.
