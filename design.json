@@ -77,7 +77,14 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=bands",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=arith",
+      "+test=apb",
+      "+test=mbist +seed=1",
+      "+test=resets +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,6 +129,11 @@ Otherwise the turn is idle and the tone waits for the next round.
      - new row copied from the staging word
    * - 7 to 14
      - eight row halves to the sort, the new row in place of row ``r``
+   * - 20
+     - ``write_turn`` with ``write_slot`` and ``write_expected`` to the
+       factor store
+   * - 21
+     - the factor store takes the result of the slot's previous tone
    * - 22, 24
      - history reads of applied words 0 and 1 for the loads
    * - 23
@@ -148,6 +153,14 @@ cycles after that load. So ``ctx_busy`` of the context must be low within
 378 cycles of the last row load. This bound covers the loop, the result
 hand-off to the factor store and the lane's own delay to drop ``ctx_busy``.
 The scheduler asserts that a slot with a tone ready finds its context free.
+
+A tone is written in its slot's turn of the next round. Each slot has an
+``in_flight`` bit, set when its tone starts (cycle 29) and cleared by the
+slot's next ``write_turn``. ``write_expected`` carries that bit, so an idle
+turn neither writes nor drops ``det_addr_ready``. The factor store takes the
+result in cycle 21 and writes the macro in cycle 23, so the write time of
+every tone is fixed at 375 cycles after its ``start_valid`` plus three.
+Reset and ``mbist_clear`` clear every ``in_flight`` bit.
 
 In steady state a full group starts one tone every 32 cycles. A group of
 fewer than twelve RBs leaves its empty turns idle.
@@ -397,6 +410,10 @@ Ports
      - in
      - ``LANES * CONTEXTS``
      - bit ``CONTEXTS * lane + context``
+   * - ``write_turn``, ``write_slot``, ``write_expected``
+     - out
+     - 1, 4, 1
+     - to the factor store: the turn's slot, in turn cycle 20
    * - ``wr_done``, ``wr_done_sym``
      - in
      - 1
@@ -419,9 +436,12 @@ Verification
 
 The unit bench in ``tests/unit/control`` connects the four modules with the
 project's SRAM and clock-gate models, a behavioural stand-in per lane (busy
-flags and a random loop length), a factor store stand-in that writes one
-word per turn, and stand-ins for the configuration and memory BIST
-controllers. ``gen_control_case.py`` builds each case from the reference
+flags and a random loop of 250 to 370 cycles from ``start_valid``), a
+factor store stand-in that takes the turn's slot in the cycle after
+``write_turn`` and reports ``wr_done`` three cycles later, and stand-ins
+for the configuration and memory BIST controllers. The stand-in lane hands
+results over in the order they close, as the lane does, so the spread of
+its loop must stay below 128 cycles. ``gen_control_case.py`` builds each case from the reference
 model's channel generator and its norm, order and swap-round functions. For
 every tone it gives the rows that must be loaded, the swaps, the ``full``
 flag, the tag and the write-back word. The bench checks:
@@ -432,6 +452,9 @@ flag, the tag and the write-back word. The bench checks:
 - the row loads, start command and tag of every tone, and the write-back in
   its turn;
 - that each slot starts only in its own turn, at least a round apart;
+- that ``write_turn`` names each slot in cycle 20 of its turn,
+  ``write_expected`` is high exactly when the slot started a tone 375 cycles
+  earlier, and that tone's result is present in the take cycle;
 - that every tone is started and written once, one ``det_symbol_done`` per
   symbol after its last word, the stream error count, and the ready rules
   in reset, before configuration, during a pull and around memory BIST.
@@ -483,8 +506,8 @@ swap rounds:
 All runs pass. A steady band gives 32 cycles per tone. The figures above
 include the idle turns of the last short group and the stream gaps. With a
 fixed stand-in loop, 375 cycles from ``start_valid`` to done passes and
-376 fires the loop assertion. That matches the 378-cycle bound above, since
-the stand-in needs two more cycles to drop ``ctx_busy``.
+376 leaves no result in the take cycle. That matches the 378-cycle bound
+above, since the stand-in needs two more cycles to drop ``ctx_busy``.
 
 The target ``real`` runs the same bench with ``sqrd_lane`` in place of the
 stand-ins. It uses one swap round, because the lane's program ROM holds

@@ -38,7 +38,7 @@ Units
      - CORDIC pipeline, register file, sequencer and program ROM
    * - ``sqrd_factor_store``
      - ``rtl/sqrd_factor_store.sv``
-     - packing, write queue, write slot, thirteen macros
+     - packing, fixed-turn write, thirteen macros
    * - ``sqrd_read_port``
      - ``rtl/sqrd_read_port.sv``
      - detector address pipeline, one-hot select, read bus, output register
@@ -136,12 +136,13 @@ Factor store and read port
 --------------------------
 
 ``sqrd_factor_store`` takes ``done_*`` of every lane, packs the word (see
-the packed word in the specification), queues it, and writes it to macro
-``addr[11:8]`` at row ``addr[7:0]`` in the write cycle of the next turn
-slot. It reports each write to the scheduler by ``wr_done`` with
-``wr_done_sym`` (tag bit 23). It exports ``wr_block`` to the read port: high
-in the cycle whose accepted read would meet a scheduled write in the macro
-access cycle. ``sqrd_read_port`` owns ``det_addr_ready`` and the four-stage
+the packed word in the specification) and writes it to macro ``addr[11:8]``
+at row ``addr[7:0]`` in its slot's turn of the next round, as named by
+``write_turn``, ``write_slot`` and ``write_expected`` from the scheduler. It
+reports each write to the scheduler by ``wr_done`` with ``wr_done_sym`` (tag
+bit 23). It exports ``wr_block`` to the read port, high in the cycle before
+the one whose accepted read would meet the write in the macro access cycle.
+``sqrd_read_port`` owns ``det_addr_ready`` and the four-stage
 read pipeline; it reaches the macros' read side through the factor store
 (``rd_ce[12:0]``, ``rd_addr[7:0]``, ``rd_data[12:0][255:0]``).
 

@@ -415,9 +415,12 @@ a slot's previous loop has closed when its next tone starts.
 Factor store and read path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When a loop closes, the factor store takes R from the lane, packs it and
-queues the word. Writes go to the macros at a fixed cycle of every turn and
-take priority over reads. The detector read is a four-stage pipeline:
+When a loop closes, the lane holds the result. The factor store takes it in
+turn cycle 21 of the tone's slot's turn in the next round, packs it and
+writes it to its macro in turn cycle 23, so every tone is written a fixed
+time after its start. A turn whose slot has no tone in flight writes
+nothing. Writes take priority over reads. The detector read is a four-stage
+pipeline:
 
 1. ``det_addr`` is registered at the east port when ``det_addr_valid`` and
    ``det_addr_ready`` are both high;
@@ -429,9 +432,11 @@ take priority over reads. The detector read is a four-stage pipeline:
 
 The read latency is four cycles: an address accepted in cycle ``c`` has its
 data valid in cycle ``c + 4``. ``det_addr_ready`` comes from a register. It
-is low in the one cycle of each turn whose read would share the access cycle
-of a scheduled write, whatever the address, so the detector loses at most
-one cycle in 32. A read returns the word as it stands in its access cycle.
+is low in the one cycle of a turn whose read would share the access cycle
+of that turn's write (turn cycle 21), whatever the address, and stays high
+in turns without a write, so the detector loses at most one cycle in 32. A
+read returns the word as it stands in its access cycle, so a read accepted
+after the blocked cycle returns the new word.
 An address of 3,276 or more returns zero with ``det_data_err`` high.
 
 Clocks, resets and modes
@@ -474,7 +479,7 @@ Test-Logic-Reset with ``tck`` stopped.
      - Effect when asserted alone
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - core state cleared: ingest, slots, lanes, write queue, read pipeline,
+     - core state cleared: ingest, slots, lanes, write pipeline, read pipeline,
        MBIST controller and results; macro contents are kept; ingest then
        discards beats until one with ``s_axis_tuser``; the configuration is
        pulled again 32 cycles after release

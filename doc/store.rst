@@ -2,8 +2,9 @@ Factor store and read path
 ==========================
 
 The factor store takes each finished R from the lanes, packs it into the
-256-bit word of the specification, queues it and writes it to one of
-thirteen 256x256 macros at a fixed cycle of every 32-cycle turn. The
+256-bit word of the specification and writes it to one of thirteen 256x256
+macros at a fixed cycle of its slot's turn, one round after the tone
+started. The
 detector read port owns ``det_addr_ready`` and a four-stage read pipeline
 that reaches the same macros. Both run on ``clk`` with the synchronous
 reset from the core's reset synchronizer. Every SRAM, clock gate and
@@ -13,12 +14,50 @@ end of these notes.
 Write path
 ----------
 
-A lane holds ``done_valid`` with its result until ``done_ready``. The store
-takes one result per cycle, lowest lane first, into a capture register
-whenever the capture register is empty or moves into the queue in the same
-cycle. Results arrive about once per turn on average, so the fixed priority
-cannot hold a lane off for long. The next cycle packs the captured R and
-pushes the word into the write queue.
+The scheduler names the slot of every turn to the store. In turn cycle 20
+it raises ``write_turn`` for one cycle with ``write_slot`` (the slot whose
+turn it is) and ``write_expected``, which is high when that slot started a
+tone in its turn of the previous round. The store then takes that tone's
+result from lane ``slot mod LANES``, context ``slot / LANES``, and writes
+it. There is no queue, so a word's write cycle does not depend on its loop
+length or on other slots, and every tone completes exactly one round after
+its start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Turn cycle
+     - Event
+   * - 20
+     - ``write_turn``, ``write_slot``, ``write_expected`` from the scheduler;
+       ``wr_block`` is high when ``write_expected`` is
+   * - 21
+     - ``det_addr_ready`` is low (the blocked cycle); ``done_ready`` to the
+       slot's lane, and the result is loaded into the capture register
+   * - 22
+     - the captured R is packed and loaded into the write register, with
+       the row and the one-hot macro select
+   * - 23
+     - ``ce``, ``we``, address and data of the written macro are at its
+       pins, and the access edge closes the cycle; ``ev_singular`` and
+       ``ev_saturated`` pulse for a word with that bit set
+   * - 24
+     - ``wr_done`` is high for one cycle, with ``wr_done_sym`` (tag bit 23)
+
+The result is taken in cycle 21, so the lane's ``ctx_busy`` is low in cycle
+22, when the scheduler samples it for the slot's next admission. The loop
+must therefore close early enough for ``done_valid`` to be high in cycle 21.
+This is the same bound as the scheduler's 378 cycles from the last row
+load (see the control plane notes).
+
+The store takes the result only if ``done_valid`` is high and ``done_ctx``
+names the expected context. The assertion ``result_in_turn`` fires
+otherwise. A lane holds one result on ``done_*`` until it is taken, so the
+results of one lane must close in the order their tones started. Tones on
+one lane start ``LANES`` turns apart (128 cycles with four lanes), and a
+loop varies by less than that (250 to 342 cycles in the lane notes), so
+this holds. When ``write_expected`` is low nothing is written and
+``det_addr_ready`` stays high.
 
 - Packing follows the packed word of the specification. Each value is
   computed as ``((w >>> (5 - r_shift)) + 1) >>> 1``, which equals
@@ -27,50 +66,11 @@ pushes the word into the write queue.
 - ``saturated`` is the lane's status bit ORed with any clamp in packing.
   ``singular``, ``full``, ``perm`` and ``r_shift`` come from the status and
   the tag.
-- ``ev_singular`` and ``ev_saturated`` pulse for one cycle after the push of
-  a word with that bit set.
 
-The queue holds four entries of 266 bits (the symbol bit, the 12-bit
-address and bits 252:0 of the word, bits 255:253 being always zero). It
-absorbs the spread of loop lengths. An incremental tone without swaps
-closes after about 190 cycles and one with two swap rounds after about
-300, so closings of tones started in neighbouring turns can bunch up to
-about four in one turn. The capture register and the result that each lane
-holds add one more level of buffering. A lane that is held off keeps its
-context busy, which delays that slot's next load, so the sustained run's
-``tone_cycles`` figure is the measure of whether four entries are enough.
-
-Each queue entry and the capture register load through their own
-``sqrd_clock_gate``.
-
-Write slot
-~~~~~~~~~~
-
-A free-running 5-bit turn counter starts at zero when reset is released.
-The write of a turn is decided in phase 0 and reaches the macro pins in
-phase 3.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Phase
-     - Event
-   * - 0
-     - if the queue holds a word, the write is scheduled and ``wr_block`` is
-       high
-   * - 1
-     - ``det_addr_ready`` is low (the blocked cycle)
-   * - 2
-     - the write select and row are registered at the end of the cycle
-   * - 3
-     - ``ce``, ``we``, address and data of the written macro are at its
-       pins, and the access edge closes the cycle; the queue head is popped
-   * - 4
-     - ``wr_done`` is high for one cycle, with ``wr_done_sym`` (tag bit 23)
-
-A word pushed after phase 0 waits for the next turn. The address bus to the
-macros is shared: it carries the write row in phase 3 and the read row in
-every other cycle. The write data bus is driven from the queue head.
+The capture register and the write register load through their own
+``sqrd_clock_gate``. The address bus to the macros is shared. It carries
+the write row in cycle 23 and the read row in every other cycle. The write
+data bus is driven from the write register.
 
 Ready rule
 ~~~~~~~~~~
@@ -78,12 +78,12 @@ Ready rule
 ``det_addr_ready`` is a register, loaded with
 ``!wr_block && !mbist_active`` and cleared in reset. It is therefore low:
 
-- in exactly one cycle of a turn in which a write is scheduled (phase 1),
-  and in no cycle of a turn without one;
+- in turn cycle 21 of a turn whose slot has a tone in flight, and in no
+  cycle of a turn without one;
 - in every cycle that follows a cycle with ``mbist_active`` high;
 - during reset and in the first cycle after the release edge.
 
-A read accepted in phase 1 would reach its macro on the write's access
+A read accepted in cycle 21 would reach its macro on the write's access
 edge. Blocking that cycle whatever the address keeps ``det_addr`` off the
 ready path, so the detector loses at most one cycle in 32. Note that
 ``wr_block`` is high one cycle before the blocked cycle, because the read
@@ -119,8 +119,8 @@ The select is decoded from ``det_addr[11:8]`` only for addresses below
 ``det_data_err`` is set. Only the selected macro sees ``ce`` for a read.
 
 A read returns the word as it stands at its access edge. With the write in
-phase 3, a read accepted in phase 0 returns the old word and one accepted
-in phase 2 returns the new one. ``wr_done`` is high after the write's
+turn cycle 23, a read accepted in cycle 20 returns the old word and one
+accepted in cycle 22 returns the new one. ``wr_done`` is high after the write's
 access edge, so any read accepted from then on, including every read after
 ``det_symbol_done``, returns the written word.
 
@@ -243,7 +243,7 @@ The controller must keep to these rules:
 - release ``bist_sel`` no later than the cycle in which ``mbist_active``
   falls;
 - read the fail flags no earlier than three cycles after the last read;
-- start only with the write queue empty (every tone written), because a
+- start only with no tone in flight (every tone written), because a
   functional write while ``bist_sel`` is high would be lost.
 
 Simulation models
@@ -288,7 +288,7 @@ four-state Icarus run) add ``tb/models/ICGx1_ASAP7_75t_R.sv``.
 Ports
 -----
 
-``sqrd_factor_store`` has parameters ``LANES`` (4) and ``QUEUE_DEPTH`` (4).
+``sqrd_factor_store`` has the parameter ``LANES`` (4).
 
 .. list-table::
    :header-rows: 1
@@ -305,6 +305,9 @@ Ports
    * - ``done_ready[LANES-1:0]``
      - out
      - the result is taken this cycle (at most one lane)
+   * - ``done_ctx[LANES-1:0][1:0]``
+     - in
+     - context of the held result
    * - ``done_tag[LANES-1:0][23:0]``
      - in
      - ``{sym, full, r_shift, perm, addr}``
@@ -314,6 +317,10 @@ Ports
    * - ``done_r[LANES-1:0][351:0]``
      - in
      - sixteen 22-bit lane words
+   * - ``write_turn``, ``write_slot[3:0]``, ``write_expected``
+     - in
+     - from the scheduler in turn cycle 20: the turn's slot, and whether it
+       has a tone in flight
    * - ``wr_done``, ``wr_done_sym``
      - out
      - a word was written, and its symbol bit
@@ -371,9 +378,12 @@ Unit tests
 ----------
 
 ``make -C tests/unit/store`` builds the unit testbench with Verilator and
-runs four tests with three seeds each. The bench drives the lanes, the
-detector port and the BIST bus, packs every result again with its own
-arithmetic and keeps a model of the macro contents.
+runs four tests with three seeds each. The bench plays the scheduler and
+the lanes: a tone offered to a slot starts in that slot's next turn, its
+result shows on the slot's lane after a random loop of 250 to 377 cycles
+from the start, and the bench drives ``write_turn`` in cycle 20 of every
+turn. It also drives the detector port and the BIST bus, packs every result
+again with its own arithmetic and keeps a model of the macro contents.
 
 .. list-table::
    :header-rows: 1
@@ -381,11 +391,12 @@ arithmetic and keeps a model of the macro contents.
    * - Test
      - What it checks
    * - ``traffic``
-     - 312 results to addresses over every macro (0, 3072 and 3275 among
-       them) under random reads, every word read back, a burst that fills
-       the queue and holds lanes off, latency 4 on every read,
-       ``det_addr_ready`` low exactly three cycles before each
-       ``wr_done`` and never otherwise, out-of-range reads
+     - 300 results to random slots and addresses over every macro (0, 3072
+       and 3275 among them) under random reads, then every slot busy for
+       two rounds at the longest and the shortest loop (writes exactly 32
+       cycles apart), then three slots in use (idle turns write nothing and
+       keep ``det_addr_ready`` high); every word read back, latency 4 on
+       every read
    * - ``order``
      - a word read every cycle around its second write: the old word
        before the blocked cycle, the new one after it
@@ -400,5 +411,10 @@ arithmetic and keeps a model of the macro contents.
        alone, the flag three cycles after the read, clears, and function
        afterwards
 
-Every test also checks that ``det_data`` holds between results and that no
-output moves in reset.
+Every test also checks that ``done_ready`` goes only to the lane of the
+turn's slot, one cycle after ``write_turn``, and only for the expected
+context; that ``wr_done`` comes in turn cycle 24, three cycles after the
+take; that ``det_addr_ready`` is low exactly three cycles before each
+``wr_done`` and never otherwise; that the event pulses match the written
+word; that ``det_data`` holds between results and that no output moves in
+reset.

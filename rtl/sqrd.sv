@@ -305,6 +305,9 @@ module sqrd #(
   logic [3*MAX_SWAP_ROUNDS-1:0] start_swaps;
   logic [23:0]                  start_tag;
   logic [LANES*CONTEXTS-1:0]    ctx_busy;
+  logic                         write_turn;
+  logic [3:0]                   write_slot;
+  logic                         write_expected;
   logic                         wr_done;
   logic                         wr_done_sym;
 
@@ -346,6 +349,9 @@ module sqrd #(
     .start_swaps          (start_swaps),
     .start_tag            (start_tag),
     .ctx_busy             (ctx_busy),
+    .write_turn           (write_turn),
+    .write_slot           (write_slot),
+    .write_expected       (write_expected),
     .wr_done              (wr_done),
     .wr_done_sym          (wr_done_sym),
     .det_symbol_done      (det_symbol_done),
@@ -399,29 +405,33 @@ module sqrd #(
   sqrd_factor_store #(
     .LANES (LANES)
   ) u_factor_store (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .cg_test      (cg_test),
-    .done_valid   (done_valid),
-    .done_ready   (done_ready),
-    .done_tag     (done_tag),
-    .done_status  (done_status),
-    .done_r       (done_r),
-    .wr_done      (wr_done),
-    .wr_done_sym  (wr_done_sym),
-    .ev_singular  (ev_singular),
-    .ev_saturated (ev_saturated),
-    .wr_block     (wr_block),
-    .rd_ce        (rd_ce),
-    .rd_addr      (rd_addr),
-    .rd_data      (rd_data),
-    .bist_sel     (bist_sel[12:0]),
-    .bist_valid   (bist_valid),
-    .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
-    .bist_data    (bist_data),
-    .bist_clear   (bist_clear),
-    .bist_fail    (bist_fail[12:0])
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .cg_test        (cg_test),
+    .done_valid     (done_valid),
+    .done_ready     (done_ready),
+    .done_ctx       (done_ctx),
+    .done_tag       (done_tag),
+    .done_status    (done_status),
+    .done_r         (done_r),
+    .write_turn     (write_turn),
+    .write_slot     (write_slot),
+    .write_expected (write_expected),
+    .wr_done        (wr_done),
+    .wr_done_sym    (wr_done_sym),
+    .ev_singular    (ev_singular),
+    .ev_saturated   (ev_saturated),
+    .wr_block       (wr_block),
+    .rd_ce          (rd_ce),
+    .rd_addr        (rd_addr),
+    .rd_data        (rd_data),
+    .bist_sel       (bist_sel[12:0]),
+    .bist_valid     (bist_valid),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_data      (bist_data),
+    .bist_clear     (bist_clear),
+    .bist_fail      (bist_fail[12:0])
   );
 
   sqrd_read_port u_read_port (

@@ -1,7 +1,7 @@
 // Factor store: packs finished R words, queues them and writes them to the thirteen macros.
+// Factor store: packs each finished R and writes it to the thirteen macros in its slot's turn.
 module sqrd_factor_store #(
-  parameter int LANES       = 4,
-  parameter int QUEUE_DEPTH = 4
+  parameter int LANES = 4
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -10,11 +10,15 @@ module sqrd_factor_store #(
   // LANE RESULTS
   input  logic [LANES-1:0]        done_valid,
   output logic [LANES-1:0]        done_ready,
+  input  logic [LANES-1:0][1:0]   done_ctx,
   input  logic [LANES-1:0][23:0]  done_tag,      // {sym, full, r_shift, perm, addr}
   input  logic [LANES-1:0][1:0]   done_status,   // {saturated, singular}
   input  logic [LANES-1:0][351:0] done_r,
 
   // SCHEDULER AND STATUS
+  input  logic                    write_turn,
+  input  logic [3:0]              write_slot,
+  input  logic                    write_expected,
   output logic                    wr_done,
   output logic                    wr_done_sym,
   output logic                    ev_singular,
@@ -36,29 +40,41 @@ module sqrd_factor_store #(
   output logic [12:0]             bist_fail
 );
 
-  localparam int POINTER_WIDTH = $clog2(QUEUE_DEPTH);
-  localparam int ENTRY_WIDTH   = 266;   // sym, addr and word bits 252:0
+  localparam int SLOTS = 12;
 
-  // Writes reach the macros once per turn. The decision is taken in
-  // DECIDE_PHASE so that the read port can drop det_addr_ready for the one
-  // read whose access edge would fall on the write's access edge.
-  localparam logic [4:0] DECIDE_PHASE = 5'd0;
-  localparam logic [4:0] ACCESS_PHASE = 5'd3;
+  // TAKE STAGE
+  // The turn's slot is decoded to its lane and context, and the result is
+  // taken in the next cycle. The read port drops det_addr_ready from the
+  // same wr_block cycle, so the blocked read is the one that would meet the
+  // write two cycles after the take.
+  logic             take_valid;
+  logic [LANES-1:0] take_lane;
+  logic [1:0]       take_ctx;
+  logic [LANES-1:0] grant;
+  logic [23:0]      grant_tag;
+  logic [1:0]       grant_status;
+  logic [351:0]     grant_r;
 
-  // LANE ARBITER
-  logic                 capture_valid;
-  logic                 capture_free;
-  logic                 push;
-  logic [LANES-1:0]     grant;
-  logic [23:0]          grant_tag;
-  logic [1:0]           grant_status;
-  logic [351:0]         grant_r;
+  assign wr_block = write_turn && write_expected;
 
-  assign capture_free = !capture_valid || push;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= write_turn && write_expected;
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (write_slot == 4'(s)) begin
+        take_lane <= LANES'(1) << (s % LANES);
+        take_ctx  <= 2'(s / LANES);
+      end
+    end
+  end
 
-  // Lowest lane first. Results arrive at most about once per turn, so a
-  // fixed priority cannot hold a lane off for long.
-  assign grant      = capture_free ? (done_valid & ~(done_valid - LANES'(1))) : '0;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
+    assign grant[lane] = take_valid && take_lane[lane] && done_valid[lane] && done_ctx[lane] == take_ctx;
+  end
+
   assign done_ready = grant;
 
   always_comb begin
@@ -73,6 +89,7 @@ module sqrd_factor_store #(
   end
 
   // CAPTURE REGISTER
+  logic         capture_valid;
   logic         capture_clk;
   logic [23:0]  capture_tag;
   logic [1:0]   capture_status;
@@ -81,10 +98,8 @@ module sqrd_factor_store #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-    end else if (|grant) begin
-      capture_valid <= 1'b1;
-    end else if (push) begin
-      capture_valid <= 1'b0;
+    end else begin
+      capture_valid <= |grant;
     end
   end
 
@@ -141,102 +156,43 @@ module sqrd_factor_store #(
       ev_singular  <= 1'b0;
       ev_saturated <= 1'b0;
     end else begin
-      ev_singular  <= push & packed_word[251];
-      ev_saturated <= push & packed_word[252];
+      ev_singular  <= capture_valid & packed_word[251];
+      ev_saturated <= capture_valid & packed_word[252];
     end
   end
 
-  // WRITE QUEUE
-  logic [POINTER_WIDTH-1:0]              head;
-  logic [POINTER_WIDTH-1:0]              tail;
-  logic [POINTER_WIDTH:0]                queue_count;
-  logic                                  pop;
-  logic [ENTRY_WIDTH-1:0]                new_entry;
-  logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] entry_data;
-  logic [ENTRY_WIDTH-1:0]                head_entry;
-  logic                                  head_sym;
-  logic [11:0]                           head_addr;
-  logic [255:0]                          head_word;
-
-  assign push      = capture_valid && (queue_count != (POINTER_WIDTH+1)'(QUEUE_DEPTH));
-  assign new_entry = {capture_tag[23], capture_tag[11:0], packed_word};
-
-  for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
-    logic                   entry_clk;
-    logic [ENTRY_WIDTH-1:0] stored;
-
-    sqrd_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (push && tail == POINTER_WIDTH'(e)),
-      .test_enable (cg_test),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      stored <= new_entry;
-    end
-
-    assign entry_data[e] = stored;
-  end
+  // WRITE REGISTER
+  logic         write_active;
+  logic [12:0]  write_select;
+  logic         write_clk;
+  logic         write_sym;
+  logic [7:0]   write_row;
+  logic [252:0] write_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head        <= '0;
-      tail        <= '0;
-      queue_count <= '0;
+      write_active <= 1'b0;
+      write_select <= '0;
     end else begin
-      if (push) begin
-        tail <= (tail == POINTER_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : tail + 1'b1;
-      end
-      if (pop) begin
-        head <= (head == POINTER_WIDTH'(QUEUE_DEPTH - 1)) ? '0 : head + 1'b1;
-      end
-      if (push && !pop) begin
-        queue_count <= queue_count + 1'b1;
-      end else if (pop && !push) begin
-        queue_count <= queue_count - 1'b1;
-      end
-    end
-  end
-
-  assign head_entry = entry_data[head];
-  assign head_sym   = head_entry[265];
-  assign head_addr  = head_entry[264:253];
-  assign head_word  = {3'b000, head_entry[252:0]};
-
-  // WRITE SLOT
-  logic [4:0]  turn_phase;
-  logic        write_scheduled;
-  logic        write_active;
-  logic [12:0] write_select;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      turn_phase <= '0;
-    end else begin
-      turn_phase <= turn_phase + 1'b1;
-    end
-  end
-
-  assign wr_block = (turn_phase == DECIDE_PHASE) && (queue_count != '0);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_scheduled <= 1'b0;
-      write_active    <= 1'b0;
-      write_select    <= '0;
-    end else begin
-      if (turn_phase == DECIDE_PHASE) begin
-        write_scheduled <= queue_count != '0;
-      end
-      write_active <= write_scheduled && (turn_phase == ACCESS_PHASE - 5'd1);
+      write_active <= capture_valid;
       for (int m = 0; m < 13; m++) begin
-        write_select[m] <= write_scheduled && (turn_phase == ACCESS_PHASE - 5'd1) && (head_addr[11:8] == 4'(m));
+        write_select[m] <= capture_valid && (capture_tag[11:8] == 4'(m));
       end
     end
   end
 
-  assign pop = write_active;
+  sqrd_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (capture_valid),
+    .test_enable (cg_test),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_sym  <= capture_tag[23];
+    write_row  <= capture_tag[7:0];
+    write_word <= packed_word;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -244,14 +200,14 @@ module sqrd_factor_store #(
       wr_done_sym <= 1'b0;
     end else begin
       wr_done     <= write_active;
-      wr_done_sym <= write_active && head_sym;
+      wr_done_sym <= write_active && write_sym;
     end
   end
 
   // MACROS
   logic [7:0] macro_addr;
 
-  assign macro_addr = write_active ? head_addr[7:0] : rd_addr;
+  assign macro_addr = write_active ? write_row : rd_addr;
 
   for (genvar m = 0; m < 13; m++) begin : g_macro
     sqrd_sram_256x256 u_sram (
@@ -260,7 +216,7 @@ module sqrd_factor_store #(
       .ce         (rd_ce[m] | write_select[m]),
       .we         (write_select[m]),
       .addr       (macro_addr),
-      .wdata      (head_word),
+      .wdata      ({3'b000, write_word}),
       .rdata      (rd_data[m]),
       .bist_sel   (bist_sel[m]),
       .bist_valid (bist_valid),
@@ -276,6 +232,10 @@ module sqrd_factor_store #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       read_meets_write : assert (!(write_active && (|rd_ce)));
+    end
+    if (rst_n && take_valid) begin
+      result_in_turn : assert (|grant)
+        else $error("factor store: no result of context %0d on lane mask %b in its write turn", take_ctx, take_lane);
     end
   end
 

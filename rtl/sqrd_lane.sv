@@ -90,6 +90,7 @@ module sqrd_lane
     .CONTEXTS (CONTEXTS)
   ) u_regfile (
     .clk         (clk),
+    .rst_n       (rst_n),
     .cg_test     (cg_test),
     .load_valid  (load_valid),
     .load_ctx    (load_ctx),

@@ -6,6 +6,7 @@ module sqrd_lane_regfile
   parameter int CONTEXTS = 3
 ) (
   input  logic                    clk,
+  input  logic                    rst_n,           // port check only
   input  logic                    cg_test,
   // row loads
   input  logic                    load_valid,
@@ -135,7 +136,7 @@ module sqrd_lane_regfile
 
   // PORT CHECK
   always_ff @(posedge clk) begin
-    if (write_valid) begin
+    if (rst_n && write_valid) begin
       assert (write_dx < ADDRESS_BITS'(CONTEXT_WORDS) && X_DESTINATIONS[write_dx[5:0]])
         else $error("writeback of x to word %0d, which has no x write path", write_dx);
       assert (write_dy < ADDRESS_BITS'(CONTEXT_WORDS) && Y_DESTINATIONS[write_dy[5:0]])

@@ -41,6 +41,9 @@ module sqrd_sched #(
   output logic [23:0]                  start_tag,
   input  logic [LANES*CONTEXTS-1:0]    ctx_busy,
 
+  output logic                         write_turn,
+  output logic [3:0]                   write_slot,
+  output logic                         write_expected,  // the slot has a tone in flight
   input  logic                         wr_done,
   input  logic                         wr_done_sym,
 
@@ -62,6 +65,10 @@ module sqrd_sched #(
   localparam logic [4:0] ADMIT    = 5'd23;
   localparam logic [4:0] LOAD_ROW = 5'd24;     // rows 0 to 3 leave for the lane in 24 to 27
   localparam logic [4:0] START    = 5'd28;
+
+  // The factor store takes the slot's result in the cycle after WRITE_TURN,
+  // so ctx_busy has fallen by the time it is sampled for admission.
+  localparam logic [4:0] WRITE_TURN = 5'd20;
 
   logic [4:0] cycle;
   logic [3:0] turn;
@@ -403,6 +410,35 @@ module sqrd_sched #(
       start_swaps <= sort_swaps;
       start_tag   <= {tone.sym, sort_full, tone.r_shift, perm_new, tone.addr};
     end
+  end
+
+  // WRITE TURN
+  // A tone started in turn s of one round is written in turn s of the next.
+  logic [SLOTS-1:0] in_flight;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || mbist_clear) begin
+      in_flight <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (admitted && cycle == START && tone_slot == 4'(s)) begin
+          in_flight[s] <= 1'b1;
+        end else if (write_turn && write_slot == 4'(s)) begin
+          in_flight[s] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_turn     <= 1'b0;
+      write_expected <= 1'b0;
+    end else begin
+      write_turn     <= cycle == WRITE_TURN - 5'd1;
+      write_expected <= cycle == WRITE_TURN - 5'd1 && in_flight[turn];
+    end
+    write_slot <= turn;
   end
 
   // SYMBOL COMPLETION

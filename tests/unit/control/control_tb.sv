@@ -105,6 +105,9 @@ module control_tb #(
   logic [3*MAX_SWAP_ROUNDS-1:0] start_swaps;
   logic [23:0]               start_tag;
   logic [LANES*CONTEXTS-1:0] ctx_busy;
+  logic                      write_turn;
+  logic [3:0]                write_slot;
+  logic                      write_expected;
   logic                      wr_done;
   logic                      wr_done_sym;
   logic                      det_symbol_done;
@@ -207,6 +210,9 @@ module control_tb #(
     .start_swaps          (start_swaps),
     .start_tag            (start_tag),
     .ctx_busy             (ctx_busy),
+    .write_turn           (write_turn),
+    .write_slot           (write_slot),
+    .write_expected       (write_expected),
     .wr_done              (wr_done),
     .wr_done_sym          (wr_done_sym),
     .det_symbol_done      (det_symbol_done),
@@ -275,16 +281,22 @@ module control_tb #(
   end
 
   // FACTOR STORE STAND-IN
-  // Takes one result a cycle, lowest lane first, and writes one word a turn.
+  // Takes the result of the turn's slot in the cycle after write_turn and
+  // reports the write three cycles later, as the factor store does.
   logic [23:0] store_queue [$];
   int          written [int];
+  logic        take_valid = 1'b0;
+  int          take_slot;
+
+  always_ff @(posedge clk) begin
+    take_valid <= rst_n && write_turn && write_expected;
+    take_slot  <= int'(write_slot);
+  end
 
   always_comb begin
     done_ready = '0;
-    for (int l = LANES - 1; l >= 0; l--) begin
-      if (done_valid[l]) begin
-        done_ready = LANES'(1) << l;
-      end
+    if (take_valid && done_valid[take_slot % LANES] && int'(done_ctx[take_slot % LANES]) == take_slot / LANES) begin
+      done_ready[take_slot % LANES] = 1'b1;
     end
   end
 
@@ -371,6 +383,9 @@ module control_tb #(
   int           started [int];
   longint       phase_of_slot [12];
   longint       last_start_of_slot [12];
+  bit           slot_in_flight [12];
+  longint       slot_start [12];
+  longint       write_due [$];
   int           starts;
   int           full_starts;
   int           swap_starts;
@@ -551,6 +566,8 @@ module control_tb #(
         else $error("tb: slot %0d started twice within a round", slot);
     end
     last_start_of_slot[slot] = cycle;
+    slot_in_flight[slot]     = 1'b1;
+    slot_start[slot]         = cycle;
     if (starts == 0) begin
       first_start = cycle;
     end
@@ -583,6 +600,7 @@ module control_tb #(
     expected_data.delete();
     symbol_done_pending.delete();
     store_queue.delete();
+    write_due.delete();
     aligned             = 1'b0;
     in_symbol           = 1'b0;
     pull_open           = 0;
@@ -593,6 +611,7 @@ module control_tb #(
     for (int s = 0; s < 12; s++) begin
       phase_of_slot[s]      = -1;
       last_start_of_slot[s] = -1;
+      slot_in_flight[s]     = 1'b0;
     end
     loads.delete();
     next_config = current_symbol + 1 < symbol_count ? current_symbol + 1 : current_symbol;
@@ -693,16 +712,43 @@ module control_tb #(
       end
 
       // Factor store stand-in
+      // start_valid is at turn cycle 29 and write_turn at cycle 20 of the
+      // slot's next turn, 375 cycles later.
+      if (write_turn) begin
+        if (phase_of_slot[0] >= 0) begin
+          assert (int'(write_slot) < 12
+                  && (cycle - phase_of_slot[0]) % ROUND == (TURN * int'(write_slot) + ROUND - 9) % ROUND)
+            else $error("tb: write turn of slot %0d in cycle %0d of the round", write_slot,
+                        (cycle - phase_of_slot[0]) % ROUND);
+        end
+        assert (write_expected == slot_in_flight[write_slot])
+          else $error("tb: write_expected %b for slot %0d, tone in flight %b", write_expected, write_slot,
+                      slot_in_flight[write_slot]);
+        if (slot_in_flight[write_slot]) begin
+          assert (cycle - slot_start[write_slot] == ROUND - 9)
+            else $error("tb: slot %0d written %0d cycles after its start", write_slot, cycle - slot_start[write_slot]);
+        end
+        slot_in_flight[write_slot] = 1'b0;
+      end else begin
+        assert (!write_expected)
+          else $error("tb: write_expected without write_turn");
+      end
+      if (take_valid) begin
+        assert (done_ready != '0)
+          else $error("tb: slot %0d has no result in its write turn", take_slot);
+      end
       for (int l = 0; l < LANES; l++) begin
         if (done_ready[l]) begin
           store_queue.push_back(done_tag[l]);
+          write_due.push_back(cycle + 3);
         end
       end
-      if (cycle % TURN == 7 && store_queue.size() > 0) begin
+      if (write_due.size() > 0 && write_due[0] == cycle + 1) begin
         wr_done     <= 1'b1;
         wr_done_sym <= store_queue[0][23];
         note_written(store_queue[0]);
         void'(store_queue.pop_front());
+        void'(write_due.pop_front());
       end
 
       // Symbol completion
@@ -748,8 +794,8 @@ module control_tb #(
     if (!$value$plusargs("gap=%d", gap_percent)) gap_percent = 10;
     if (!$value$plusargs("reset_beat=%d", reset_beat)) reset_beat = -1;
     if (!$value$plusargs("mbist_symbol=%d", mbist_symbol)) mbist_symbol = -1;
-    if (!$value$plusargs("latency_min=%d", latency_min)) latency_min = 100;
-    if (!$value$plusargs("latency_max=%d", latency_max)) latency_max = 360;
+    if (!$value$plusargs("latency_min=%d", latency_min)) latency_min = 250;
+    if (!$value$plusargs("latency_max=%d", latency_max)) latency_max = 370;
     void'($urandom(seed));
     if (!$value$plusargs("cases=%s", folder)) folder = "build/control/cases";
     folder = {folder, "/", case_name, "/"};
@@ -785,6 +831,7 @@ module control_tb #(
     for (int s = 0; s < 12; s++) begin
       phase_of_slot[s]      = -1;
       last_start_of_slot[s] = -1;
+      slot_in_flight[s]     = 1'b0;
     end
     reset_count = 16;
 

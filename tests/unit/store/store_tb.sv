@@ -2,8 +2,14 @@
 module store_tb;
 
   localparam int LANES      = 4;
+  localparam int SLOTS      = 12;
   localparam int BAND_WORDS = 3276;
   localparam int LATENCY    = 4;
+  localparam int TURN       = 32;
+  localparam int WRITE_TURN = 20;      // write_turn cycle, as the scheduler drives it
+  localparam int START      = 28;      // tone start cycle of a turn
+  localparam int LOOP_MIN   = 250;
+  localparam int LOOP_MAX   = 377;     // start to the take cycle of the next round
 
   // CLOCK AND RESET
   real  period_ns = 1.01725;
@@ -20,9 +26,13 @@ module store_tb;
   // DEVICE
   logic [LANES-1:0]         done_valid = '0;
   logic [LANES-1:0]         done_ready;
+  logic [LANES-1:0][1:0]    done_ctx = '0;
   logic [LANES-1:0][23:0]   done_tag = '0;
   logic [LANES-1:0][1:0]    done_status = '0;
   logic [LANES-1:0][351:0]  done_r = '0;
+  logic                     write_turn = 1'b0;
+  logic [3:0]               write_slot = '0;
+  logic                     write_expected = 1'b0;
   logic                     wr_done;
   logic                     wr_done_sym;
   logic                     ev_singular;
@@ -52,10 +62,14 @@ module store_tb;
     .rst_n        (rst_n),
     .cg_test      (cg_test),
     .done_valid   (done_valid),
-    .done_ready   (done_ready),
-    .done_tag     (done_tag),
-    .done_status  (done_status),
-    .done_r       (done_r),
+    .done_ready     (done_ready),
+    .done_ctx       (done_ctx),
+    .done_tag       (done_tag),
+    .done_status    (done_status),
+    .done_r         (done_r),
+    .write_turn     (write_turn),
+    .write_slot     (write_slot),
+    .write_expected (write_expected),
     .wr_done      (wr_done),
     .wr_done_sym  (wr_done_sym),
     .ev_singular  (ev_singular),
@@ -166,7 +180,7 @@ module store_tb;
   endfunction
 
   // RESULT GENERATOR
-  typedef struct {
+  typedef struct packed {
     logic [23:0]  tag;
     logic [1:0]   status;
     logic [351:0] r;
@@ -193,14 +207,45 @@ module store_tb;
     return result;
   endfunction
 
-  // LANE MODELS
-  result_t lane_queue [LANES][$];
-  result_t accepted [$];     // in store order, not yet confirmed by wr_done
+  // SLOT AND LANE MODELS
+  // The bench plays the scheduler. A tone offered to slot s starts in the
+  // next turn s at cycle START, if the slot is free, and its result shows on
+  // lane s mod LANES after a random loop. The store must take it in turn s
+  // of the next round.
+  // Tones are held in fixed arrays, because this Verilator version loses
+  // the value of pop_front on a queue of structs inside an array of queues.
+  localparam int BACKLOG = 64;
+
+  result_t backlog [SLOTS][BACKLOG];
+  int      backlog_head [SLOTS];
+  int      backlog_count [SLOTS];
+  bit      in_flight [SLOTS];
+  result_t flight_result [SLOTS];
+  int      flight_ready [SLOTS];
+  int      lane_queue [LANES][$];     // slots in start order
+  result_t accepted [$];     // taken, not yet confirmed by wr_done
+  int      take_cycle [$];
   int      results_offered = 0;
   int      results_written = 0;
+  int      turn_phase = 0;
+  int      turn = 0;
+  int      loop_min = LOOP_MIN;
+  int      loop_max = LOOP_MAX;
+  int      due_take_lane = -1;
+  int      expected_take_lane = -1;
+  int      expected_take_ctx = 0;
+  bit      ev_singular_last = 1'b0;
+  bit      ev_saturated_last = 1'b0;
+  int      tones_started = 0;
+  int      idle_turns = 0;
 
-  task automatic offer(int lane, result_t result);
-    lane_queue[lane].push_back(result);
+  task automatic offer(int slot, result_t result);
+    if (backlog_count[slot] == BACKLOG) begin
+      fail($sformatf("backlog of slot %0d full", slot));
+      return;
+    end
+    backlog[slot][(backlog_head[slot] + backlog_count[slot]) % BACKLOG] = result;
+    backlog_count[slot]++;
     results_offered++;
   endtask
 
@@ -282,17 +327,54 @@ module store_tb;
   // Inputs change at the falling edge. The handshakes of a cycle are read
   // a moment later, once the combinational done_ready has settled.
   always @(negedge clk) begin
+    logic [255:0] written_word;
     cycle++;
+
+    // turn counter and scheduler outputs
+    expected_take_lane = due_take_lane;
+    due_take_lane      = -1;
+    if (!rst_n) begin
+      turn_phase = 0;
+      turn       = 0;
+    end else if (turn_phase == TURN - 1) begin
+      turn_phase = 0;
+      turn       = (turn + 1) % SLOTS;
+    end else begin
+      turn_phase++;
+    end
+    write_turn     = rst_n && turn_phase == WRITE_TURN;
+    write_slot     = rst_n ? 4'(turn) : 4'($urandom);
+    write_expected = write_turn ? in_flight[turn] : 1'($urandom);
+    if (write_turn) begin
+      if (in_flight[turn]) begin
+        due_take_lane      = turn % LANES;
+        expected_take_ctx  = turn / LANES;
+        in_flight[turn]    = 1'b0;
+      end else begin
+        idle_turns++;
+      end
+    end
+    if (rst_n && turn_phase == START && !in_flight[turn] && backlog_count[turn] > 0) begin
+      in_flight[turn]     = 1'b1;
+      flight_result[turn] = backlog[turn][backlog_head[turn]];
+      flight_ready[turn]  = cycle + $urandom_range(loop_max, loop_min);
+      backlog_head[turn]  = (backlog_head[turn] + 1) % BACKLOG;
+      backlog_count[turn]--;
+      lane_queue[turn % LANES].push_back(turn);
+      tones_started++;
+    end
 
     // lane outputs
     for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_queue[lane].size() > 0) begin
+      if (lane_queue[lane].size() > 0 && flight_ready[lane_queue[lane][0]] <= cycle) begin
         done_valid[lane]  = 1'b1;
-        done_tag[lane]    = lane_queue[lane][0].tag;
-        done_status[lane] = lane_queue[lane][0].status;
-        done_r[lane]      = lane_queue[lane][0].r;
+        done_ctx[lane]    = 2'(lane_queue[lane][0] / LANES);
+        done_tag[lane]    = flight_result[lane_queue[lane][0]].tag;
+        done_status[lane] = flight_result[lane_queue[lane][0]].status;
+        done_r[lane]      = flight_result[lane_queue[lane][0]].r;
       end else begin
         done_valid[lane]  = 1'b0;
+        done_ctx[lane]    = 2'($urandom);
         done_tag[lane]    = 24'($urandom);
         done_status[lane] = 2'($urandom);
         done_r[lane]      = {11{32'($urandom)}};
@@ -322,6 +404,7 @@ module store_tb;
     #(period_ns / 8.0);
 
     // lane handshakes
+    // Only the lane of the turn's slot is taken, one cycle after write_turn.
     if ($countones(done_ready) > 1) begin
       fail($sformatf("done_ready %b grants more than one lane", done_ready));
     end
@@ -329,22 +412,44 @@ module store_tb;
       if (done_ready[lane] && !done_valid[lane]) begin
         fail($sformatf("done_ready on idle lane %0d", lane));
       end
-      if (done_ready[lane] && done_valid[lane]) begin
-        accepted.push_back(lane_queue[lane].pop_front());
+      if (done_ready[lane] && lane != expected_take_lane) begin
+        fail($sformatf("done_ready on lane %0d outside its slot's write turn", lane));
       end
+      if (done_ready[lane] && done_valid[lane]) begin
+        if (int'(done_ctx[lane]) != expected_take_ctx) begin
+          fail($sformatf("lane %0d context %0d taken in the turn of context %0d", lane, done_ctx[lane], expected_take_ctx));
+        end
+        accepted.push_back(flight_result[lane_queue[lane][0]]);
+        void'(lane_queue[lane].pop_front());
+        take_cycle.push_back(cycle);
+      end
+    end
+    if (expected_take_lane >= 0 && rst_n && done_ready == '0) begin
+      fail($sformatf("lane %0d not taken in its write turn", expected_take_lane));
     end
 
     // writes
     if (wr_done) begin
       if (accepted.size() == 0) begin
-        fail("wr_done without a queued result");
+        fail("wr_done without a taken result");
       end else begin
         if (wr_done_sym !== accepted[0].tag[23]) begin
           fail("wr_done_sym differs from the tag's symbol bit");
         end
-        updates.push_back('{cycle, int'(accepted[0].tag[11:0]),
-                            expected_word(accepted[0].r, accepted[0].tag, accepted[0].status)});
+        if (turn_phase != WRITE_TURN + 4) begin
+          fail($sformatf("wr_done in turn cycle %0d", turn_phase));
+        end
+        if (cycle - take_cycle[0] != 3) begin
+          fail($sformatf("wr_done %0d cycles after the take", cycle - take_cycle[0]));
+        end
+        written_word = expected_word(accepted[0].r, accepted[0].tag, accepted[0].status);
+        if (ev_singular_last != written_word[251] || ev_saturated_last != written_word[252]) begin
+          fail($sformatf("events %b%b before wr_done, word has %b%b", ev_saturated_last, ev_singular_last,
+                         written_word[252], written_word[251]));
+        end
+        updates.push_back('{cycle, int'(accepted[0].tag[11:0]), written_word});
         void'(accepted.pop_front());
+        void'(take_cycle.pop_front());
         results_written++;
       end
       if (!ready_trace.exists(cycle - 3) || ready_trace[cycle - 3] !== 1'b0) begin
@@ -352,7 +457,11 @@ module store_tb;
       end
     end else if (wr_done_sym) begin
       fail("wr_done_sym high without wr_done");
+    end else if (ev_singular_last || ev_saturated_last) begin
+      fail("an event pulse without a write");
     end
+    ev_singular_last  = ev_singular;
+    ev_saturated_last = ev_saturated;
 
     // ready rule
     ready_trace[cycle] = det_addr_ready;
@@ -447,8 +556,18 @@ module store_tb;
     rst_n = 1'b1;
   endtask
 
-  task automatic drain(int limit);
+  // Every offered tone is written within its slot's backlog of rounds, plus
+  // one round to start and one to close.
+  task automatic drain();
+    int limit;
     int waited;
+    limit = 0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (backlog_count[slot] > limit) begin
+        limit = backlog_count[slot];
+      end
+    end
+    limit  = (limit + 3) * SLOTS * TURN;
     waited = 0;
     while ((results_written < results_offered) && waited < limit) begin
       wait_cycles(1);
@@ -461,8 +580,8 @@ module store_tb;
   endtask
 
   task automatic forget_pending();
-    // After a core reset the lanes and the queue are empty. A write cut by
-    // the reset may or may not have reached its macro.
+    // After a core reset the lanes and the scheduler hold no tone. A write
+    // cut by the reset may or may not have reached its macro.
     foreach (accepted[i]) begin
       memory_known[accepted[i].tag[11:0]] = 1'b0;
     end
@@ -473,8 +592,15 @@ module store_tb;
       results_offered -= lane_queue[lane].size();
       lane_queue[lane].delete();
     end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      results_offered   -= backlog_count[slot];
+      backlog_count[slot] = 0;
+      in_flight[slot]     = 1'b0;
+    end
     results_offered -= accepted.size();
     accepted.delete();
+    take_cycle.delete();
+    due_take_lane = -1;
     updates.delete();
     reads_in_flight.delete();
   endtask
@@ -561,34 +687,72 @@ module store_tb;
     addr_pool.push_front(0);
     read_mode = 1;
     for (int n = 0; n < results; n++) begin
-      int lane;
-      lane = $urandom_range(0, LANES - 1);
-      offer(lane, random_result(addr_pool[n % addr_pool.size()]));
+      offer($urandom_range(0, SLOTS - 1), random_result(addr_pool[n % addr_pool.size()]));
       wait_cycles($urandom_range(4, 60));
     end
-    drain(results * 40 + 400);
+    drain();
     read_all_written();
   endtask
 
-  task automatic run_backpressure();
-    // Every lane holds a result and more wait behind them, so done_ready
-    // must hold lanes off while the queue is full.
-    int held_off;
-    for (int n = 0; n < 12; n++) begin
-      offer(n % LANES, random_result(256 * n + n));
-    end
-    held_off = 0;
+  task automatic run_full_rounds();
+    // Every slot has a tone in every turn, once with the longest loop and
+    // once with the shortest, so every lane holds results of all its
+    // contexts in turn. Writes must then come exactly one turn apart.
+    int first_write;
+    int writes;
     read_mode = 1;
-    repeat (40) begin
+    for (int pass = 0; pass < 2; pass++) begin
+      loop_min = (pass == 0) ? LOOP_MAX : LOOP_MIN;
+      loop_max = (pass == 0) ? LOOP_MAX : LOOP_MIN;
       wait_cycles(1);
-      if (done_valid != '0 && done_ready == '0) begin
-        held_off++;
+      while (turn_phase != START - 1 || turn != 0) begin
+        wait_cycles(1);
       end
+      for (int n = 0; n < 2 * SLOTS; n++) begin
+        offer(n % SLOTS, random_result(1000 + 100 * pass + n));
+      end
+      first_write = -1;
+      writes      = 0;
+      while (results_written < results_offered) begin
+        wait_cycles(1);
+        if (wr_done) begin
+          if (first_write < 0) begin
+            first_write = cycle;
+          end else if (cycle - first_write != TURN * writes) begin
+            fail($sformatf("write %0d of a full round came %0d cycles after the first", writes,
+                           cycle - first_write));
+          end
+          writes++;
+        end
+      end
+      wait_cycles(8);
     end
-    if (held_off == 0) begin
-      fail("the queue never held a lane off");
+    loop_min = LOOP_MIN;
+    loop_max = LOOP_MAX;
+    read_all_written();
+  endtask
+
+  task automatic run_idle_turns();
+    // Three slots in use: the other turns must neither write nor drop
+    // det_addr_ready.
+    int idle_before;
+    int blocked_before;
+    int written_before;
+    idle_before    = idle_turns;
+    blocked_before = blocked_cycles;
+    written_before = results_written;
+    read_mode = 1;
+    for (int n = 0; n < 9; n++) begin
+      offer((n % 3) * 5 + (n % 3 == 2 ? 1 : 0), random_result(2000 + n));
     end
-    drain(2000);
+    drain();
+    if (idle_turns == idle_before) begin
+      fail("no idle turn was seen");
+    end
+    if (blocked_cycles - blocked_before != results_written - written_before) begin
+      fail($sformatf("%0d blocked cycles for %0d writes", blocked_cycles - blocked_before,
+                     results_written - written_before));
+    end
     read_all_written();
   endtask
 
@@ -610,26 +774,26 @@ module store_tb;
       second.r[0] = ~second.r[0];
       new_word = expected_word(second.r, second.tag, second.status);
     end
-    offer(0, first);
-    drain(200);
+    offer($urandom_range(0, SLOTS - 1), first);
+    drain();
     fixed_addr = 12'd1234;
     read_mode  = 3;
     wait_cycles(40);
     returned_word.delete();
     returned_cycle.delete();
     start = cycle;
-    offer(1, second);
-    wait_cycles(80);
+    offer($urandom_range(0, SLOTS - 1), second);
+    drain();
     read_mode = 0;
     wait_cycles(LATENCY + 2);
     blocked_at = -1;
-    for (int c = start + 1; c < start + 80 && blocked_at < 0; c++) begin
+    for (int c = start + 1; c < cycle && blocked_at < 0; c++) begin
       if (ready_trace.exists(c) && !ready_trace[c]) begin
         blocked_at = c;
       end
     end
     if (blocked_at < 0) begin
-      fail("no blocked cycle after the second write was queued");
+      fail("no blocked cycle after the second write was offered");
     end
     for (int i = 0; i < returned_word.size(); i++) begin
       if (returned_cycle[i] == blocked_at) begin
@@ -646,13 +810,14 @@ module store_tb;
   endtask
 
   task automatic run_reset();
-    // Reset in mid-traffic, then a read offered in the first cycle after it.
+    // Reset in mid-traffic, with tones waiting, in flight and taken, then a
+    // read offered in the first cycle after it.
     int first_ready;
-    for (int n = 0; n < 10; n++) begin
-      offer(n % LANES, random_result(300 * n + 7));
+    for (int n = 0; n < 24; n++) begin
+      offer(n % SLOTS, random_result(300 * (n % 10) + 7 + n));
     end
     read_mode = 1;
-    wait_cycles($urandom_range(20, 90));
+    wait_cycles($urandom_range(20, 1200));
     rst_n = 1'b0;
     wait_cycles(1);
     forget_pending();
@@ -676,7 +841,7 @@ module store_tb;
     wait_cycles(LATENCY + 2);
     read_mode = 0;
     offer(2, random_result(42));
-    drain(200);
+    drain();
     read_all_written();
   endtask
 
@@ -685,7 +850,7 @@ module store_tb;
     for (int n = 0; n < 4; n++) begin
       offer(n, random_result(800 + n));
     end
-    drain(400);
+    drain();
     wait_cycles(3);
     mbist_active = 1'b1;
     wait_cycles(1);
@@ -816,7 +981,7 @@ module store_tb;
     // function after BIST: the macros hold the last background, and a word
     // written now reads back
     offer(0, random_result(3100));
-    drain(200);
+    drain();
     read_all_written();
   endtask
 
@@ -837,7 +1002,8 @@ module store_tb;
     case (test)
       "traffic": begin
         run_traffic(300);
-        run_backpressure();
+        run_full_rounds();
+        run_idle_turns();
       end
       "order": begin
         run_order();
