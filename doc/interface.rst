@@ -223,12 +223,12 @@ APB registers
 -------------
 
 APB3, 32-bit, byte addresses, no wait state except where stated. A write
-to an undefined address or of an illegal value is ignored and answered with
-``apb_pslverr``; reads of undefined addresses return zero with
-``apb_pslverr``. A write to a read-only register is answered the same
-way. ``BAND`` accepts only a whole 32-bit value from 1 to 273. Other
-registers ignore bits above their fields. An address with ``apb_paddr[1:0]``
-not zero is undefined.
+to an undefined address, to a read-only register (``ID``, ``STATUS``,
+``MBIST_FAIL``, ``SYMBOLS``) or of an illegal value is ignored and answered
+with ``apb_pslverr``. A read of an undefined address returns zero with
+``apb_pslverr``. An address with ``apb_paddr[1:0]`` not zero is undefined.
+Bits above a register's fields are ignored on write and read as zero,
+except in ``BAND``, which refuses any 32-bit value outside 1 to 273.
 
 .. list-table::
    :header-rows: 1
@@ -317,8 +317,8 @@ A rising edge of ``TEST[0]`` requests a run, unless the TAP instruction
 register holds ``MBIST_CTRL``. ``done`` and ``pass`` clear when the request
 reaches the core (within eight ``pclk`` cycles) and the request is then held
 until the engine is idle. A request that arrives during a run is held and
-starts a new run after it. Software waits for ``done``, which is set 25,096
-core cycles after the run starts.
+starts a new run after it. Software waits for ``done``, which is set 25,088 to
+25,100 core cycles after the run starts.
 
 Test access port
 ----------------

@@ -494,7 +494,11 @@ Test-Logic-Reset with ``tck`` stopped.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_tready`` and ``det_addr_ready`` are low while the core is in reset,
-``apb_pready`` is low while the APB side is in reset.
+``apb_pready`` is low while the APB side is in reset. Because the pin passes
+three flip-flops, a port may still complete a transfer at up to the fourth
+edge of its clock that samples the pin low. It is closed from the fifth edge
+until at least the second edge after the pin rises. An APB transfer whose
+access phase is open when the APB side leaves reset completes normally.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,7 @@ closed from the fifth edge of the reset to the second edge after its
 release:
 
 - ``s_axis_tready`` and ``det_addr_ready`` low, and neither
-  ``det_data_valid`` nor ``det_symbol_done``, while ``rst_n`` holds;
+  ``det_data_valid`` nor ``det_symbol_done``, while ``rst_n`` holds.
 - ``apb_pready`` low while ``presetn`` holds.
 
 ``scan_out`` must be zero in every cycle, since ``test_mode`` stays low.
@@ -194,8 +194,9 @@ Results
 -------
 
 On the RTL as integrated now, every run passes. Sign-off's ``bench`` check
-passes all eight runs with 31.5 s of simulation. The times below are single
-runs on this machine under the load of the other builds (Verilator 5.046).
+passes all eight runs with 31.9 s of simulation, run on two cores. The
+times below are single runs on this machine (Verilator 5.046), 26.5 s for
+the eight together.
 
 .. list-table::
    :header-rows: 1
@@ -207,44 +208,44 @@ runs on this machine under the load of the other builds (Verilator 5.046).
      - Wall time
    * - ``workload``
      - pass
-     - 43,326
-     - 14,256
-     - 3.6 s
+     - 43,473
+     - 14,396
+     - 3.4 s
    * - ``bands``
      - pass
-     - 119,010
-     - 54,723
-     - 11.4 s
+     - 119,187
+     - 54,886
+     - 9.3 s
    * - ``stalls +seed=1``
      - pass
-     - 14,759
-     - 3,637
-     - 1.1 s
+     - 14,925
+     - 3,680
+     - 1.2 s
    * - ``stalls +seed=2``
      - pass
-     - 14,979
-     - 6,041
-     - 1.0 s
+     - 14,778
+     - 5,989
+     - 1.1 s
    * - ``arith``
      - pass
-     - 19,103
-     - 12,247
-     - 2.6 s
+     - 19,192
+     - 12,236
+     - 1.4 s
    * - ``apb``
      - pass
-     - 23,665
-     - 6,810
-     - 1.9 s
+     - 23,812
+     - 6,841
+     - 1.7 s
    * - ``mbist +seed=1``
      - pass
-     - 65,692
-     - 3,359
-     - 5.8 s
+     - 65,920
+     - 3,365
+     - 4.8 s
    * - ``resets +seed=1``
      - pass
-     - 51,564
-     - 17,824
-     - 4.8 s
+     - 50,746
+     - 19,557
+     - 3.5 s
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +254,7 @@ runs on this machine under the load of the other builds (Verilator 5.046).
      - Measured
      - Target
    * - ``tone_cycles``
-     - 32.032
+     - 32.000
      - at most 32
    * - ``tone_cycles_accepted``
      - 32.000
@@ -262,18 +263,22 @@ runs on this machine under the load of the other builds (Verilator 5.046).
      - 4
      - at most 4
    * - ``ready_low_percent``
-     - 2.79
+     - 2.785
      - at most 3.125 (one cycle in 32)
 
-``tone_cycles`` misses its target by one turn over the seven groups. From
-group 0 to group 7, the slot-11 word of each group became readable 4,640,
-4,608, 4,640, 4,576, 4,640, 4,640 and 4,544 cycles after the one before.
-The groups never lose a round. The last word of group 7 simply waited one
-turn longer in the write queue than the last word of group 0, while the
-input side keeps exactly 32 cycles a tone.
+Both throughput figures are exactly 32 on the current RTL. An earlier
+factor store gave 32.032 for ``tone_cycles`` and 32.000 for
+``tone_cycles_accepted``. From group 0 to group 7, the slot-11 word of each
+group became readable 4,640, 4,608, 4,640, 4,576, 4,640, 4,640 and 4,544
+cycles after the one before, because that store's write queue held some
+words for an extra turn. No round was lost.
 
 Seeds 2 to 4 of ``resets``, 3 to 5 of ``stalls`` and 2, 3, 4 and 7 of
-``mbist`` (stuck bits in macros 7, 3, 13 and 4) also pass.
+``mbist`` (stuck bits in macros 7, 3, 13 and 4) also pass. So do
+``workload``, ``apb``, ``mbist`` and ``resets`` from random flip-flop,
+macro and variable contents (Verilator ``--x-initial unique`` with
+``+verilator+rand+reset+2``, two seeds each, design assertions off because
+they are armed before reset has acted).
 
 Limits of the bench
 -------------------
@@ -290,6 +295,14 @@ Limits of the bench
   fourth edge that samples the pin low.
 - The bench does not see the tone loop. The lane and scheduler assertions
   cover it in every run.
+- Mutant scoring has not run. With no mutant applied, every run that
+  compares words fails on the RTL as Yosys reads it, while the same RTL
+  passes in Verilator. ``sqrd_sort`` alone, as Yosys elaborates it, gives
+  the same wrong words (``perm`` 0x01 instead of 0xB1 on tone 0 of
+  ``band_1rb``). Four mutants made by hand in a copy of the RTL (read port
+  ignoring the write slot, ingest starting a symbol without
+  ``s_axis_tuser``, a stream error on every first beat, two fail flags
+  swapped) are each caught by the bench with the design's assertions off.
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
   are kept to the cycles they need.

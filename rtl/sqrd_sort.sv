@@ -262,6 +262,26 @@ module sqrd_sort #(
     end
   end
 
+  // Both tables are built by comparison, not by a variable part-select on
+  // the left-hand side, which Yosys elaborated differently from simulation.
+  logic [7:0] perm_next;
+  logic [7:0] target_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      perm_next[2*i +: 2] = 2'd0;
+      target_next[2*i +: 2] = 2'd0;
+      for (int c = 0; c < 4; c++) begin
+        if (rank[c] == 2'(i)) begin
+          perm_next[2*i +: 2] = 2'(c);
+        end
+        if (perm_current[2*i +: 2] == 2'(c)) begin
+          target_next[2*i +: 2] = rank[c];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rank_valid <= 1'b0;
@@ -269,12 +289,8 @@ module sqrd_sort #(
       rank_valid <= order_valid;
     end
     if (order_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        perm_new[2*rank[c] +: 2] <= 2'(c);
-      end
-      for (int i = 0; i < 4; i++) begin
-        target[2*i +: 2] <= rank[perm_current[2*i +: 2]];
-      end
+      perm_new <= perm_next;
+      target <= target_next;
     end
   end
 
