@@ -82,14 +82,17 @@ named by their ``+test=`` argument (see the verification plan).
      - high
      - Macro clocks gated; ``macro_mw`` set to the requirement's figure
        less the Liberty's; the bumps are the grid's only sources.
-     - signoff power and ir; the project's IR script
+     - signoff power and ir on the routed design, with the bumps in
+       ``flow/bumps.csv`` as sources (not run yet: the design is placed,
+       not routed)
    * - R10
      - Utilization counted before scan and repair would size the outline
        too small.
      - medium
      - The outline is fixed from 56% on the routed design of the first
        full pass.
-     - the utilization check on the routed database
+     - ``scripts/check_floorplan.tcl`` on the placed database now, and on
+       the routed database at RTL freeze
    * - R11
      - ``det_addr_ready`` from ``det_addr`` is a port-to-port path with
        87 ps of budget.
@@ -129,8 +132,9 @@ named by their ``+test=`` argument (see the verification plan).
      - ``rst_n`` and ``presetn`` pass through their synchronizers as data,
        so both edges of the internal reset are clocked; the minimum reset
        lengths include those cycles.
-     - signoff crossings (reset scheme); bench run ``resets`` at the
-       minimum lengths
+     - bench run ``resets`` at the minimum lengths and swept over a
+       configuration pull; signoff crossings (reset scheme) once the design
+       is routed
    * - 16
      - A start refused while a symbol is in progress leaves the previous
        pass to be read as the new result.

@@ -297,7 +297,8 @@ symbol start and after its own reset. A write to either while a pull is open
 is stretched (``apb_pready`` low) until the pull has completed, so the pull
 sees either all of the old values or the new one. A value written reaches
 the first symbol whose first beat is accepted after the pull that follows
-the write.
+the write. After a core reset, ``s_axis_tready`` rises no earlier
+than 32 ``clk`` cycles plus two ``pclk`` cycles after the release.
 
 Status
 ~~~~~~

@@ -33,6 +33,12 @@ release:
   ``det_data_valid`` nor ``det_symbol_done``, while ``rst_n`` holds.
 - ``apb_pready`` low while ``presetn`` holds.
 
+After a core reset of the minimum length, ``s_axis_tready`` must also stay
+low up to and including the 34th edge after the pin rises. The release comes
+at the second edge at the earliest and the configuration is pulled 32 cycles
+later, so the stream cannot open before that. Each run prints the earliest
+rise it saw.
+
 ``scan_out`` must be zero in every cycle, since ``test_mode`` stays low.
 
 How results are checked
@@ -132,7 +138,12 @@ failure. It is not part of the sign-off list.
        injected through ``sqrd_sram_fault_pkg`` in a macro drawn from the
        seed (0 to 13, macro 5 for seed 1), away from the words the symbol
        uses, and must end with only that macro's fail flag, in
-       ``MBIST_FAIL`` and in ``MBIST_STATUS``. A clean start from the TAP
+       ``MBIST_FAIL`` and in ``MBIST_STATUS``. A second start from
+       ``TEST[0]``, with the engine idle, has a stuck bit in each of the 14
+       macros at a word and bit drawn from the seed, again away from the
+       symbol's words. It must end with all 14 fail flags set and pass clear
+       in both registers, and with the MBIST done event set again after a
+       clear. A clean start from the TAP
        follows, during which an APB start is locked out and ``trst_n`` is
        pulsed with ``tck`` stopped, and the run must pass. A new TAP start
        after the TAP reset must begin, and a core reset cuts it. With both
@@ -194,9 +205,9 @@ Results
 -------
 
 On the RTL as integrated now, every run passes. Sign-off's ``bench`` check
-passes all eight runs with 31.9 s of simulation, run on two cores. The
-times below are single runs on this machine (Verilator 5.046), 26.5 s for
-the eight together.
+passes all eight runs with 31.1 s of simulation, run on three cores. The
+times below are single runs on this machine (Verilator 5.046). The
+``mbist`` time was taken separately from the others.
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +249,9 @@ the eight together.
      - 1.7 s
    * - ``mbist +seed=1``
      - pass
-     - 65,920
-     - 3,365
-     - 4.8 s
+     - 91,839
+     - 3,357
+     - 8.1 s
    * - ``resets +seed=1``
      - pass
      - 50,746
@@ -274,11 +285,13 @@ cycles after the one before, because that store's write queue held some
 words for an extra turn. No round was lost.
 
 Seeds 2 to 4 of ``resets``, 3 to 5 of ``stalls`` and 2, 3, 4 and 7 of
-``mbist`` (stuck bits in macros 7, 3, 13 and 4) also pass. So do
+``mbist`` (single stuck bits in macros 7, 3, 13 and 4, then one in every
+macro) also pass. So do
 ``workload``, ``apb``, ``mbist`` and ``resets`` from random flip-flop,
 macro and variable contents (Verilator ``--x-initial unique`` with
 ``+verilator+rand+reset+2``, two seeds each, design assertions off because
-they are armed before reset has acted).
+they are armed before reset has acted). Those random-start runs predate the
+``mbist`` step with a stuck bit in every macro.
 
 Limits of the bench
 -------------------
@@ -295,14 +308,27 @@ Limits of the bench
   fourth edge that samples the pin low.
 - The bench does not see the tone loop. The lane and scheduler assertions
   cover it in every run.
-- Mutant scoring has not run. With no mutant applied, every run that
-  compares words fails on the RTL as Yosys reads it, while the same RTL
-  passes in Verilator. ``sqrd_sort`` alone, as Yosys elaborates it, gives
-  the same wrong words (``perm`` 0x01 instead of 0xB1 on tone 0 of
-  ``band_1rb``). Four mutants made by hand in a copy of the RTL (read port
-  ignoring the write slot, ingest starting a symbol without
-  ``s_axis_tuser``, a stream error on every first beat, two fail flags
-  swapped) are each caught by the bench with the design's assertions off.
+- The configuration wait check is weak. The specification gives no lower
+  bound for the pull's crossing into ``pclk`` and back, so the bench allows
+  a rise from the 35th edge. The RTL opens the stream 59 to 68 edges after
+  the pin rises. A copy of the RTL with the 32-cycle guard removed opened it
+  at the 38th edge and passed ``stalls +seed=1``.
+- Sign-off's mutant check catches 26 of 30 in the draw over all modules
+  (bar 26) and 17 of 20 in control logic (bar 14). Of the four survivors
+  over all modules, none is visible at the ports in function:
+
+  - With ``guard[4]`` inverted in ``sqrd_core_cfg``, the stored count runs
+    0, 17, 2, 19 and on, and reads as all ones first after exactly 31
+    increments, as without the mutant. The configuration wait is unchanged.
+  - ``tag`` without reset in the lane sequencer is always loaded when a
+    context starts, before any tone of that context can complete.
+  - ``bist_addr_q[5]`` inverted in the history wrapper only reorders the
+    March C+ addresses. The models inject stuck bits, which any address
+    order finds, and the last element leaves every word at zero.
+  - A clock gate's test enable stuck at 0 shows only with ``test_mode``
+    high, which the bench holds low because the specification gives no
+    function in test mode outside scan shift.
+
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
   are kept to the cycles they need.

@@ -1,11 +1,25 @@
 package sqrd_sram_fault_pkg;
 
-  // STUCK BIT
-  bit stuck_enable = 1'b0;
-  int stuck_macro  = 0;       // 0 to 12 factor store, 13 history
-  int stuck_addr   = 0;
-  int stuck_bit    = 0;
-  bit stuck_value  = 1'b0;
+  localparam int MACROS = 14;   // 0 to 12 factor store, 13 history
+
+  // STUCK BITS, ONE PER MACRO
+  bit stuck_enable [MACROS] = '{default: 1'b0};
+  int stuck_addr   [MACROS] = '{default: 0};
+  int stuck_bit    [MACROS] = '{default: 0};
+  bit stuck_value  [MACROS] = '{default: 1'b0};
+
+  function automatic void set_stuck(int macro, int addr, int data_bit, bit value);
+    stuck_enable[macro] = 1'b1;
+    stuck_addr[macro]   = addr;
+    stuck_bit[macro]    = data_bit;
+    stuck_value[macro]  = value;
+  endfunction
+
+  function automatic void clear_stuck();
+    for (int m = 0; m < MACROS; m++) begin
+      stuck_enable[m] = 1'b0;
+    end
+  endfunction
 
   // Macro index from a model's own instance path: the number inside the last
   // brackets, which is the factor store's generate index, or -1 without one.
@@ -31,8 +45,8 @@ package sqrd_sram_fault_pkg;
   function automatic logic [255:0] apply_stuck(int macro, int addr, logic [255:0] word);
     logic [255:0] result;
     result = word;
-    if (stuck_enable && macro == stuck_macro && addr == stuck_addr) begin
-      result[stuck_bit] = stuck_value;
+    if (macro >= 0 && macro < MACROS && stuck_enable[macro] && addr == stuck_addr[macro]) begin
+      result[stuck_bit[macro]] = stuck_value[macro];
     end
     return result;
   endfunction

@@ -23,6 +23,7 @@ module sqrd_tb;
 
   // RESET LENGTHS
   localparam int  CORE_RESET_CYCLES = 16;
+  localparam int  CONFIG_WAIT_EDGES = 34;   // earliest release (edge 2) plus the wait before the pull
   localparam int  APB_RESET_CYCLES  = 8;
   localparam real TAP_RESET_NS      = 20.0;
 
@@ -356,6 +357,7 @@ module sqrd_tb;
   int core_high_edges = 0;
   int core_last_low_run = 0;
   bit core_judged = 1'b0;
+  int config_wait_seen = -1;   // fewest edges from a core reset release to s_axis_tready high
 
   // Symbols
   bit symbol_started    [MAX_SYMBOLS];
@@ -626,6 +628,20 @@ module sqrd_tb;
       end
       if (!test_mode && scan_out != '0) begin
         fail($sformatf("scan_out 0x%h outside test mode", scan_out));
+      end
+
+      // CONFIGURATION WAIT AFTER A CORE RESET
+      // The pull starts 32 cycles after the release, which comes at the
+      // second edge after the pin rises at the earliest, and the stream
+      // opens only once the pull has completed.
+      if (rst_n && s_axis_tready && core_last_low_run >= CORE_RESET_CYCLES) begin
+        if (core_high_edges <= CONFIG_WAIT_EDGES) begin
+          fail($sformatf("s_axis_tready high %0d edges after a core reset, before the configuration pull",
+                         core_high_edges));
+        end
+        if (config_wait_seen < 0 || core_high_edges < config_wait_seen) begin
+          config_wait_seen = core_high_edges;
+        end
       end
 
       // READ RESULTS
@@ -1668,25 +1684,12 @@ module sqrd_tb;
     checks++;
   endtask
 
-  task automatic run_mbist();
-    int          first;
-    int          symbol;
-    int          macro;
-    int          address;
-    int          data_bit;
-    bit          value;
-    int          started;
-    int          length;
-    logic [15:0] status;
-    load_case("band_1rb", first);
-    if (errors > 0) begin
-      return;
-    end
-    watchdog_ns = 200000.0;
-
-    // The stuck word avoids the words the one-RB symbol uses: rows 0 to 11
-    // of macro 0, and history words 0, 1 and 48.
-    macro = $urandom_range(13, 0);
+  // The stuck word avoids the words the one-RB symbol uses: rows 0 to 11
+  // of macro 0, and history words 0, 1 and 48.
+  function automatic void inject_stuck_bit(int macro);
+    int address;
+    int data_bit;
+    bit value;
     if (macro == 13) begin
       address = $urandom_range(47, 2);
     end else if (macro == 0) begin
@@ -1696,6 +1699,23 @@ module sqrd_tb;
     end
     data_bit = $urandom_range(255, 0);
     value = 1'($urandom_range(1, 0));
+    $display("mbist: stuck bit in macro %0d, word %0d, bit %0d at %0b", macro, address, data_bit, value);
+    sqrd_sram_fault_pkg::set_stuck(macro, address, data_bit, value);
+  endfunction
+
+  task automatic run_mbist();
+    int          first;
+    int          symbol;
+    int          macro;
+    int          started;
+    int          length;
+    logic [15:0] status;
+    load_case("band_1rb", first);
+    if (errors > 0) begin
+      return;
+    end
+    watchdog_ns = 200000.0;
+    macro = $urandom_range(13, 0);
 
     bring_up(symbol_band[0], symbol_shift[0]);
     start_reads(20, 1);
@@ -1704,12 +1724,7 @@ module sqrd_tb;
     // The run starts as soon as the last word is written, so the read-back
     // of this symbol may be cut short.
     note("APB start in mid-symbol with a stuck bit");
-    $display("mbist: stuck bit in macro %0d, word %0d, bit %0d at %0b", macro, address, data_bit, value);
-    sqrd_sram_fault_pkg::stuck_macro = macro;
-    sqrd_sram_fault_pkg::stuck_addr = address;
-    sqrd_sram_fault_pkg::stuck_bit = data_bit;
-    sqrd_sram_fault_pkg::stuck_value = value;
-    sqrd_sram_fault_pkg::stuck_enable = 1'b1;
+    inject_stuck_bit(macro);
     symbol_hold_last[0] = 1'b0;
     symbol_loose[0] = 1'b1;
     push_symbol(0);
@@ -1732,7 +1747,27 @@ module sqrd_tb;
     apb_expect_bits(REG_EVENTS, EVENT_MBIST_DONE, EVENT_MBIST_DONE, "EVENTS after a run");
     tap_mbist_status(status);
     expect_equal("MBIST_STATUS with a stuck bit", 64'(status), 64'({14'(1 << macro), 2'b01}));
-    sqrd_sram_fault_pkg::stuck_enable = 1'b0;
+    sqrd_sram_fault_pkg::clear_stuck();
+
+    // APB START, STUCK BIT IN EVERY MACRO
+    // Each macro has its own comparator and fail flag, so every one must
+    // report its own fault in a single run.
+    note("APB start with a stuck bit in every macro");
+    for (int m = 0; m < 14; m++) begin
+      inject_stuck_bit(m);
+    end
+    apb_write(REG_EVENTS, EVENT_MBIST_DONE);
+    apb_expect_bits(REG_EVENTS, EVENT_MBIST_DONE, 0, "EVENTS after the clear");
+    apb_write(REG_TEST, 0);
+    apb_write(REG_TEST, 1);
+    watch_mbist_run("APB start, every macro faulty", 4000, 1'b1, started, length);
+    apb_poll(REG_STATUS, STATUS_BUSY | STATUS_DONE | STATUS_PASS | STATUS_PENDING, STATUS_DONE, 20,
+             "STATUS after a run with a stuck bit in every macro");
+    apb_expect(REG_MBIST_FAIL, 32'h3FFF, "MBIST_FAIL with a stuck bit in every macro");
+    apb_expect_bits(REG_EVENTS, EVENT_MBIST_DONE, EVENT_MBIST_DONE, "EVENTS after the second run");
+    tap_mbist_status(status);
+    expect_equal("MBIST_STATUS with a stuck bit in every macro", 64'(status), 64'({14'h3FFF, 2'b01}));
+    sqrd_sram_fault_pkg::clear_stuck();
 
     // TAP START
     note("TAP start");
@@ -2142,6 +2177,9 @@ module sqrd_tb;
 
     $display("sqrd_tb: %0d checks, %0d reads, %0d words matched, %0d beats, %0d cycles",
              checks, reads_checked, words_matched, beats_accepted, cycle);
+    if (config_wait_seen >= 0) begin
+      $display("sqrd_tb: s_axis_tready first high %0d edges after a core reset at the earliest", config_wait_seen);
+    end
     if (checks == 0) begin
       fail("the run checked nothing");
     end

@@ -914,24 +914,18 @@ module store_tb;
     // stuck bits
     for (int trial = 0; trial < 4; trial++) begin
       stuck_macro = (trial == 3) ? 13 : $urandom_range(0, 12);
-      sqrd_sram_fault_pkg::stuck_enable = 1'b1;
-      sqrd_sram_fault_pkg::stuck_macro  = stuck_macro;
-      sqrd_sram_fault_pkg::stuck_addr   = (stuck_macro == 13) ? $urandom_range(0, 63) : $urandom_range(0, 255);
-      sqrd_sram_fault_pkg::stuck_bit    = $urandom_range(0, 255);
-      sqrd_sram_fault_pkg::stuck_value  = trial[0];
+      sqrd_sram_fault_pkg::set_stuck(stuck_macro,
+                                     (stuck_macro == 13) ? $urandom_range(0, 63) : $urandom_range(0, 255),
+                                     $urandom_range(0, 255), trial[0]);
       bist_march(14'h3fff, (stuck_macro == 13) ? 64 : 256);
       if (bist_fail !== (14'd1 << stuck_macro)) begin
         fail($sformatf("stuck bit in macro %0d gave fail flags %b", stuck_macro, bist_fail));
       end
-      sqrd_sram_fault_pkg::stuck_enable = 1'b0;
+      sqrd_sram_fault_pkg::clear_stuck();
     end
 
     // the flag rises three cycles after the failing read is driven
-    sqrd_sram_fault_pkg::stuck_enable = 1'b1;
-    sqrd_sram_fault_pkg::stuck_macro  = 5;
-    sqrd_sram_fault_pkg::stuck_addr   = 9;
-    sqrd_sram_fault_pkg::stuck_bit    = 77;
-    sqrd_sram_fault_pkg::stuck_value  = 1'b1;
+    sqrd_sram_fault_pkg::set_stuck(5, 9, 77, 1'b1);
     bist_clear = 1'b1;
     bist_sel   = 14'h3fff;
     wait_cycles(1);
@@ -971,7 +965,7 @@ module store_tb;
     if (bist_fail !== '0) begin
       fail($sformatf("fail flags %b after the clear", bist_fail));
     end
-    sqrd_sram_fault_pkg::stuck_enable = 1'b0;
+    sqrd_sram_fault_pkg::clear_stuck();
     mbist_active = 1'b0;
     for (int addr = 0; addr < BAND_WORDS; addr++) begin
       memory_known[addr] = 1'b0;
