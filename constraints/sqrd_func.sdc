@@ -1,0 +1,23 @@
+# CLOCKS
+create_clock -name clk -period 1017.25 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+create_clock -name tck -period 20000 [get_ports tck]
+
+# MODE
+# Function runs with the scan enable and the test mode held low.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# SCAN PATHS
+# The scan enable is held low, so no scan input is ever captured. Setup to
+# the SI pins is false, and their hold checks stay.
+set_false_path -setup -to [get_pins -hierarchical */SI]
+
+# BUDGETS
+set channel_input 450
+set channel_output 450
+set detector_input 400
+set detector_output 500
+set crossing_bound 1017.25
+
+source [file join [file dirname [info script]] sqrd_common.sdc]

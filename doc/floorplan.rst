@@ -1,0 +1,303 @@
+Floorplan
+=========
+
+The ``sqrd`` block is one flat ASAP7 level. Its fourteen fakeram macros stand
+in two rows along the north and south edges of the core, and the logic band
+between the rows carries the data flow from the channel input on the west
+edge to the detector port on the east edge. The scripts in ``flow/`` build
+the floorplan, the power grid, the scan chains and the placement, and find
+every macro, port and flip-flop by query. ``flow/settings.tcl`` holds the
+numbers below, grouped by stage.
+
+Outline
+-------
+
+Utilization is the standard-cell area (scan flip-flops, taps, clock and
+repair buffers included, fill and decap not) over the core area less the
+macro area. The outline is fixed at RTL freeze at 56% utilization on the
+routed design. Until then it is a trial sized from the same rule and the
+latest synthesized netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - macro area
+     - 37,865 um2
+     - 13 x 33.25 x 84 um plus 33.25 x 46.8 um
+   * - synthesized cell area
+     - 38,650 um2
+     - synthesis report, 29,462 flip-flops
+   * - scan swap
+     - +2,150 um2
+     - 29,394 flip-flops, SDFHx1 is 0.073 um2 larger than DFFHQNx1
+   * - taps, tree and repair
+     - +8%
+     - the low end of the 8 to 24% seen from scan netlist to routing
+   * - routed cell area, estimate
+     - 44,050 um2
+     -
+   * - free core at 56%
+     - 78,660 um2
+     - 44,050 / 0.56
+   * - core area
+     - 116,525 um2
+     - free core plus macro area
+
+The width must hold a row of seven macros and four pin channels
+(7 x 33.25 + 4 x 3.0 = 244.75 um), and the aspect ratio must stay at or
+below 1.5, which needs a width of at least 279 um for this area. We take a
+die of 288 x 413 um with a 1.5 um margin to the core, snapped to the site
+and row grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Lower left (um)
+     - Upper right (um)
+   * - die
+     - 0, 0
+     - 288, 413
+   * - core
+     - 1.512, 1.620
+     - 286.470, 411.480
+
+The core is 116,793 um2, the free core 78,928 um2, and the aspect ratio
+1.43. Note that the plan's trial outline (245 x 240 um) assumed 11,000 to
+12,000 um2 of cells, a third of what the RTL synthesizes to. At that size
+the band comes out at 72 um rather than the 50 um that the plan expects,
+because all free area except the channels and the corner beside H lies in
+the band.
+
+Macro rows
+----------
+
+The north row holds F0 to F6 and the south row H and F7 to F12, each from
+west to east. Fn is the factor store macro ``g_macro[n]`` (tone address bits
+11:8) and H the history macro. The fakeram pins are all on the macro's west
+edge on M4, with ``rd_out`` at the south end in R0. Pairs are mirrored so
+that their pin edges face each other across a pin channel, and their backs
+abut. Each row is oriented so that ``rd_out`` is at the end nearest the band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - North
+     - Orientation
+     - South
+     - Orientation
+     - Pins face
+   * - 0
+     - F0
+     - MY
+     - H
+     - R180
+     - east
+   * - 1
+     - F1
+     - R0
+     - F7
+     - MX
+     - west
+   * - 2
+     - F2
+     - MY
+     - F8
+     - R180
+     - east
+   * - 3
+     - F3
+     - R0
+     - F9
+     - MX
+     - west
+   * - 4
+     - F4
+     - MY
+     - F10
+     - R180
+     - east
+   * - 5
+     - F5
+     - R0
+     - F11
+     - MX
+     - west
+   * - 6
+     - F6
+     - MY
+     - F12
+     - R180
+     - east
+
+The north row is flush with the top of the core and the south row with its
+bottom. Each macro origin is snapped so that its pins lie on M4 tracks
+(12 nm plus a multiple of 48 nm), which is a multiple of 48 nm in R0 and MY
+and 24 nm off it when flipped in y. H is 37.2 um shorter than the factor
+store macros. It hangs from the top edge of the south row, and the corner
+below it (33.25 x 37 um) holds the APB registers, the TAP and the MBIST
+controller next to their pins.
+
+Channels and keep-outs
+----------------------
+
+- A pin channel is 3.0 um wide. Each macro has 523 signal pins at a pitch
+  of 144 nm, and their escapes rise to M5 in the channel and run over the
+  macros on M5 to M7, which the macros leave free. The channel holds the M4
+  stubs and the vias, about 60 M5 tracks, and no cells.
+- Rows are cut 2 um from every macro edge, so no cell sits in a channel or
+  against a macro, and the band keeps 2 um of routing space along each row
+  of macro pins.
+- The core is wider than the macro rows, and the remaining 40 um at the east
+  end of both rows is placeable. The pins of F6 and F12 face it, and it holds
+  the read bus end and the detector output registers.
+
+Logic band
+----------
+
+The band runs from the top of the south row (y = 85.66 um) to the bottom of
+the north row (y = 327.46 um), 241.8 um tall. Ingest sits at the west end
+beside H, the lanes and the sort unit follow, and the read bus ends at the
+output registers on the east edge. The placer arranges the cells inside the
+band, with no fences.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Range
+   * - west
+     - ``s_axis_*``
+     - the band, 2 um inside each macro row
+   * - east
+     - ``det_*``
+     - the band, 2 um inside each macro row
+   * - south, corner
+     - ``apb_*``, ``pclk``, ``presetn``, ``tck``, ``trst_n``, ``tap_*``
+     - x from 0 to 2 um past the east edge of H
+   * - south, centre
+     - ``clk``, ``rst_n``
+     - 10 um either side of the die centre
+   * - south, rest
+     - ``scan_*``, ``test_mode``
+     - from the corner to the east edge
+
+West and east pins are on M4 and south pins on M5. Pins are placed again
+after a first global placement, within the same regions.
+
+Power grid and bumps
+--------------------
+
+Supply enters only from flip-chip bumps: 20 um pads on a 50 um pitch, with
+the grid origin 25 um inside the die corner and VDD and VSS alternating along
+rows and columns (VDD at the origin). On this die that is 6 columns of 8
+bumps, 24 on each rail, or one bump of each rail per 4,956 um2.
+``scripts/bumps.py`` writes the assignment (net, x, y) to ``flow/bumps.csv``
+from the outline in ``flow/settings.tcl``, and with ``--sources`` prints the
+feed points for sign-off: three points along each strap of the bump's own
+net under its pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a VDD/VSS pair (um)
+     - Where
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+     - rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - whole core, over the macros too
+   * - M6
+     - horizontal
+     - 0.288
+     - 2.7 over the band, 5.4 over the macro rows
+     - whole core
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - whole core
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.0
+     - whole core
+   * - M9
+     - vertical
+     - 1.6
+     - four straps under each bump column
+     - at -7.5, -2.5, +2.5 and +7.5 um from the column, VDD, VSS, VDD, VSS
+
+Each bump therefore lands on two M9 straps of its own net. The macros'
+supply pins are M4 stripes, and the core grid's M5 straps cross them with
+M4 to M5 vias. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias
+0.114 um, because pdngen's default arrays break the cut spacing of the
+layout deck there. The grid is heavier than the kit's stock grid (which ends
+at M6 with 5.4 um pitches) and densest on M6 over the band, where the lanes
+switch. Static IR drop has not been analyzed on this grid yet.
+
+Scan chains
+-----------
+
+Every flip-flop on ``clk`` or ``pclk`` is replaced by the SDFH of the same
+drive and flavor under its own name, before the power grid is built. The
+TAP's flip-flops on ``tck`` stay out of scan. After global placement the
+flip-flops are ordered along a serpentine over 10 um strips of the die and
+cut into chains:
+
+- chains 0 to 14 share the ``clk`` flip-flops evenly (lengths differ by at
+  most one), chain 15 takes every ``pclk`` flip-flop;
+- a chain never ends on a synchronizer's first stage (a flip-flop whose D
+  comes from a port or from another clock), and such a tail trades places
+  with the nearest ordinary flip-flop before it;
+- ``scan_out[n]`` is driven by an AND of the last QN and ``test_mode``. The
+  SDFH has only QN, so each chain inverts at every stage.
+
+The chain list with lengths and end flip-flops is written to
+``build/sqrd/scan_chains.txt``.
+
+Routing layers
+--------------
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 carry only
+VDD and VSS.
+
+Checks
+------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
+database and fails on any of the following:
+
+- a macro missing, fixed nowhere, in the wrong row, with its pins on the
+  wrong edge or ``rd_out`` away from the band, a pin channel outside two M4
+  tracks to twice the halo, or a pair whose backs do not abut;
+- a cell or row inside a macro halo;
+- utilization outside 45 to 62% at placement, or an aspect ratio over 1.5;
+- a port off its edge, a west or east port outside the band, a corner port
+  east of H, or a port on a layer other than M4 or M5;
+- a chain that is missing, broken, on the wrong clock or not ended by the
+  ``test_mode`` gate, a flip-flop in two chains or in none, a flip-flop on
+  ``clk`` or ``pclk`` left without scan, a chain ending on a synchronizer's
+  first stage, or ``clk`` chains that differ in length by more than one;
+- signal routing set above M7, or M8 and M9 without supply straps or with
+  a signal on them.
+
+The flow itself stops on a constraint that matches nothing, on an
+unconstrained endpoint (``check_setup``), on an illegal macro and on a
+supply pin off its net.

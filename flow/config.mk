@@ -1,0 +1,32 @@
+export DESIGN_NAME = sqrd
+export PLATFORM = asap7
+
+# SOURCES
+ifneq ($(wildcard $(DESIGN_ROOT)/design.json),)
+export VERILOG_FILES ?= $(addprefix $(DESIGN_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_ROOT)/design.json"))["files"]))'))
+else
+export VERILOG_FILES ?= $(DESIGN_ROOT)/rtl/sqrd_lane_pkg.sv $(filter-out %/sqrd_lane_pkg.sv,$(wildcard $(DESIGN_ROOT)/rtl/*.sv))
+endif
+export SDC_FILE = $(DESIGN_ROOT)/constraints/sqrd_func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# MACROS
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# SYNTHESIS
+# The slow corner sets the mapping. The stock adder map and ABC's own pass
+# inside synth left multi-bit adders too slow for 983 MHz, so both are off
+# and the flow's final ABC run maps for delay over three threshold flavors.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# The lane register files and program tables are written as arrays and are
+# meant to become flip-flops and logic, the largest 30,720 bits.
+export SYNTH_MEMORY_MAX_BITS = 32768

@@ -1,0 +1,43 @@
+# OUTLINE
+set die_width 288.0
+set die_height 413.0
+set core_margin 1.5
+set site asap7sc7p5t
+
+# MACROS
+set factor_master fakeram7_256x256
+set history_master fakeram7_64x256
+set factor_index_pattern {g_macro\\?\[([0-9]+)\\?\]}
+set north_row {F0 F1 F2 F3 F4 F5 F6}
+set south_row {H F7 F8 F9 F10 F11 F12}
+set macro_halo 2.0                      ;# rows kept clear of every macro edge
+set channel_width 3.0                   ;# between the pin edges of a pair
+set pin_track_pitch 0.048               ;# M4 tracks that the macro pins sit on
+set pin_track_offset 0.012
+
+# PINS
+set west_ports {s_axis_*}
+set east_ports {det_*}
+set corner_ports {apb_* pclk presetn tck trst_n tap_*}
+set center_ports {clk rst_n}
+set pin_layers {M4 M5}
+
+# POWER GRID
+set bump_pitch 50.0
+set bump_origin 25.0
+set bump_pad 20.0
+set bump_straps {-7.5 -2.5 2.5 7.5}     ;# M9 strap centres under each bump column, VDD VSS VDD VSS
+
+# SCAN
+set scan_chains 16
+set pclk_chain 15
+set scan_strip 10.0                     ;# height of the serpentine strips that order each chain
+
+# PLACEMENT
+set place_density 0.70
+set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_only_layers {M8 M9}

@@ -1,0 +1,210 @@
+source [file join [file dirname [info script]] settings.tcl]
+set build $::env(BUILD)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# LIBERTY, SLOW CORNER
+source $platform/liberty_suppressions.tcl
+foreach flavor {LVT RVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${flavor}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${flavor}_SS_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${flavor}_SS_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_SS_nldm_220123.lib
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_SS_nldm_211120.lib.gz
+}
+read_liberty $platform/lib/NLDM/$factor_master.lib
+read_liberty $platform/lib/NLDM/$history_master.lib
+
+# WIRES AND CELLS
+# Called once the design is loaded. M8 and M9 get resistances from the
+# extraction rules, which the platform leaves out.
+proc prepare_design {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*}
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+}
+
+# CHECKS
+# A get_* that matches nothing is only a warning in OpenSTA. The flow stops on
+# it, so a constraint never silently falls away.
+proc read_constraints {sdc} {
+  set ::unmatched {}
+  rename ::sta::sta_warn ::sta::sta_warn_plain
+  proc ::sta::sta_warn {id message} {
+    lappend ::unmatched "STA-$id $message"
+    ::sta::sta_warn_plain $id $message
+  }
+  set failed [catch {read_sdc $sdc} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_plain ::sta::sta_warn
+  if {$failed} {
+    utl::error FLW 101 "reading $sdc failed: $result"
+  }
+  if {[llength $::unmatched]} {
+    utl::error FLW 102 "$sdc: [llength $::unmatched] warnings, first: [lindex $::unmatched 0]"
+  }
+}
+
+proc check_constrained {} {
+  if {![check_setup -verbose]} {
+    utl::error FLW 103 "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc check_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set expected [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $expected} {
+        incr open
+        if {$open <= 10} {
+          utl::warn FLW 104 "[$inst getName]/[[$iterm getMTerm] getName] is not on $expected"
+        }
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 105 "$open supply pins are not on their supply net"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      utl::error FLW 106 "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 107 "macro $name lies outside the core"
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        utl::error FLW 108 "macro $name overlaps [$other getName]"
+      }
+    }
+    lappend macros $inst
+  }
+  if {[llength $macros] != 14} {
+    utl::error FLW 109 "found [llength $macros] macros, expected 14"
+  }
+}
+
+# BAND
+# The logic band lies between the two macro rows. Its edges and the east edge
+# of the history macro come from the placed macros, in microns.
+proc band_edges {} {
+  set block [ord::get_db_block]
+  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set bottom [[$block getCoreArea] yMin]
+  set top [[$block getCoreArea] yMax]
+  set corner 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $middle} {
+      set bottom [expr {max($bottom, [$box yMax])}]
+    } else {
+      set top [expr {min($top, [$box yMin])}]
+    }
+    if {[[$inst getMaster] getName] eq $::history_master} {
+      set corner [$box xMax]
+    }
+  }
+  return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $corner]]
+}
+
+# PIN REGIONS
+# West and east pins stay between the macro rows, and the APB and TAP pins
+# sit below the history macro next to their logic.
+proc constrain_pins {} {
+  global west_ports east_ports corner_ports center_ports macro_halo die_width
+  lassign [band_edges] bottom top corner
+  set low [expr {$bottom + $macro_halo}]
+  set high [expr {$top - $macro_halo}]
+  set corner [expr {$corner + $macro_halo}]
+  set center [expr {$die_width / 2}]
+
+  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$low-$high
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$low-$high
+  set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
+  set_io_pin_constraint -pin_names [get_ports $center_ports] -region bottom:[expr {$center - 10}]-[expr {$center + 10}]
+  set others {}
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    set grouped 0
+    foreach pattern [concat $west_ports $east_ports $corner_ports $center_ports] {
+      if {[string match $pattern $name]} { set grouped 1 }
+    }
+    if {!$grouped} { lappend others $port }
+  }
+  set_io_pin_constraint -pin_names $others -region bottom:$corner-$die_width
+}
+
+# CLOCK SOURCES
+# The input port that drives a pin, traced back through buffers, inverters
+# and clock gates, and remembered for each net. Before the tree is built this
+# is at most a few cells deep.
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  if {![info exists ::net_port($net)]} {
+    set ::net_port($net) [trace_port $net]
+  }
+  return $::net_port($net)
+}
+
+proc trace_port {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# SYNCHRONIZERS
+# A synchronizer's first stage takes its D from a port or from a flip-flop
+# of another clock, through buffers and inverters at most.
+proc first_stage {inst clock} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [$driver getInst]
+    set master [[$source getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+      continue
+    }
+    if {![regexp {^(DFF|SDF)} $master]} { return 0 }
+    return [expr {[clock_port [$source findITerm CLK]] ne $clock}]
+  }
+  return 0
+}
