@@ -1,0 +1,47 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C)
+with the SDC's 5% derates and 30 ps of setup uncertainty, ideal clocks and
+placement parasitics unless a row says otherwise. Area is standard-cell area
+without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 01
+     - synthesis, 26-bit datapath
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 33,570
+     - ``r01_synthesis.rst``
+   * - 02
+     - synthesis, 36-bit datapath
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 38,650
+     - ``r01_synthesis.rst``
+   * - 03
+     - detailed placement, scan stitched
+     - -282 register to register; -3,448 all endpoints
+     - -2,182,923 all endpoints
+     - not run
+     - not run
+     - not run
+     - 43,164
+     - ``r02_trial_placement.rst``

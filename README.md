@@ -10,12 +10,16 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![placed layout](runs/layout.png)
+![floorplan: macro rows, supply pins of the bump columns and signal pins](runs/layout.png)
 
 The block is **not signed off**. Its state is the end of the trial netlist:
 full-size RTL with its bench, model and constraints, placed on a designed
-floorplan. Figures below come from commit `FIGURES_COMMIT` unless a row
-says otherwise.
+floorplan. The picture shows that floorplan (macro rows, the M9 supply pins
+under the bump columns and the signal pins), drawn by
+`scripts/floorplan_picture.py`. Function figures come from the sign-off run
+on commit 7febabd, which the later commits leave unchanged in RTL and bench;
+placement figures come from the run recorded in `runs/r02_trial_placement.rst`
+on the netlist of commit 89b01f9.
 
 ## Targets and results
 
@@ -26,12 +30,13 @@ says otherwise.
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload` |
 | Tone loop | at most 384 cycles | 342 worst case, lane with three contexts | `scripts/gen_lane_program.py`, RTL assertion in every run |
 | Cells (locked ceiling 100,000, size check 150,000) | about 50,000 planned | 294,270 logic cells (326,981 in all) | `signoff run --only size` |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | PLACED_WNS after placement | `runs/` |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | -282 ps register to register after placement, ideal clocks (trial rule: -51 ps) | run 03, `runs/r02_trial_placement.rst` |
 | Hold at SS and FF | at least 0 | not run (no clock tree yet) | |
 | Static IR drop at 1.25 x peak | at most 2.4% (locked) | not run (not routed) | |
-| SLVT share | at most 28% of instances | PLACED_SLVT | `scripts/check_vt.py` |
-| Utilization on the routed design | 56% | PLACED_UTIL at placement | `scripts/check_floorplan.tcl` |
-| Memory BIST in simulation | passes, catches a stuck bit | passes, stuck bit caught (RTL) | sign-off bench, `+test=mbist` |
+| SLVT share | at most 28% of instances | not measured on a final netlist | `scripts/check_vt.py` |
+| Utilization on the routed design | 56% | 54.7% after placement (43,164 um2 of cells) | run 03, `scripts/check_floorplan.tcl` |
+| Memory BIST in simulation | passes on the final netlist | passes on the RTL, and a stuck bit in each of the 14 macros is caught; no final netlist yet | sign-off bench, `+test=mbist` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes; 26 of 30 and 17 of 20 caught | `signoff run --only coverage,mutants` |
 
 ## Closed and open
 
@@ -44,10 +49,19 @@ Open (each stands in `signoff/pending` with its figure):
 
 - The design is about six times the planned 50,000 cells (see the
   specification, Size), so the locked size ceiling fails.
-- Placed timing, the scan chains and every layout, deck and power check
-  after placement: clock tree, routing, GDS, IR drop and the full sign-off
-  run are the next work.
-- Coverage and mutant figures are in the table of `runs/` once measured.
+- Placed timing misses the trial rule of -51 ps: the lane's gain stage
+  feeds the register-file write in the same cycle (-282 ps). The fix, one
+  more pipeline register, is described in the run record and not yet made.
+- Clock tree, routing, GDS, IR drop, the scan flush on the real chains and
+  the full sign-off run are the next work.
+- CI runs the model tests and sign-off's function checks (lock, design,
+  bench, coverage, mutants). The flow through global placement takes about
+  two hours at this size (synthesis 32 min, placement 70 min), beyond CI's
+  budget, so it is not in CI yet, nor is `signoff run --early`, which passed
+  on the placed database by hand (sdc, constrained, exceptions, taps). The
+  false path to the `SI` pins in the function and BIST modes rests on the
+  floorplan check, which fails any scan flip-flop whose enable is not on
+  `scan_en`; `scan_en` is held at 0 there.
 
 ## Layout of the repository
 
@@ -75,7 +89,7 @@ Python 3 with NumPy and pytest.
 python3 -m pytest -q tests/model                               # reference model
 signoff run signoff/sqrd.toml --only lock,design,bench,mutants # function
 make synth floorplan pdn scan place                            # flow stages
-make check-floorplan                                           # floorplan and scan targets
+make check-floorplan                                           # floorplan and scan targets (slow: about an hour on the full design)
 bash .ci/run                                                   # what CI runs
 ```
 
