@@ -9,7 +9,11 @@ global placement, ``repair_design`` and detailed placement
 (commit d61b27c), which changes a few hundred gates of the scheduler.
 
 The floorplan check read 54.7% utilization of the free core, with 43,164 um2
-of cells, and the fifteen ``clk`` chains at 1,953 or 1,954 flip-flops each.
+of cells, and traced chains 0 to 8 at 1,953 or 1,954 flip-flops each. It
+had not finished after 30 minutes and was stopped when the flow was
+restarted on new RTL, so chains 9 to 15, macro orientation, pin sides and
+layers were not checked on this database. The chain trace is too slow for
+this size and needs rework.
 Global placement needed 33 routability iterations before its overflow fell
 to 0.19, and ``repair_design`` inserted 19,081 buffers on 7,188 nets with
 slew violations.

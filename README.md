@@ -89,7 +89,7 @@ Python 3 with NumPy and pytest.
 python3 -m pytest -q tests/model                               # reference model
 signoff run signoff/sqrd.toml --only lock,design,bench,mutants # function
 make synth floorplan pdn scan place                            # flow stages
-make check-floorplan                                           # floorplan and scan targets (slow: about an hour on the full design)
+make check-floorplan                                           # floorplan and scan targets (slow: it traced 9 of 16 chains in 30 minutes on the full design)
 bash .ci/run                                                   # what CI runs
 ```
 
