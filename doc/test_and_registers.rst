@@ -7,7 +7,7 @@ specification. ``sqrd_core_cfg`` is its partner on ``clk``: it pulls the
 configuration into the core and pushes status back. ``sqrd_tap`` runs on
 ``tck`` and ``sqrd_mbist`` on ``clk``. Every signal between the three clock
 domains is a register output on the sending side and is synchronized by
-``sqrd_sync`` inside the receiving module, so the lead can wire the top from
+``sqrd_sync`` inside the receiving module, so the top is wired from
 port to port.
 
 APB registers
