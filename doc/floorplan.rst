@@ -66,11 +66,16 @@ and row grid:
      - 286.470, 411.480
 
 The core is 116,793 um2, the free core 78,928 um2, and the aspect ratio
-1.43. Note that the plan's trial outline (245 x 240 um) assumed 11,000 to
-12,000 um2 of cells, a third of what the RTL synthesizes to. At that size
-the band comes out at 72 um rather than the 50 um that the plan expects,
-because all free area except the channels and the corner beside H lies in
-the band.
+1.43. The trial was sized from the netlist of the RTL as it stood then. The
+latest netlist has 36,040 um2 of cells and 28,811 flip-flops, so the same
+rule gives a core of about 111,400 um2 and the trial is about 5% large. It
+is sized again when the RTL settles.
+
+Note that the plan's trial outline (245 x 240 um) assumed 11,000 to 12,000
+um2 of cells, a third of what the RTL synthesizes to. The logic band then
+comes out at 242 um rather than the 50 um that the plan expects, because all
+free area except the channels, the corner beside H and the east column lies
+in the band.
 
 Macro rows
 ----------
@@ -256,7 +261,7 @@ Scan chains
 -----------
 
 Every flip-flop on ``clk`` or ``pclk`` is replaced by the SDFH of the same
-drive and flavor under its own name, before the power grid is built. The
+drive and flavor under its own name, before placement. The
 TAP's flip-flops on ``tck`` stay out of scan. After global placement the
 flip-flops are ordered along a serpentine over 10 um strips of the die and
 cut into chains:
@@ -266,8 +271,9 @@ cut into chains:
 - a chain never ends on a synchronizer's first stage (a flip-flop whose D
   comes from a port or from another clock), and such a tail trades places
   with the nearest ordinary flip-flop before it;
-- ``scan_out[n]`` is driven by an AND of the last QN and ``test_mode``. The
-  SDFH has only QN, so each chain inverts at every stage.
+- ``scan_out[n]`` is driven through a port buffer by an AND of the last QN
+  and ``test_mode``, and ``scan_in[n]`` reaches the first SI through a port
+  buffer. The SDFH has only QN, so each chain inverts at every stage.
 
 The chain list with lengths and end flip-flops is written to
 ``build/sqrd/scan_chains.txt``.
@@ -284,7 +290,7 @@ Checks
 ``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` on the placed
 database and fails on any of the following:
 
-- a macro missing, fixed nowhere, in the wrong row, with its pins on the
+- a macro missing or not fixed, in the wrong row, with its pins on the
   wrong edge or ``rd_out`` away from the band, a pin channel outside two M4
   tracks to twice the halo, or a pair whose backs do not abut;
 - a cell or row inside a macro halo;
@@ -298,6 +304,8 @@ database and fails on any of the following:
 - signal routing set above M7, or M8 and M9 without supply straps or with
   a signal on them.
 
-The flow itself stops on a constraint that matches nothing, on an
+``make congestion`` runs a quick global route on the placed database
+(``flow/congestion.tcl``) and reports the overflow by layer. It is not part
+of CI. The flow itself stops on a constraint that matches nothing, on an
 unconstrained endpoint (``check_setup``), on an illegal macro and on a
 supply pin off its net.

@@ -47,8 +47,7 @@ foreach label [concat $north_row $south_row] {
 }
 
 set factor_width [ord::dbu_to_microns [[[dict get $slots F0] getMaster] getWidth]]
-set channel $channel_width
-set spare [expr {$core_right - $core_left - [llength $north_row] * $factor_width - 4 * $channel}]
+set spare [expr {$core_right - $core_left - [llength $north_row] * $factor_width - 4 * $channel_width}]
 if {$spare < 0} {
   utl::error FLW 111 "the macro rows need [format %.3f [expr {-$spare}]] um more core width"
 }
@@ -76,9 +75,9 @@ proc snap {value phase up} {
 # Pairs face their pin edges across a channel: the even slot of a row has its
 # pins on the east side, the odd slot on the west. The north row stands in R0
 # or MY with rd_out at its south end, the south row is flipped (MX, R180) so
-# rd_out is at its north end, both facing the band.
-# The history macro is shorter, so it hangs from the south row's top edge and
-# leaves the corner below it to the APB, TAP and MBIST logic.
+# rd_out is at its north end, both facing the band. The history macro is
+# shorter, so it hangs from the south row's top edge and leaves the corner
+# below it to the APB, TAP and MBIST logic.
 set core_box [$block getCoreArea]
 set factor_height [[[dict get $slots F0] getMaster] getHeight]
 set south_bottom [snap [$core_box yMin] [pin_phase [dict get $slots F7] 1] 1]
@@ -95,7 +94,7 @@ foreach row [list $north_row $south_row] flipped {0 1} {
       set orient [expr {$position % 2 == 0 ? "R180" : "MX"}]
       set y [snap [expr {$south_bottom + $factor_height - $height}] $phase 0]
     }
-    set x [ord::microns_to_dbu [expr {$core_left + $position * $factor_width + (($position + 1) / 2) * $channel}]]
+    set x [ord::microns_to_dbu [expr {$core_left + $position * $factor_width + (($position + 1) / 2) * $channel_width}]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM

@@ -50,15 +50,23 @@ foreach chain $chains {
 # STITCH
 set test_mode [[$block findBTerm test_mode] getNet]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set report [open $build/scan_chains.txt w]
 puts $report "chain clock length first last"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set input [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$input getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $input connect $previous
+  set port_net [$input getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in_port_$chain"]
+    $input connect $port_net
   }
+  set head [lindex $ordered $chain 0 3]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[$head getLocation]
+  $buffer setPlacementStatus PLACED
   foreach member [lindex $ordered $chain] {
     set inst [lindex $member 3]
     [$inst findITerm SI] connect $previous
@@ -70,26 +78,35 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 
   # The RTL ties scan_out low. Its tie is replaced by an AND with test_mode,
-  # so the output stays low in function.
+  # so the output stays low in function, and a port buffer like every other
+  # output.
   set output [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output getNet]
   $output disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
-    }
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+    set driver [[lindex [$tied getITerms] 0] getInst]
+    set master [[$driver getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} break
+    set source [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $source
   }
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
   set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $test_mode
   [$gate findITerm Y] connect $gated
-  $output connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $port_net
+  $output connect $port_net
   set tail [lindex $ordered $chain end 3]
-  $gate setLocation {*}[$tail getLocation]
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation {*}[$tail getLocation]
+    $inst setPlacementStatus PLACED
+  }
 
   set clock [expr {$chain == $pclk_chain ? "pclk" : "clk"}]
   puts $report "$chain $clock [llength [lindex $ordered $chain]] [[lindex $ordered $chain 0 3] getName] [$tail getName]"

@@ -59,3 +59,17 @@ port. Neither was made in this run.
 
 Not run: clock tree, hold, global routing (overflow), detailed routing,
 DRC, and the scan flush on this netlist.
+
+Rerun on the latest RTL
+-----------------------
+
+``make ci-flow`` on the RTL with the sort rewrite and the fixed-turn write
+took 72 minutes at five threads (synthesis 24, power grid 6, placement
+about 40). It placed 306,089 cells (40,340 um2, 51.1% of the free core) with
+WNS -309 ps and TNS -2,295,692 ps, every failing path again the gain stage
+into the register file. The floorplan check passed in about a minute with
+the faster chain trace: fifteen ``clk`` chains of 1,910 or 1,911 flip-flops
+and the ``pclk`` chain of 92. Placed SLVT share 22.4%. A quick global route
+(``flow/congestion.tcl``, 45 minutes) left 1,230,740 overflows with M3 at
+109%, so this netlist does not route at this density. 573 pins still miss
+the slew limit after repair, 526 of them in the macro wrappers.

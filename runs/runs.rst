@@ -45,3 +45,12 @@ without macros.
      - not run
      - 43,164
      - ``r02_trial_placement.rst``
+   * - 04
+     - detailed placement on the latest RTL, quick global route
+     - -309
+     - -2,295,692
+     - not run
+     - 1,230,740 (M3 at 109%)
+     - not run
+     - 40,340
+     - ``r02_trial_placement.rst``

@@ -197,6 +197,18 @@ proc loads {net} {
   return $found
 }
 
+proc reaches {net target} {
+  if {$net eq $target} { return 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      if {$next ne "NULL" && [reaches $next $target]} { return 1 }
+    }
+  }
+  return 0
+}
+
 set chained {}
 set core_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -218,7 +230,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
         set next $inst
-      } elseif {[string match AND2* $master] && [[$inst findITerm Y] getNet] eq [$output getNet]} {
+      } elseif {[string match AND2* $master] && [reaches [[$inst findITerm Y] getNet] [$output getNet]]} {
         set gate $inst
         set ended 1
       }

@@ -30,10 +30,10 @@ on the netlist of commit 89b01f9.
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload` |
 | Tone loop | at most 384 cycles | 342 worst case, lane with three contexts | `scripts/gen_lane_program.py`, RTL assertion in every run |
 | Cells (locked ceiling 100,000, size check 150,000) | about 50,000 planned | 294,270 logic cells (326,981 in all) | `signoff run --only size` |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | -282 ps register to register after placement, ideal clocks (trial rule: -51 ps) | run 03, `runs/r02_trial_placement.rst` |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | -309 ps after placement on the latest RTL, ideal clocks (trial rule: -51 ps); global route overflow 1,230,740 | run 04, `runs/r02_trial_placement.rst` |
 | Hold at SS and FF | at least 0 | not run (no clock tree yet) | |
 | Static IR drop at 1.25 x peak | at most 2.4% (locked) | not run (not routed) | |
-| SLVT share | at most 28% of instances | not measured on a final netlist | `scripts/check_vt.py` |
+| SLVT share | at most 28% of instances | 22.4% placed, no final netlist yet | run 04 |
 | Utilization on the routed design | 56% | 54.7% after placement (43,164 um2 of cells) | run 03, `scripts/check_floorplan.tcl` |
 | Memory BIST in simulation | passes on the final netlist | passes on the RTL, and a stuck bit in each of the 14 macros is caught; no final netlist yet | sign-off bench, `+test=mbist` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | coverage passes; 26 of 30 and 17 of 20 caught | `signoff run --only coverage,mutants` |
@@ -89,7 +89,7 @@ Python 3 with NumPy and pytest.
 python3 -m pytest -q tests/model                               # reference model
 signoff run signoff/sqrd.toml --only lock,design,bench,mutants # function
 make synth floorplan pdn scan place                            # flow stages
-make check-floorplan                                           # floorplan and scan targets (slow: it traced 9 of 16 chains in 30 minutes on the full design)
+make check-floorplan                                           # floorplan and scan targets (about a minute on the full design)
 bash .ci/run                                                   # what CI runs
 ```
 
