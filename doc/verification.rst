@@ -313,21 +313,36 @@ Limits of the bench
   a rise from the 35th edge. The RTL opens the stream 59 to 68 edges after
   the pin rises. A copy of the RTL with the 32-cycle guard removed opened it
   at the 38th edge and passed ``stalls +seed=1``.
-- Sign-off's mutant check catches 26 of 30 in the draw over all modules
-  (bar 26) and 17 of 20 in control logic (bar 14). Of the four survivors
-  over all modules, none is visible at the ports in function:
+- Sign-off's mutant check catches 25 of 30 in the draw over all modules
+  (bar 26, a miss listed in ``signoff/pending``) and 17 of 20 in control
+  logic (bar 14). It caught 26 before the lane write register. Of the five
+  survivors over all modules, none is visible at the ports in function:
 
   - With ``guard[4]`` inverted in ``sqrd_core_cfg``, the stored count runs
     0, 17, 2, 19 and on, and reads as all ones first after exactly 31
     increments, as without the mutant. The configuration wait is unchanged.
+    If the mutant is read as inverting the held value too, the guard
+    pulses every 17 cycles after the first 31 and holds pulls and status
+    snapshots back by up to 16 cycles. A copy of the RTL with that reading
+    gave 64 ns against 58 ns from a core event to its ``pclk`` mirror in
+    ``stalls +seed=1``, inside the specification's bound of eight ``pclk``
+    cycles.
   - ``tag`` without reset in the lane sequencer is always loaded when a
     context starts, before any tone of that context can complete.
+  - The lane write register's valid (``out_valid`` in ``sqrd_lane_cordic``)
+    without reset makes one extra register-file write in the first cycle
+    of a core reset. After a reset every slot starts with tone 0, which
+    loads all 44 words of its context before the start, so the word is
+    rewritten before any read. A monitor in a copy of the RTL with the
+    mutant in every lane saw 10 such writes in ``resets +seed=1`` and no
+    read of those words before their rewrite, and the bench passed.
   - ``bist_addr_q[5]`` inverted in the history wrapper only reorders the
     March C+ addresses. The models inject stuck bits, which any address
     order finds, and the last element leaves every word at zero.
   - A clock gate's test enable stuck at 0 shows only with ``test_mode``
     high, which the bench holds low because the specification gives no
-    function in test mode outside scan shift.
+    function in test mode outside scan shift. In shift mode the RTL has no
+    chains, so only the scan flush on a netlist can see it.
 
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
