@@ -28,7 +28,10 @@ global_connect
 global_placement -skip_io -density $place_density
 constrain_pins
 place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1]
-global_placement -timing_driven -density $place_density
+# The lanes' register files and the read gather crowd the vertical layers
+# more than cell density shows, so the placer inflates cells where its
+# congestion estimate runs high.
+global_placement -timing_driven -routability_driven -density $place_density
 write_db $build/3_1_global_place.odb
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -5,6 +5,26 @@ read_constraints constraints/sqrd_func.sdc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 check_constrained
 
+# MACRO CLOCK GATES
+# A macro's clock pin is at the end of its pin edge farthest from the band,
+# so its gate drives about 85 um of wire. ICGx1 gave 600 ps of slew there,
+# and hold repair then padded every macro input for the late clock. The
+# gates are on the don't-use list, so they are sized here.
+set gate_master [[ord::get_db] findMaster $macro_gate_master]
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver [$net getFirstOutput]
+  set gate [$driver getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    utl::error FLW 141 "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  $gate swapMaster $gate_master
+  incr sized
+}
+utl::info FLW 142 "$sized macro clock gates sized to $macro_gate_master"
+
 # REPAIR
 # repair_design leaves nets under case analysis alone, which would leave the
 # scan enable driving every flip-flop from one buffer. The two test controls

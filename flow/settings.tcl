@@ -1,6 +1,6 @@
 # OUTLINE
-set die_width 360.0
-set die_height 520.0
+set die_width 520.0
+set die_height 360.0
 set core_margin 1.5
 set site asap7sc7p5t
 
@@ -34,11 +34,12 @@ set pclk_chain 15
 set scan_strip 10.0                     ;# height of the serpentine strips that order each chain
 
 # PLACEMENT
-set place_density 0.32
+set place_density 0.40
 set legalize_reach {100 100}           ;# um, detailed placement search
 set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design
 
 # CLOCK TREE
+set macro_gate_master ICGx5_ASAP7_75t_R
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 24
