@@ -76,15 +76,19 @@ Routing trial outline
 
 The 288 x 413 um trial did not route: a quick global route of its placement
 left 1,230,740 overflows with M3 at 109%. To reach the later stages, runs
-05 to 07 use a die of 360 x 520 um (aspect 1.44) with the same macro rows.
-Its free core is 146,594 um2, so the placed cells fill 29.3% of it. At a
-placement density of 0.45 (runs 05 and 06) the cells filled only the middle
-of the band and a quick global route left 723,477 overflows. At 0.32 (run
-07, the flow's setting now) they cover the band and the east column, the
-horizontal layers clear, and 619,046 overflows remain on the vertical
-layers. This outline is a trial of the flow and not a candidate for the
-final one. The runs and their figures are in the run record on the routing
-trial.
+05 to 07 used a die of 360 x 520 um (aspect 1.44) with the same macro rows,
+and a quick global route still left 619,046 overflows, 98% of them on the
+vertical layers while the horizontal layers stayed near half full. A tall
+band makes its connections run north and south, so the trial outline is now
+the same area on its side: a die of 520 x 360 um (aspect 1.44), with the
+macro rows packed from the west edge as before and the logic band 185 um
+tall. Run 09 on it, with routability-driven placement, left 21,853
+overflows after five repair rounds, with M3 at 55% and M2 at 43%. A larger
+die (600 x 420 um, run 10) left more, because the overflow follows the
+local crowding of the lanes rather than the total area. This outline is a
+trial of the flow and not a candidate for the final one. The runs and their
+figures are in the run records on the routing trial and the rotated
+outline.
 
 Note that the plan's trial outline (245 x 240 um) assumed 11,000 to 12,000
 um2 of cells, a third of what the RTL synthesizes to. The logic band then

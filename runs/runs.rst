@@ -108,3 +108,48 @@ without macros.
      - not run
      - 45,379
      - ``r03_routing_trial.rst``
+   * - 08
+     - outline 520 x 360 um, timing-driven placement at 0.40 (reverted on divergence), detailed placement
+     - -158
+     - -107,787
+     - not run
+     - quick global route stopped (GRT-0228)
+     - not run
+     - 41,133
+     - ``r04_rotated_outline.rst``
+   * - 09
+     - outline 520 x 360 um, routability-driven placement at 0.40, macro gates ICGx5, detailed placement, quick global route
+     - -140
+     - -112,393
+     - not run
+     - 21,853 (M3 at 55.2%)
+     - not run
+     - 41,144
+     - ``r04_rotated_outline.rst``
+   * - 09
+     - clock tree, repair_design and hold repair (no setup repair)
+     - -272
+     - -286,461
+     - -134
+     - not run
+     - not run
+     - 43,774
+     - ``r04_rotated_outline.rst``
+   * - 10
+     - outline 600 x 420 um, routability-driven placement without revert, detailed placement, quick global route
+     - -587
+     - -222,110
+     - not run
+     - 25,078 (M3 at 42.1%)
+     - not run
+     - 42,394
+     - ``r04_rotated_outline.rst``
+   * - 11
+     - outline 520 x 360 um, timing-driven placement without revert
+     - global placement stopped (GPL-0307)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``r04_rotated_outline.rst``

@@ -10,17 +10,18 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![placement of run 07: cells, macro rows, M9 supply straps and signal pins](runs/layout.png)
+![placement of run 09 after the clock tree: cells, macro rows, M9 supply straps and signal pins](runs/layout.png)
 
 The block is **not signed off**, and the first full pass to GDS (issue 3)
 is open: no run has been routed yet. Its state is full-size RTL with its
-bench, model and constraints, placed and clock-treed on a trial outline.
-The picture shows the placement of run 07 (cells green, macros blue, M9
-supply straps red, signal pins yellow), drawn by
+bench, model and constraints, placed and clock-treed on a trial outline of
+520 x 360 um. The picture shows run 09 after the clock tree (cells green,
+macros blue, M9 supply straps red, signal pins yellow), drawn by
 `scripts/floorplan_picture.py`. Function figures come from the sign-off
-function checks on commit ed97f14 (the lane write register); placement and
-clock-tree figures from runs 05 to 07 in `runs/r03_routing_trial.rst`, runs
-06 and 07 on the RTL of commit ed97f14.
+function checks on commit ed97f14 (the lane write register); placement,
+clock-tree and routing figures from runs 05 to 11 in
+`runs/r03_routing_trial.rst` and `runs/r04_rotated_outline.rst`, all on the
+RTL of commit ed97f14 from run 06 on.
 
 ## Targets and results
 
@@ -31,9 +32,9 @@ clock-tree figures from runs 05 to 07 in `runs/r03_routing_trial.rst`, runs
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, commit ed97f14 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours (346 with the repeated programs measured before) | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
 | Cells (locked ceiling 100,000, size check 150,000) | about 50,000 planned | 272,540 logic cells (300,600 in all) on commit ed97f14 | `signoff run --only size` |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | -137 ps placed with ideal clocks (TNS -59,365 ps); -253 ps after the clock tree and hold repair, no setup repair (TNS -211,993 ps) | run 06 |
-| Hold at SS and FF | at least 0 | -230 ps after hold repair (18,326 buffers; -309 ps before) | run 06 |
-| Global route overflow | none | 619,046 (M3 at 87%) at 29% utilization; not routed | run 07 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | -140 ps placed with ideal clocks (TNS -112,393 ps); -272 ps after the clock tree and hold repair, no setup repair (TNS -286,461 ps) | run 09 |
+| Hold at SS and FF | at least 0 | -134 ps after hold repair (19,912 buffers; -215 ps before) | run 09 |
+| Global route overflow | none | 21,853 after five repair rounds on the placed design (M3 at 55%); not routed | run 09 |
 | Static IR drop at 1.25 x peak | at most 3% (2.4% at the sustained power, locked) | 1.36% on VDD on the placed database of run 04, ideal clocks (trial only) | `scripts/ir_map.tcl` |
 | SLVT share | at most 28% of instances | 21.71% placed (run 06), no final netlist yet | `scripts/check_vt.py` |
 | Utilization on the routed design | 56% | not routed; 29.3% of the trial outline's free core after placement (run 05) | `scripts/outline.tcl` |
@@ -57,26 +58,30 @@ MBIST group power (`make checks`).
 Open (each stands in `signoff/pending` with its figure):
 
 - No run has been routed, so there is no GDS and no full sign-off run, and
-  RTL freeze is not declared. A five-round global route of run 05 left
-  723,477 overflows at 29% utilization. Spreading the cells over the whole
-  band (run 07, density 0.32) left 619,046, 98% of them on the vertical
-  layers (M3 at 87%), from the north-south wiring between the macro rows.
-  The next trial turns the outline on its side.
+  RTL freeze is not declared. On the 360 x 520 um trial the vertical layers
+  overflowed (619,046, M3 at 87%, run 07). The outline is now on its side
+  (520 x 360 um) and placement is routability-driven: a five-round global
+  route of run 09's placed design left 21,853 overflows (M3 at 55%). The
+  full global route after the tree, with 40 repair rounds, was started on
+  run 09 and had not finished when these figures were taken.
+- Global placement diverges at densities of 0.32 and 0.40 and reverts to a
+  snapshot with about 21% of the cell area overlapping, which legalisation
+  then spreads by up to 100 um (runs 07 to 09). Without the revert it stops
+  (GPL-0307, run 11).
 - The outline from 56% utilization is derived in the specification
   (Outline) from run 06 after its clock tree as an estimate: 284.36 x
   425.25 um, 120,926 um2. It is not a goal yet, because a 51% placement did
   not route.
-- Timing after the clock tree and hold repair misses by 253 ps in setup
-  and 230 ps in hold (run 06). Gated branches arrive up to 300 ps after
-  free ones, and each macro's clock gate (ICGx1) drives its macro's clock
-  pin with up to 600 ps of slew, so the macros are clocked 470 ps after
-  their registers. That delay lends time to the macros' address and
-  write-data inputs, which are 250 to 400 ps short on their own.
+- Timing after the clock tree and hold repair misses by 272 ps in setup
+  and 134 ps in hold (run 09, no setup repair yet). The macro clock gates
+  are now ICGx5, which brought the macros' clocks to 602 to 707 ps against
+  496 to 783 ps at the registers. The worst setup paths are the enables of
+  the lanes' register-file word gates, launched from late gated branches.
 - The design is about six times the planned 50,000 cells (see the
   specification, Size), so the locked size ceiling fails.
-- Mutants: 25 of 30 against 26 since the lane write register. The new
-  survivor is that register's valid losing its reset, which acts only in
-  the first cycle of a core reset.
+- Mutants: 25 of 30 against 26 since the lane write register. None of the
+  five survivors shows at the ports in function, so no test that keeps to
+  the specification can kill them (see the verification notes).
 - CI runs the model tests and sign-off's function checks (lock, design,
   bench, coverage, mutants). The flow through global placement takes about
   80 minutes at this size (synthesis 25, floorplan and grid 15, global
