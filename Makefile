@@ -81,6 +81,16 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 
+# HAND-OFF VIEWS
+# Abstract LEF, netlist, SDC, and a Liberty view and SPEF for each corner,
+# one corner a session.
+.PHONY: handoff
+handoff: $(BUILD)/handoff/sqrd_slow.lib $(BUILD)/handoff/sqrd_fast.lib $(BUILD)/6_final.gds
+
+$(BUILD)/handoff/sqrd_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	mkdir -p $(BUILD)/handoff
+	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log
+
 check-floorplan: $(BUILD)/3_place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 

@@ -126,3 +126,23 @@ own clock, early at the leaf level, from registers on late gated branches.
 The worst hold endpoints are scan inputs in the lanes' gain stage (-134
 ps) and of the factor store's write word (-123 ps), where hold repair
 stopped with RSZ-0064. No setup repair has run on either run.
+
+Early sign-off
+--------------
+
+``signoff run signoff/sqrd.toml --early 3_place.odb -j 4`` on run
+09's placed database passed lock, placement (taps, 312,262 cells), sdc,
+constrained and exceptions in about 15 minutes:
+
+::
+
+   PASS  constrained  26 of 26 items passed, 880 s
+   PASS  sdc          31 of 31 items passed, 882 s
+   SIGNOFF PARTIAL sqrd (not signed off): 5 passed
+
+Not run
+-------
+
+No detailed route, fill, GDS or full sign-off run. The full global route
+after the tree (``flow/global_route.tcl``, 40 repair rounds) was running on
+run 09 when this record was written, at about four minutes a round.

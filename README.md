@@ -120,6 +120,7 @@ signoff run signoff/sqrd.toml --only lock,design,bench,mutants # function
 make synth floorplan pdn scan place cts                        # flow stages run so far
 make grt route final gds                                       # routing stages, not yet run
 make checks                                                    # project checks on the final database
+make handoff                                                   # abstract LEF, netlist, SDC, Liberty and SPEF for each corner
 make signoff                                                   # sign-off command, then the project checks
 make check-floorplan                                           # floorplan and scan targets (about a minute on the full design)
 bash .ci/run                                                   # what CI runs
