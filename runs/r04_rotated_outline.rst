@@ -140,9 +140,37 @@ constrained and exceptions in about 15 minutes:
    PASS  sdc          31 of 31 items passed, 882 s
    SIGNOFF PARTIAL sqrd (not signed off): 5 passed
 
+After the tree
+--------------
+
+A five-round quick global route of run 09 after the tree and hold repair
+left 17,383 overflows, again mostly on M3:
+
+::
+
+   M2             3948015       1738368           44.03%             2 /  1 / 263
+   M3             5171187       2738638           52.96%             0 /  6 / 11655
+   M5             4219315       2081585           49.33%             0 /  3 / 3438
+   M7             3074545        972925           31.64%             0 /  3 / 1263
+
+An analysis of run 09's tree database found these next steps, in order of
+measured or expected gain:
+
+- ``load_index`` in the scheduler is launched from a gated branch and
+  decoded by every lane into its word-gate enables. Rewired in memory to the
+  free clock, the worst setup went from -272 to -143 ps (not legalised).
+- Hold repair stopped on its pass limit with 9,668 failing endpoints. One
+  more round in memory left 17 slow-corner and 115 fast-corner misses, so
+  ``flow/cts.tcl`` needs ``-max_passes`` above the endpoint count.
+- The scan chains hop between free and gated branches, which sets the
+  worst hold endpoints (-134 ps).
+- Placement with ``-max_phi_coef 1.03`` converged without divergence at
+  density 0.40 (793 iterations), but its repair left a slew miss in one
+  macro wrapper (WNS -837 ps), so it is not in the flow yet.
+
 Not run
 -------
 
 No detailed route, fill, GDS or full sign-off run. The full global route
-after the tree (``flow/global_route.tcl``, 40 repair rounds) was running on
-run 09 when this record was written, at about four minutes a round.
+after the tree (``flow/global_route.tcl``, 40 repair rounds) had reached
+round 12 in about two hours when this record was written.

@@ -51,9 +51,9 @@ Closed: specification and interface, reference model, full-size RTL of
 every unit, the top-level testbench (eight runs passing in sign-off's bench
 check), constraints by mode, the flow through synthesis, floorplan, power
 grid, scan swap, placement and clock tree, scripts for global and detailed
-routing, fill and GDS (not yet run), and the project checks: scan flush,
-four-state run, SLVT share, floorplan, outline, clock report, IR map and
-MBIST group power (`make checks`).
+routing, fill, GDS and hand-off views (not yet run on a routed database),
+and the project checks: scan flush, four-state run, SLVT share, floorplan,
+outline, clock report, IR map and MBIST group power (`make checks`).
 
 Open (each stands in `signoff/pending` with its figure):
 
