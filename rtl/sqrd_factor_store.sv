@@ -229,11 +229,21 @@ module sqrd_factor_store #(
   end
 
   // CHECKS
+  // Checks wait for a first reset, because from an unknown start the reset
+  // synchronizer can hold rst_n high for a few edges over unreset state.
+  // The flag has no loads in synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n) begin
       read_meets_write : assert (!(write_active && (|rd_ce)));
     end
-    if (rst_n && take_valid) begin
+    if (reset_seen && rst_n && take_valid) begin
       result_in_turn : assert (|grant)
         else $error("factor store: no result of context %0d on lane mask %b in its write turn", take_ctx, take_lane);
     end

@@ -333,12 +333,22 @@ module sqrd_ingest (
   end
 
   // CHECKS
+  // Checks wait for a first reset, because from an unknown start the reset
+  // synchronizer can hold rst_n high for a few edges over unreset state.
+  // The flag has no loads in synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n && push) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && push) begin
       assert (!buffer_held)
         else $error("ingest: write buffer overrun");
     end
-    if (rst_n && take && first_beat) begin
+    if (reset_seen && rst_n && take && first_beat) begin
       assert (cfg_band >= 9'd1 && cfg_band <= 9'd273)
         else $error("ingest: band size %0d out of range", cfg_band);
     end

@@ -135,8 +135,18 @@ module sqrd_lane_regfile
   end
 
   // PORT CHECK
+  // Checks wait for a first reset, because from an unknown start the reset
+  // synchronizer can hold rst_n high for a few edges over unreset state.
+  // The flag has no loads in synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && write_valid) begin
       assert (write_dx < ADDRESS_BITS'(CONTEXT_WORDS) && X_DESTINATIONS[write_dx[5:0]])
         else $error("writeback of x to word %0d, which has no x write path", write_dx);
       assert (write_dy < ADDRESS_BITS'(CONTEXT_WORDS) && Y_DESTINATIONS[write_dy[5:0]])

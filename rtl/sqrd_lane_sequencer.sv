@@ -321,6 +321,19 @@ module sqrd_lane_sequencer
   // final) in the cycle of the last writeback, so it starts at two.
   logic [8:0] loop_cycles [CONTEXTS];
 
+  // Checks wait for a first reset, because from an unknown start the reset
+  // synchronizer can hold rst_n high for a few edges over unreset state.
+  // The flag has no loads in synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_check
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -333,16 +346,16 @@ module sqrd_lane_sequencer
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n && write_valid && (write_ctx == 2'(c)) && write_last) begin
+      if (reset_seen && rst_n && write_valid && (write_ctx == 2'(c)) && write_last) begin
         assert (loop_cycles[c] <= 9'(LOOP_LIMIT))
           else $error("%m context %0d: tone loop of %0d cycles", c, loop_cycles[c]);
       end
-      if (rst_n && start_valid && (start_ctx == 2'(c))) begin
+      if (reset_seen && rst_n && start_valid && (start_ctx == 2'(c))) begin
         assert (!ctx_busy[c]) else $error("%m context %0d: start while busy", c);
         assert (start_full || swaps_legal)
           else $error("%m context %0d: swap list %b is not legal", c, start_swaps);
       end
-      if (rst_n && load_valid && (load_ctx == 2'(c))) begin
+      if (reset_seen && rst_n && load_valid && (load_ctx == 2'(c))) begin
         assert (!ctx_busy[c]) else $error("%m context %0d: load while busy", c);
       end
     end

@@ -501,24 +501,34 @@ module sqrd_sched #(
   assign engine_idle     = ingest_idle & ~|symbol_open;
 
   // CHECKS
+  // Checks wait for a first reset, because from an unknown start the reset
+  // synchronizer can hold rst_n high for a few edges over unreset state.
+  // The flag has no loads in synthesis.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk) begin
-    if (rst_n && cycle == ADMIT && tone_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && rst_n && cycle == ADMIT && tone_valid) begin
       assert (sort_result_valid)
         else $error("sched: sort result late for slot %0d", tone_slot);
       assert (!busy)
         else $error("sched: slot %0d previous loop not closed at its next tone", tone_slot);
     end
-    if (rst_n && symbol_start) begin
+    if (reset_seen && rst_n && symbol_start) begin
       assert (!symbol_open[symbol_start_sym])
         else $error("sched: symbol of parity %0d started before the last one completed", symbol_start_sym);
     end
     for (int s = 0; s < SLOTS; s++) begin
-      if (rst_n && arrive_valid && arrive_slot == 4'(s) && !(commit && tone_slot == 4'(s))) begin
+      if (reset_seen && rst_n && arrive_valid && arrive_slot == 4'(s) && !(commit && tone_slot == 4'(s))) begin
         assert (!tail_valid[s])
           else $error("sched: slot %0d has a third tone waiting", s);
       end
     end
-    if (rst_n && wr_done) begin
+    if (reset_seen && rst_n && wr_done) begin
       assert (symbol_open[wr_done_sym])
         else $error("sched: word written for a closed symbol");
     end
