@@ -76,7 +76,7 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/early_clocks.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/early_clocks.tcl flow/balance_clocks.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
@@ -102,11 +102,13 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 STREAM_GDS = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+# The top's stream takes in the routed lane's layout, so that its GDS is
+# whole apart from the fakeram masters.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(BUILD)
+	  --output $(BUILD)/klayout.lyt --lef-files $(STREAM_LEFS) $(abspath $(LANE_VIEWS)/sqrd_lane.lef) --reference-dir $(BUILD)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=sqrd -rd in_def=$(BUILD)/6_final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd in_files="$(STREAM_GDS) $(LANE_BUILD)/6_final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 
 # HAND-OFF VIEWS
@@ -166,7 +168,7 @@ $(LANE_BUILD)/3_2_scan_stitch.odb: $(LANE_BUILD)/2_3_scan_swap.odb flow/place.tc
 $(LANE_BUILD)/3_place.odb: $(LANE_BUILD)/3_2_scan_stitch.odb flow/place_repair.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	$(LANE_OPENROAD) flow/place_repair.tcl 2>&1 | tee $(LANE_BUILD)/logs/3_3_place_repair.log
 
-$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb flow/cts.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+$(LANE_BUILD)/4_cts.odb: $(LANE_BUILD)/3_place.odb flow/cts.tcl flow/early_clocks.tcl flow/balance_clocks.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	$(LANE_OPENROAD) flow/cts.tcl 2>&1 | tee $(LANE_BUILD)/logs/4_cts.log
 
 $(LANE_BUILD)/5_1_grt.odb: $(LANE_BUILD)/4_cts.odb flow/global_route.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
@@ -204,7 +206,7 @@ CHECKS = \
   "four-state|python3 scripts/fourstate.py --netlist $(BUILD)/6_final.v --build $(BUILD)/checks/fourstate" \
   "SLVT share|python3 scripts/check_vt.py $(BUILD)/6_final.odb --build $(BUILD)/checks/vt" \
   "floorplan|CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" \
-  "outline|OUTLINE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/outline.tcl" \
+  "outline|OUTLINE_DB=$(BUILD)/6_final.odb OUTLINE_LANE_DB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/outline.tcl" \
   "clock report|LANE_CLOCKS=$(LANE_BUILD)/checks/lane_clock_report.log LANE_VIEWS=$(LANE_BUILD)/handoff $(OPENROAD) scripts/clock_report.tcl" \
   "workload activity|python3 scripts/mbist_power.py activity --test workload --out $(POWER)/workload --bench-build $(POWER)/bench" \
   "MBIST activity|python3 scripts/mbist_power.py activity --test mbist --out $(POWER)/mbist --bench-build $(POWER)/bench" \

@@ -10,15 +10,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # balance them against the registers, strung 573 delay buffers (up to 38 in
 # one chain) and put 1.1 to 1.3 ns of insertion on every flop. Without that
 # balancing the gated flops arrive up to 300 ps after the free ones.
+source [file join [file dirname [info script]] early_clocks.tcl]
+source [file join [file dirname [info script]] balance_clocks.tcl]
 if {$design eq "sqrd"} {
-  source [file join [file dirname [info script]] early_clocks.tcl]
   set detached [detach_early_sinks]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -no_insertion_delay
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+balance_clock_leaves
 if {$design eq "sqrd"} {
   attach_early_sinks $detached
   estimate_parasitics -placement

@@ -58,6 +58,7 @@ set place_density 0.40
 set place_phi_limit 1.03
 set place_congestion_target 1.07
 set legalize_reach {100 100}           ;# um, detailed placement search
+set cell_padding 0                     ;# sites on each side of every cell, placement and legalisation
 set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design
 
 # CLOCK TREE
@@ -70,7 +71,10 @@ set early_clock_buffer BUFx12f_ASAP7_75t_L
 set early_clock_buffer_ps 100           ;# the sink's buffer and the wire buffers that repair adds (trial top: 100 to 130)
 set early_clock_wire_ps 0.15            ;# a micron of M5 clock wire to the sink
 set macro_gate_latency 220              ;# macro clock gate's CLK to the macro's clock pin, slow corner (trial top: 150 at fast)
-set lane_clock_latency 331              ;# lane clk pin to its registers, mean at the slow corner (lane run 14 after its tree)
+set clock_balance_window 20            ;# ps a leaf net's registers may lead the mean arrival
+set clock_balance_passes 16
+set clock_balance_buffer BUFx4f_ASAP7_75t_L
+set lane_clock_latency 328              ;# lane clk pin to its registers, mean at the slow corner (lane run 16 after its tree)
 
 # REPAIR
 set hold_margin 10

@@ -46,6 +46,9 @@ proc prepare_design {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_wire_rc -clock -layer M5
+  if {$::cell_padding > 0} {
+    set_placement_padding -global -left $::cell_padding -right $::cell_padding
+  }
 }
 
 # CHECKS
@@ -170,6 +173,26 @@ proc lane_edges {} {
   return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $left]]
 }
 
+# STREAM PINS
+# The pin placer packed the 260 stream inputs into 40 um of the west edge
+# beside the ingest logic, and global routing overflowed there (run 14).
+# They are spread over the whole band instead, in bit order, on M4 tracks.
+proc spread_ports {ports low high} {
+  set names {}
+  foreach port $ports {
+    lappend names [get_full_name $port]
+  }
+  set names [lsort -dictionary $names]
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set y [expr {$low + ($index + 0.5) * $pitch}]
+    set y [expr {$::pin_track_offset + round(($y - $::pin_track_offset) / $::pin_track_pitch) * $::pin_track_pitch}]
+    place_pin -pin_name $name -layer M4 -location [list 0.042 $y] -pin_size {0.084 0.024} -force_to_die_boundary
+    incr index
+  }
+}
+
 # PIN REGIONS
 # West and east pins stay between the macro rows, and the APB and TAP pins
 # sit below the history macro next to their logic.
@@ -183,7 +206,7 @@ proc constrain_pins {} {
   set lane_left [expr {$lane_left - $macro_halo}]
   set center [expr {($corner + $lane_left) / 2}]
 
-  set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:$low-$high
+  spread_ports [get_ports $west_ports] $low $high
   set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:[expr {$lane_bottom + $macro_halo}]-[expr {$lane_top - $macro_halo}]
   set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
   set_io_pin_constraint -pin_names [get_ports $center_ports] -region bottom:[expr {$center - 10}]-[expr {$center + 10}]

@@ -23,7 +23,11 @@ set pclk_chain -1
 set scan_output_gate cg_test
 
 # PLACEMENT
-set place_density 0.62
+# The register file's 10 um bins reached 66 to 75% cell density at 0.62 and
+# no padding, and detailed routing left thousands of M2 and M3 violations
+# there (run 14). A site on each side of every cell leaves pin access room.
+set place_density 0.66
+set cell_padding 1
 
 # REPAIR
 set repair_utilization 60
