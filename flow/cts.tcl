@@ -19,7 +19,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -no_insertion_delay
 set_propagated_clock [all_clocks]
-balance_clock_leaves
+if {$clock_balance} {
+  balance_clock_leaves
+}
 if {$design eq "sqrd"} {
   attach_early_sinks $detached
   estimate_parasitics -placement

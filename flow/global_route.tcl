@@ -11,8 +11,13 @@ set_propagated_clock [all_clocks]
 # congested placement never reaches detailed routing.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# In a trial pass the incremental routes after each repair keep their
+# overflow too. With the defaults, each spent its 50 rounds on the congested
+# top (run 16: over 20 minutes for the first).
+set incremental_args {}
 if {$route_trial} {
   utl::warn FLW 150 "trial pass: global route keeps its overflow"
+  set incremental_args [list -allow_congestion -congestion_iterations $route_trial_iterations]
   global_route -allow_congestion -congestion_iterations $route_trial_iterations -verbose \
     -congestion_report_file $build/logs/5_1_congestion.rpt
 } else {
@@ -31,18 +36,25 @@ repair_design
 set_case_analysis 0 [get_ports $test_ports]
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_args
 
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -max_utilization $repair_utilization -skip_last_gasp
-unset_case_analysis [get_ports $test_ports]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_utilization -allow_setup_violations -max_passes 100000
-set_case_analysis 0 [get_ports $test_ports]
-global_route -start_incremental
-detailed_placement -max_displacement $legalize_reach
-global_route -end_incremental
+# With ROUTE_REPAIR=0 setup and hold are left as the tree stage left them.
+# On the congested top, hold repair with the route's parasitics had not
+# ended its first pass after 25 minutes (run 16).
+if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0"} {
+  utl::warn FLW 153 "timing is not repaired on the global route"
+} else {
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+    -max_iterations $setup_repair_iterations -max_utilization $repair_utilization -skip_last_gasp
+  unset_case_analysis [get_ports $test_ports]
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization $repair_utilization -allow_setup_violations -max_passes 100000
+  set_case_analysis 0 [get_ports $test_ports]
+  global_route -start_incremental
+  detailed_placement -max_displacement $legalize_reach
+  global_route -end_incremental {*}$incremental_args
+}
 global_connect
 check_supplies
 

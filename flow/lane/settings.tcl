@@ -29,6 +29,9 @@ set scan_output_gate cg_test
 set place_density 0.66
 set cell_padding 1
 
+# CLOCK TREE
+set clock_balance 1
+
 # REPAIR
 set repair_utilization 60
 
