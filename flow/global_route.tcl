@@ -65,11 +65,18 @@ if {$violations ne "" && $violations > 0} {
   utl::error FLW 152 "$violations placement violations after repair"
 }
 
+write_db $build/5_1_grt.odb
+
 # REPORTS
-estimate_parasitics -global_routing
+# A route that keeps its overflow gives no parasitics after antenna repair
+# (EST-0005, run 16), so a trial pass reports with the placement's.
+if {$route_trial} {
+  estimate_parasitics -placement
+} else {
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
-write_db $build/5_1_grt.odb
