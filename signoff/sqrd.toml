@@ -1,4 +1,4 @@
-include = "signoff/sqrd.limits.toml"
+include = ["signoff/sqrd.limits.toml", "signoff/sqrd_sources.toml"]
 design = "design.json"
 patience = 4
 
