@@ -13,6 +13,9 @@ shown = {
 }
 
 view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
 view.load_layout(gds, False)
 view.max_hier()
 view.clear_layers()
@@ -26,6 +29,6 @@ for name, (layer, color) in shown.items():
     props.transparent = True
     view.insert_layer(view.end_layers(), props)
 view.zoom_fit()
-box = view.box()
+box = view.active_cellview().cell.dbbox()
 height = int(width * box.height() / box.width())
-view.save_image_with_options(picture, width, height, 0, 0, 0, db.DBox(), True)
+view.save_image_with_options(picture, width, height, 0, 0, 0, box, False)
