@@ -208,7 +208,7 @@ $(LANE_BUILD)/handoff/sqrd_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/handoff.tc
 POWER = $(BUILD)/power
 CHECKS = \
   "scan flush|python3 scripts/scan_flush.py $(BUILD)/6_final.v --block $(LANE_BUILD)/6_final.v --report $(BUILD)/scan_chains.txt --build $(BUILD)/checks/scan" \
-  "four-state|python3 scripts/fourstate.py --netlist $(BUILD)/6_final.v --build $(BUILD)/checks/fourstate" \
+  "four-state|python3 scripts/fourstate.py --netlist $(BUILD)/6_final.v --block $(LANE_BUILD)/6_final.v --build $(BUILD)/checks/fourstate" \
   "SLVT share|python3 scripts/check_vt.py $(BUILD)/6_final.odb --build $(BUILD)/checks/vt" \
   "floorplan|CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl" \
   "outline|OUTLINE_DB=$(BUILD)/6_final.odb OUTLINE_LANE_DB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/outline.tcl" \
@@ -216,7 +216,7 @@ CHECKS = \
   "workload activity|python3 scripts/mbist_power.py activity --test workload --out $(POWER)/workload --bench-build $(POWER)/bench" \
   "MBIST activity|python3 scripts/mbist_power.py activity --test mbist --out $(POWER)/mbist --bench-build $(POWER)/bench" \
   "IR map|$(OPENROAD) scripts/ir_map.tcl" \
-  "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 $(OPENROAD) scripts/ir_map.tcl" \
+  "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 IR_LANE_IDLE=1 $(OPENROAD) scripts/ir_map.tcl" \
   "MBIST group power|python3 scripts/mbist_power.py check --workload $(POWER)/workload --mbist $(POWER)/mbist"
 
 .PHONY: checks

@@ -492,6 +492,26 @@ included), and fails with ``IR FAIL`` above 3% on either rail. A macro's
 current enters the grid at a single pin node, so the drop next to a busy
 macro errs high.
 
+Each hardened lane is a current sink at its own sign-off run's power
+(``power_mw`` in the lane's report, or ``IR_LANE_REPORT``), spread over
+its twelve M7 supply straps, since the top's database has no cells inside
+it. With ``IR_LANE_IDLE`` set, as for the MBIST run, a lane is charged only
+its clock and register power, because in that run its gated clocks and
+data nets toggle at about 3.5% of their workload rates. That figure is an
+estimate from the lane's own workload, not from a simulation of the lanes
+in the MBIST run. The lane's own drop (0.45% at its sign-off power) adds
+to the drop at its straps.
+
+On run 16's routed top the script reads 13.0 mW of top logic, 10.3 mW of
+macros at their access rates and 58.8 mW for the four lanes (82.2 mW), and
+a worst drop of 11.9 mV (1.71%) on VDD and 10.7 mV (1.53%) on VSS, at the
+north edge of the band. At lane 1's straps VDD drops 8.9 mV (1.28%), and
+with the lane's own share at 1.25 times its power that is about 1.84%.
+The map is ``runs/ir_map.png``. The busiest MBIST group draws 53.6 mW
+against 82.2 mW in the sustained run, and passes only because the lanes
+are counted idle as above; counted at their full workload power, it would
+not pass.
+
 The flow's resistances give M8 and M9 0.34 and 0.36 ohm a square. The
 sign-off command takes about 0.4 ohm a square for M9, so its figure can be
 slightly higher.

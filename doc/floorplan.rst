@@ -279,8 +279,9 @@ Power grid and bumps
 
 Supply enters only from flip-chip bumps: 20 um pads on a 50 um pitch, with
 the grid origin 25 um inside the die corner and VDD and VSS alternating along
-rows and columns (VDD at the origin). On this die that is 6 columns of 8
-bumps, 24 on each rail, or one bump of each rail per 4,956 um2.
+rows and columns (VDD at the origin). On the 520 x 360 um trial die that
+is 10 columns of 7 bumps, 35 on each rail, or one bump of each rail per
+5,349 um2.
 ``scripts/bumps.py`` writes the assignment (net, x, y) to ``flow/bumps.csv``
 from the outline in ``flow/settings.tcl``, and with ``--sources`` prints the
 feed points for sign-off: three points along each strap of the bump's own
@@ -331,7 +332,9 @@ M4 to M5 vias. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias
 0.114 um, because pdngen's default arrays break the cut spacing of the
 layout deck there. The grid is heavier than the kit's stock grid (which ends
 at M6 with 5.4 um pitches) and densest on M6 over the band, where the lanes
-switch. Static IR drop has not been analyzed on this grid yet.
+switch. On run 16's routed top, ``scripts/ir_map.tcl`` gives a static drop
+of 1.71% on VDD and 1.53% on VSS at 1.25 times the workload's power (see
+the checks notes, IR map).
 
 Scan chains
 -----------

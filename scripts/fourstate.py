@@ -96,9 +96,18 @@ def elaborate_rtl(design, build, timeout):
     return elaborated
 
 
+def defined_modules(paths):
+    names = set()
+    for path in paths:
+        names.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(errors="replace"), re.M))
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser(description="Four-state reset run of sqrd in Icarus, on the RTL or a netlist.")
     parser.add_argument("--netlist", type=Path, help="gate-level netlist; the RTL of design.json without it")
+    parser.add_argument("--block", type=Path, action="append", default=[],
+                        help="netlist of a hardened block that the netlist places, once for each block")
     parser.add_argument("--design", type=Path, default=Path("design.json"))
     parser.add_argument("--build", type=Path, default=Path("build/checks/fourstate"))
     parser.add_argument("--cycles", type=int, default=3000, help="clk cycles after the last reset release")
@@ -115,10 +124,33 @@ def main():
 
     build = args.build / ("netlist" if args.netlist else "rtl")
     build.mkdir(parents=True, exist_ok=True)
-    macro_models = [Path(f"tb/models/{name}.sv") for name in design["macros"]]
-    for path in [BENCH, Path("tb/sqrd_sram_fault_pkg.sv")] + macro_models:
+    if args.block and not args.netlist:
+        fail("--block needs --netlist")
+    for path in [BENCH, Path("tb/sqrd_sram_fault_pkg.sv")] + args.block:
         if not path.is_file():
             fail(f"{path} not found")
+
+    # MACROS
+    # A hardened block is simulated from its own netlist and an RTL block from
+    # its RTL. Only the remaining macros need a model in tb/models.
+    if args.netlist:
+        given = set()
+        for block in args.block:
+            names = defined_modules([block])
+            if not names & set(design["macros"]):
+                fail(f"block {block} defines none of the macros {', '.join(design['macros'])}")
+            given |= names
+    else:
+        given = defined_modules(Path(source) for source in design["files"])
+    macro_models = []
+    for name in design["macros"]:
+        model = Path(f"tb/models/{name}.sv")
+        if name in given:
+            continue
+        if not model.is_file():
+            hint = ", or give its netlist with --block" if args.netlist else ""
+            fail(f"{model} not found{hint}")
+        macro_models.append(model)
 
     # SOURCES
     # The bench comes first so that its timescale holds for the files without one.
@@ -128,7 +160,7 @@ def main():
             fail(f"netlist {args.netlist} not found")
         if args.netlist.suffix != ".v":
             fail(f"{args.netlist} is not a Verilog netlist (.v)")
-        sources += kit_cell_models(build) + [args.netlist]
+        sources += kit_cell_models(build) + args.block + [args.netlist]
     else:
         sources += [Path("tb/models/ICGx1_ASAP7_75t_R.sv"), elaborate_rtl(design, build, args.timeout)]
 

@@ -188,28 +188,31 @@ def macro_index(name):
 
 # POWER REPORTS
 def read_power(folder):
-    """The report of scripts/ir_map.tcl: power groups and macros, in mW."""
+    """The report of scripts/ir_map.tcl: power groups, macros and lanes, in mW."""
     path = Path(folder) / "power.tsv"
     if not path.exists():
         raise CheckError(f"{path} does not exist; run scripts/ir_map.tcl on this activity first")
     groups = {}
     macros = {}
+    lanes = {}
     with open(path) as stream:
         for row in csv.DictReader((line for line in stream if not line.startswith("#")), delimiter="\t"):
             if row["kind"] == "group":
                 groups[row["name"]] = float(row["liberty_mw"])
             elif row["kind"] == "macro":
                 macros[row["name"]] = (float(row["rate"]), float(row["idle_mw"]), float(row["active_mw"]))
-    if "total" not in groups or "macro" not in groups or not macros:
-        raise CheckError(f"{path} lacks the total, the macro group or the macros")
-    return groups, macros
+            elif row["kind"] == "lane":
+                lanes[row["name"]] = float(row["figure_mw"])
+    if "total" not in groups or "macro" not in groups or not macros or not lanes:
+        raise CheckError(f"{path} lacks the total, the macro group, the macros or the lanes")
+    return groups, macros, lanes
 
 
 def check(args):
-    groups, macros = read_power(args.workload)
-    mbist_groups, mbist_macros = read_power(args.mbist)
-    if set(macros) != set(mbist_macros):
-        raise CheckError("the two power reports name different macros")
+    groups, macros, lanes = read_power(args.workload)
+    mbist_groups, mbist_macros, mbist_lanes = read_power(args.mbist)
+    if set(macros) != set(mbist_macros) or set(lanes) != set(mbist_lanes):
+        raise CheckError("the two power reports name different macros or lanes")
     # Each macro's power is its idle figure plus its active figure times its access rate
     by_index = {macro_index(name): (idle, active) for name, (_, idle, active) in macros.items()}
     if sorted(by_index) != list(range(14)):
@@ -220,7 +223,8 @@ def check(args):
         return idle + active * rate
 
     # SUSTAINED RUN
-    sustained_logic = groups["total"] - groups["macro"]
+    # Logic includes the hardened lanes at their own figures.
+    sustained_logic = groups["total"] - groups["macro"] + sum(lanes.values())
     sustained_macros = sum(idle + active * rate for rate, idle, active in macros.values())
     sustained = sustained_logic + sustained_macros
 
@@ -228,7 +232,7 @@ def check(args):
     # Logic during MBIST comes from the bench's mbist run, averaged over the
     # whole run. That run also starts up and passes a short symbol, so the
     # figure errs high.
-    mbist_logic = mbist_groups["total"] - mbist_groups["macro"]
+    mbist_logic = mbist_groups["total"] - mbist_groups["macro"] + sum(mbist_lanes.values())
     rows = []
     for number, members in enumerate(read_groups(args.rtl)):
         group_macros = sum(figure(index, members.get(index, 0.0)) for index in range(14))
@@ -242,6 +246,8 @@ def check(args):
         names = " ".join(f"{index}" + ("" if rate == 1.0 else f"@{rate:g}") for index, rate in sorted(members.items()))
         label = f"mbist group {number} ({names})"
         print(f"{label:28s} {total - mbist_logic:10.2f} {mbist_logic:10.2f} {total:10.2f}")
+    print(f"lanes {sum(lanes.values()):.2f} mW in the sustained run and {sum(mbist_lanes.values()):.2f} mW in MBIST, "
+          f"both within logic")
     print(f"busiest group {busiest[0]}: its own macros {busiest[2]:.2f} mW, block {busiest[3]:.2f} mW, "
           f"sustained run {sustained:.2f} mW")
     if not busiest[3] < sustained:

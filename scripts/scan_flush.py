@@ -431,24 +431,45 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def compare_report(chains, report, pclk_chain):
+# A chain that runs through a block has no flip-flops of the top's own, so
+# the report names only the block pin it leaves by, and the chain must be
+# exactly that block's chain.
+def compare_report(traced, top, report, pclk_chain):
+    chains = traced[top]["chains"]
+    placed = {name: master for master, name, _ in traced[top]["module"].instances if master in traced}
     lines = [line.split() for line in report.read_text().splitlines() if line.strip()]
     if not lines or lines[0] != ["chain", "clock", "length", "first", "last"]:
         fail(f"{report}: the first line is not the column heading 'chain clock length first last'")
     rows = {}
     for fields in lines[1:]:
-        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+        through = len(fields) == 4 and fields[2] == "through"
+        if not (through or len(fields) == 5 and fields[2].isdigit()) or not fields[0].isdigit():
             fail(f"{report}: unreadable line '{' '.join(fields)}'")
         rows[int(fields[0])] = fields
     if sorted(rows) != list(range(len(chains))):
         fail(f"{report}: chains {sorted(rows)} listed, expected 0 to {len(chains) - 1}")
-    for chain, traced in enumerate(chains):
-        _, clock, length, first, last = rows[chain]
-        first, last = unescape(first), unescape(last)
+    for chain, found in enumerate(chains):
+        clock = rows[chain][1]
         expected_clock = "pclk" if chain == pclk_chain else "clk"
-        members = traced["members"]
+        members = found["members"]
         if clock != expected_clock:
             fail(f"chain {chain}: the report puts it on {clock}, expected {expected_clock}")
+        if rows[chain][2] == "through":
+            pin = unescape(rows[chain][3])
+            match = re.fullmatch(r"(.+)/scan_out\[(\d+)\]", pin)
+            if not match or match.group(1) not in placed \
+                    or int(match.group(2)) >= len(traced[placed[match.group(1)]]["chains"]):
+                fail(f"chain {chain}: the report runs it through {pin}, which is no block's scan output")
+            instance, index = match.group(1), int(match.group(2))
+            segment = traced[placed[instance]]["chains"][index]["members"]
+            expected = [f"{instance}/{member}" for member in segment]
+            if members != expected:
+                fail(f"chain {chain}: the report runs it through {pin} alone, {len(expected)} flip-flops "
+                     f"from {expected[0]} to {expected[-1]}, the netlist {len(members)} "
+                     f"from {members[0]} to {members[-1]}")
+            continue
+        _, _, length, first, last = rows[chain]
+        first, last = unescape(first), unescape(last)
         if (int(length), first, last) != (len(members), members[0], members[-1]):
             fail(f"chain {chain}: the report gives {length} flip-flops from {first} to {last}, "
                  f"the netlist {len(members)} from {members[0]} to {members[-1]}")
@@ -756,7 +777,7 @@ def main():
     chains = traced[args.top]["chains"]
     flops = traced[args.top]["flops"]
     if args.report:
-        compare_report(chains, args.report, pclk_chain)
+        compare_report(traced, args.top, args.report, pclk_chain)
     for name, entry in traced.items():
         if name != args.top:
             print(f"scan: block {name} has {len(entry['chains'])} chains and {entry['flops']} scan flip-flops")

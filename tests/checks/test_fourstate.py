@@ -9,6 +9,7 @@ from conftest import ROOT, path_setting, run_script
 
 DESIGN = path_setting("FOURSTATE_DESIGN", "design.json")
 NETLIST = path_setting("FOURSTATE_NETLIST", "build/sqrd/6_final.v")
+LANE_NETLIST = path_setting("FOURSTATE_LANE_NETLIST", "build/sqrd_lane/6_final.v")
 BUILD = path_setting("CHECKS_BUILD", "build/checks/tests")
 PATCH = ROOT / "tests/cases/fourstate_request_unreset/sqrd_mbist.patch"
 
@@ -38,10 +39,25 @@ def test_unreset_request_fails(build):
 
 
 def test_netlist_passes(build):
-    assert NETLIST.is_file(), f"{NETLIST} is missing: run the flow first"
-    result = run_script("fourstate.py", "--netlist", NETLIST, "--build", build / "run")
+    for path in (NETLIST, LANE_NETLIST):
+        assert path.is_file(), f"{path} is missing: run the flow first"
+    result = run_script("fourstate.py", "--netlist", NETLIST, "--block", LANE_NETLIST, "--build", build / "run")
     assert result.returncode == 0, result.stdout[-3000:]
     assert "FOURSTATE PASS" in result.stdout
+
+
+def test_lane_without_block_fails(build):
+    assert NETLIST.is_file(), f"{NETLIST} is missing: run the flow first"
+    result = run_script("fourstate.py", "--netlist", NETLIST, "--build", build / "run")
+    assert result.returncode == 1, result.stdout[-3000:]
+    assert "sqrd_lane.sv not found, or give its netlist with --block" in result.stdout, result.stdout[-3000:]
+
+
+def test_block_of_another_design_fails(build):
+    assert NETLIST.is_file(), f"{NETLIST} is missing: run the flow first"
+    result = run_script("fourstate.py", "--netlist", NETLIST, "--block", NETLIST, "--build", build / "run")
+    assert result.returncode == 1, result.stdout[-3000:]
+    assert "defines none of the macros" in result.stdout, result.stdout[-3000:]
 
 
 def test_open_ready_flop_fails(build):
@@ -57,6 +73,6 @@ def test_open_ready_flop_fails(build):
     broken = build / "open_ready.v"
     broken.write_text(text[:match.start()] + statement + text[end:])
 
-    result = run_script("fourstate.py", "--netlist", broken, "--build", build / "run")
+    result = run_script("fourstate.py", "--netlist", broken, "--block", LANE_NETLIST, "--build", build / "run")
     assert result.returncode == 1, result.stdout[-3000:]
     assert "fourstate: det_addr_ready bad in" in result.stdout, result.stdout[-3000:]

@@ -9,23 +9,28 @@ BUILD = path_setting("CHECKS_BUILD", "build/checks/tests")
 HIERARCHY = ROOT / "tests/cases/scan_hierarchy"
 TOY_TOP = HIERARCHY / "top.v"
 TOY_BLOCK = HIERARCHY / "block.v"
+TOY_REPORT = HIERARCHY / "scan_chains.txt"
+LANE_NETLIST = path_setting("SCAN_LANE_NETLIST", "build/sqrd_lane/6_final.v")
 
-# The chains that each broken copy spoils, and the pclk chain
+# The chains that each broken copy spoils, and the pclk chain. The top's
+# chains 0 to 11 run through the lanes, so its own flip-flops are on 12 to 15.
 DESIGNS = {
     "top": {
         "netlist": path_setting("SCAN_NETLIST", "build/sqrd/6_final.v"),
         "report": path_setting("SCAN_REPORT", "build/sqrd/scan_chains.txt"),
         "top": "sqrd",
-        "cut": 3,
-        "exchanged": (1, 2),
-        "scan_enable": 9,
+        "blocks": [LANE_NETLIST],
+        "cut": 13,
+        "exchanged": (12, 13),
+        "scan_enable": 14,
         "report_chain": 7,
         "pclk_chain": 15,
     },
     "lane": {
-        "netlist": path_setting("SCAN_LANE_NETLIST", "build/sqrd_lane/6_final.v"),
+        "netlist": LANE_NETLIST,
         "report": path_setting("SCAN_LANE_REPORT", "build/sqrd_lane/scan_chains.txt"),
         "top": "sqrd_lane",
+        "blocks": [],
         "cut": 1,
         "exchanged": (0, 1),
         "scan_enable": 2,
@@ -52,9 +57,11 @@ def build(request):
 def design(request):
     settings = dict(DESIGNS[request.param])
     netlist = settings["netlist"]
-    assert netlist.is_file(), f"{netlist} is missing: run the flow through scan stitching first"
-    module = scan_flush.read_netlist(netlist, settings["top"])
-    settings["chains"], _ = scan_flush.trace_chains(module)
+    for path in [netlist, *settings["blocks"]]:
+        assert path.is_file(), f"{path} is missing: run the flow through scan stitching first"
+    modules = scan_flush.read_design(netlist, settings["top"], settings["blocks"])
+    settings["chains"] = scan_flush.trace_design(modules, settings["top"])[settings["top"]]["chains"]
+    settings["options"] = [option for block in settings["blocks"] for option in ("--block", block)]
     return settings
 
 
@@ -83,12 +90,12 @@ def scan(netlist, build, top, *extra):
     return run_script("scan_flush.py", netlist, "--top", top, "--build", build / "run", *extra)
 
 
-# FLAT NETLISTS
-# The top as one flat netlist, and the hardened lane on its own
+# FINAL NETLISTS
+# The top with the hardened lane as its block, and the lane on its own
 
 def test_netlist_passes(build, design):
     extra = ["--report", design["report"]] if design["report"].is_file() else []
-    result = scan(design["netlist"], build, design["top"], *extra)
+    result = scan(design["netlist"], build, design["top"], *design["options"], *extra)
     assert result.returncode == 0, result.stdout[-3000:]
     assert "SCAN PASS" in result.stdout
 
@@ -98,7 +105,7 @@ def test_cut_chain_fails(build, design):
     members = design["chains"][chain]["members"]
     broken = build / "cut.v"
     broken.write_text(reconnect(design["netlist"].read_text(), members[len(members) // 2], "SI", "1'b0"))
-    result = scan(broken, build, design["top"])
+    result = scan(broken, build, design["top"], *design["options"])
     assert result.returncode == 1
     assert f"SCAN FAIL chain {chain}:" in result.stdout
 
@@ -115,7 +122,7 @@ def test_exchanged_links_fail(build, design):
     text = reconnect(reconnect(text, first, "SI", second_net), second, "SI", first_net)
     broken = build / "exchanged.v"
     broken.write_text(text)
-    result = scan(broken, build, design["top"])
+    result = scan(broken, build, design["top"], *design["options"])
     assert result.returncode == 1
     assert f"SCAN FAIL chain {first_chain}: scan_out[{first_chain}] is not driven" in result.stdout, \
         result.stdout[-3000:]
@@ -128,7 +135,7 @@ def test_scan_enable_tied_low_fails_in_simulation(build, design):
     members = design["chains"][chain]["members"]
     broken = build / "scan_enable.v"
     broken.write_text(reconnect(design["netlist"].read_text(), members[len(members) // 2], "SE", "1'b0"))
-    result = scan(broken, build, design["top"])
+    result = scan(broken, build, design["top"], *design["options"])
     assert result.returncode == 1
     assert f"SCAN FAIL chain {chain}: after shift" in result.stdout
 
@@ -141,7 +148,7 @@ def test_wrong_report_fails(build, design):
         lines.append(f"{chain} {clock} {length} {traced['members'][0]} {traced['members'][-1]}")
     report = build / "scan_chains.txt"
     report.write_text("\n".join(lines) + "\n")
-    result = scan(design["netlist"], build, design["top"], "--report", report)
+    result = scan(design["netlist"], build, design["top"], *design["options"], "--report", report)
     assert result.returncode == 1
     assert f"chain {design['report_chain']}: the report gives" in result.stdout
 
@@ -233,3 +240,34 @@ def test_block_output_ungated_fails_in_simulation(build):
     result = toy_scan(broken, build)
     assert result.returncode == 1
     assert "SCAN FAIL chain 1: after shift" in result.stdout, result.stdout[-3000:]
+
+
+# The flow reports a chain that runs through a block by the block pin alone.
+def test_hierarchy_report_passes(build):
+    result = toy_scan(TOY_TOP, build, "--report", TOY_REPORT)
+    assert result.returncode == 0, result.stdout[-3000:]
+    assert "SCAN PASS" in result.stdout
+
+
+@pytest.mark.parametrize("line, message", [
+    ("5 clk through g_block\\[1\\].u_block/scan_out[2]",
+     "SCAN FAIL chain 5: the report runs it through g_block[1].u_block/scan_out[2] alone, 3 flip-flops from "
+     "g_block[1].u_block/tag_reg_0 to g_block[1].u_block/tag_reg_2, the netlist 4 "
+     "from g_block[1].u_block/tag_reg_0 to local_reg_2"),
+    ("3 clk through g_block\\[0\\].u_block/scan_out[0]",
+     "SCAN FAIL chain 3: the report runs it through g_block[0].u_block/scan_out[0] alone"),
+    ("3 clk through g_block\\[2\\].u_block/scan_out[0]",
+     "SCAN FAIL chain 3: the report runs it through g_block[2].u_block/scan_out[0], which is no block's scan output"),
+    ("3 clk through g_block\\[1\\].u_block/scan_out[3]",
+     "SCAN FAIL chain 3: the report runs it through g_block[1].u_block/scan_out[3], which is no block's scan output"),
+    ("3 clk through", "scan_chains.txt: unreadable line '3 clk through'"),
+])
+def test_wrong_through_line_fails(build, line, message):
+    lines = TOY_REPORT.read_text().splitlines()
+    chain = int(line.split()[0])
+    lines[chain + 1] = line
+    report = build / "scan_chains.txt"
+    report.write_text("\n".join(lines) + "\n")
+    result = toy_scan(TOY_TOP, build, "--report", report)
+    assert result.returncode == 1
+    assert message in result.stdout, result.stdout[-3000:]
