@@ -97,19 +97,23 @@ its own, a lane is 67,257 cells and 8,054 um2 with 6,278 flip-flops and
 181 clock gates. The top, with the lanes as black boxes, is 35,552 cells
 including its fourteen macros and four lane instances, or about 4,250 um2
 of standard cells. Over both levels that is about 304,000 cells.
+Run 16, on the frozen RTL, gives 67,140 cells (8,033 um2) for the lane and
+36,948 for the top, about 305,000 over both levels. Sign-off's size check
+counts the top's own cells only, so the miss against the plan is kept in
+the pending list as a project item.
 
 Outline
 ~~~~~~~
 
-The outline is fixed at RTL freeze from 56% utilization on the routed
-design: standard-cell area with scan flip-flops, taps, clock and repair
-buffers, without fill and decap, over core area less macro area, at an
-aspect ratio of at most 1.5. The width must hold a macro row
-(7 x 33.25 um + 4 x 3.0 um = 244.75 um). ``scripts/outline.tcl`` computes
-it from a database. No run has been routed yet, so RTL freeze is not
-declared and the figures below, from run 06 (RTL of the lane write
-register) after its clock tree and hold repair, are an estimate that
-routing and the remaining repair will raise.
+The outline is derived from 56% utilization on the routed design:
+standard-cell area with scan flip-flops, taps, clock and repair buffers,
+without fill and decap, over core area less macro area, at an aspect ratio
+of at most 1.5. The width must hold a macro row (7 x 33.25 um + 4 x 3.0 um
+= 244.75 um). The hardened lanes count with their own standard cells, not
+their footprint. ``scripts/outline.tcl`` computes it from the routed top
+and the routed lane. The figures below come from run 16 (RTL of commit
+e6841e5, two-round detailed routes at both levels), and the SRAM areas
+rest on the abstract fakeram models.
 
 .. list-table::
    :header-rows: 1
@@ -117,27 +121,50 @@ routing and the remaining repair will raise.
    * - Quantity
      - Value
      - Derivation
+   * - standard cells, top
+     - 6,352 um2
+     - routed top, 3,698 hold buffers included
+   * - standard cells, lanes
+     - 34,744 um2
+     - 4 x 8,686 um2, routed lane
    * - standard cells
-     - 45,283 um2
-     - after the clock tree and hold repair (42,892 um2 placed)
-   * - macros
+     - 41,096 um2
+     - top plus lanes
+   * - SRAM macros
      - 37,865 um2
      - 13 x 33.25 x 84.0 + 33.25 x 46.8
    * - free core at 56%
-     - 80,862 um2
-     - 45,283 / 0.56
+     - 73,386 um2
+     - 41,096 / 0.56
    * - core
-     - 118,727 um2
-     - free core plus macros, 281.3 x 422.0 um at 1.5
+     - 111,251 um2
+     - free core plus macros, 272.3 x 408.5 um at 1.5
    * - die
-     - 284.36 x 425.25 um, 120,926 um2
+     - 275.346 x 411.750 um, 113,374 um2
      - core plus 1.5 um margins, on the site and row grid
 
-Note that a placement at 51% of a similar outline (run 04) left 1,230,740
-global-route overflows, and one at 29% of a larger trial (run 05) still left
-723,477. The 56% outline therefore cannot be taken as the goal on
-``die_area_um2`` until the wiring demand in the south of the band comes
-down (see the run record on the routing trial).
+The die area of 113,374 um2 is the goal on ``die_area_um2``. Note that it
+does not hold the present floorplan. Each hardened lane is 130 x 135 um
+at 50% of its own core, so the four lanes take 70,200 um2, and with the
+macros and the top's cells at 56% they need about 119,400 um2 of core
+against the 111,251 um2 above. The lanes themselves do not route clean at
+50% (run 16), and the top's band already overflows at 28% on the 520 x
+360 um trial outline. Reaching the goal therefore needs a denser lane and
+a band that routes, and the trial outline stays until it does.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit e6841e5, the RTL that run 16 took through
+layout and a full sign-off run at both levels. From then on an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit message. Run 16 already gives reasons for these:
+
+- In the lane, the path from the last rotate stage's control register into
+  the gain stage takes 1.03 ns of logic (sign-off setup report, -67 ps).
+- At the top, each factor macro's BIST select register drives all 256
+  write data multiplexers, and hold repair pads its shared trunk
+  (-380 ps after the tree).
 
 Number formats
 --------------

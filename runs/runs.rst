@@ -270,3 +270,93 @@ without macros.
      - 7,330 router, 355 deck markers
      - 8,601
      - ``r06_hardened_lane.rst``
+   * - 16 lane
+     - lane placed at density 0.66 with a site of padding, setup repair
+     - +5.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 8,307
+     - ``r07_first_full_pass.rst``
+   * - 16 lane
+     - clock tree with leaf balancing, setup then hold repair
+     - -58
+     - -1,980
+     - +6.1
+     - not run
+     - not run
+     - 8,673
+     - ``r07_first_full_pass.rst``
+   * - 16 lane
+     - global route and repair (global-route parasitics)
+     - -65
+     - -2,702
+     - +8.9
+     - 0
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 lane
+     - two-round detailed route, fill, GDS; sign-off run (extracted)
+     - -67.2
+     - -882
+     - +4.0
+     - 0
+     - 10,231 router (9,346 in sign-off), 571 deck markers
+     - 8,621
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - top on the lane's tree views, spread stream pins, placed, setup repair
+     - +2.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - clock tree with leaf balancing (withdrawn), setup then hold repair
+     - -436
+     - -34,874
+     - +6.5
+     - not run
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - clock tree, lanes and macro gates fed early, setup then hold repair
+     - -379
+     - -44,921
+     - +7.7
+     - not run
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - global route, 40 rounds
+     - not read
+     - not read
+     - not read
+     - 6, stopped (GRT-0116)
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - trial global route, five rounds, no timing repair (placement parasitics)
+     - -385
+     - -49,376
+     - -18.6
+     - 552
+     - not run
+     - not read
+     - ``r07_first_full_pass.rst``
+   * - 16 top
+     - two-round detailed route on the trial global route, fill, GDS with the lanes; sign-off run (extracted)
+     - -570.7
+     - -69,560
+     - -44.7
+     - 552 (trial)
+     - 3,644 router (3,440 in sign-off), 622 deck markers
+     - 6,122
+     - ``r07_first_full_pass.rst``

@@ -35,6 +35,43 @@ lef = "build/sqrd_lane/handoff/sqrd_lane.lef"
 gds = "build/sqrd_lane/6_final.gds"
 lib = { slow = "build/sqrd_lane/handoff/sqrd_lane_slow.lib", typical = "build/sqrd_lane/handoff/sqrd_lane_typical.lib", fast = "build/sqrd_lane/handoff/sqrd_lane_fast.lib" }
 
+# CROSSINGS
+# As in the registers, crossings and test control notes, Crossings and Resets.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cfg_ack", "u_apb_regs.status_req", "u_apb_regs.test_start", "u_core_cfg.cfg_req", "u_core_cfg.status_ack", "u_mbist.mbist_done", "u_mbist.mbist_fail", "u_mbist.mbist_pass", "u_tap.mbist_owned", "u_tap.mbist_start"]
+reason = "handshake and start levels, and BIST results held while done is high; each enters an sqrd_sync in the receiving module"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage"]
+reason = "asserted asynchronously, released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage"]
+reason = "asserted asynchronously, released through the APB reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.instruction", "u_tap.mbist_owned", "u_tap.mbist_start", "u_tap.state", "u_tap.tap_tdo"]
+reason = "IEEE 1149.1 test reset, which clears the TAP controller asynchronously; the controller leaves Test-Logic-Reset only on a tck edge with tms low, which the tester gives after releasing trst_n"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_band", "u_apb_regs.hold_r_shift"]
+to = ["u_core_cfg.cfg_band", "u_core_cfg.cfg_r_shift"]
+reason = "configuration held on the APB side during a pull; the core loads it on the synchronized cfg_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_cfg.status_symbols", "u_core_cfg.status_flags", "u_core_cfg.status_fail", "u_core_cfg.status_events"]
+to = ["u_apb_regs.mirror_symbols", "u_apb_regs.mirror_flags", "u_apb_regs.mirror_fail", "u_apb_regs.apb_irq", "u_apb_regs.events"]
+reason = "status snapshot held on the core side during a push; the APB side loads its mirrors and events when the synchronized status_ack equals status_req"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
