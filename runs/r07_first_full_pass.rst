@@ -342,7 +342,12 @@ outputs that come from the lanes are unconstrained in shift.
 
 The crossings had never been listed for the top. Entries that follow the
 registers, crossings and test control notes were added to the
-configuration after the run and have not been run.
+configuration after the run, and ``signoff run signoff/sqrd.toml --only
+crossings`` on the same layout then passed every item (the TAP's test
+reset is listed as ``other`` and taken on its reason). The ten constant
+outputs are the zero bits of the ID register in the upper half of the read
+data, which no other register drives; with an ``[[allow]]`` entry the
+structure check passes on the same layout. Both pending rows were removed.
 
 Project checks
 ~~~~~~~~~~~~~~

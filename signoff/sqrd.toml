@@ -35,6 +35,12 @@ lef = "build/sqrd_lane/handoff/sqrd_lane.lef"
 gds = "build/sqrd_lane/6_final.gds"
 lib = { slow = "build/sqrd_lane/handoff/sqrd_lane_slow.lib", typical = "build/sqrd_lane/handoff/sqrd_lane_typical.lib", fast = "build/sqrd_lane/handoff/sqrd_lane_fast.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[16]", "apb_prdata[18]", "apb_prdata[19]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read data bits 16 to 31 come only from the ID register (0x51520001), and these are its zero bits"
+
 # CROSSINGS
 # As in the registers, crossings and test control notes, Crossings and Resets.
 [[crossing]]

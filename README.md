@@ -58,7 +58,9 @@ Figures that rest on the fakeram models are estimates.
 Closed: specification and interface, reference model, full-size RTL of
 every unit (frozen at commit e6841e5), the top-level testbench (eight runs
 passing in sign-off's bench check, which also tests the lane where it
-stands), constraints by mode for both levels, the flow of both levels from synthesis to GDS with the
+stands), constraints by mode for both levels, the top's clock domain crossings
+(listed after run 16 and passing in a `--only crossings` run on its
+layout) and its constant read data bits, the flow of both levels from synthesis to GDS with the
 lane's timing views one corner a run, the bump assignment and sign-off's
 power sources generated from the outline, a full sign-off run of each
 level in every mode, coverage above 90% at both levels, gate-level
@@ -82,10 +84,7 @@ Open (each stands in `signoff/pending` with its figure):
   outputs, and its lane LEF differs from the routed one (`macros`). The
   lane's views carry no shift arcs, so the twelve scan outputs that come
   from the lanes are unconstrained in shift (`constrained`).
-- The top's clock domain crossings were listed in its configuration after
-  run 16 (104 crossings had no entry) and have not been run since. Ten
-  APB read data bits are constant and need an entry each (`structure`).
-  The top's run was not made with `--record` (`record`).
+- The top's run was not made with `--record` (`record`).
 - The outline at 56% (113,374 um2) does not hold the present floorplan:
   the four lanes at 50% of their own cores, the macros and the top's cells
   need about 119,400 um2 of core, and neither the lane at 50% nor the band
