@@ -147,5 +147,10 @@ Stages read their settings from `flow/settings.tcl`, and the lane's from
 after N rounds; with `ROUTE_TRIAL=1` global route keeps its overflow. make
 decides by file dates, so a stage can also be run by hand, for example
 `FLOW_DESIGN=sqrd_lane BUILD=build/sqrd_lane openroad -exit flow/cts.tcl`.
+Run 16 was built with `ROUTE_ROUNDS=2 make lane-route`, then
+`ROUTE_TRIAL=1 ROUTE_REPAIR=0 make grt` and `ROUTE_TRIAL=1 ROUTE_ROUNDS=2
+make route` at the top, whose placement and tree used the lane's views
+from after its tree (`LANE_VIEWS` pointing at views written by
+`flow/handoff.tcl` with `HANDOFF_PLACED=1` from `4_cts.odb`).
 
 `build/` holds every generated file and is not part of the repository.
