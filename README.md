@@ -98,8 +98,8 @@ Open (each stands in `signoff/pending` with its figure):
 - CI runs the model tests, sign-off's function checks, the lane through
   placement with its floorplan check and early run, and the top through
   its scan swap with its early run. By hand on commit d7faf22 it passed
-  in 27 minutes, longer than the 20 minutes CI aims at, and it has not
-  been run on the commits of run 16. The false path to
+  in 27 minutes, and `.ci/run` on a clean clone of commit 45ff7fe with an
+  empty HOME passed in 25 minutes, longer than the 20 minutes CI aims at. The false path to
   the `SI` pins in the function and BIST modes rests on the floorplan
   check, which fails any scan flip-flop whose enable is not on `scan_en`;
   `scan_en` is held at 0 there.
