@@ -1,4 +1,4 @@
-include = "signoff/sqrd_lane.limits.toml"
+include = ["signoff/sqrd_lane.limits.toml", "signoff/sqrd_lane.ports.toml"]
 design = "designs/sqrd_lane.json"
 
 [files]

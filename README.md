@@ -12,7 +12,7 @@ fed from flip-chip bumps.
 
 ![run 16's routed top: SRAM macros in the west, the four hardened lanes in the east, the logic band between them, M2 to M9 in colour](runs/layout.png)
 
-The block is **not signed off**. Run 16, the first full pass (issue 3),
+The block is **not signed off**. Run 16, the first full pass,
 took both levels from a clean checkout to GDS and through a full
 sign-off run in every mode: one rotation lane (`sqrd_lane`, about 67,000
 cells) is hardened by its own flow and placed four times at the top. Both
