@@ -142,3 +142,37 @@ named by their ``+test=`` argument (see the verification plan).
      - A start edge is latched until the engine is idle, and ``done`` and
        ``pass`` clear when the request is seen.
      - bench run ``mbist``: start requested mid-symbol
+
+Changes after run 16
+--------------------
+
+The changes below were made after the RTL freeze, each with a reason from a
+report of run 16 or from the review of the floorplan plan for the fixed
+outline (floorplan notes, Plan for the fixed outline). That review was
+made by a reviewer who had no part in the plan and read only the
+requirements and the plan, and worked concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Each factor macro's BIST select register (``bist_sel_q``) drives all
+       256 write-data muxes of its macro. The register is clocked ahead of
+       the gated macro clock, so hold repair pads the shared trunk, which
+       also carries the setup path to every data pin. Run 16 misses setup
+       at SS by 570.7 ps in function and 282.3 ps in memory BIST (macro 2).
+     - high
+     - The factor store's write register loads 256 copies of ``bist_data``
+       on every BIST write and drives the factor macros' data pins with no
+       logic between. The wrappers mux only ``ce``, ``we`` and the address,
+       and the cycle timing at the pins is unchanged.
+     - store unit test ``bist`` (marches and stuck bits through the write
+       register, a functional word written over BIST ones); bench run
+       ``mbist`` (a stuck bit in every macro); timing sign-off of the next
+       top run

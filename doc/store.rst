@@ -70,7 +70,8 @@ this holds. When ``write_expected`` is low nothing is written and
 The capture register and the write register load through their own
 ``sqrd_clock_gate``. The address bus to the macros is shared. It carries
 the write row in cycle 23 and the read row in every other cycle. The write
-data bus is driven from the write register.
+register drives the data pins of all thirteen macros with no logic in
+between, in function and in memory BIST (see the memory BIST bus below).
 
 Ready rule
 ~~~~~~~~~~
@@ -188,16 +189,19 @@ Wrappers
        ``wdata[255:0]``, ``rdata[255:0]``, ``bist_sel``, ``bist_valid``,
        ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_clear``,
        ``bist_fail``
-     - fakeram7_256x256 behind the BIST mux, with its clock gate and
-       comparator
+     - fakeram7_256x256 with its clock gate and comparator; the BIST mux
+       covers ``ce``, ``we`` and the address, and ``wdata`` goes straight
+       to the data pins
    * - ``sqrd_sram_64x256``
      - as above with ``addr[5:0]``; ``bist_addr[5:0]`` is used
-     - fakeram7_64x256, the history macro
+     - fakeram7_64x256, the history macro, with the BIST mux on every pin
+       and its clock gate and comparator
 
 Functional access
 ~~~~~~~~~~~~~~~~~
 
-The functional pins reach the macro through the BIST mux alone. An access
+The functional pins reach the macro through the BIST mux alone, and the
+data pins of a factor macro through no logic at all. An access
 driven in cycle ``k`` takes place on the edge that closes ``k``, and
 ``rdata`` carries the read word in cycle ``k + 1``. It holds until the next
 access of that macro. The macro clock is gated with the muxed ``ce`` as
@@ -210,8 +214,13 @@ Memory BIST bus
 
 A wrapper registers the whole BIST bus once. While the registered
 ``bist_sel`` is high the macro pins take the bus: ``ce`` from
-``bist_valid``, ``we`` from ``bist_we``, the address, and ``bist_data``
-copied to every data bit.
+``bist_valid``, ``we`` from ``bist_we`` and the address. The data pins
+take ``bist_data`` copied to every bit. The history wrapper does this in
+its data mux. The factor macros get it from the store's write register,
+which loads 256 copies of ``bist_data`` on every BIST write (a cycle with
+``bist_valid``, ``bist_we`` and any of ``bist_sel[12:0]`` high). It loads
+on the same edge as the wrappers' bus registers, so the timing at the
+pins is the same for every macro.
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +253,41 @@ The controller must keep to these rules:
   falls;
 - read the fail flags no earlier than three cycles after the last read;
 - start only with no tone in flight (every tone written), because a
-  functional write while ``bist_sel`` is high would be lost.
+  functional write while ``bist_sel`` is high would be lost, and one in
+  the cycle of a BIST write would also replace the BIST data in the write
+  register.
+
+BIST registers and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bus registers of a wrapper sit beside their macro on the ungated
+``clk``. The macro clock passes the wrapper's clock gate and its own
+buffers, so it arrives later, and the fakeram adds 50 ps of hold at every
+corner. A path from these registers to the macro pins is shorter than that
+difference, so hold repair pads it. In run 16 the clock reached the
+registers of macro 2 at 411 ps and the macro at 579 ps (SS, hold
+analysis). Where a register drives many pins, repair puts the padding on
+the shared trunk. That trunk then also carries the setup path to every
+pin, and macro 2 missed setup by 571 ps at SS in function. These figures
+rest on the fakeram models and are estimates.
+
+The factor macros therefore keep their BIST registers off the data bus.
+Their data pins come from the write register, which sits in the band, has
+a gated clock of its own and reaches the macros over long nets. In run 16,
+with a data mux in each wrapper, these paths had at least 130 ps of hold
+slack at FF, 56 ps of it in the mux, so without the mux they need no
+padding. Each wrapper's ``bist_sel_q`` drives only the muxes of ``ce``,
+``we`` and the eight address bits, the clock gate enable and the
+comparator.
+
+The history wrapper keeps its data mux, because its write data comes from
+the scheduler's and the ingest's registers through the port mux of
+``sqrd_history`` and has no register of its own. Its data pins span 12 um
+of the macro edge against 37 um on a factor macro, and in run 16 its worst
+data-pin path was a functional one with 42 ps of setup slack at SS.
+Copies of the select for groups of data bits would not survive synthesis,
+because Yosys merges equal flip-flops and the slang frontend passes no
+``keep`` attribute on to them.
 
 Simulation models
 -----------------
@@ -409,7 +452,8 @@ again with its own arithmetic and keeps a model of the macro contents.
        fourteen wrappers with no fail, stuck bits at random places in
        four macros (the history among them) caught by that macro's flag
        alone, the flag three cycles after the read, clears, and function
-       afterwards
+       afterwards, written over a BIST word of ones so that bits 255:253
+       of the write register must have cleared
 
 Every test also checks that ``done_ready`` goes only to the lane of the
 turn's slot, one cycle after ``write_turn``, and only for the expected

@@ -1,4 +1,3 @@
-// Factor store: packs finished R words, queues them and writes them to the thirteen macros.
 // Factor store: packs each finished R and writes it to the thirteen macros in its slot's turn.
 module sqrd_factor_store #(
   parameter int LANES = 4
@@ -162,12 +161,19 @@ module sqrd_factor_store #(
   end
 
   // WRITE REGISTER
+  // A BIST write loads the test bit into every bit of the write register,
+  // which drives the data pins of all thirteen macros directly. A BIST mux
+  // behind the register would hang each wrapper's select on all 256 data
+  // pins, and hold repair pads that select next to its macro.
+  logic         bist_write;
   logic         write_active;
   logic [12:0]  write_select;
   logic         write_clk;
   logic         write_sym;
   logic [7:0]   write_row;
-  logic [252:0] write_word;
+  logic [255:0] write_word;
+
+  assign bist_write = (|bist_sel) && bist_valid && bist_we;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,7 +189,7 @@ module sqrd_factor_store #(
 
   sqrd_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (capture_valid),
+    .enable      (capture_valid || bist_write),
     .test_enable (cg_test),
     .gated_clk   (write_clk)
   );
@@ -191,7 +197,7 @@ module sqrd_factor_store #(
   always_ff @(posedge write_clk) begin
     write_sym  <= capture_tag[23];
     write_row  <= capture_tag[7:0];
-    write_word <= packed_word;
+    write_word <= capture_valid ? {3'b000, packed_word} : {256{bist_data}};
   end
 
   always_ff @(posedge clk) begin
@@ -216,7 +222,7 @@ module sqrd_factor_store #(
       .ce         (rd_ce[m] | write_select[m]),
       .we         (write_select[m]),
       .addr       (macro_addr),
-      .wdata      ({3'b000, write_word}),
+      .wdata      (write_word),
       .rdata      (rd_data[m]),
       .bist_sel   (bist_sel[m]),
       .bist_valid (bist_valid),

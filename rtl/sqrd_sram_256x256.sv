@@ -40,10 +40,13 @@ module sqrd_sram_256x256 (
   logic [255:0] macro_wdata;
   logic         macro_clk;
 
+  // The factor store's write register carries the BIST data as well, so
+  // the data pins take wdata in both modes and bist_sel_q loads only the
+  // control and address muxes.
   assign macro_ce    = bist_sel_q ? bist_valid_q : ce;
   assign macro_we    = bist_sel_q ? bist_we_q : we;
   assign macro_addr  = bist_sel_q ? bist_addr_q : addr;
-  assign macro_wdata = bist_sel_q ? {256{bist_data_q}} : wdata;
+  assign macro_wdata = wdata;
 
   sqrd_clock_gate u_clock_gate (
     .clk         (clk),

@@ -966,15 +966,20 @@ module store_tb;
       fail($sformatf("fail flags %b after the clear", bist_fail));
     end
     sqrd_sram_fault_pkg::clear_stuck();
+
+    // The store's write register carries the BIST data, so leave ones in it.
+    // The next functional word must still have bits 255:253 clear.
+    bist_pass(14'd1 << 7, 1, 1'b1, 1'b1);
+    bist_sel = '0;
+    wait_cycles(2);
     mbist_active = 1'b0;
     for (int addr = 0; addr < BAND_WORDS; addr++) begin
       memory_known[addr] = 1'b0;
     end
     wait_cycles(3);
 
-    // function after BIST: the macros hold the last background, and a word
-    // written now reads back
-    offer(0, random_result(3100));
+    // function after BIST: a word written over those ones reads back
+    offer(0, random_result(1792));
     drain();
     read_all_written();
   endtask
