@@ -176,3 +176,72 @@ requirements and the plan, and worked concrete cases through it.
        register, a functional word written over BIST ones); bench run
        ``mbist`` (a stuck bit in every macro); timing sign-off of the next
        top run
+   * - 18
+     - The plan sends each lane's results east while the scheduler and sort
+       unit stand in the west, so R seemed to have to cross the lanes back
+       to the sort unit on every tone.
+     - none
+     - No change: R stays in the lane's register file from tone to tone,
+       and the sort unit works on the applied rows from the history. The
+       plan now says so and counts the 20 handshake nets that do return
+       west.
+     - the plan's track budget; global route of the next top run
+   * - 19
+     - The north-south cut counted every M6 track over a macro row as free,
+       while each macro's own escapes were to rise to M6 too, about 522
+       tracks a macro.
+     - high
+     - Read escapes run on M5 from the pin channel into the strip beside
+       the row, and the write data is one bus on the same 256 M6 tracks
+       for every macro (row 17), so the escapes take no M6 of their own.
+     - the plan's track budget; the congestion map of the next top run
+   * - 20
+     - With a BIST mux in each wrapper, each macro's write data would be a
+       net set of its own, 1,044 nets at a macro pair's edge rather than
+       788.
+     - medium
+     - Row 17 puts the BIST data into the shared write register, so 256
+       nets serve all thirteen macros.
+     - store unit test ``bist``; the next top run's global route
+   * - 21
+     - Lanes 55.35 um apart put their pins on four different offsets from
+       the top's M4 and M6 tracks.
+     - high
+     - Lane pins are on M4 only, and every lane's y is a multiple of
+       2.16 um, where the row and M4 track grids meet.
+     - the floorplan script's placement; the floorplan check
+   * - 22
+     - The east edge was counted with 540 slots a layer, but 53 um at
+       0.192 um holds 277.
+     - medium
+     - The 382 east pins go on M4 at every other track (0.096 um), 550
+       slots.
+     - the lane's pin placement; the floorplan check
+   * - 23
+     - The regions overlapped: the strips were counted at 8.1 um, of which
+       the lanes' halos take 2 um.
+     - low
+     - The strips are counted clear of the halos (about 4.9 um).
+     - the plan's area budget
+   * - 24
+     - The top's regions stand at about 25% while the lanes take 62%.
+     - low
+     - The slab's width is set from the next lane netlist, and the east
+       region gives up width first.
+     - the lane's and the top's placement figures
+   * - 25
+     - The plan left the detector's output registers split between two
+       east strips 240 um apart.
+     - medium
+     - The output register and the detector ports stand at band height in
+       the east region. The east strips hold only the ends of the row
+       gathers and the write register.
+     - the next top run's timing at ``det_*``
+   * - 26
+     - The plan left undecided the read and write pipeline, the BIST
+       paths, the clock entry, the bumps and the IR split, routing over the
+       lanes, scan and the pins.
+     - medium
+     - The plan now gives each (sections Timing of the long paths and
+       Clock, power and test).
+     - the next top run

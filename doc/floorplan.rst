@@ -25,6 +25,226 @@ routes in well under an hour, and the lane is routed once for all four
 copies. The cost is a fixed budget at the lane's ports and a lane clock that
 the top must feed early by the lane's own insertion delay.
 
+Plan for the fixed outline
+--------------------------
+
+The outline is fixed at 275.346 x 411.750 um (specification, Outline). Its
+core is 272.322 x 408.510 um (111,246 um2) from x = 1.512, y = 1.620. The
+fourteen macros take 37,865 um2 of it, so the lanes and the top's logic
+share about 73,400 um2 once the macro rows' channels are counted. The
+trial floorplan (lanes at the east end of the macro rows) needs 28 um more
+width than the die has east of the rows, so the lanes move into the band
+between the rows, where they stand as four flat slabs stacked north to
+south. Each slab takes its loads on its west edge and gives its results on
+its east edge, so the data flow stays west to east and no lane bus has to
+cross another lane.
+
+.. code-block:: text
+
+   y 410 +-------------------------------------------------------------+
+         | F0 | F1   F2 | F3   F4 | F5   F6 |   east strip              |
+   y 326 +-----------------------------------------------------------+-+
+         | north strip: F0-F6 wrappers, read gather, write bus           |
+         | west |  L0  loads ->                      -> results  | east  |
+ s_axis->| ing- |  L1                                           | store |->det_*
+         | est, |  L2                                           | read  |
+         | sched|  L3                                           | port  |
+         | south strip: F7-F12 wrappers, read gather, write bus          |
+   y 86  +-----------------------------------------------------------+-+
+         | H  | F7   F8 | F9   F10| F11  F12|   east strip              |
+   y 2   +-------------------------------------------------------------+
+           APB, TAP, MBIST below H      clk, rst_n      scan, test_mode
+
+The lanes keep their own state. R stays in a lane's register file from
+tone to tone, and the sort unit in the scheduler works on the applied rows
+that the history returns, so no R flows back west. The only signals that
+return from the east region to the west are the factor store's handshake
+with the scheduler (write turn, slot, expected count, done) and the
+detector's symbol event, about 20 nets.
+
+Area budget
+~~~~~~~~~~~
+
+The top's figures come from run 16's routed top by unit (6,352 um2 of
+cells with 3,698 hold buffers). The lane's must come from the synthesis
+settings of the synthesis record (``runs/r08_synthesis_settings.rst``). At
+run 16's 8,686 um2 of routed lane cells the slab would be about 270 um wide
+at 62% and the plan would not fit. The slab width below is set from the
+next lane netlist, at about 60% of the lane's core after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Area (um2)
+     - Holds
+     - Cells (um2, run 16)
+   * - macro rows
+     - 2 x 241.75 x 84.0
+     - 40,614
+     - 13 factor macros and H, three 3.0 um pin channels a row
+     - macros 37,865
+   * - H corner
+     - 33.25 x 35.2
+     - 1,170
+     - APB, TAP, MBIST controller, beside their pins
+     - 230
+   * - east strips
+     - 2 x 28.6 x 84.0
+     - 4,800
+     - the ends of the two row gathers and the write register
+     - with the east region
+   * - north and south strips
+     - 2 x about 4.9 (clear of halos) x 206 beside the lanes
+     - 2,020
+     - each macro's address and control muxes and BIST comparator, the
+       read gather's AND-OR chain, write bus repeaters
+     - about 400 wrappers after the write register took the BIST data,
+       about 400 gather
+   * - west region
+     - 34.0 x 236.25
+     - 8,030
+     - ingest, history port, scheduler and sort, APB, core configuration
+     - 2,510 plus a share of the taps, clock and hold buffers, about 2,900
+   * - lanes
+     - 4 x 199.152 x 54.0, 2.16 um apart
+     - 43,020
+     - ``sqrd_lane``, R0, loads west, results east
+     - 4 x about 6,300 (after the new synthesis)
+   * - east region
+     - 33.1 x 236.25
+     - 7,820
+     - result capture, packing and write register, read port output
+       register
+     - 1,620 plus a share of the buffers, about 2,100
+   * - lane halos
+     - 2.0 um round each lane
+     - about 3,600
+     - no cells
+     -
+
+The figures add up to the core with the macro halos (about 4,000 um2)
+counted. The top's own rows hold its cells at about 25%, which leaves room
+for hold repair and for the registers at the lanes' ports. The lanes take
+the density, and their register file is what must route at it. If the next
+lane netlist is smaller, the slab shrinks, and the east region, the least
+full, gives up width first.
+
+Lane outline and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 199.152 x 54.0 um, core 0.54 um inside it (196 rows of 0.27 um)
+   * - west edge
+     - loads, starts, ``ctx_busy``, reset, test and scan ports, ``clk`` in
+       the middle: 181 pins on M4, 275 slots at 0.192 um
+   * - east edge
+     - ``done_*`` with ``done_ready`` and ``done_r``: 382 pins on M4 at
+       0.096 um, every other M4 track, 550 slots
+   * - placement at the top
+     - x = 37.584 um (87 x 0.432), y a multiple of 2.16 um (eight rows and
+       45 M4 tracks), all four in R0, L0 to L3 from north to south, the
+       stack centred in the band with 2.16 um between lanes
+
+Every lane keeps R0, so the load bus's pins lie in the same order on every
+lane and the bus runs straight down the west region. A y of a multiple of
+2.16 um puts each lane's M4 pins on the top's M4 tracks and its rows on the
+top's row parity.
+
+Track budget
+~~~~~~~~~~~~
+
+Horizontal tracks are M2 (about 26 a micron, half of them free where cells
+stand), M4 (20.8 a micron) and M6 (15.6 a micron, 26% of it under the M6
+straps over the band and 13% over the macro rows). Vertical tracks are M3
+(27.8), M5 (20.8) and M7 (15.6). The macros block M1 to M4, and the lanes
+M1 to M7. Over a macro row only M6 runs east and west, and M5 and M7 north
+and south. The top routes nothing over a lane.
+
+Each macro's read pins (``rd_out``, the end nearest the band) leave the pin
+channel on M5 and run north or south over the macro into the strip beside
+it. The write data is one 256-bit bus from the factor store's write
+register to all thirteen macros, since the register also carries the BIST
+data. It runs east to west on M6 over each row, and drops on M5 to each
+pair's pins. Every macro therefore uses the same 256 M6 tracks for its
+write data, and its read escapes use none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Tracks that cross it
+     - Nets that cross it
+     - Use
+   * - north-south line through the lanes (each side of them)
+     - 1,140 on M6 over the macro row, 260 in the strip (4.9 um clear):
+       1,400
+     - write bus 256, address and enables 30, BIST bus and fail 20, read
+       gather after merging 256, the east-west handshake about 20: about
+       580
+     - 41%
+   * - one lane's east edge into the east region
+     - 1,100 on M4 and 620 on M6 over the lane's 53 um, and about 700 free
+       on M2: 2,420
+     - 382
+     - 16%
+   * - the lanes' west edges from the west region
+     - the same for each lane
+     - load row 128 to all four, about 50 controls a lane, scan and clock
+     - 8%
+   * - a macro row's edge over one macro pair and its channel (69.5 um)
+     - 1,390 on M5, 900 on M7: 2,290
+     - read data 2 x 256, write bus drops 256, address and controls 20:
+       790
+     - 34%
+
+The read gather is the largest flow. Each macro's 256 read bits are ANDed
+with its select in the strip beside it and ORed in a chain that runs east
+along the strip, so only 256 wires a row cross any north-south line. Left
+as one flat tree, thirteen read buses of 256 would cross the lanes' span
+(3,328 wires against about 2,800 tracks on both sides), which is what
+overflowed at run 16's north row.
+
+Timing of the long paths
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Read: a macro's access, at most about 300 um of strip and east strip
+  with the AND-OR chain, and the output register (``det_data``) in the east
+  region at band height. The detector's ports are on the east edge at band
+  height, beside that register.
+- Write: the write register in the east region to F0's pins, about 330 um
+  on M6 with repeaters, in one cycle.
+- BIST: the controller in the H corner drives the macro wrappers' bus
+  registers, at most about 300 um away, and each wrapper compares its own
+  read data, so no BIST read data crosses the die.
+- Lane ports: every lane port is registered at the top on its far side
+  (the scheduler in the west region, the factor store's capture registers
+  in the east region), with the budgets of the lane's constraints.
+
+Clock, power and test
+~~~~~~~~~~~~~~~~~~~~~
+
+- ``clk`` and ``rst_n`` enter at the middle of the south edge and reach the
+  south strip on M5 and M7 over the south row. The tree feeds each lane's
+  ``clk`` pin (the middle of its west edge) early by the lane's insertion
+  delay, and reaches the east region along the strips.
+- The bumps stay on the 50 um checkerboard from 25 um inside the die
+  corner: 20 on each rail. The M8 straps (10 um pitch) cross the lanes' M7
+  supply pins, and the M9 straps run under each bump column. The top's M5
+  to M7 straps stop at the lanes. The IR limit is 1.8% at the top and 0.6%
+  in the lane at the sustained run's power.
+- Scan: three chains in each lane (chains 0 to 11), three over the top's
+  ``clk`` flip-flops and one on ``pclk``. Scan ports are on the south edge
+  east of the H corner.
+- The H corner's nets reach the west region over H on M5 and M7, beside
+  H's own escapes, which leave through the channel it shares with F7.
+
 Hardened lane
 -------------
 
