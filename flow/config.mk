@@ -29,6 +29,15 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+
+# Any value here replaces the flow's Kogge-Stone carry map, which added
+# area to the lane and no slack that placement needed
+# (runs/r08_synthesis_settings.rst). The flag only repeats SYNTH_ARGS.
+export SYNTH_OPERATIONS_ARGS = -noabc
+
+# Every module is kept, because the sign-off's clock-crossing lists, the
+# MBIST constraints, the power scripts and the four-state test name cells by
+# their instance path (u_apb_regs, u_sram, u_factor_store, u_read_port).
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
