@@ -54,7 +54,8 @@ place: $(BUILD)/3_place.odb
 
 # The top reads the lane's views from here on: the routed ones, or with
 # LANE_VIEWS=$(LANE_BUILD)/views_placed those of the placed lane, which CI uses.
-$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS) \
+# A new lane view rebuilds the top from its floorplan.
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(LANE_VIEWS)/sqrd_lane.lef \
   $(LANE_VIEWS)/sqrd_lane_slow.lib $(LANE_VIEWS)/sqrd_lane_typical.lib $(LANE_VIEWS)/sqrd_lane_fast.lib
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
@@ -120,6 +121,25 @@ handoff: $(BUILD)/handoff/sqrd_slow.lib $(BUILD)/handoff/sqrd_fast.lib $(BUILD)/
 $(BUILD)/handoff/sqrd_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	mkdir -p $(BUILD)/handoff
 	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log
+
+# FLAT TIMING
+# Both levels' sign-off netlists and SPEF timed as one design, a session a
+# corner, under each mode's own constraints.
+.PHONY: flat-timing
+flat-timing:
+	BUILD=$(BUILD) python3 scripts/flat_timing.py
+
+# LAYOUT PICTURE
+# The floorplan as it stands in the final database: SRAM macros, lanes, cells,
+# and the M8 and M9 supply straps, small enough to commit.
+.PHONY: picture
+picture: runs/layout.png
+
+runs/layout.png: $(BUILD)/6_final.odb scripts/floorplan_boxes.tcl scripts/floorplan_picture.py
+	mkdir -p $(BUILD)/picture
+	DB=$< BOXES=$(BUILD)/picture/boxes.txt CELLS=1 STRAPS="M8 M9" $(OPENROAD) scripts/floorplan_boxes.tcl > $(BUILD)/picture/boxes.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) scripts/floorplan_picture.py $(BUILD)/picture/boxes.txt $(BUILD)/picture/layout.png 480
+	cp $(BUILD)/picture/layout.png $@
 
 check-floorplan: $(BUILD)/3_place.odb scripts/check_floorplan.tcl
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
@@ -198,6 +218,12 @@ $(LANE_BUILD)/views_placed/sqrd_lane_%.lib: $(LANE_BUILD)/3_place.odb flow/hando
 	HANDOFF_CORNER=$* HANDOFF_DB=$< HANDOFF_PLACED=1 HANDOFF_OUT=$(LANE_BUILD)/views_placed \
 	  $(LANE_OPENROAD) flow/handoff.tcl 2>&1 | tee $(LANE_BUILD)/logs/views_placed_$*.log
 
+# The slow corner's session writes the abstract LEF too.
+$(LANE_BUILD)/handoff/sqrd_lane.lef: $(LANE_BUILD)/handoff/sqrd_lane_slow.lib
+	test -f $@
+$(LANE_BUILD)/views_placed/sqrd_lane.lef: $(LANE_BUILD)/views_placed/sqrd_lane_slow.lib
+	test -f $@
+
 $(LANE_BUILD)/handoff/sqrd_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/handoff.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	mkdir -p $(LANE_BUILD)/handoff
 	HANDOFF_CORNER=$* $(LANE_OPENROAD) flow/handoff.tcl 2>&1 | tee $(LANE_BUILD)/logs/handoff_$*.log
@@ -217,7 +243,8 @@ CHECKS = \
   "MBIST activity|python3 scripts/mbist_power.py activity --test mbist --out $(POWER)/mbist --bench-build $(POWER)/bench" \
   "IR map|$(OPENROAD) scripts/ir_map.tcl" \
   "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 IR_LANE_IDLE=1 $(OPENROAD) scripts/ir_map.tcl" \
-  "MBIST group power|python3 scripts/mbist_power.py check --workload $(POWER)/workload --mbist $(POWER)/mbist"
+  "MBIST group power|python3 scripts/mbist_power.py check --workload $(POWER)/workload --mbist $(POWER)/mbist" \
+  "flat timing|python3 scripts/flat_timing.py"
 
 .PHONY: checks
 checks: $(BUILD)/6_final.gds

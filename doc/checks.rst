@@ -631,3 +631,206 @@ workload's total power replaced by 15 mW in a copy of ``power.tsv``, the
 check failed with ``MBIST POWER FAIL: group 0 draws 26.98 mW, not below the
 sustained run's 20.38 mW``. A copy of the controller with an arm of
 ``group_sel`` that is not a constant failed as unreadable.
+
+Flat timing
+-----------
+
+Sign-off times the top with the lane's Liberty views, so no path that
+crosses a lane boundary is timed as it is built, and the lanes' own
+registers are never seen from the top. ``scripts/flat_timing.tcl`` times
+both levels as one design in OpenSTA. It reads the final netlists that
+sign-off writes (``layout/final.v`` in ``build/signoff/sqrd`` and
+``build/signoff/sqrd_lane``, or in the folders named by ``FLAT_TOP`` and
+``FLAT_LANE``) and links ``sqrd``, so that every ``sqrd_lane`` instance
+takes the lane's netlist. The lane instances are found in the linked
+netlist, and the check fails when there is none. The top's SPEF is read
+first and the lane's SPEF once for each instance (``read_spef -path``).
+The order matters, because a lane net that reaches a port is added to the
+top's network of that net, and a top SPEF read later would replace it.
+
+We run it in ``sta`` and not in ``openroad``, because the flat design
+exists only as two netlists. OpenROAD would need the LEFs and a database
+of both levels to link them, and would only pass the netlists on to the
+same timer.
+
+A session holds one corner (``CORNER`` is ``SS`` or ``FF``) and times the
+three modes in it as OpenSTA modes, each with its own constraints file
+(``constraints/sqrd_func.sdc``, ``sqrd_shift.sdc`` and ``sqrd_mbist.sdc``,
+or those in ``FLAT_CONSTRAINTS``), as the sign-off configuration gives
+them. The settings follow sign-off's timing runs:
+
+- the kit's NLDM libraries of the corner (AO, INVBUF, OA, SEQ and SIMPLE
+  in RVT, LVT and SLVT) and the two fakeram views, which have only a
+  typical corner and take the SDC's wider derate;
+- on-chip variation with the SDC's 5% derates and uncertainty, propagated
+  clocks, and recovery, removal and clock gating checks;
+- the extracted SPEF of each level at the corner, with coupling
+  capacitance grounded.
+
+Setup is timed at SS and hold at SS and FF. Slew, capacitance, pulse
+width and skew are left to each level's sign-off. The figures of one mode
+in a three-mode session equal those of a session that holds that mode
+alone. We compared the shift and mbist modes of run 16 that way.
+
+Two steps differ from a plain flat run:
+
+- OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
+  while the falling arc of GCLK carries a ``when`` condition, so every
+  register behind a clock gate would go untimed in shift. The script writes
+  copies of the SEQ libraries without that condition to its output folder,
+  as sign-off does with its own copies.
+- The constraints take each port budget from the register nearest the mean
+  clock arrival. While a mode's file is read, the clock pins inside the
+  lanes and on the macros are hidden from that measurement, so the budgets
+  come from the top's own registers as in the top's sign-off. Without this,
+  the lanes' registers moved the reference and ``det_data`` output setup
+  read -125.7 ps against sign-off's -98.8 ps. With it, the reference
+  registers are the same as sign-off's at both corners.
+
+``scripts/flat_timing.py`` runs the two corners side by side, one thread
+each, with a time-out of an hour a session, and writes everything to
+``$BUILD/flat_timing`` (``build/flat_timing`` by default).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``SS.log``, ``FF.log``
+     - the session's log with the summary lines
+   * - ``SS.tsv``, ``FF.tsv``
+     - worst slack, TNS and violating endpoints for each mode, check and
+       region (``all``, ``top`` and each lane instance)
+   * - ``CORNER_MODE_CHECK.rpt``
+     - the five worst paths of each path group, then the worst path into
+       each region
+   * - ``CORNER_MODE_CHECK_endpoints.txt``
+     - every endpoint within 50 ps of failing, worst first
+
+For each mode the log gives the register against which each clock's ports
+are timed and the number of unconstrained endpoints. For each mode and
+check it gives the worst slack, the TNS and the number of violating
+endpoints, then the worst slack and violating endpoints of each region.
+The check fails with ``FLAT TIMING FAIL`` when:
+
+- any endpoint violates setup at SS or hold at SS or FF in any mode;
+- any mode has an unconstrained endpoint;
+- a driver whose net reaches a load has no parasitics, or only some;
+- an input file is missing, the netlists do not link (a module or cell
+  that they do not define), or reading the SPEF gives any warning;
+- the timer stops with an error, or a report cannot be read.
+
+A driver without parasitics is not counted when its net reaches no load.
+Those are the outputs of the kit's clock load cells (``clkload*``) and a
+few dead gate outputs, 1,365 drivers in run 16, none of them with a load.
+No other net is allowed to lack parasitics.
+
+Run 16
+~~~~~~
+
+We ran the check on run 16's sign-off output, with ``FLAT_TOP`` and
+``FLAT_LANE`` set to its two folders. The flat design has 311,011 leaf
+instances. The constraints' false path to the lanes' ``scan_in`` pins
+matches no endpoint there, because those are hierarchical pins in the flat
+design (OpenSTA warning 1551), and the false path to every ``SI`` pin
+covers the lanes' scan inputs instead. Both corners took 13 minutes side by side. The SS
+session took 747 s and 5.9 GB at its peak, and the FF session 780 s and
+6.1 GB. A session of one mode takes about 4.5 minutes and 4 GB. It failed,
+as run 16 misses timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode, check
+     - Flat
+     - Top's sign-off
+     - Lane's sign-off
+   * - SS func setup
+     - -570.7 ps, 1,113 endpoints, TNS -80.13 ns
+     - -570.7 ps, 691 endpoints, TNS -70.73 ns
+     - -67.2 ps, 86 endpoints, TNS -1.05 ns
+   * - SS mbist setup
+     - -282.3 ps, 625 endpoints, TNS -25.64 ns
+     - -282.3 ps, 203 endpoints, TNS -16.24 ns
+     - not a lane mode
+   * - SS shift setup
+     - +5,239.6 ps
+     - +5,370.2 ps
+     - +5,259.9 ps
+   * - SS hold, every mode
+     - -89.3 ps, 435 endpoints, TNS -16.99 ns
+     - -8.0 ps, 121 endpoints, TNS -0.27 ns
+     - +10.5 ps
+   * - FF hold, every mode
+     - -74.2 ps, 354 endpoints, TNS -18.67 ns
+     - -44.7 ps, 322 endpoints, TNS -9.21 ns
+     - +4.0 ps
+   * - unconstrained endpoints in shift
+     - 0
+     - 12 (``scan_out[0]`` to ``scan_out[11]``)
+     - 0
+
+Sign-off's counts add its register and output checks. The worst setup
+paths end at factor store macro pins, so those figures rest on the
+abstract fakeram model and are estimates. What the flat run adds:
+
+- Paths that stay within the top are timed as in sign-off. The 45
+  violating outputs (-98.8 ps, ``det_data``) and the 117 hold misses from
+  the history macro into ``u_sched/read_data`` (-6.8 ps) are the same in
+  both.
+- Hold from the lanes' ``done_r`` outputs into the factor store's
+  ``capture_r`` and ``capture_tag`` registers fails on 318 endpoints at SS
+  (-89.3 ps), where sign-off saw 4. The lane's slow view holds a single
+  clock-to-output table, 480.7 ps at the smallest load for
+  ``done_r[63]``, and the top takes it as the early delay too. In the flat
+  path the same output is reached 353.6 ps after the lane's clock pin.
+  At FF the flat miss is 29.5 ps worse than sign-off's.
+- Setup inside lanes 1 and 3 fails by up to 84.2 ps, against 67.2 ps for
+  the lane alone and in lanes 0 and 2. The path runs from
+  ``u_sched/load_row`` through a ``BUFx3`` at the top that drives 68.9 fF
+  with a 281 ps slew, and the stage from there through the lane's input
+  hold buffer takes 456.8 ps. The lane alone is timed with a ``BUFx2``
+  driving its inputs, and the top's sign-off saw no miss at the view's
+  ``load_row`` pins. Each lane has 51 to 150 violating endpoints, against
+  86 for the lane alone.
+- Hold inside the lanes is +10.6 ps at SS and +4.7 ps at FF, within 1 ps
+  of the lane's own figures.
+- In shift, the twelve ``scan_out`` ports that the lane's views leave
+  unconstrained are timed. The worst is ``scan_out[9]`` from lane 3's
+  chain at +5,239.6 ps.
+
+Tests
+~~~~~
+
+``tests/checks/test_flat_timing.py`` runs the driver on a small hand-written
+two-level design in ``tests/cases/flat_timing_tiny``: a top with two
+launch and capture registers and two instances of a lane that holds a
+clock gate, a register and a buffer, with an SPEF for each level. Its
+constraints use the same port helper as the project's. The test expects
+a pass in every mode at both corners, the port delays taken from
+``u_capture/CLK`` and not from a lane register, and the lanes' gated
+registers timed in shift. It then breaks one thing at a time and expects
+``FLAT TIMING FAIL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Expected failure
+   * - the lane netlist of ``tests/cases/flat_timing_missing_lane``, whose
+       module has another name
+     - ``linking sqrd``, module ``sqrd_lane`` not found
+   * - the lane's FF SPEF removed
+     - the file is missing, at FF only
+   * - the lane's SPEF cut inside a net
+     - a syntax error in that file
+   * - the lane's SPEF without the ``d_buf`` net
+     - two loaded nets without parasitics, named
+   * - a 250 ps clock in ``mbist``
+     - a setup miss in ``mbist`` at SS, ``func`` still passing
+   * - no minimum input delay
+     - a hold miss at both corners
+   * - no output delay on ``dout`` in ``shift``
+     - one unconstrained endpoint
+   * - ``CORNER=TT``
+     - the corner is refused
