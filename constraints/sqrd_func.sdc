@@ -12,6 +12,9 @@ set_case_analysis 0 [get_ports scan_en]
 # The scan enable is held low, so no scan input is ever captured. Setup to
 # the SI pins is false, and their hold checks stay.
 set_false_path -setup -to [get_pins -hierarchical */SI]
+# The lanes' timing view keeps setup arcs at their scan inputs for the shift
+# mode, and the same reason holds there.
+set_false_path -setup -to [get_pins {g_lane[*].u_lane/scan_in[*]}]
 
 # BUDGETS
 set channel_input 450

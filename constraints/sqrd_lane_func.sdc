@@ -13,8 +13,12 @@ set_case_analysis 0 [get_ports cg_test]
 set_false_path -setup -to [get_pins -hierarchical */SI]
 
 # BUDGETS
-set load_control_input 300
-set lane_input 400
-set lane_output 500
+# Each budget keeps 40 ps for the error of the lane's early clock feed at the
+# top (run 14: -61.5 to +51.9 ps before trimming), which the top's side of
+# the path would otherwise lose.
+set feed_reserve 40
+set load_control_input [expr {300 + $feed_reserve}]
+set lane_input [expr {400 + $feed_reserve}]
+set lane_output [expr {500 + $feed_reserve}]
 
 source [file join [file dirname [info script]] sqrd_lane_common.sdc]

@@ -66,11 +66,12 @@ Area budget
 ~~~~~~~~~~~
 
 The top's figures come from run 16's routed top by unit (6,352 um2 of
-cells with 3,698 hold buffers). The lane's must come from the synthesis
-settings of the synthesis record (``runs/r08_synthesis_settings.rst``). At
-run 16's 8,686 um2 of routed lane cells the slab would be about 270 um wide
-at 62% and the plan would not fit. The slab width below is set from the
-next lane netlist, at about 60% of the lane's core after placement.
+cells with 3,698 hold buffers). The lane's come from the synthesis
+settings of the synthesis record (``runs/r08_synthesis_settings.rst``),
+which place at 7,023 um2. At run 16's 8,686 um2 of routed lane cells the
+slab would be about 270 um wide at 62% and the plan would not fit. The slab
+is 226.8 um wide, so the placed lane fills 59% of its core, and the west and
+east regions take what is left of the band's width.
 
 .. list-table::
    :header-rows: 1
@@ -96,25 +97,25 @@ next lane netlist, at about 60% of the lane's core after placement.
      - the ends of the two row gathers and the write register
      - with the east region
    * - north and south strips
-     - 2 x about 4.9 (clear of halos) x 206 beside the lanes
-     - 2,020
+     - 2 x about 4.9 (clear of halos) x 231 beside the lanes
+     - 2,260
      - each macro's address and control muxes and BIST comparator, the
        read gather's AND-OR chain, write bus repeaters
      - about 400 wrappers after the write register took the BIST data,
        about 400 gather
    * - west region
-     - 34.0 x 236.25
-     - 8,030
+     - 24.1 x 236.25
+     - 5,700
      - ingest, history port, scheduler and sort, APB, core configuration
      - 2,510 plus a share of the taps, clock and hold buffers, about 2,900
    * - lanes
-     - 4 x 199.152 x 54.0, 2.16 um apart
-     - 43,020
+     - 4 x 226.8 x 54.0, 2.16 um apart
+     - 48,990
      - ``sqrd_lane``, R0, loads west, results east
-     - 4 x about 6,300 (after the new synthesis)
+     - 4 x about 7,300 (7,023 placed with the new synthesis)
    * - east region
-     - 33.1 x 236.25
-     - 7,820
+     - 17.4 x 236.25
+     - 4,110
      - result capture, packing and write register, read port output
        register
      - 1,620 plus a share of the buffers, about 2,100
@@ -125,11 +126,10 @@ next lane netlist, at about 60% of the lane's core after placement.
      -
 
 The figures add up to the core with the macro halos (about 4,000 um2)
-counted. The top's own rows hold its cells at about 25%, which leaves room
-for hold repair and for the registers at the lanes' ports. The lanes take
-the density, and their register file is what must route at it. If the next
-lane netlist is smaller, the slab shrinks, and the east region, the least
-full, gives up width first.
+counted. The west region holds its cells at about 50% and the east region
+with the east strips at about 24%, which leaves room for hold repair and
+for the registers at the lanes' ports. The lanes take the density, and
+their register file is what must route at it.
 
 Lane outline and pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -140,7 +140,8 @@ Lane outline and pins
    * - Item
      - Value
    * - die
-     - 199.152 x 54.0 um, core 0.54 um inside it (196 rows of 0.27 um)
+     - 226.8 x 54.0 um, core 0.54 um inside it (196 rows of 0.27 um),
+       11,945 um2 of core
    * - west edge
      - loads, starts, ``ctx_busy``, reset, test and scan ports, ``clk`` in
        the middle: 181 pins on M4, 275 slots at 0.192 um
@@ -148,7 +149,7 @@ Lane outline and pins
      - ``done_*`` with ``done_ready`` and ``done_r``: 382 pins on M4 at
        0.096 um, every other M4 track, 550 slots
    * - placement at the top
-     - x = 37.584 um (87 x 0.432), y a multiple of 2.16 um (eight rows and
+     - x = 27.648 um (64 x 0.432), y a multiple of 2.16 um (eight rows and
        45 M4 tracks), all four in R0, L0 to L3 from north to south, the
        stack centred in the band with 2.16 um between lanes
 

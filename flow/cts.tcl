@@ -56,7 +56,7 @@ set_case_analysis 0 [get_ports $test_ports]
 # here. Hold repair then keeps setup where it can.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -max_utilization $repair_utilization -skip_last_gasp
+  -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
 detailed_placement -max_displacement $legalize_reach
 estimate_parasitics -placement
 report_worst_slack -max
@@ -65,7 +65,7 @@ report_tns
 unset_case_analysis [get_ports $test_ports]
 # Each failing endpoint uses a pass, so the default of 10,000 ends the repair early (RSZ-0064).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization $repair_utilization -allow_setup_violations -max_passes 100000
+  -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
 set_case_analysis 0 [get_ports $test_ports]
 global_connect
 check_supplies

@@ -104,58 +104,64 @@ foreach row [list $north_row $south_row] flipped {0 1} {
 }
 
 # LANES
-# The lane rows end at the core's east edge, the north one in R0 with its
-# pins at its south edge and the south one flipped (MX), both facing the band.
+# The stack is centred in the band between the macro rows, which leaves a
+# strip along each row for the macro wrappers, the read gather and the write
+# bus.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $lane_master && [regexp $lane_index_pattern [$inst getName] -> index]} {
     dict set slots L$index $inst
   }
 }
-foreach label [concat $north_lanes $south_lanes] {
+foreach label $lane_stack {
   if {![dict exists $slots $label]} {
     utl::error FLW 113 "no lane found for $label"
   }
 }
-set lane_master_width [[[dict get $slots L0] getMaster] getWidth]
 set lane_master_height [[[dict get $slots L0] getMaster] getHeight]
 set grid [ord::microns_to_dbu $lane_grid]
+set grid_y [ord::microns_to_dbu $lane_grid_y]
 set gap [ord::microns_to_dbu $lane_gap]
-set core_box [$block getCoreArea]
-foreach row [list $north_lanes $south_lanes] flipped {0 1} {
-  set x [expr {[$core_box xMax] - [llength $row] * $lane_master_width - ([llength $row] - 1) * $gap}]
-  set x [expr {$x - $x % $grid}]
-  set row_height [ord::microns_to_dbu 0.27]
-  if {$flipped} {
-    set y [expr {[$core_box yMin] + (-[$core_box yMin]) % $row_height}]
-  } else {
-    set y [expr {[$core_box yMax] - $lane_master_height}]
-    set y [expr {$y - $y % $row_height}]
-  }
-  foreach label $row {
-    set inst [dict get $slots $label]
-    $inst setOrient [expr {$flipped ? "MX" : "R0"}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    set x [expr {$x + $lane_master_width + $gap}]
-    set x [expr {$x + (-$x) % $grid}]
-  }
+lassign [band_edges] band_bottom band_top
+set band_bottom [ord::microns_to_dbu [expr {$band_bottom + $macro_halo}]]
+set band_top [ord::microns_to_dbu [expr {$band_top - $macro_halo}]]
+set count [llength $lane_stack]
+set stack_height [expr {$count * $lane_master_height + ($count - 1) * $gap}]
+set y [expr {($band_bottom + $band_top + $stack_height) / 2 - $lane_master_height}]
+set y [expr {$y - $y % $grid_y}]
+set x [ord::microns_to_dbu [expr {$core_left + $lane_west}]]
+set x [expr {$x + (-$x) % $grid}]
+foreach label $lane_stack {
+  set inst [dict get $slots $label]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  set y [expr {$y - $lane_master_height - $gap}]
 }
+set stack_bottom [[[dict get $slots [lindex $lane_stack end]] getBBox] yMin]
+set stack_top [[[dict get $slots [lindex $lane_stack 0]] getBBox] yMax]
+if {$stack_bottom < $band_bottom || $stack_top > $band_top} {
+  utl::error FLW 114 "the lane stack reaches into the macro rows' halos"
+}
+if {[[[dict get $slots L0] getBBox] xMax] > [$core_box xMax] - [ord::microns_to_dbu $macro_halo]} {
+  utl::error FLW 115 "the lanes reach past the core's east edge"
+}
+utl::info FLW 116 [format "strips beside the rows: south %.2f um, north %.2f um" \
+  [ord::dbu_to_microns [expr {$stack_bottom - $band_bottom}]] [ord::dbu_to_microns [expr {$band_top - $stack_top}]]]
 
-set macro_end 0
-foreach label [concat $north_row $south_row] {
-  set macro_end [expr {max($macro_end, [[[dict get $slots $label] getBBox] xMax])}]
-}
-set lane_start [[[dict get $slots L0] getBBox] xMin]
-if {$lane_start - $macro_end < [ord::microns_to_dbu [expr {2 * $macro_halo}]]} {
-  utl::error FLW 114 "the lanes overlap the macro rows"
-}
-
-foreach label [concat $north_row $south_row $north_lanes $south_lanes] {
+foreach label [concat $north_row $south_row $lane_stack] {
   set inst [dict get $slots $label]
   utl::info FLW 112 "$label [$inst getName] [$inst getOrient] at\
     [ord::dbu_to_microns [[$inst getBBox] xMin]] [ord::dbu_to_microns [[$inst getBBox] yMin]]"
 }
 check_macros
+
+# The tie cells went next to their loads while the lanes still stood at
+# the origin, off the rows, so global placement places them again.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
 
 # ROWS AND TAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -46,10 +46,10 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0"} {
 } else {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-    -max_iterations $setup_repair_iterations -max_utilization $repair_utilization -skip_last_gasp
+    -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
   unset_case_analysis [get_ports $test_ports]
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $repair_utilization -allow_setup_violations -max_passes 100000
+    -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
   set_case_analysis 0 [get_ports $test_ports]
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach

@@ -29,6 +29,14 @@ if {$corner eq "slow"} {
 }
 set_drive 0 [all_inputs]
 
+# The lane's view serves every mode of the top, so the scan enable and the
+# clock gates' test enable are freed and the scan inputs keep their setup
+# arcs. The top's function and BIST constraints hold them off again.
+if {$design eq "sqrd_lane" && ![info exists ::env(HANDOFF_PLACED)]} {
+  unset_case_analysis [get_ports $test_ports]
+  unset_path_exceptions -setup -to [get_pins -hierarchical */SI]
+}
+
 # VIEWS
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq "slow"} {

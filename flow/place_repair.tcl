@@ -115,7 +115,7 @@ report_worst_slack -max
 report_tns
 utl::info FLW 145 "[sta::endpoint_violation_count max] setup endpoints failing"
 repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -max_utilization $repair_utilization \
+  -max_iterations $setup_repair_iterations -max_utilization [repair_limit] \
   -skip_last_gasp -verbose
 detailed_placement -max_displacement $legalize_reach
 optimize_mirroring

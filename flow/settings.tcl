@@ -1,6 +1,7 @@
 # OUTLINE
-set die_width 520.0
-set die_height 360.0
+# The outline fixed at RTL freeze (specification, Outline).
+set die_width 275.346
+set die_height 411.750
 set core_margin 1.5
 set site asap7sc7p5t
 
@@ -16,16 +17,18 @@ set factor_index_pattern {g_macro\\?\[([0-9]+)\\?\]}
 set north_row {F0 F1 F2 F3 F4 F5 F6}
 set south_row {H F7 F8 F9 F10 F11 F12}
 # HARDENED LANES
-# Lanes 0 and 1 stand at the north edge of the east end, lanes 2 and 3 at its
-# south edge flipped, each with its pin edge toward the band. Their x is a
-# multiple of 0.432 um, where the site (0.054) and M5 track (0.048) grids meet,
-# so the lane's M5 pins stay on the top's tracks.
+# The four lanes stand in the band between the macro rows as a stack of flat
+# slabs, L0 at the north, all in R0, each taking loads on its west edge and
+# giving results on its east edge. Their x is a multiple of 0.432 um and
+# their y of 2.16 um, where the site, row and M4 track grids meet, so the
+# lanes' M4 pins stay on the top's tracks.
 set lane_master sqrd_lane
 set lane_index_pattern {g_lane\\?\[([0-9]+)\\?\]}
-set north_lanes {L0 L1}
-set south_lanes {L2 L3}
-set lane_gap 2.0                        ;# between the two lanes of a row
+set lane_stack {L0 L1 L2 L3}
+set lane_west 26.0                      ;# core's west edge to the lanes, the west region and a halo
+set lane_gap 2.16                       ;# between two lanes of the stack
 set lane_grid 0.432
+set lane_grid_y 2.16
 set lane_chains 3                       ;# scan chains in each lane
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/sqrd_lane/handoff"}]
 
@@ -84,7 +87,10 @@ set lane_clock_latency 328              ;# lane clk pin to its registers, mean a
 # REPAIR
 set hold_margin 10
 set hold_buffer_percent 12
-set repair_utilization 70                 ;# percent of the core, macros and lanes included (59% before any cell)
+# Repair may fill the free core (core less macros and lanes) up to this
+# share. The resizer's own limit counts the macros and lanes, which at the
+# fixed outline are most of the core, so the flow converts (repair_limit).
+set repair_free_utilization 75
 set setup_margin 0
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500

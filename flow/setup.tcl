@@ -51,6 +51,28 @@ proc prepare_design {} {
   }
 }
 
+# REPAIR LIMIT
+# The resizer's -max_utilization is a share of the whole core with macros
+# and lanes counted. This gives the share that leaves repair_free_utilization
+# of the free core to standard cells.
+proc repair_limit {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set fixed 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set fixed [expr {$fixed + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+  }
+  set limit [expr {100.0 * ($fixed + $::repair_free_utilization / 100.0 * ($core_area - $fixed)) / $core_area}]
+  utl::info FLW 160 [format "repair limit %.1f%% of the core (%.0f%% of the free core, %.0f um2 of macros and lanes)" \
+    $limit $::repair_free_utilization $fixed]
+  return [format %.1f $limit]
+}
+
 # CHECKS
 # A get_* that matches nothing is only a warning in OpenSTA. The flow stops on
 # it, so a constraint never silently falls away.
@@ -152,27 +174,6 @@ proc band_edges {} {
   return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $corner]]
 }
 
-# LANE EDGES
-# The band between the lane rows and the west edge of the lanes, in microns.
-proc lane_edges {} {
-  set block [ord::get_db_block]
-  set middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-  set bottom [[$block getCoreArea] yMin]
-  set top [[$block getCoreArea] yMax]
-  set left [[$block getCoreArea] xMax]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::lane_master} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < $middle} {
-      set bottom [expr {max($bottom, [$box yMax])}]
-    } else {
-      set top [expr {min($top, [$box yMin])}]
-    }
-    set left [expr {min($left, [$box xMin])}]
-  }
-  return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $left]]
-}
-
 # STREAM PINS
 # The pin placer packed the 260 stream inputs into 40 um of the west edge
 # beside the ingest logic, and global routing overflowed there (run 14).
@@ -195,19 +196,18 @@ proc spread_ports {ports low high} {
 
 # PIN REGIONS
 # West and east pins stay between the macro rows, and the APB and TAP pins
-# sit below the history macro next to their logic.
+# sit below the history macro next to their logic. The clock and reset enter
+# at the middle of the south edge and reach the band over the south row.
 proc constrain_pins {} {
   global west_ports east_ports corner_ports center_ports macro_halo die_width
   lassign [band_edges] bottom top corner
-  lassign [lane_edges] lane_bottom lane_top lane_left
   set low [expr {$bottom + $macro_halo}]
   set high [expr {$top - $macro_halo}]
   set corner [expr {$corner + $macro_halo}]
-  set lane_left [expr {$lane_left - $macro_halo}]
-  set center [expr {($corner + $lane_left) / 2}]
+  set center [expr {$die_width / 2}]
 
   spread_ports [get_ports $west_ports] $low $high
-  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:[expr {$lane_bottom + $macro_halo}]-[expr {$lane_top - $macro_halo}]
+  set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$low-$high
   set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
   set_io_pin_constraint -pin_names [get_ports $center_ports] -region bottom:[expr {$center - 10}]-[expr {$center + 10}]
   set others {}
@@ -219,7 +219,7 @@ proc constrain_pins {} {
     }
     if {!$grouped} { lappend others $port }
   }
-  set_io_pin_constraint -pin_names $others -region bottom:$corner-$lane_left
+  set_io_pin_constraint -pin_names $others -region bottom:$corner-[expr {$die_width - $macro_halo}]
 }
 
 # CLOCK SOURCES

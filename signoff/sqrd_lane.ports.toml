@@ -3,17 +3,18 @@
 # locked limits, and signoff/sqrd_lane.toml includes both.
 
 # SCHEDULER AND FACTOR STORE
+# Each budget holds 40 ps for the error of the lane's early clock feed.
 # The load controls feed the word clock gates' enables.
 [[timing.port]]
 name = ["load_valid", "load_ctx*", "load_full", "load_index*"]
 modes = ["func"]
-input_ns = [0.0, 0.30]
+input_ns = [0.0, 0.34]
 
 [[timing.port]]
 name = ["load_*", "start_*", "done_*", "ctx_busy*", "rst_n"]
 modes = ["func"]
-input_ns = [0.0, 0.40]
-output_ns = [0.0, 0.50]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.54]
 
 # TEST
 [[timing.port]]

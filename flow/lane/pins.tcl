@@ -1,11 +1,20 @@
 # LANE PINS
-# Every pin is on the south edge, which faces the top's logic band. The clock
-# sits in the middle and the rest spread over the edge, away from the corners.
-set center [expr {$die_width / 2}]
-set_io_pin_constraint -pin_names [get_ports $center_ports] -region bottom:[expr {$center - 2}]-[expr {$center + 2}]
-set others {}
+# The result handshake and data are on the east edge, which faces the top's
+# factor store, and every other pin on the west edge, which faces the
+# scheduler. The clock sits in the middle of the west edge.
+set center [expr {$die_height / 2}]
+set east {}
+set west {}
 foreach port [get_ports *] {
-  if {[get_name $port] ni $center_ports} { lappend others $port }
+  set name [get_name $port]
+  if {$name in $center_ports} continue
+  if {[string match done_* $name]} {
+    lappend east $port
+  } else {
+    lappend west $port
+  }
 }
-set_io_pin_constraint -pin_names $others -region bottom:2-[expr {$die_width - 2}]
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.192
+set_io_pin_constraint -pin_names [get_ports $center_ports] -region left:[expr {$center - 2}]-[expr {$center + 2}]
+set_io_pin_constraint -pin_names $west -region left:1-[expr {$die_height - 1}]
+set_io_pin_constraint -pin_names $east -region right:1-[expr {$die_height - 1}]
+place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance $east_pin_spacing

@@ -3,18 +3,21 @@ set function_sdc constraints/sqrd_lane_func.sdc
 set test_ports {scan_en cg_test}
 
 # OUTLINE
-# Two lanes stand side by side in each half of the east end of the top, with
-# their pin edge toward the logic band, and the outline gives about 57%
-# utilization after the tree and repair (see the floorplan notes).
-set die_width 130.0
-set die_height 135.0
+# A flat slab, four of which stack in the top's band (see the floorplan
+# notes, Plan for the fixed outline). With the 2.16 um gap the stack's pitch
+# is a multiple of 2.16 um, and the width gives the placed lane about 59% of
+# its core.
+set die_width 226.8
+set die_height 54.0
 set core_margin 0.54
 set macro_count 0
 
 # PINS
-# Every signal pin is on the south edge, on M5, with the clock in the middle.
+# Inputs are on the west edge, with the clock in the middle, and outputs on
+# the east edge, both on M4.
 set pin_layers {M4 M5}
 set center_ports {clk}
+set east_pin_spacing 0.096               ;# every other M4 track, for 382 outputs on 53 um
 
 # SCAN
 # The top's chains 3 x lane to 3 x lane + 2 run through the lane.
@@ -23,17 +26,19 @@ set pclk_chain -1
 set scan_output_gate cg_test
 
 # PLACEMENT
-# The register file's 10 um bins reached 66 to 75% cell density at 0.62 and
-# no padding, and detailed routing left thousands of M2 and M3 violations
-# there (run 14). A site on each side of every cell leaves pin access room.
-set place_density 0.66
-set cell_padding 1
+# The register file's 10 um bins reached 66 to 75% cell density at 0.62
+# (run 14) and at 0.66 with a site of padding (run 16), and neither route
+# was run past two detailed rounds. At this outline the cells take about 59%
+# of the core, so padding would leave the placer no room, and the target
+# stays just above that share.
+set place_density 0.64
+set cell_padding 0
 
 # CLOCK TREE
 set clock_balance 1
 
 # REPAIR
-set repair_utilization 60
+set repair_free_utilization 80
 
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which
