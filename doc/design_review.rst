@@ -245,3 +245,18 @@ requirements and the plan, and worked concrete cases through it.
      - The plan now gives each (sections Timing of the long paths and
        Clock, power and test).
      - the next top run
+   * - 27
+     - In run 16's lane sign-off the path from ROT17's control register
+       into GAIN1 takes 1.03 ns of logic, -67 ps at SS (54 endpoints, TNS
+       -0.88 ns). The mode is decoded from the control word and drives the
+       digit select of every product bit through one 79-load buffer, and
+       GAIN1 then adds four and three digits along 58 bits.
+     - high
+     - Two flip-flops beside ROT17 decode the mode. GAIN1 reduces the digits
+       to carry-save form and resolves only the carry of the 27 rounded-off
+       bits, and GAIN2 adds 31 bits. Latency, results and the tone loop are
+       unchanged.
+     - unit runs ``gain`` (rounding ties, clamp edges) and ``cordic
+       operations``; slow-corner timing of the synthesized lane (GAIN1 884.5
+       to 585.5 ps with run 16's synthesis settings); the next lane sign-off
+       run

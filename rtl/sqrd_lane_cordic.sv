@@ -36,6 +36,8 @@ module sqrd_lane_cordic
   logic [DATA_BITS-1:0] stage_x [STAGES+1];
   logic [DATA_BITS-1:0] stage_y [STAGES+1];
   logic                 gated_clk;
+  logic                    gain_circular;
+  logic                    gain_hyperbolic;
   logic                    gain_valid;
   logic [1:0]              gain_ctx;
   logic [ADDRESS_BITS-1:0] gain_dx;
@@ -127,24 +129,37 @@ module sqrd_lane_cordic
     );
   end
 
+  // GAIN MODE
+  // The gain stage's digit select fans out to every product bit, so the mode
+  // is decoded beside ROT17 and the gain stage starts from these two
+  // flip-flops. They run on the free clock without an enable, because the
+  // gain stage samples them only in the cycle after ROT17 took the same
+  // control.
+  always_ff @(posedge clk) begin
+    gain_circular <= stage_control[STAGES-1].mode == MODE_CIRC;
+    gain_hyperbolic <= stage_control[STAGES-1].mode == MODE_HYP;
+  end
+
   // GAIN
   sqrd_lane_gain u_gain (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .cg_test     (cg_test),
-    .in_valid    (stage_valid[STAGES]),
-    .in_control  (stage_control[STAGES]),
-    .in_x        (stage_x[STAGES]),
-    .in_y        (stage_y[STAGES]),
-    .out_valid    (gain_valid),
-    .out_ctx      (gain_ctx),
-    .out_dx       (gain_dx),
-    .out_dy       (gain_dy),
-    .out_last     (gain_last),
-    .out_singular (gain_singular),
-    .out_x        (gain_x),
-    .out_y        (gain_y),
-    .out_clamp    (gain_clamp)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cg_test       (cg_test),
+    .in_valid      (stage_valid[STAGES]),
+    .in_control    (stage_control[STAGES]),
+    .in_circular   (gain_circular),
+    .in_hyperbolic (gain_hyperbolic),
+    .in_x          (stage_x[STAGES]),
+    .in_y          (stage_y[STAGES]),
+    .out_valid     (gain_valid),
+    .out_ctx       (gain_ctx),
+    .out_dx        (gain_dx),
+    .out_dy        (gain_dy),
+    .out_last      (gain_last),
+    .out_singular  (gain_singular),
+    .out_x         (gain_x),
+    .out_y         (gain_y),
+    .out_clamp     (gain_clamp)
   );
 
   // The scoreboard clears in the second gain cycle, one cycle ahead of the
@@ -157,8 +172,8 @@ module sqrd_lane_cordic
 
   // WRITE REGISTER
   // The rounded result is registered before it fans out to every word of
-  // the register file, because the final add and clamp leave no time for
-  // that tree in the same cycle.
+  // the register file, so that the tree starts from a flip-flop rather than
+  // from the end of the final add and clamp.
   sqrd_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (gain_valid),

@@ -1,4 +1,4 @@
-// Gain compensation over two cycles: signed-digit partial sums, then the final add and clamp.
+// Gain compensation over two cycles: signed digits reduced to carry-save form, then the final add and clamp.
 module sqrd_lane_gain
   import sqrd_lane_pkg::*;
 (
@@ -6,10 +6,13 @@ module sqrd_lane_gain
   input  logic                 rst_n,
   input  logic                 cg_test,
   input  logic                 in_valid,
-  // The pivot tag is not needed after the last micro-rotation.
+  // The mode arrives decoded, and the pivot tag is not needed after the
+  // last micro-rotation.
   /* verilator lint_off UNUSEDSIGNAL */
   input  lane_control_t        in_control,
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                 in_circular,
+  input  logic                 in_hyperbolic,
   input  logic [DATA_BITS-1:0] in_x,
   input  logic [DATA_BITS-1:0] in_y,
   output logic                    out_valid,
@@ -25,31 +28,48 @@ module sqrd_lane_gain
 
   localparam int PRODUCT_BITS = DATA_BITS + 22;
   localparam int GAIN_SHIFT = 16 + ENTRY_SHIFT;
+  localparam int RESULT_BITS = PRODUCT_BITS - GAIN_SHIFT;
   localparam logic [PRODUCT_BITS-1:0] ROUND_CONSTANT = PRODUCT_BITS'(1) << (GAIN_SHIFT - 1);
 
-  logic                    circular;
-  logic                    hyperbolic;
-  logic [PRODUCT_BITS-1:0] first_x;
-  logic [PRODUCT_BITS-1:0] second_x;
-  logic [PRODUCT_BITS-1:0] first_y;
-  logic [PRODUCT_BITS-1:0] second_y;
-  logic                    gated_clk;
-  logic [WORD_BITS-1:0]    clamped_x;
-  logic [WORD_BITS-1:0]    clamped_y;
-  logic                    clamp_x;
-  logic                    clamp_y;
-  logic                    pivot;
-  logic                    singular;
+  typedef struct packed {
+    logic [PRODUCT_BITS-1:0] sum;
+    logic [PRODUCT_BITS-1:0] carry;
+  } carry_save_t;
 
-  assign circular = in_control.mode == MODE_CIRC;
-  assign hyperbolic = in_control.mode == MODE_HYP;
+  typedef struct packed {
+    logic [RESULT_BITS-1:0] sum;
+    logic [RESULT_BITS-1:0] carry;
+    logic                   low_carry;     // carry out of the dropped product bits
+  } partial_t;
 
-  // SIGNED-DIGIT PARTIAL SUMS
+  partial_t             partial_x;
+  partial_t             partial_y;
+  logic                 gated_clk;
+  logic [WORD_BITS-1:0] clamped_x;
+  logic [WORD_BITS-1:0] clamped_y;
+  logic                 clamp_x;
+  logic                 clamp_y;
+  logic                 pivot;
+  logic                 singular;
+
+  // SIGNED DIGITS
   // Circular 39797 = 1 + 4 - 16 - 128 - 1024 + 8192 + 32768, hyperbolic
   // 2863124 = 4 + 16 - 4096 - 16384 - 262144 - 1048576 + 4194304. PASS uses
   // 65536, which returns the lane word exactly. The constant adds the
   // two's-complement ones of the negated digits to the rounding half.
-  function automatic logic [PRODUCT_BITS-1:0] partial_first(
+  function automatic carry_save_t compress(
+    input logic [PRODUCT_BITS-1:0] first,
+    input logic [PRODUCT_BITS-1:0] second,
+    input logic [PRODUCT_BITS-1:0] third
+  );
+    compress.sum = first ^ second ^ third;
+    compress.carry = ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // The eight terms are reduced in four carry-save levels, and only the
+  // carry out of the low GAIN_SHIFT bits is resolved in this cycle. No carry
+  // runs across the whole product before the register.
+  function automatic partial_t reduce(
     input logic [DATA_BITS-1:0] value,
     input logic                 circ,
     input logic                 hyp
@@ -59,29 +79,39 @@ module sqrd_lane_gain
     logic [PRODUCT_BITS-1:0] digit1;
     logic [PRODUCT_BITS-1:0] digit2;
     logic [PRODUCT_BITS-1:0] digit3;
+    logic [PRODUCT_BITS-1:0] digit4;
+    logic [PRODUCT_BITS-1:0] digit5;
+    logic [PRODUCT_BITS-1:0] digit6;
+    logic [PRODUCT_BITS-1:0] constant;
+    carry_save_t             level1_low;
+    carry_save_t             level1_high;
+    carry_save_t             level2_low;
+    carry_save_t             level2_high;
+    carry_save_t             level3;
+    carry_save_t             level4;
+    logic [GAIN_SHIFT:0]     low;
+
     wide = PRODUCT_BITS'($signed(value));
     digit0 = circ ? wide : (hyp ? (wide << 2) : (wide << 16));
     digit1 = circ ? (wide << 2) : (hyp ? (wide << 4) : '0);
     digit2 = circ ? (wide << 4) : (hyp ? (wide << 12) : '0);
     digit3 = circ ? (wide << 7) : (hyp ? (wide << 14) : '0);
-    return digit0 + digit1 + ~digit2 + ~digit3 + ROUND_CONSTANT + PRODUCT_BITS'(3)
-         + PRODUCT_BITS'(hyp);
-  endfunction
-
-  function automatic logic [PRODUCT_BITS-1:0] partial_second(
-    input logic [DATA_BITS-1:0] value,
-    input logic                 circ,
-    input logic                 hyp
-  );
-    logic [PRODUCT_BITS-1:0] wide;
-    logic [PRODUCT_BITS-1:0] digit4;
-    logic [PRODUCT_BITS-1:0] digit5;
-    logic [PRODUCT_BITS-1:0] digit6;
-    wide = PRODUCT_BITS'($signed(value));
     digit4 = circ ? (wide << 10) : (hyp ? (wide << 18) : '0);
     digit5 = circ ? (wide << 13) : (hyp ? (wide << 20) : '0);
     digit6 = circ ? (wide << 15) : (hyp ? (wide << 22) : '0);
-    return ~digit4 + (digit5 ^ {PRODUCT_BITS{hyp}}) + digit6;
+    constant = ROUND_CONSTANT + PRODUCT_BITS'(3) + PRODUCT_BITS'(hyp);
+
+    level1_low = compress(digit0, digit1, ~digit2);
+    level1_high = compress(~digit3, ~digit4, digit5 ^ {PRODUCT_BITS{hyp}});
+    level2_low = compress(level1_low.sum, level1_low.carry, level1_high.sum);
+    level2_high = compress(level1_high.carry, digit6, constant);
+    level3 = compress(level2_low.sum, level2_low.carry, level2_high.sum);
+    level4 = compress(level3.sum, level3.carry, level2_high.carry);
+
+    low = {1'b0, level4.sum[GAIN_SHIFT-1:0]} + {1'b0, level4.carry[GAIN_SHIFT-1:0]};
+    reduce.sum = level4.sum[PRODUCT_BITS-1:GAIN_SHIFT];
+    reduce.carry = level4.carry[PRODUCT_BITS-1:GAIN_SHIFT];
+    reduce.low_carry = low[GAIN_SHIFT];
   endfunction
 
   // FIRST CYCLE
@@ -107,35 +137,27 @@ module sqrd_lane_gain
     out_last <= in_control.last;
     pivot <= in_control.pivot;
     singular <= in_control.singular;
-    first_x <= partial_first(in_x, circular, hyperbolic);
-    second_x <= partial_second(in_x, circular, hyperbolic);
-    first_y <= partial_first(in_y, circular, hyperbolic);
-    second_y <= partial_second(in_y, circular, hyperbolic);
+    partial_x <= reduce(in_x, in_circular, in_hyperbolic);
+    partial_y <= reduce(in_y, in_circular, in_hyperbolic);
   end
 
   // SECOND CYCLE
   function automatic logic [WORD_BITS:0] round_clamp(
-    input logic [PRODUCT_BITS-1:0] first,
-    input logic [PRODUCT_BITS-1:0] second
+    input partial_t partial
   );
-    // The low product bits only carry into the rounded result.
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [PRODUCT_BITS-1:0] sum;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic [PRODUCT_BITS-GAIN_SHIFT-1:0] scaled;
-    logic                     fits;
-    sum = first + second;
-    scaled = sum[PRODUCT_BITS-1:GAIN_SHIFT];
-    fits = (scaled[PRODUCT_BITS-GAIN_SHIFT-1:WORD_BITS-1] == '0)
-        || (scaled[PRODUCT_BITS-GAIN_SHIFT-1:WORD_BITS-1] == '1);
+    logic [RESULT_BITS-1:0] scaled;
+    logic                   fits;
+    scaled = partial.sum + partial.carry + RESULT_BITS'(partial.low_carry);
+    fits = (scaled[RESULT_BITS-1:WORD_BITS-1] == '0)
+        || (scaled[RESULT_BITS-1:WORD_BITS-1] == '1);
     if (fits) begin
       return {1'b0, scaled[WORD_BITS-1:0]};
     end
-    return {1'b1, scaled[PRODUCT_BITS-GAIN_SHIFT-1], {(WORD_BITS-1){~scaled[PRODUCT_BITS-GAIN_SHIFT-1]}}};
+    return {1'b1, scaled[RESULT_BITS-1], {(WORD_BITS-1){~scaled[RESULT_BITS-1]}}};
   endfunction
 
-  assign {clamp_x, clamped_x} = round_clamp(first_x, second_x);
-  assign {clamp_y, clamped_y} = round_clamp(first_y, second_y);
+  assign {clamp_x, clamped_x} = round_clamp(partial_x);
+  assign {clamp_y, clamped_y} = round_clamp(partial_y);
 
   // A singular operation writes zeros, and a pivot writes an exact zero in
   // place of the element it annihilated; neither counts as a clamp.

@@ -30,7 +30,11 @@ lint:
 program:
 	python3 $(ROOT)/scripts/gen_lane_program.py --rom $(ROOT)/rtl/sqrd_lane_program.sv
 
-build: $(BUILD)/cordic/Vcordic_tb $(BUILD)/lane/Vlane_tb
+build: $(BUILD)/gain/Vgain_tb $(BUILD)/cordic/Vcordic_tb $(BUILD)/lane/Vlane_tb
+
+$(BUILD)/gain/Vgain_tb: $(RTL) gain_tb.sv
+	mkdir -p $(BUILD)
+	$(VERILATOR) --top-module gain_tb --Mdir $(BUILD)/gain $(RTL) gain_tb.sv > $(BUILD)/gain.build.log 2>&1
 
 $(BUILD)/cordic/Vcordic_tb: $(RTL) cordic_tb.sv
 	mkdir -p $(BUILD)
@@ -43,13 +47,17 @@ $(BUILD)/lane/Vlane_tb: $(RTL) lane_tb.sv
 run: build
 	@set -e; fail=0; for seed in $(SEEDS); do \
 		python3 lane_vectors.py --out $(VECTORS)/$$seed --seed $$seed; \
-		for run in "cordic operations" "lane alone" "lane interleaved" "lane interleaved +backpressure"; do \
+		for run in "gain gain" "cordic operations" "lane alone" "lane interleaved" "lane interleaved +backpressure"; do \
 			set -- $$run; bench=$$1; file=$$2; shift 2; \
 			log=$(BUILD)/$$bench.$$file.$$seed$$(echo $$* | tr -d ' +').log; \
 			$(BUILD)/$$bench/V$${bench}_tb +vectors=$(VECTORS)/$$seed/$$file.txt +seed=$$seed $$* > $$log 2>&1 || true; \
 			echo "seed $$seed $$bench $$file $$*: $$(grep -E '^(operations|tones)' $$log)"; \
 			tail -n 20 $$log | grep -q "BENCH PASS" || { fail=1; grep -E "ERROR|Error" $$log | head -5; }; \
 		done; \
+		log=$(BUILD)/gain.gain_corrupt.$$seed.log; \
+		$(BUILD)/gain/Vgain_tb +vectors=$(VECTORS)/$$seed/gain_corrupt.txt > $$log 2>&1 || true; \
+		echo "seed $$seed gain gain_corrupt, must fail: $$(grep -E '^operations' $$log)"; \
+		tail -n 20 $$log | grep -q "BENCH FAIL" && grep -q "errors 1$$" $$log || fail=1; \
 	done; exit $$fail
 
 # CELL COUNT

@@ -90,6 +90,76 @@ def write_operations(path, lines):
                     f"{out.y & WORD_MASK:06x} {int(out.saturated):x} {singular:x}\n")
 
 
+# GAIN STAGE
+DATA_MASK = (1 << cordic.DATA_BITS) - 1
+DATA_MAX = (1 << (cordic.DATA_BITS - 1)) - 1
+DATA_MIN = -(1 << (cordic.DATA_BITS - 1))
+GAIN_SHIFT = cordic.GAIN_FRACTION + cordic.ENTRY_SHIFT
+
+
+def gain_values(rng, mode):
+    """Datapath values for one mode: random, rounding ties and clamp edges."""
+    gain = cordic.GAIN[mode]
+    limit = (WORD_MAX << GAIN_SHIFT) // gain      # largest unclamped magnitude, about
+    values = [0, 1, -1, DATA_MIN, DATA_MAX]
+    values += [rng.randrange(DATA_MIN, DATA_MAX + 1) for _ in range(400)]
+    values += [rng.randrange(-limit, limit + 1) for _ in range(1200)]
+
+    # The product plus the rounding half lands within a few units of a
+    # multiple of 2**27, so that the dropped bits carry or just fail to.
+    # The hyperbolic gain is 4 times an odd number, so its ties are sparse
+    # and all those below the clamp are taken.
+    zeros = (gain & -gain).bit_length() - 1
+    modulus = 1 << (GAIN_SHIFT - zeros)
+    inverse = pow(gain >> zeros, -1, modulus)
+    ties = []
+    for offset in range(-3, 4):
+        residue = ((offset << zeros) - (1 << (GAIN_SHIFT - 1))) >> zeros
+        base = (residue * inverse) % modulus
+        for step in range(-(limit // modulus) - 1, limit // modulus + 2):
+            ties.append(base + step * modulus)
+    values += rng.sample(ties, min(len(ties), 1500))
+
+    for edge in (WORD_MAX, WORD_MAX + 1, WORD_MIN, WORD_MIN - 1):
+        centre = ((edge << GAIN_SHIFT) - (1 << (GAIN_SHIFT - 1))) // gain
+        values += range(centre - 4, centre + 5)
+    return [min(DATA_MAX, max(DATA_MIN, value)) for value in values]
+
+
+def gain_cases(rng):
+    """Gain-stage operations: mode, pivot, singular, both inputs, both rounded results."""
+    lines = []
+    for mode in (cordic.CIRC, cordic.HYP):
+        values = gain_values(rng, mode)
+        rng.shuffle(values)
+        for x, y in zip(values[0::2], values[1::2]):
+            out_x = cordic._gain(mode, x)
+            out_y = cordic._gain(mode, y)
+            lines.append((mode, rng.randrange(4) == 0, rng.randrange(8) == 0, x, y, out_x, out_y))
+    # PASS sees lane words only, and returns them exactly.
+    for _ in range(400):
+        x, y = edge_operands(rng, cordic.CIRC)
+        lines.append((cordic.PASS, False, False, x << cordic.ENTRY_SHIFT, y << cordic.ENTRY_SHIFT,
+                      (x, False), (y, False)))
+    rng.shuffle(lines)
+    return lines
+
+
+def write_gain(path, lines, corrupt=False):
+    with open(path, "w") as f:
+        f.write(f"{len(lines):x}\n")
+        flipped = not corrupt
+        for mode, pivot, singular, x, y, (out_x, clamp_x), (out_y, clamp_y) in lines:
+            # One hyperbolic result unclamped and not hidden by zeroing is
+            # made one unit wrong, for the run that must fail.
+            if not flipped and mode == cordic.HYP and not (singular or clamp_x):
+                out_x += 1
+                flipped = True
+            f.write(f"{lane_program.MODE_CODE[mode]:x} {int(pivot):x} {int(singular):x} "
+                    f"{x & DATA_MASK:09x} {y & DATA_MASK:09x} {out_x & WORD_MASK:06x} "
+                    f"{int(clamp_x):x} {out_y & WORD_MASK:06x} {int(clamp_y):x}\n")
+
+
 # TONES
 def row_bits(row):
     bits = 0
@@ -298,6 +368,10 @@ def main():
     over = [t.loop for t in tones if t.loop > lane_program.ROUND]
     print(f"interleaved: {len(tones)} tones, longest loop {max(t.loop for t in tones)}, "
           f"{len(over)} over {lane_program.ROUND}")
+
+    gain = gain_cases(rng)
+    write_gain(args.out / "gain.txt", gain)
+    write_gain(args.out / "gain_corrupt.txt", gain, corrupt=True)
 
 
 if __name__ == "__main__":
