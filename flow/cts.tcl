@@ -63,9 +63,11 @@ report_worst_slack -max
 report_tns
 
 unset_case_analysis [get_ports $test_ports]
+derate_lane_arcs
 # Each failing endpoint uses a pass, so the default of 10,000 ends the repair early (RSZ-0064).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+reset_lane_arcs
 set_case_analysis 0 [get_ports $test_ports]
 global_connect
 check_supplies

@@ -48,8 +48,10 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0"} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
     -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
   unset_case_analysis [get_ports $test_ports]
+  derate_lane_arcs
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+  reset_lane_arcs
   set_case_analysis 0 [get_ports $test_ports]
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach

@@ -82,6 +82,12 @@ set clock_balance 0
 set clock_balance_window 20            ;# ps a leaf net's registers may lead the mean arrival
 set clock_balance_passes 16
 set clock_balance_buffer BUFx4f_ASAP7_75t_L
+# The lane's views give one clock-to-output table, the late one, for early
+# paths too. Flat timing of run 16 read done_r 353.6 ps after the lane's
+# clock pin at SS against the view's 480.7 ps, and hold at the factor store
+# 81 ps worse than sign-off, so the top's hold repair derates the lanes'
+# arcs early by that ratio.
+set lane_early_derate 0.72
 set lane_clock_latency 328              ;# lane clk pin to its registers, mean at the slow corner (lane run 16 after its tree)
 
 # REPAIR

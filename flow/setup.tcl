@@ -73,6 +73,20 @@ proc repair_limit {} {
   return [format %.1f $limit]
 }
 
+# LANE EARLY DELAYS
+# For hold repair at the top only, since sign-off times the views as given.
+proc derate_lane_arcs {} {
+  if {$::design ne "sqrd"} { return }
+  set lanes [get_cells -filter "ref_name == $::lane_master" *]
+  set_timing_derate -early -cell_delay $::lane_early_derate $lanes
+  utl::info FLW 161 "[llength $lanes] lanes derated early by $::lane_early_derate for hold repair"
+}
+
+proc reset_lane_arcs {} {
+  if {$::design ne "sqrd"} { return }
+  set_timing_derate -early -cell_delay 0.95 [get_cells -filter "ref_name == $::lane_master" *]
+}
+
 # CHECKS
 # A get_* that matches nothing is only a warning in OpenSTA. The flow stops on
 # it, so a constraint never silently falls away.
