@@ -279,6 +279,17 @@ time, with solid backgrounds:
 5. down (r1, w0, r0)
 6. down (r0)
 
+Up counts the address from 0 to 255 in binary and down counts from 255 to
+0. An element finishes all of its operations on one address before it
+moves to the next, and the elements run in the order above. The macro
+address is the bus address as issued, so the history macro sees 0 to 63 and
+63 to 0. This order is part of the test, not a free choice. In every up
+element each read at a multiple of 32 comes right after an access to the
+word below it, so the carries into address bits 5 to 7 are exercised at
+core speed. The bench's decoder delay fault (a read just after such a
+carry returns the word below) is found only by an order with this
+succession, and a permuted order such as 32 to 63 before 0 to 31 misses it.
+
 The controller issues one command per cycle and never waits on a read, so a
 group takes 14 x 256 = 3,584 cycles. Group 6 pairs macro 12 with the history
 macro. The history macro has 64 words, so ``bist_sel[13]`` is high only for
@@ -341,6 +352,35 @@ synchronizer stages, one cycle to set ``mbist_pending`` and one to start.
 A run therefore takes 25,096 cycles from ``mbist_active`` to ``mbist_done``
 (25.5 us at 983.04 MHz). ``mbist_pass`` is high when no fail flag is set.
 ``mbist_fail`` holds each wrapper's flag as it stood at the end of the run.
+
+Test mode
+---------
+
+Every clock gate in the block is an ``sqrd_clock_gate`` whose test enable
+is ``cg_test`` (``test_mode | scan_en``), on ``clk`` and on ``pclk`` alike.
+While ``cg_test`` is high, every gate passes its clock, so each register
+behind a gate loads its data input at every edge, as though its enable were
+high. Scan shift needs this, because a flip-flop behind a closed gate would
+not shift. The TAP has no clock gate and is not affected.
+
+In function ``test_mode`` and ``scan_en`` are low. If either is raised, the
+gated registers take whatever their data inputs hold:
+
+- The memory BIST result register loads the results only in the cycle
+  before ``mbist_done`` rises and clears at every other edge it gets. With
+  the gate open, ``mbist_pass`` and ``mbist_fail`` read as zero within one
+  cycle and stay zero after ``cg_test`` falls, while ``mbist_done`` keeps
+  its value.
+- The lane register files, the pipeline data and the other gated data
+  registers of the core are overwritten, so results of tones in flight are
+  lost. A core reset is needed before function resumes.
+- The holding copy loads only while a write to ``BAND`` or ``SCALE`` is in
+  its access phase, wait states included, and the mirrors and ``cfg_band``
+  follow their sources. The APB registers therefore keep their values.
+
+The top-level bench raises ``test_mode`` for 16 cycles after a clean memory
+BIST run and checks the first item at ``STATUS``, ``MBIST_FAIL`` and
+``MBIST_STATUS``. The other items are not checked at the ports.
 
 Test access port
 ----------------

@@ -41,12 +41,13 @@ release:
 - ``apb_pready`` low while ``presetn`` holds.
 
 After a core reset of the minimum length, ``s_axis_tready`` must also stay
-low up to and including the 34th edge after the pin rises. The release comes
-at the second edge at the earliest and the configuration is pulled 32 cycles
-later, so the stream cannot open before that. Each run prints the earliest
-rise it saw.
+low until 32 ``clk`` cycles plus two ``pclk`` cycles after the release, as
+the interface specification states. The release comes at the second edge
+after the pin rises at the earliest, so at 1.01725 ns the stream must not
+open before the 54th edge. Each run prints the earliest rise it saw.
 
-``scan_out`` must be zero in every cycle, since ``test_mode`` stays low.
+``scan_out`` must be zero in every cycle with ``test_mode`` low. Only the
+``mbist`` run raises ``test_mode``, once, for 16 cycles.
 
 How results are checked
 -----------------------
@@ -150,9 +151,16 @@ failure. It is not part of the sign-off list.
        macros at a word and bit drawn from the seed, again away from the
        symbol's words. It must end with all 14 fail flags set and pass clear
        in both registers, and with the MBIST done event set again after a
-       clear. A clean start from the TAP
+       clear. A third start from ``TEST[0]`` has a decoder delay at address
+       bit 5 in every macro (a read at a multiple of 32 right after an
+       access to the word below returns the word below), which only the
+       specified address order finds, and must end with all 14 fail flags
+       set. A clean start from the TAP
        follows, during which an APB start is locked out and ``trst_n`` is
-       pulsed with ``tck`` stopped, and the run must pass. A new TAP start
+       pulsed with ``tck`` stopped, and the run must pass. ``test_mode`` is
+       then raised for 16 cycles, which opens every clock gate, and pass must
+       read clear with done still set, in ``STATUS`` and in
+       ``MBIST_STATUS``, before a core reset. A new TAP start
        after the TAP reset must begin, and a core reset cuts it. With both
        start bits still high, no run may follow and the results must be
        clear. A symbol is checked after BIST. A run that completes must hold
@@ -211,10 +219,8 @@ steady part of the workload and can serve as the power window.
 Results
 -------
 
-On the RTL as integrated now, every run passes. Sign-off's ``bench`` check
-passes all eight runs with 31.1 s of simulation, run on three cores. The
-times below are single runs on this machine (Verilator 5.046). The
-``mbist`` time was taken separately from the others.
+On the RTL of commit 18def20, every run passes. The times below are single
+runs, one after another, on this machine (Verilator 5.046), 20.0 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -228,42 +234,42 @@ times below are single runs on this machine (Verilator 5.046). The
      - pass
      - 43,473
      - 14,396
-     - 3.4 s
+     - 2.6 s
    * - ``bands``
      - pass
      - 119,187
      - 54,886
-     - 9.3 s
+     - 6.4 s
    * - ``stalls +seed=1``
      - pass
      - 14,925
      - 3,680
-     - 1.2 s
+     - 0.9 s
    * - ``stalls +seed=2``
      - pass
      - 14,778
      - 5,989
-     - 1.1 s
+     - 0.7 s
    * - ``arith``
      - pass
      - 19,192
      - 12,236
-     - 1.4 s
+     - 0.9 s
    * - ``apb``
      - pass
      - 23,812
      - 6,841
-     - 1.7 s
+     - 0.9 s
    * - ``mbist +seed=1``
      - pass
-     - 91,839
-     - 3,357
-     - 8.1 s
+     - 117,860
+     - 3,358
+     - 5.5 s
    * - ``resets +seed=1``
      - pass
      - 50,746
      - 19,557
-     - 3.5 s
+     - 2.1 s
 
 .. list-table::
    :header-rows: 1
@@ -293,12 +299,13 @@ words for an extra turn. No round was lost.
 
 Seeds 2 to 4 of ``resets``, 3 to 5 of ``stalls`` and 2, 3, 4 and 7 of
 ``mbist`` (single stuck bits in macros 7, 3, 13 and 4, then one in every
-macro) also pass. So do
+macro, then the decoder delay) also pass. So do
 ``workload``, ``apb``, ``mbist`` and ``resets`` from random flip-flop,
 macro and variable contents (Verilator ``--x-initial unique`` with
 ``+verilator+rand+reset+2``, two seeds each, design assertions off because
-they are armed before reset has acted). Those random-start runs predate the
-``mbist`` step with a stuck bit in every macro.
+they are armed before reset has acted). Of those random-start runs, only
+``mbist +seed=1`` was repeated with the present bench, from two random
+starts with the design assertions on, and it passed.
 
 Limits of the bench
 -------------------
@@ -315,27 +322,38 @@ Limits of the bench
   fourth edge that samples the pin low.
 - The bench does not see the tone loop. The lane and scheduler assertions
   cover it in every run.
-- The configuration wait check is weak. The specification gives no lower
-  bound for the pull's crossing into ``pclk`` and back, so the bench allows
-  a rise from the 35th edge. The RTL opens the stream 59 to 68 edges after
-  the pin rises. A copy of the RTL with the 32-cycle guard removed opened it
-  at the 38th edge and passed ``stalls +seed=1``.
-- Sign-off's mutant check catches 25 of 30 in the draw over all modules
-  (bar 26, a miss listed in ``signoff/pending``) and 17 of 20 in control
-  logic (bar 14). It caught 26 before the lane write register. Of the five
-  survivors over all modules, none is visible at the ports in function:
+- The configuration wait check allows a rise from the 54th edge, and the
+  RTL opens the stream 59 to 68 edges after the pin rises. A copy of the
+  RTL with the 32-cycle guard removed opened it at the 29th edge and failed
+  ``resets`` and ``apb``. A copy with the guard cut to 16 cycles opened it
+  at the 46th edge, which the earlier bound of 34 edges allowed, and failed
+  ``resets``, ``apb`` and ``stalls +seed=1``.
+- Sign-off's mutant check catches 26 of 30 in the draw over all modules
+  (bar 26) and 17 of 20 in control logic (bar 14), on commit 18def20. The
+  draw is the same as on commit cb13a7c, where the bench without the
+  decoder delay step caught 25. The step catches ``bist_addr_q[5]``
+  inverted in the history wrapper, which runs each element over addresses
+  32 to 63 and then 0 to 31. ``mbist +seed=1`` then reads ``MBIST_FAIL``
+  as 0x1fff against 0x3fff. Four survivors remain, none visible at the ports
+  in function:
 
-  - With ``guard[4]`` inverted in ``sqrd_core_cfg``, the stored count runs
-    0, 17, 2, 19 and on, and reads as all ones first after exactly 31
-    increments, as without the mutant. The configuration wait is unchanged.
-    If the mutant is read as inverting the held value too, the guard
-    pulses every 17 cycles after the first 31 and holds pulls and status
-    snapshots back by up to 16 cycles. A copy of the RTL with that reading
-    gave 64 ns against 58 ns from a core event to its ``pclk`` mirror in
-    ``stalls +seed=1``, inside the specification's bound of eight ``pclk``
-    cycles.
+  - ``guard[4]`` inverted in ``sqrd_core_cfg``. Sign-off inverts the
+    register's output, which also feeds its hold path. The count reads all
+    ones after exactly 31 increments, as without the mutant, so the first
+    pull after a reset starts in the same cycle. In the next cycle the held
+    value flips bit 4, and from then on the guard opens one cycle in 17,
+    which holds later pulls and status snapshots back by up to 16 cycles.
+    The mutant is not equivalent. A SymbiYosys miter of ``sqrd_core_cfg``
+    against it (Yosys ``mutate``, from a zero start) fails at step 65, where
+    a core reset arrives in the cycle after the guard first opens and only
+    the original takes a snapshot. A copy of the RTL with the mutant gave
+    64 ns against 58 ns from a core event to its ``pclk`` mirror in
+    ``stalls +seed=1``, inside the interface specification's bound of eight
+    ``pclk`` cycles. A test at the ports would need a tighter bound on the
+    crossings than the specification gives.
   - ``tag`` without reset in the lane sequencer is always loaded when a
-    context starts, before any tone of that context can complete.
+    context starts, before any tone of that context can complete, and the
+    factor store reads ``done_tag`` only with ``done_valid``.
   - The lane write register's valid (``out_valid`` in ``sqrd_lane_cordic``)
     without reset makes one extra register-file write in the first cycle
     of a core reset. After a reset every slot starts with tone 0, which
@@ -343,13 +361,19 @@ Limits of the bench
     rewritten before any read. A monitor in a copy of the RTL with the
     mutant in every lane saw 10 such writes in ``resets +seed=1`` and no
     read of those words before their rewrite, and the bench passed.
-  - ``bist_addr_q[5]`` inverted in the history wrapper only reorders the
-    March C+ addresses. The models inject stuck bits, which any address
-    order finds, and the last element leaves every word at zero.
-  - A clock gate's test enable stuck at 0 shows only with ``test_mode``
-    high, which the bench holds low because the specification gives no
-    function in test mode outside scan shift. In shift mode the RTL has no
-    chains, so only the scan flush on a netlist can see it.
+  - The test enable stuck at 0 on the clock gate of word 29 of context 0 in
+    lane 2's register file shows only with ``test_mode`` or ``scan_en``
+    high. The ``mbist`` run checks the test enable at the memory BIST
+    result gate, where its effect is specified. What a register-file word
+    holds with its gate forced open depends on the write register's data,
+    which the specification does not define, and in shift mode the RTL has
+    no chains. Only the scan shift simulation on a netlist can see it.
+
+  No proof covers the two lost resets. Sign-off's own proof did not finish,
+  and an equivalence run would need the whole lane and the factor store.
+  Sign-off starts its mutant runs from all ones, and the bench cannot set
+  the design's state, so a random start would not help either: both
+  mutants differ only inside a core reset.
 
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs

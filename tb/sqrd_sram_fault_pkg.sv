@@ -21,6 +21,32 @@ package sqrd_sram_fault_pkg;
     end
   endfunction
 
+  // DECODER DELAY, ONE PER MACRO
+  // A read of a word whose address is a multiple of 2**delay_bit, directly
+  // after an access to the word below it, returns the word below, as a row
+  // decoder would whose select for that carry switches late.
+  bit delay_enable [MACROS] = '{default: 1'b0};
+  int delay_bit    [MACROS] = '{default: 0};
+
+  function automatic void set_decoder_delay(int macro, int address_bit);
+    delay_enable[macro] = 1'b1;
+    delay_bit[macro]    = address_bit;
+  endfunction
+
+  function automatic void clear_decoder_delay();
+    for (int m = 0; m < MACROS; m++) begin
+      delay_enable[m] = 1'b0;
+    end
+  endfunction
+
+  function automatic int decoded_address(int macro, int addr, int previous_addr);
+    if (macro >= 0 && macro < MACROS && delay_enable[macro] && addr > 0 && previous_addr == addr - 1
+        && addr % (1 << delay_bit[macro]) == 0) begin
+      return previous_addr;
+    end
+    return addr;
+  endfunction
+
   // Macro index from a model's own instance path: the number inside the last
   // brackets, which is the factor store's generate index, or -1 without one.
   function automatic int macro_index_from_path(string path);

@@ -632,10 +632,11 @@ module sqrd_tb;
 
       // CONFIGURATION WAIT AFTER A CORE RESET
       // The pull starts 32 cycles after the release, which comes at the
-      // second edge after the pin rises at the earliest, and the stream
-      // opens only once the pull has completed.
+      // second edge after the pin rises at the earliest. Its acknowledge
+      // takes at least two pclk cycles, and the stream opens only once the
+      // pull has completed.
       if (rst_n && s_axis_tready && core_last_low_run >= CORE_RESET_CYCLES) begin
-        if (core_high_edges <= CONFIG_WAIT_EDGES) begin
+        if (real'(core_high_edges - CONFIG_WAIT_EDGES) * clk_period_ns <= 2.0 * PCLK_PERIOD_NS) begin
           fail($sformatf("s_axis_tready high %0d edges after a core reset, before the configuration pull",
                          core_high_edges));
         end
@@ -1769,6 +1770,22 @@ module sqrd_tb;
     expect_equal("MBIST_STATUS with a stuck bit in every macro", 64'(status), 64'({14'h3FFF, 2'b01}));
     sqrd_sram_fault_pkg::clear_stuck();
 
+    // APB START, DECODER DELAY IN EVERY MACRO
+    // A read at a multiple of 32 right after the word below returns the word
+    // below. Only an address order with that succession inside an element
+    // finds it, so a reordered March C+ passes here.
+    note("APB start with a decoder delay at address bit 5 in every macro");
+    for (int m = 0; m < 14; m++) begin
+      sqrd_sram_fault_pkg::set_decoder_delay(m, 5);
+    end
+    apb_write(REG_TEST, 0);
+    apb_write(REG_TEST, 1);
+    watch_mbist_run("APB start, decoder delay in every macro", 4000, 1'b1, started, length);
+    apb_poll(REG_STATUS, STATUS_BUSY | STATUS_DONE | STATUS_PASS | STATUS_PENDING, STATUS_DONE, 20,
+             "STATUS after a run with a decoder delay in every macro");
+    apb_expect(REG_MBIST_FAIL, 32'h3FFF, "MBIST_FAIL with a decoder delay in every macro");
+    sqrd_sram_fault_pkg::clear_decoder_delay();
+
     // TAP START
     note("TAP start");
     tap_mbist_start();
@@ -1793,6 +1810,23 @@ module sqrd_tb;
     tap_mbist_status(status);
     expect_equal("MBIST_STATUS after a clean run", 64'(status), 64'h3);
     expect_no_run("after the locked-out APB start", 600);
+
+    // TEST MODE AFTER A CLEAN RUN
+    // test_mode opens every clock gate, and the result register clears at
+    // every edge that is not a load, so pass falls while done stays set.
+    note("test_mode after a clean run");
+    @(negedge clk);
+    test_mode = 1'b1;
+    clk_wait(16);
+    test_mode = 1'b0;
+    apb_poll(REG_STATUS, STATUS_BUSY | STATUS_DONE | STATUS_PASS | STATUS_PENDING, STATUS_DONE, 20,
+             "STATUS after test_mode");
+    apb_expect(REG_MBIST_FAIL, 0, "MBIST_FAIL after test_mode");
+    tap_mbist_status(status);
+    expect_equal("MBIST_STATUS after test_mode", 64'(status), 64'h1);
+
+    // The open gates overwrote the core's gated registers.
+    configure(symbol_band[0], symbol_shift[0]);
 
     // TAP START AFTER THE TAP RESET, CUT BY A CORE RESET
     // The TAP reset cleared the start bit, so setting it again is a new edge.

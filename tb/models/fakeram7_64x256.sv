@@ -1,4 +1,4 @@
-// Simulation model of the kit's 64x256 SRAM macro with a stuck-bit hook.
+// Simulation model of the kit's 64x256 SRAM macro with stuck-bit and decoder delay hooks.
 module fakeram7_64x256 (
   output logic [255:0] rd_out,
   input  logic [5:0]   addr_in,
@@ -12,14 +12,20 @@ module fakeram7_64x256 (
   localparam int MACRO_INDEX = 13;
 
   logic [255:0] memory [64];
+  int           previous_address = -1;
 
   // A write replaces the word. The kit's own model ORs it into the old one.
-  always @(posedge clk) begin
+  always @(posedge clk) begin : access
+    int read_address;
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
+        read_address = int'(addr_in);
+      end else begin
+        read_address = sqrd_sram_fault_pkg::decoded_address(MACRO_INDEX, int'(addr_in), previous_address);
       end
-      rd_out <= sqrd_sram_fault_pkg::apply_stuck(MACRO_INDEX, int'(addr_in), memory[addr_in]);
+      rd_out <= sqrd_sram_fault_pkg::apply_stuck(MACRO_INDEX, read_address, memory[read_address]);
+      previous_address = int'(addr_in);
     end
   end
 
