@@ -611,29 +611,36 @@ database, over the top's core less the fourteen SRAM macros. The lanes'
 footprint therefore counts as free core, as in the flat design. In the lane
 it is the lane's own cells over the lane's core. Fill and decap are left
 out at both levels, and both must lie within 45 to 62% at placement.
+Because the flat figure hides how full the top's own rows are, the top's
+cells must also take no more than 62% of the rows left to the top once the
+macro and lane halos are cut.
 
 At the top the check fails on any of the following:
 
 - a macro missing or not fixed, in the wrong row, with its pins on the
   wrong edge or ``rd_out`` away from the band, a pin channel outside two M4
   tracks to twice the halo, or a pair whose backs do not abut;
-- a lane missing or not fixed, L0 or L1 not at the north edge in R0, L2 or
-  L3 not at the south edge in MX, a lane whose pin edge does not face the
-  band, a lane x off the 0.432 um grid, a lane outside the core or less than
-  twice the halo east of the macro rows, a gap within a lane row other than
-  2 um (plus less than one grid step), or a lane row that stops more than
-  one grid step short of the east edge of the core;
+- a lane missing or not fixed, in an orientation other than R0, or with
+  its ``clk`` pin off its west edge or its ``done_valid`` pin off its east
+  edge;
+- a lane x other than ``lane_west`` from the core's west edge rounded up to
+  the 0.432 um grid, an x off that grid or a y off the 2.16 um grid;
+- a lane outside the core, past the core's east edge less the halo, or
+  inside the halo of a macro row;
+- lanes that are not stacked from L0 in the north to L3 in the south with
+  exactly ``lane_gap`` (2.16 um) between neighbours, or a stack whose centre
+  lies one grid step (2.16 um) or more from the centre of the band;
 - a lane whose ``clk`` pin is not on ``clk`` or whose ``scan_en`` pin is
   not on ``scan_en``;
 - a cell or row inside the halo of a macro or a lane;
 - an outline other than the settings' die, an aspect ratio over 1.5, or
-  utilization outside the range above;
+  either utilization figure outside its limit;
 - a port off its edge, on a layer other than M4 on the west and east edges
-  or M5 on the south edge, a west port outside the band less the halo, an
-  east port outside the band between the lane rows less the halo, a corner
-  port more than the halo east of H, ``clk`` or ``rst_n`` more than 10 um
-  from the middle of the south edge between the corner and the lanes, or
-  any other south port outside that stretch;
+  or M5 on the south edge, or off the tracks of its layer;
+- a west or east port outside the band less the halo, a corner port more
+  than the halo east of H, ``clk`` or ``rst_n`` more than 10 um from the
+  middle of the south edge, or any other south port outside the stretch
+  from the corner to the halo short of the east edge;
 - a scan port without its port buffer;
 - a chain ``n`` of 0 to 11 whose ``scan_in[n]`` reaches anything but pin
   ``scan_in[n % 3]`` of lane ``n / 3``, or whose lane pin
@@ -650,10 +657,12 @@ At the top the check fails on any of the following:
 
 In the lane the check fails on any of the following:
 
-- an outline other than 130 x 135 um, or any macro;
-- a signal pin off the south edge or on a layer other than M5, ``clk`` more
-  than 2 um from the middle of the edge, or another pin within 2 um of a
-  corner;
+- an outline other than the die of ``flow/lane/settings.tcl``, or any
+  macro;
+- a ``done_*`` port off the east edge or any other signal port off the
+  west edge, a pin on a layer other than M4 or off the M4 tracks, ``clk``
+  more than 2 um from the middle of the west edge, another pin within 1 um
+  of a corner, or two pins of one edge less than 0.096 um apart;
 - utilization outside the range above;
 - one of the three chains missing, broken or not ended by the ``cg_test``
   gate, a lane flip-flop in two chains or in none, a flip-flop left without
@@ -663,18 +672,62 @@ In the lane the check fails on any of the following:
   any wiring above M7, a supply pin on a layer other than M7, or fewer M7
   supply pins than M7 straps on VDD or VSS.
 
+The aspect limit is the block's and is not applied to the lane, which is a
+slab of the top's plan.
+
 Each case folder ``tests/cases/floorplan_*`` holds a ``break.tcl`` that
 writes a broken copy of a placed database, and the ``FAIL`` lines that the
-check must print on it (``expected``). ``tests/cases/floorplan_run/run.sh``
-runs the check on the input and on each copy. A case passes when the check
-fails on the copy with every expected line and prints none of them on the
-input:
+check must print on it (``expected``). Where a figure in a line follows
+from the settings rather than from the fault, the line matches any number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Level
+     - Fault
+   * - ``floorplan_lane_slots``
+     - top
+     - L1 half a grid step north, L2 in MY, L3 off the grid and past the
+       core, floating lane clock and scan enable, L0 unfixed
+   * - ``floorplan_lane_overlap``
+     - top
+     - L0 five grid steps north, into the north row's halo
+   * - ``floorplan_top_pins``
+     - top
+     - ports outside their regions, off their edge, on the wrong layer and
+       between tracks
+   * - ``floorplan_top_scan``
+     - top
+     - lane chains cut and gated wrongly, L3 removed, scan port buffers
+       removed
+   * - ``floorplan_top_outline``
+     - top
+     - die 1.6 times as tall as wide
+   * - ``floorplan_top_crowded``
+     - top
+     - nine rows in ten removed
+   * - ``floorplan_lane_outline``
+     - lane
+     - die and core twice as tall
+   * - ``floorplan_lane_pins``
+     - lane
+     - pins off their edge, layer, region and tracks, two too close,
+       routing layers up to M8, supply pins missing or on M6
+   * - ``floorplan_lane_scan``
+     - lane
+     - a chain cut, a chain gated by ``scan_en``
+
+``tests/cases/floorplan_run/run.sh`` runs the check on the input and on
+each copy. A case passes when the check fails on the copy with every
+expected line and prints none of them on the input:
 
 .. code-block:: sh
 
    LANE_VIEWS=build/sqrd_lane/views_placed tests/cases/floorplan_run/run.sh top \
      build/sqrd/3_place.odb build/fpcheck/top floorplan_lane_slots \
-     floorplan_lane_overlap floorplan_top_pins floorplan_top_scan
+     floorplan_lane_overlap floorplan_top_pins floorplan_top_scan \
+     floorplan_top_outline floorplan_top_crowded
    tests/cases/floorplan_run/run.sh lane build/sqrd_lane/3_place.odb \
      build/fpcheck/lane floorplan_lane_outline floorplan_lane_pins \
      floorplan_lane_scan

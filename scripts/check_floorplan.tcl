@@ -37,8 +37,10 @@ set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 if {[$die xMin] != 0 || [$die yMin] != 0 || [$die xMax] != [dbu $die_width] || [$die yMax] != [dbu $die_height]} {
   fail "outline [microns [$die dx]] x [microns [$die dy]] um, expected $die_width x $die_height um"
 }
+
+# The 1.5 limit is the block's. The lane is a slab of the top's plan.
 set aspect [expr {max([$die dx], [$die dy]) / double(min([$die dx], [$die dy]))}]
-if {$aspect > 1.5} { fail [format "outline aspect %.2f exceeds 1.5" $aspect] }
+if {$top && $aspect > 1.5} { fail [format "outline aspect %.2f exceeds 1.5" $aspect] }
 
 # MACROS
 set factors {}
@@ -61,12 +63,11 @@ foreach inst [$block getInsts] {
   }
   set sram_area [expr {$sram_area + [$master getWidth] * double([$master getHeight])}]
 }
-set lane_labels [concat $north_lanes $south_lanes]
 if {$top && ([dict size $factors] != 13 || $history eq "")} {
   fail "expected thirteen factor store macros and one history macro, found [dict size $factors] and [expr {$history ne ""}]"
 }
-if {$top && [lsort [dict keys $lanes]] ne [lsort $lane_labels]} {
-  fail "expected lanes $lane_labels, found [lsort [dict keys $lanes]]"
+if {$top && [lsort [dict keys $lanes]] ne [lsort $lane_stack]} {
+  fail "expected lanes $lane_stack, found [lsort [dict keys $lanes]]"
 }
 if {$history ne ""} {
   dict set factors H $history
@@ -115,71 +116,90 @@ foreach row [list $north_row $south_row] north {1 0} {
   }
 }
 
-# LANES
-# Each lane row ends at the east edge of the core, the north row in R0 and
-# the south row in MX, so the lane's pin edge (its clk pin stands for all)
-# faces the band. A lane's x is on the 0.432 um grid, so the next lane of
-# the row starts up to one grid step past the 2 um gap.
-set grid [dbu $lane_grid]
-set row_step [dbu 0.27]
-set macro_end 0
-foreach inst [dict values $factors] {
-  set macro_end [expr {max($macro_end, [[$inst getBBox] xMax])}]
-}
-foreach row [list $north_lanes $south_lanes] north {1 0} {
-  if {!$top} break
-  set previous ""
-  foreach label $row {
-    if {![dict exists $lanes $label]} continue
-    set inst [dict get $lanes $label]
-    set box [$inst getBBox]
-    set expected [expr {$north ? "R0" : "MX"}]
-    if {[$inst getOrient] ne $expected} {
-      fail "$label is in [$inst getOrient], expected $expected"
-    }
-    set pin [[$inst findITerm clk] getBBox]
-    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$north && ([$box yMin] < $middle || [$core yMax] - [$box yMax] >= $row_step || $pin_y > $center_y)} {
-      fail "$label ([$inst getOrient]) is not at the north edge with its pins toward the band"
-    }
-    if {!$north && ([$box yMax] > $middle || [$box yMin] - [$core yMin] >= $row_step || $pin_y < $center_y)} {
-      fail "$label ([$inst getOrient]) is not at the south edge with its pins toward the band"
-    }
-    if {[$box xMin] % $grid} {
-      fail "$label at x = [microns [$box xMin]] um is off the $lane_grid um grid"
-    }
-    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
-      fail "$label lies outside the core"
-    }
-    if {[$box xMin] - $macro_end < [dbu [expr {2 * $macro_halo}]]} {
-      fail "$label starts [microns [expr {[$box xMin] - $macro_end}]] um east of the macro rows, less than twice the halo"
-    }
-    if {$previous ne ""} {
-      set gap [expr {[$box xMin] - [[$previous getBBox] xMax]}]
-      if {$gap < [dbu $lane_gap] || $gap >= [dbu $lane_gap] + $grid} {
-        fail "$label is [microns $gap] um from [$previous getName], expected $lane_gap um"
-      }
-    }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
-      fail "$label is not fixed"
-    }
-    if {[clock_port [$inst findITerm clk]] ne "clk"} {
-      fail "$label has its clock pin on '[clock_port [$inst findITerm clk]]'"
-    }
-    if {[clock_port [$inst findITerm scan_en]] ne "scan_en"} {
-      fail "$label has its scan enable off scan_en"
-    }
-    set previous $inst
+# BAND
+set band_bottom [$core yMin]
+set band_top [$core yMax]
+foreach macro [dict values $factors] {
+  set box [$macro getBBox]
+  if {[$box yMin] < $middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
   }
-  if {$previous ne "" && [$core xMax] - [[$previous getBBox] xMax] >= $grid} {
-    fail "lane row [join $row {, }] ends [microns [expr {[$core xMax] - [[$previous getBBox] xMax]}]] um short of the east edge of the core"
+}
+
+# LANES
+# The stack stands in the band, L0 at the north and every lane in R0, so
+# that loads enter on the west edge and results leave on the east edge. Its
+# x is lane_west from the core's edge, rounded up to the 0.432 um grid. The
+# flow rounds the centred stack down to the 2.16 um grid, so its centre may
+# lie up to one grid step off the band's.
+set halo [dbu $macro_halo]
+set grid [dbu $lane_grid]
+set grid_y [dbu $lane_grid_y]
+set lane_x [expr {[$core xMin] + [dbu $lane_west]}]
+set lane_x [expr {$lane_x + (-$lane_x) % $grid}]
+set previous ""
+foreach label $lane_stack {
+  if {!$top} break
+  if {![dict exists $lanes $label]} continue
+  set inst [dict get $lanes $label]
+  set box [$inst getBBox]
+  if {[$inst getOrient] ne "R0"} {
+    fail "$label is in [$inst getOrient], expected R0"
+  }
+  if {[[[$inst findITerm clk] getBBox] xMin] != [$box xMin]} {
+    fail "$label ([$inst getOrient]) has its clk pin off its west edge"
+  }
+  if {[[[$inst findITerm done_valid] getBBox] xMax] != [$box xMax]} {
+    fail "$label ([$inst getOrient]) has its done_valid pin off its east edge"
+  }
+  if {[$box xMin] != $lane_x} {
+    fail "$label at x = [microns [$box xMin]] um, expected [microns $lane_x] um"
+  }
+  if {[$box xMin] % $grid} {
+    fail "$label at x = [microns [$box xMin]] um is off the $lane_grid um grid"
+  }
+  if {[$box yMin] % $grid_y} {
+    fail "$label at y = [microns [$box yMin]] um is off the $lane_grid_y um grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "$label lies outside the core"
+  }
+  if {[$box xMax] > [$core xMax] - $halo} {
+    fail "$label ends at x = [microns [$box xMax]] um, past the core's east edge less the halo ([microns [expr {[$core xMax] - $halo}]] um)"
+  }
+  if {[$box yMin] < $band_bottom + $halo || [$box yMax] > $band_top - $halo} {
+    fail "$label at y = [microns [$box yMin]] to [microns [$box yMax]] um reaches into the halo of a macro row"
+  }
+  if {$previous ne ""} {
+    set gap [expr {[[[dict get $lanes $previous] getBBox] yMin] - [$box yMax]}]
+    if {$gap != [dbu $lane_gap]} {
+      fail "$label is [microns $gap] um south of $previous, expected $lane_gap um"
+    }
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    fail "$label is not fixed"
+  }
+  if {[clock_port [$inst findITerm clk]] ne "clk"} {
+    fail "$label has its clock pin on '[clock_port [$inst findITerm clk]]'"
+  }
+  if {[clock_port [$inst findITerm scan_en]] ne "scan_en"} {
+    fail "$label has its scan enable off scan_en"
+  }
+  set previous $label
+}
+if {$top && [dict size $lanes] == [llength $lane_stack]} {
+  set stack_top [[[dict get $lanes [lindex $lane_stack 0]] getBBox] yMax]
+  set stack_bottom [[[dict get $lanes [lindex $lane_stack end]] getBBox] yMin]
+  set offset [expr {($stack_top + $stack_bottom - $band_top - $band_bottom) / 2}]
+  if {abs($offset) >= $grid_y} {
+    fail "the lane stack's centre is [microns $offset] um from the band's, expected less than $lane_grid_y um"
   }
 }
 
 # KEEP-OUTS
 # No standard cell or row comes within the halo of a macro or a lane.
-set halo [dbu $macro_halo]
 set crowded 0
 set macros [concat [dict values $factors] [dict values $lanes]]
 foreach inst [$block getInsts] {
@@ -246,10 +266,28 @@ set counted [format "cells %.0f um2" [expr {$cell_area / $area_unit}]]
 if {$top} {
   append counted [format ", %d lanes of %.0f um2" [dict size $lanes] [expr {$lane_area / $area_unit}]]
 }
-puts [format "utilization %.1f%% of %.0f um2 free core (%s)" $utilization [expr {$free / $area_unit}] $counted]
+puts [format "utilization %.2f%% of %.0f um2 free core (%s)" $utilization [expr {$free / $area_unit}] $counted]
 lassign $utilization_limits low high
-if {$utilization < $low || $utilization > $high} {
-  fail [format "utilization %.1f%% outside %s%% to %s%%" $utilization $low $high]
+if {$utilization < $low} {
+  fail [format "utilization %.2f%% is below %s%%" $utilization $low]
+}
+if {$utilization > $high} {
+  fail [format "utilization %.2f%% is above %s%%" $utilization $high]
+}
+
+# The flat figure counts the lanes' footprints as free core. The top's own
+# rows must also hold the top's own cells within the upper limit.
+if {$top} {
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+  }
+  set own [expr {$row_area > 0 ? 100.0 * $cell_area / $row_area : 1e9}]
+  puts [format "top's own rows %.0f um2, top's cells %.1f%% of them" [expr {$row_area / $area_unit}] $own]
+  if {$own > $high} {
+    fail [format "the top's cells take %.1f%% of the top's own rows, over %s%%" $own $high]
+  }
 }
 
 # PIN REGIONS
@@ -257,45 +295,24 @@ if {$utilization < $low || $utilization > $high} {
 # the lane, and a pin is judged by its centre.
 set regions {}
 if {$top} {
-  set band_bottom [$core yMin]
-  set band_top [$core yMax]
-  foreach macro [dict values $factors] {
-    set box [$macro getBBox]
-    if {[$box yMin] < $middle} {
-      set band_bottom [expr {max($band_bottom, [$box yMax])}]
-    } else {
-      set band_top [expr {min($band_top, [$box yMin])}]
-    }
-  }
-  set lane_bottom [$core yMin]
-  set lane_top [$core yMax]
-  set lane_left [$core xMax]
-  foreach lane [dict values $lanes] {
-    set box [$lane getBBox]
-    if {[$box yMin] < $middle} {
-      set lane_bottom [expr {max($lane_bottom, [$box yMax])}]
-    } else {
-      set lane_top [expr {min($lane_top, [$box yMin])}]
-    }
-    set lane_left [expr {min($lane_left, [$box xMin])}]
-  }
   set corner_right [expr {($history eq "" ? [$core xMin] : [[$history getBBox] xMax]) + $halo}]
-  set south_right [expr {$lane_left - $halo}]
-  set center [expr {($corner_right + $south_right) / 2}]
+  set center [dbu [expr {$die_width / 2}]]
   dict set regions west [list west y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
-  dict set regions east [list east y [expr {$lane_bottom + $halo}] [expr {$lane_top - $halo}] "the band between the lane rows"]
+  dict set regions east [list east y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
   dict set regions corner [list south x 0 $corner_right "the corner beside the history macro"]
   dict set regions center [list south x [expr {$center - [dbu 10]}] [expr {$center + [dbu 10]}] "10 um of the middle of the south edge"]
-  dict set regions other [list south x $corner_right $south_right "the south edge between the corner and the lanes"]
+  dict set regions other [list south x $corner_right [expr {[$die xMax] - $halo}] "the south edge from the corner to $macro_halo um short of the east edge"]
 } else {
-  set center [dbu [expr {$die_width / 2}]]
-  dict set regions center [list south x [expr {$center - [dbu 2]}] [expr {$center + [dbu 2]}] "2 um of the middle of the south edge"]
-  dict set regions other [list south x [dbu 2] [dbu [expr {$die_width - 2}]] "the south edge, 2 um from the corners"]
+  set center [dbu [expr {$die_height / 2}]]
+  dict set regions center [list west y [expr {$center - [dbu 2]}] [expr {$center + [dbu 2]}] "2 um of the middle of the west edge"]
+  dict set regions east [list east y [dbu 1] [dbu [expr {$die_height - 1}]] "the east edge, 1 um from the corners"]
+  dict set regions other [list west y [dbu 1] [dbu [expr {$die_height - 1}]] "the west edge, 1 um from the corners"]
 }
 
+# The lane's result ports (done_*) go east, as in flow/lane/pins.tcl.
 proc pin_group {name} {
   global top west_ports east_ports corner_ports center_ports
-  set groups [list center $center_ports]
+  set groups [list center $center_ports east {done_*}]
   if {$top} {
     set groups [list west $west_ports east $east_ports corner $corner_ports center $center_ports]
   }
@@ -307,6 +324,8 @@ proc pin_group {name} {
   return other
 }
 
+set tracks {}
+set edge_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -336,6 +355,35 @@ foreach bterm [$block getBTerms] {
   set position [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
   if {$position < $low || $position > $high} {
     fail "port $name at $axis = [microns $position] um lies outside $where"
+  }
+  if {![dict exists $tracks $layer $axis]} {
+    set track_grid [$block findTrackGrid [$box getTechLayer]]
+    set coordinates {}
+    if {$track_grid ne "NULL"} {
+      set coordinates [expr {$axis eq "x" ? [$track_grid getGridX] : [$track_grid getGridY]}]
+    }
+    set on_track {}
+    foreach coordinate $coordinates { dict set on_track $coordinate 1 }
+    dict set tracks $layer $axis $on_track
+  }
+  if {![dict exists $tracks $layer $axis $position]} {
+    fail "port $name at $axis = [microns $position] um is off the $layer tracks"
+  }
+  dict lappend edge_pins $side [list $position $name]
+}
+
+# The lane's pins keep the spacing that flow/lane/pins.tcl gives the pin
+# placer, which is every other M4 track on the crowded east edge.
+if {!$top} {
+  dict for {side pins} $edge_pins {
+    set previous ""
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin position name
+      if {$previous ne "" && $position - [lindex $previous 0] < [dbu $east_pin_spacing]} {
+        fail "ports [lindex $previous 1] and $name on the $side edge are [microns [expr {$position - [lindex $previous 0]}]] um apart, less than $east_pin_spacing um"
+      }
+      set previous $pin
+    }
   }
 }
 
@@ -382,7 +430,7 @@ proc output_gate {net output} {
   return ""
 }
 
-set lane_chain_count [expr {$top ? [llength $lane_labels] * $lane_chains : 0}]
+set lane_chain_count [expr {$top ? [llength $lane_stack] * $lane_chains : 0}]
 set chained {}
 set core_lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -405,7 +453,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   # Through a lane
   if {$chain < $lane_chain_count} {
-    set label [lindex $lane_labels [expr {$chain / $lane_chains}]]
+    set label [lindex $lane_stack [expr {$chain / $lane_chains}]]
     set pin [expr {$chain % $lane_chains}]
     if {![dict exists $lanes $label]} {
       fail "chain $chain has no lane $label"

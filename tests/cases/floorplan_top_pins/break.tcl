@@ -22,13 +22,19 @@ proc move_pin {name x y {layer ""}} {
   $bpin setPlacementStatus $status
 }
 
-# East port beside the north lanes, west port within the halo of the south
-# macro row, clk off the middle, a scan port east of the lanes' west edge
-# and an east port on the south edge's layer
-move_pin {det_addr[0]} 519.958 230.0
-move_pin {s_axis_tdata[0]} 0.042 86.5
-move_pin clk 120.0 0.042
-move_pin {scan_in[0]} 300.0 0.042
-move_pin {det_addr[1]} 519.958 200.0 M5
+# East port over the north macro row, west port in the halo of the south
+# row, clk off the middle, a scan port in the halo at the east end, a TAP
+# port east of the corner, test_mode on the north edge and an east port on
+# the south edge's layer, all on tracks of their layers
+move_pin {det_addr[0]} 275.304 330.012
+move_pin {s_axis_tdata[0]} 0.042 86.508
+move_pin clk 120.012 0.042
+move_pin {scan_in[0]} 273.996 0.042
+move_pin tck 60.012 0.042
+move_pin test_mode 200.012 411.708
+move_pin {det_addr[1]} 275.304 200.028 M5
+
+# Stream port between two M4 tracks
+move_pin {s_axis_tdata[1]} 0.042 200.0
 
 write_db $::env(OUT_DB)
