@@ -4,9 +4,10 @@ Floorplan
 The ``sqrd`` block has two levels in ASAP7. The rotation lane
 ``sqrd_lane`` is hardened once and placed four times at the top. The
 fourteen fakeram macros stand in two rows along the north and south edges of
-the core's west part, the four lanes in two rows of two at its east end, and
-the logic band between the rows carries the data flow from the channel input
-on the west edge to the detector port on the east edge. The scripts in
+the core, the four lanes in a stack of flat slabs in the band between the
+rows, and the top's logic to the west and east of the stack and in strips
+beside the rows carries the data flow from the channel input on the west
+edge to the detector port on the east edge. The scripts in
 ``flow/`` build the floorplan, the power grid, the scan chains and the
 placement of both levels, and find every macro, lane, port and flip-flop by
 query. ``flow/settings.tcl`` holds the numbers below, grouped by stage, and
@@ -255,10 +256,11 @@ Hardened lane
    * - Item
      - Value
    * - die
-     - 130 x 135 um, core 0.54 um inside it
+     - 226.8 x 54.0 um, core 0.54 um inside it
    * - pins
-     - every signal on the south edge on M5, ``clk`` within 2 um of the
-       middle, placed again after global placement
+     - ``done_*`` on the east edge, every other signal on the west edge,
+       all on M4, ``clk`` within 2 um of the middle of the west edge, placed
+       again after global placement
    * - routing
      - signals M2 to M7, clocks M4 to M7
    * - supply
@@ -268,16 +270,15 @@ Hardened lane
      - three chains over every lane flip-flop, each ended by an AND with
        ``cg_test``
    * - budgets
-     - data inputs 400 ps, data outputs 500 ps, from the mean clock arrival
-       at the lane's registers (``constraints/sqrd_lane_func.sdc``)
+     - data inputs 440 ps, data outputs 540 ps, load controls 340 ps, from
+       the mean clock arrival at the lane's registers, each with 40 ps for
+       the error of the lane's early clock feed
+       (``constraints/sqrd_lane_func.sdc``)
 
 Every lane port is registered at the top on its far side, in the scheduler
 or the factor store, so the 1,017 ps period is split between the top's
-wires and the lane's logic. The lane is a macro at the top: lanes 0 and 1
-stand at the north edge of the east end in R0, lanes 2 and 3 at its south
-edge in MX, so every pin edge faces the band. Their x is a multiple of
-0.432 um, where the site grid (54 nm) and the M5 track grid (48 nm) meet, so
-the lane's M5 pins stay on the top's tracks. The top's M8 straps cross the
+wires and the lane's logic. The lane is a macro at the top, placed as the
+plan above gives. The top's M8 straps cross the
 lanes' M7 straps, and a lane grid adds only the M7 to M8 vias. The top's own
 M5 to M7 straps stop at the lanes.
 
@@ -287,8 +288,11 @@ arrival best leads the top's registers by the lane's insertion delay
 (``flow/early_clocks.tcl``). Balanced as plain sinks, the lanes' registers
 would be clocked that much after the top's.
 
-Outline
--------
+Trial outlines before RTL freeze
+--------------------------------
+
+The outline is now fixed (see Plan for the fixed outline). Until RTL
+freeze it was a trial, sized as below.
 
 Utilization is the standard-cell area (scan flip-flops, taps, clock and
 repair buffers included, fill and decap not) over the core area less the
@@ -461,11 +465,10 @@ Channels and keep-outs
 Logic band
 ----------
 
-The band runs from the top of the south row (y = 85.66 um) to the bottom of
-the north row (y = 327.46 um), 241.8 um tall. Ingest sits at the west end
-beside H, the lanes and the sort unit follow, and the read bus ends at the
-output registers on the east edge. The placer arranges the cells inside the
-band, with no fences.
+The band runs from the top of the south row to the bottom of the north row,
+236 um tall, and holds the lane stack, the west and east regions and the
+two strips (see Plan for the fixed outline). The placer arranges the top's
+cells in the free rows, with no fences.
 
 Pins
 ----
@@ -490,7 +493,7 @@ Pins
      - 10 um either side of the die centre
    * - south, rest
      - ``scan_*``, ``test_mode``
-     - from the corner to the east edge
+     - from the corner to 2 um short of the east edge
 
 West and east pins are on M4 and south pins on M5. Pins are placed again
 after a first global placement, within the same regions.
@@ -500,9 +503,9 @@ Power grid and bumps
 
 Supply enters only from flip-chip bumps: 20 um pads on a 50 um pitch, with
 the grid origin 25 um inside the die corner and VDD and VSS alternating along
-rows and columns (VDD at the origin). On the 520 x 360 um trial die that
-is 10 columns of 7 bumps, 35 on each rail, or one bump of each rail per
-5,349 um2.
+rows and columns (VDD at the origin). On the fixed die that is five
+columns of eight bumps, 20 on each rail, or one bump of each rail per
+5,669 um2.
 ``scripts/bumps.py`` writes the assignment (net, x, y) to ``flow/bumps.csv``
 from the outline in ``flow/settings.tcl``, and with ``--sources`` prints the
 feed points for sign-off: three points along each strap of the bump's own
