@@ -48,13 +48,13 @@ cross another lane.
          | north strip: F0-F6 wrappers, read gather, write bus           |
          | west |  L0  loads ->                      -> results  | east  |
  s_axis->| ing- |  L1                                           | store |->det_*
-         | est, |  L2                                           | read  |
+    clk->| est, |  L2                                           | read  |
          | sched|  L3                                           | port  |
          | south strip: F7-F12 wrappers, read gather, write bus          |
    y 86  +-----------------------------------------------------------+-+
          | H  | F7   F8 | F9   F10| F11  F12|   east strip              |
    y 2   +-------------------------------------------------------------+
-           APB, TAP, MBIST below H      clk, rst_n      scan, test_mode
+           APB, TAP, MBIST below H            scan, test_mode
 
 The lanes keep their own state. R stays in a lane's register file from
 tone to tone, and the sort unit in the scheduler works on the applied rows
@@ -232,10 +232,12 @@ Timing of the long paths
 Clock, power and test
 ~~~~~~~~~~~~~~~~~~~~~
 
-- ``clk`` and ``rst_n`` enter at the middle of the south edge and reach the
-  south strip on M5 and M7 over the south row. The tree feeds each lane's
-  ``clk`` pin (the middle of its west edge) early by the lane's insertion
-  delay, and reaches the east region along the strips.
+- ``clk`` and ``rst_n`` enter at the middle of the band on the west edge,
+  beside the lanes' clock pins (the middle of each lane's west edge). The
+  tree feeds each lane's ``clk`` early by the lane's insertion delay from a
+  net near the pin, and reaches the east region along the strips. From the
+  middle of the south edge (the first probe), the nearest early net was the
+  root, 200 um away, and the feeds came out 430 ps late.
 - The bumps stay on the 50 um checkerboard from 25 um inside the die
   corner: 20 on each rail. The M8 straps (10 um pitch) cross the lanes' M7
   supply pins, and the M9 straps run under each bump column. The top's M5
@@ -488,9 +490,9 @@ Pins
    * - south, corner
      - ``apb_*``, ``pclk``, ``presetn``, ``tck``, ``trst_n``, ``tap_*``
      - x from 0 to 2 um past the east edge of H
-   * - south, centre
+   * - west, centre
      - ``clk``, ``rst_n``
-     - 10 um either side of the die centre
+     - 2 um either side of the middle of the band
    * - south, rest
      - ``scan_*``, ``test_mode``
      - from the corner to 2 um short of the east edge

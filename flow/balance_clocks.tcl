@@ -64,21 +64,24 @@ proc delay_leaf {net registers index} {
   return 1
 }
 
-proc balance_clock_leaves {} {
-  set pins [register_clock_pins]
-  set index 0
+proc balance_clock_leaves {{pins {}} {target {}}} {
+  if {![llength $pins]} {
+    set pins [register_clock_pins]
+  }
+  set index [llength [get_cells -quiet clock_balance_buffer_*]]
   for {set pass 1} {$pass <= $::clock_balance_passes} {incr pass} {
     estimate_parasitics -placement
     lassign [leaf_arrivals $pins] mean leaves sinks
+    set aim [expr {$target eq "" ? $mean : $target}]
     set early {}
     dict for {net arrivals} $leaves {
       set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      if {$average < $mean - $::clock_balance_window} {
+      if {$average < $aim - $::clock_balance_window} {
         lappend early $net
       }
     }
-    utl::info FLW 181 [format "pass %d: mean arrival %.1f ps, %d of %d leaf nets early" \
-      $pass $mean [llength $early] [dict size $leaves]]
+    utl::info FLW 181 [format "pass %d: mean arrival %.1f ps, aim %.1f ps, %d of %d leaf nets early" \
+      $pass $mean $aim [llength $early] [dict size $leaves]]
     if {![llength $early]} break
     foreach net $early {
       if {[delay_leaf $net [dict get $sinks $net] $index]} {
@@ -98,4 +101,109 @@ proc balance_clock_leaves {} {
   }
   utl::info FLW 182 [format "%d balance buffers, registers at %.1f to %.1f ps, mean %.1f ps" \
     $index $low $high $mean]
+}
+
+# BOUNDARY REGISTERS
+# The top's registers on clk that a path from the given nets ends at, or
+# that a path to the given nets starts from, traced through combinational
+# cells in the database.
+proc sequential {inst} {
+  return [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]
+}
+
+proc boundary_registers {forward backward} {
+  set found [dict create]
+  set seen [dict create]
+  set nets $forward
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[sequential $inst]} {
+          if {[[$iterm getMTerm] getName] eq "D"} { dict set found [$inst getName] $inst }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  set seen [dict create]
+  set nets $backward
+  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[sequential $inst]} {
+        dict set found [$inst getName] $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} { lappend next [$input getNet] }
+      }
+    }
+    set nets $next
+  }
+  set pins {}
+  dict for {name inst} $found {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [clock_port $clock] ne "clk"} continue
+    lappend pins [list $inst $name/CLK]
+  }
+  return $pins
+}
+
+# At the top, the registers at the lanes' ports are aimed at the lanes' own
+# mean register arrival, which the lanes' budgets count from, and the
+# registers at the channel and detector ports at the mean of every register,
+# which sign-off's port skew counts from.
+proc balance_boundaries {} {
+  set block [ord::get_db_block]
+  set total 0.0
+  set count 0
+  set lane_outputs {}
+  set lane_inputs {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::lane_master} continue
+    set total [expr {$total + [rise_arrival [$inst getName]/clk] + $::lane_clock_latency}]
+    incr count
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL"} continue
+      if {[$iterm isOutputSignal]} { lappend lane_outputs [$iterm getNet] }
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} { lappend lane_inputs [$iterm getNet] }
+    }
+  }
+  set lane_mean [expr {$total / $count}]
+  set lane_pins [boundary_registers $lane_outputs $lane_inputs]
+  utl::info FLW 183 [format "%d registers at the lanes' ports, aimed at the lanes' mean %.1f ps" \
+    [llength $lane_pins] $lane_mean]
+  balance_clock_leaves $lane_pins $lane_mean
+
+  set inputs {}
+  set outputs {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach pattern [expr {[$bterm getIoType] eq "INPUT" ? $::balanced_inputs : $::balanced_outputs}] {
+      if {[string match $pattern [$bterm getName]]} {
+        if {[$bterm getIoType] eq "INPUT"} { lappend inputs $net } else { lappend outputs $net }
+        break
+      }
+    }
+  }
+  set port_pins [boundary_registers $inputs $outputs]
+  utl::info FLW 184 "[llength $port_pins] registers at the channel and detector ports"
+  balance_clock_leaves $port_pins [register_mean_arrival]
 }

@@ -31,6 +31,8 @@ detailed_placement -max_displacement $legalize_reach
 if {$design eq "sqrd"} {
   estimate_parasitics -placement
   report_early_sinks $detached
+  balance_boundaries
+  detailed_placement -max_displacement $legalize_reach
 }
 
 # CONSTRAINTS AFTER THE TREE

@@ -100,12 +100,23 @@ proc attach_early_sinks {detached} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
     # The new buffer and its wire cost about early_clock_wire_ps a micron
-    # on top of the candidate's arrival.
+    # on top of the candidate's arrival. Only nets within early_clock_reach
+    # of the pin are taken, the nearest if none is: a feed from the root
+    # 200 um away loaded the root itself and put the lanes 430 ps late
+    # (placement probe of the fixed outline).
+    set reach $::early_clock_reach
+    set nearest 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival net_x net_y
+      set nearest [expr {min($nearest, [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]])}]
+    }
+    set reach [expr {max($reach, $nearest)}]
     set best ""
     set best_error 0
     foreach candidate $candidates {
       lassign $candidate net arrival net_x net_y
       set distance [ord::dbu_to_microns [expr {abs($net_x - $x) + abs($net_y - $y)}]]
+      if {$distance > $reach} continue
       set estimate [expr {$arrival + $::early_clock_buffer_ps + $distance * $::early_clock_wire_ps}]
       set error [expr {abs($estimate - $target)}]
       if {$best eq "" || $error < $best_error} {

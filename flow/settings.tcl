@@ -73,6 +73,7 @@ set clock_cluster_diameter 40
 set early_clock_buffer BUFx12f_ASAP7_75t_L
 set early_clock_buffer_ps 100           ;# the sink's buffer and the wire buffers that repair adds (trial top: 100 to 130)
 set early_clock_wire_ps 0.15            ;# a micron of M5 clock wire to the sink
+set early_clock_reach 40.0             ;# um from the sink to the tree net that feeds it
 set macro_gate_latency 220              ;# macro clock gate's CLK to the macro's clock pin, slow corner (trial top: 150 at fast)
 # The top's leaves are not balanced. Its registers are on three clocks, and
 # the lanes and macro clock gates are fed early from the free tree, so a
@@ -80,6 +81,8 @@ set macro_gate_latency 220              ;# macro clock gate's CLK to the macro's
 # 955 ps, and hold repair then left setup at -436 ps).
 set clock_balance 0
 set clock_balance_window 20            ;# ps a leaf net's registers may lead the mean arrival
+set balanced_inputs {s_axis_* det_addr*}   ;# port registers the top balances
+set balanced_outputs {s_axis_tready det_*}
 set clock_balance_passes 16
 set clock_balance_buffer BUFx4f_ASAP7_75t_L
 # The lane's views give one clock-to-output table, the late one, for early

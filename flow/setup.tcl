@@ -211,19 +211,24 @@ proc spread_ports {ports low high} {
 # PIN REGIONS
 # West and east pins stay between the macro rows, and the APB and TAP pins
 # sit below the history macro next to their logic. The clock and reset enter
-# at the middle of the south edge and reach the band over the south row.
+# at the middle of the west edge, beside the lanes' clock pins, so that the
+# tree can feed the lanes early from near its root, and the stream inputs
+# are spread over the band on either side of them.
 proc constrain_pins {} {
   global west_ports east_ports corner_ports center_ports macro_halo die_width
   lassign [band_edges] bottom top corner
   set low [expr {$bottom + $macro_halo}]
   set high [expr {$top - $macro_halo}]
   set corner [expr {$corner + $macro_halo}]
-  set center [expr {$die_width / 2}]
+  set middle [expr {($low + $high) / 2}]
 
-  spread_ports [get_ports $west_ports] $low $high
+  set stream [lsort -dictionary [lmap port [get_ports $west_ports] {get_full_name $port}]]
+  set half [expr {[llength $stream] / 2}]
+  spread_ports [get_ports [lrange $stream 0 [expr {$half - 1}]]] $low [expr {$middle - 3}]
+  spread_ports [get_ports [lrange $stream $half end]] [expr {$middle + 3}] $high
+  set_io_pin_constraint -pin_names [get_ports $center_ports] -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
   set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$low-$high
   set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
-  set_io_pin_constraint -pin_names [get_ports $center_ports] -region bottom:[expr {$center - 10}]-[expr {$center + 10}]
   set others {}
   foreach port [get_ports *] {
     set name [get_name $port]

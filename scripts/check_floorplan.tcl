@@ -300,7 +300,8 @@ if {$top} {
   dict set regions west [list west y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
   dict set regions east [list east y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
   dict set regions corner [list south x 0 $corner_right "the corner beside the history macro"]
-  dict set regions center [list south x [expr {$center - [dbu 10]}] [expr {$center + [dbu 10]}] "10 um of the middle of the south edge"]
+  set middle [expr {($band_bottom + $band_top) / 2}]
+  dict set regions center [list west y [expr {$middle - [dbu 2]}] [expr {$middle + [dbu 2]}] "2 um of the middle of the band on the west edge"]
   dict set regions other [list south x $corner_right [expr {[$die xMax] - $halo}] "the south edge from the corner to $macro_halo um short of the east edge"]
 } else {
   set center [dbu [expr {$die_height / 2}]]

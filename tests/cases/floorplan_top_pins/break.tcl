@@ -28,7 +28,7 @@ proc move_pin {name x y {layer ""}} {
 # the south edge's layer, all on tracks of their layers
 move_pin {det_addr[0]} 275.304 330.012
 move_pin {s_axis_tdata[0]} 0.042 86.508
-move_pin clk 120.012 0.042
+move_pin clk 0.042 99.996
 move_pin {scan_in[0]} 273.996 0.042
 move_pin tck 60.012 0.042
 move_pin test_mode 200.012 411.708
