@@ -260,3 +260,22 @@ requirements and the plan, and worked concrete cases through it.
        operations``; slow-corner timing of the synthesized lane (GAIN1 884.5
        to 585.5 ps with run 16's synthesis settings); the next lane sign-off
        run
+   * - 28
+     - The read gather is one flat AND-OR of the thirteen read buses in the
+       read port. Synthesis builds it as a tree, and the placer puts its
+       nodes between the macro rows, so its nets cross the lanes, which
+       block M1 to M7. A quick global route of the placement probe on the
+       fixed outline left 257,304 overflows, with the read port's nets in
+       47,190 overflowed bins, ``rd_data`` in 29,594 and the factor store's
+       nets in 23,640.
+     - high
+     - Each 256x256 wrapper gates its macro's ``rd_out`` with its own
+       registered copy of ``rd_ce`` and ORs it into a bus that passes from
+       wrapper to wrapper, west to east along its row (macros 0 to 6 north,
+       7 to 12 south). The read port ORs the two row buses once before
+       ``det_data``. Every merge stays inside its own wrapper, which
+       synthesis keeps, so the chain is not rebuilt as a tree. Function,
+       latency and the cycles at the ports are unchanged.
+     - store unit test ``traffic`` (every macro read back, latency 4 on
+       every read); bench runs on the top; the gather's structure in the
+       synthesized netlist; global route of the next top placement

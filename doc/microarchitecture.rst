@@ -158,7 +158,9 @@ bit 23). It exports ``wr_block`` to the read port, high in the cycle before
 the one whose accepted read would meet the write in the macro access cycle.
 ``sqrd_read_port`` owns ``det_addr_ready`` and the four-stage
 read pipeline; it reaches the macros' read side through the factor store
-(``rd_ce[12:0]``, ``rd_addr[7:0]``, ``rd_data[12:0][255:0]``).
+(``rd_ce[12:0]``, ``rd_addr[7:0]``). The read data comes back gathered
+along each macro row in the SRAM wrappers, as ``rd_north`` and
+``rd_south``, and the read port ORs the two beside its output register.
 
 The read port also holds the register that drives ``det_symbol_done``, so
 that every detector output leaves a flip-flop at the east edge with no

@@ -109,9 +109,10 @@ A read accepted in cycle ``c`` moves through four registers:
        select and the range error; ``rd_ce`` and ``rd_addr`` are at the
        macro pins and the access edge closes the cycle
    * - ``c + 3``
-     - the selected macro's ``rd_out`` is gated by a registered copy of the
-       select, ORed with the other twelve and loaded into ``det_data`` at
-       the end of the cycle
+     - the selected macro's wrapper gates ``rd_out`` with its registered
+       copy of ``rd_ce``, the word passes along its macro row, and the two
+       row buses are ORed and loaded into ``det_data`` at the end of the
+       cycle
    * - ``c + 4``
      - ``det_data``, ``det_data_valid`` and ``det_data_err``
 
@@ -127,6 +128,55 @@ access edge, so any read accepted from then on, including every read after
 
 ``det_data`` loads only with a read result and holds otherwise. Its clock
 gate also closes in reset, so a read cut off by a reset never changes it.
+
+Read gather
+~~~~~~~~~~~
+
+The read data is gathered in two chains, one for each macro row, that run
+from macro to macro west to east along the strip beside the row. Macro
+``g_macro[m]`` is Fm of the floorplan, and ``m`` is the tone address bits
+11:8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Chain, west to east
+     - Bus at the east end
+   * - north
+     - ``g_macro[0]`` to ``g_macro[6]``
+     - ``rd_north``
+   * - south
+     - ``g_macro[7]`` to ``g_macro[12]``
+     - ``rd_south``
+
+Each stage sits in the macro's wrapper. The wrapper registers its own
+``rd_ce`` bit (``gather_select_q``, on ``clk``), gates ``rd_out`` with it
+and ORs the result into ``gather_in``, the bus from the macro to its west.
+``gather_out`` carries the merged bus on to the next macro. The first
+wrapper of a row (``ROW_START``) starts the bus from its own gated word
+and leaves ``gather_in`` unread. The read port ORs ``rd_north`` and
+``rd_south`` once, beside the output register. At most one macro is
+selected, so the word is the same as that of a flat AND-OR of the thirteen.
+
+The flow synthesizes the top hierarchically and keeps every module, and ABC
+restructures only within one. Each merge therefore stays a gate level of
+its own inside its wrapper, which the placer can put beside the macro, and
+no gate merges words of both rows before the read port. Written as one
+flat AND-OR in the read port, the gather became a tree whose nodes the
+placer put in the band between the rows, so its nets crossed the lanes,
+which block M1 to M7. A quick global route of the placement probe on the
+fixed outline left 257,304 overflows, with the read port's nets in 47,190
+of the overflowed bins, the thirteen read buses (``rd_data``) in 29,594
+and the factor store's nets in 23,640.
+
+The select register has no reset, because it matters only while
+``access_valid`` is high. That flag is cleared in reset, so by the time it
+is set the register holds ``rd_ce`` of a cycle out of reset.
+
+The two row starts get their ``gather_in`` from a tie cell in the
+synthesized netlist. The tie has no other load, and ``repair_tie_fanout``
+at the floorplan removes it.
 
 Read timing
 ~~~~~~~~~~~
@@ -154,10 +204,15 @@ The same figures apply to fakeram7_64x256. Both files hold one
 characterization (0.7 V, 25 C), which the flow uses at every corner, so
 every figure resting on them is an estimate. With a 1,017 ps period and
 30 ps of setup uncertainty, about 770 ps remain after ``clk`` to
-``rd_out`` for the AND-OR gather, the wire along the band (up to about
-230 um) and the output register's setup, less the skew of the gated macro
-clock. The gather is written as a single flat AND-OR of the thirteen
-buses, so synthesis can build a shallow tree (four to five gate levels).
+``rd_out`` for the gather, the wire along the strip and the east strip (up
+to about 300 um) and the output register's setup, less the skew of the
+gated macro clock. The longest chain starts at ``g_macro[0]`` and has
+eight gate levels: the AND in its wrapper, an AO21 in each of the six
+wrappers east of it and the OR in the read port. On the synthesized
+netlist at SS, with the derates of the function constraints, ideal clocks
+and no wires, that path arrives at ``det_data`` at 492.5 ps with 485.9 ps
+of slack. The flat tree had three levels and 634.3 ps of slack on the same
+terms. These figures rest on the fakeram model and are estimates.
 
 On the access side the spine register drives the wrapper's 2:1 BIST mux and
 then the macro pins and the enable of the macro's clock gate. The ICG
@@ -184,14 +239,14 @@ Wrappers
      - ``clk``, ``rst_n_pin``, ``rst_n``
      - three flops with the pin as data; both edges of ``rst_n`` follow
        the pin after three rising edges, so ``clk`` must run in reset
-   * - ``sqrd_sram_256x256``
+   * - ``sqrd_sram_256x256 #(ROW_START)``
      - ``clk``, ``cg_test``, ``ce``, ``we``, ``addr[7:0]``,
-       ``wdata[255:0]``, ``rdata[255:0]``, ``bist_sel``, ``bist_valid``,
-       ``bist_we``, ``bist_addr[7:0]``, ``bist_data``, ``bist_clear``,
-       ``bist_fail``
-     - fakeram7_256x256 with its clock gate and comparator; the BIST mux
-       covers ``ce``, ``we`` and the address, and ``wdata`` goes straight
-       to the data pins
+       ``wdata[255:0]``, ``gather_select``, ``gather_in[255:0]``,
+       ``gather_out[255:0]``, ``bist_sel``, ``bist_valid``, ``bist_we``,
+       ``bist_addr[7:0]``, ``bist_data``, ``bist_clear``, ``bist_fail``
+     - fakeram7_256x256 with its clock gate, comparator and read gather
+       stage; the BIST mux covers ``ce``, ``we`` and the address, and
+       ``wdata`` goes straight to the data pins
    * - ``sqrd_sram_64x256``
      - as above with ``addr[5:0]``; ``bist_addr[5:0]`` is used
      - fakeram7_64x256, the history macro, with the BIST mux on every pin
@@ -203,7 +258,7 @@ Functional access
 The functional pins reach the macro through the BIST mux alone, and the
 data pins of a factor macro through no logic at all. An access
 driven in cycle ``k`` takes place on the edge that closes ``k``, and
-``rdata`` carries the read word in cycle ``k + 1``. It holds until the next
+``rd_out`` carries the read word in cycle ``k + 1``. It holds until the next
 access of that macro. The macro clock is gated with the muxed ``ce`` as
 enable, so the macro is clocked only on access cycles and in scan shift.
 The muxed ``ce`` also drives ``ce_in``, so a macro clocked in shift does not
@@ -376,9 +431,10 @@ Ports
    * - ``rd_ce[12:0]``, ``rd_addr[7:0]``
      - in
      - read access from the read port
-   * - ``rd_data[12:0][255:0]``
+   * - ``rd_north[255:0]``, ``rd_south[255:0]``
      - out
-     - ``rdata`` of each macro
+     - read gather of the north row (macros 0 to 6) and of the south row
+       (macros 7 to 12)
    * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_addr[7:0]``,
        ``bist_data``, ``bist_clear``
      - in
@@ -410,9 +466,12 @@ Ports
    * - ``wr_block``
      - in
      - from the factor store
-   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``, ``rd_data[12:0][255:0]``
-     - out, out, in
-     - to and from the factor store
+   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``
+     - out
+     - read access to the factor store
+   * - ``rd_north[255:0]``, ``rd_south[255:0]``
+     - in
+     - the two row buses of the read gather
 
 The factor store instantiates the macros as
 ``g_macro[m].u_sram.u_macro``.

@@ -410,7 +410,8 @@ module sqrd #(
   logic                  wr_block;
   logic [12:0]           rd_ce;
   logic [7:0]            rd_addr;
-  logic [12:0][255:0]    rd_data;
+  logic [255:0]          rd_north;
+  logic [255:0]          rd_south;
 
   sqrd_factor_store #(
     .LANES (LANES)
@@ -434,7 +435,8 @@ module sqrd #(
     .wr_block       (wr_block),
     .rd_ce          (rd_ce),
     .rd_addr        (rd_addr),
-    .rd_data        (rd_data),
+    .rd_north       (rd_north),
+    .rd_south       (rd_south),
     .bist_sel       (bist_sel[12:0]),
     .bist_valid     (bist_valid),
     .bist_we        (bist_we),
@@ -460,7 +462,8 @@ module sqrd #(
     .symbol_done_next (symbol_done_next),
     .rd_ce            (rd_ce),
     .rd_addr          (rd_addr),
-    .rd_data          (rd_data)
+    .rd_north         (rd_north),
+    .rd_south         (rd_south)
   );
 
 endmodule

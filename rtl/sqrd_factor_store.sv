@@ -27,7 +27,8 @@ module sqrd_factor_store #(
   output logic                    wr_block,
   input  logic [12:0]             rd_ce,
   input  logic [7:0]              rd_addr,
-  output logic [12:0][255:0]      rd_data,
+  output logic [255:0]            rd_north,      // F0 to F6 gathered
+  output logic [255:0]            rd_south,      // F7 to F12 gathered
 
   // MEMORY BIST
   input  logic [12:0]             bist_sel,
@@ -215,24 +216,51 @@ module sqrd_factor_store #(
 
   assign macro_addr = write_active ? write_row : rd_addr;
 
+  // READ GATHER
+  // Macros 0 to 6 stand in the north row and 7 to 12 in the south row, each
+  // from west to east. Each row's read bus passes through the wrappers in
+  // that order, and every merge stays inside its own wrapper. Synthesis
+  // therefore keeps the chain along the row and cannot rebuild it as one
+  // tree, whose nodes the placer would put in the band between the rows.
+  localparam int SOUTH_START = 7;
+
+  logic [12:0][255:0] gather;
+
   for (genvar m = 0; m < 13; m++) begin : g_macro
-    sqrd_sram_256x256 u_sram (
-      .clk        (clk),
-      .cg_test    (cg_test),
-      .ce         (rd_ce[m] | write_select[m]),
-      .we         (write_select[m]),
-      .addr       (macro_addr),
-      .wdata      (write_word),
-      .rdata      (rd_data[m]),
-      .bist_sel   (bist_sel[m]),
-      .bist_valid (bist_valid),
-      .bist_we    (bist_we),
-      .bist_addr  (bist_addr),
-      .bist_data  (bist_data),
-      .bist_clear (bist_clear),
-      .bist_fail  (bist_fail[m])
+    localparam bit ROW_START = (m == 0) || (m == SOUTH_START);
+
+    logic [255:0] gather_in;
+
+    if (ROW_START) begin : g_row_start
+      assign gather_in = '0;
+    end else begin : g_row_next
+      assign gather_in = gather[m - 1];
+    end
+
+    sqrd_sram_256x256 #(
+      .ROW_START (ROW_START)
+    ) u_sram (
+      .clk           (clk),
+      .cg_test       (cg_test),
+      .ce            (rd_ce[m] | write_select[m]),
+      .we            (write_select[m]),
+      .addr          (macro_addr),
+      .wdata         (write_word),
+      .gather_select (rd_ce[m]),
+      .gather_in     (gather_in),
+      .gather_out    (gather[m]),
+      .bist_sel      (bist_sel[m]),
+      .bist_valid    (bist_valid),
+      .bist_we       (bist_we),
+      .bist_addr     (bist_addr),
+      .bist_data     (bist_data),
+      .bist_clear    (bist_clear),
+      .bist_fail     (bist_fail[m])
     );
   end
+
+  assign rd_north = gather[SOUTH_START - 1];
+  assign rd_south = gather[12];
 
   // CHECKS
   // Checks wait for a first reset, because from an unknown start the reset

@@ -21,7 +21,8 @@ module sqrd_read_port (
   // FACTOR STORE
   output logic [12:0]       rd_ce,
   output logic [7:0]        rd_addr,
-  input  logic [12:0][255:0] rd_data
+  input  logic [255:0]      rd_north,
+  input  logic [255:0]      rd_south
 );
 
   localparam logic [11:0] BAND_WORDS = 12'd3276;
@@ -72,33 +73,25 @@ module sqrd_read_port (
   assign rd_addr = spine_row;
 
   // ACCESS STAGE
-  logic        access_valid;
-  logic        access_err;
-  logic [12:0] access_select;
+  logic access_valid;
+  logic access_err;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_valid  <= 1'b0;
-      access_err    <= 1'b0;
-      access_select <= '0;
+      access_valid <= 1'b0;
+      access_err   <= 1'b0;
     end else begin
-      access_valid  <= (|spine_select) || spine_err;
-      access_err    <= spine_err;
-      access_select <= spine_select;
+      access_valid <= (|spine_select) || spine_err;
+      access_err   <= spine_err;
     end
   end
 
   // READ BUS
-  // Each macro's data is gated by its own select and the thirteen are ORed
-  // in one flat level, so the gather is a single AND-OR tree in this cycle.
+  // The macro wrappers gate each read word with their own copy of the select
+  // and merge it along their row. The two rows meet only here.
   logic [255:0] read_bus;
 
-  always_comb begin
-    read_bus = '0;
-    for (int m = 0; m < 13; m++) begin
-      read_bus |= rd_data[m] & {256{access_select[m]}};
-    end
-  end
+  assign read_bus = rd_north | rd_south;
 
   // OUTPUT REGISTER
   // The gate also closes in reset, so det_data changes only with

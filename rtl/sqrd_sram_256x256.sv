@@ -1,12 +1,16 @@
-// 256x256 factor store macro with its clock gate, BIST mux and comparator.
-module sqrd_sram_256x256 (
+// 256x256 factor store macro with its clock gate, BIST mux, comparator and read gather stage.
+module sqrd_sram_256x256 #(
+  parameter bit ROW_START = 1'b0      // first macro of its row, gather_in unread
+) (
   input  logic         clk,
   input  logic         cg_test,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
   input  logic [255:0] wdata,
-  output logic [255:0] rdata,
+  input  logic         gather_select,
+  input  logic [255:0] gather_in,
+  output logic [255:0] gather_out,
   input  logic         bist_sel,
   input  logic         bist_valid,
   input  logic         bist_we,
@@ -39,6 +43,7 @@ module sqrd_sram_256x256 (
   logic [7:0]   macro_addr;
   logic [255:0] macro_wdata;
   logic         macro_clk;
+  logic [255:0] rdata;
 
   // The factor store's write register carries the BIST data as well, so
   // the data pins take wdata in both modes and bist_sel_q loads only the
@@ -83,6 +88,25 @@ module sqrd_sram_256x256 (
 
   always_ff @(posedge clk) begin
     bist_fail <= (bist_fail & ~clear_q) | mismatch;
+  end
+
+  // READ GATHER
+  // The read select is registered here, beside the macro, and gates rd_out
+  // in the cycle after the access. The gated word is ORed into the row's bus
+  // from the macro to the west, and gather_out carries it on to the east.
+  logic         gather_select_q;
+  logic [255:0] gather_word;
+
+  always_ff @(posedge clk) begin
+    gather_select_q <= gather_select;
+  end
+
+  assign gather_word = rdata & {256{gather_select_q}};
+
+  if (ROW_START) begin : g_row_start
+    assign gather_out = gather_word;
+  end else begin : g_row_next
+    assign gather_out = gather_in | gather_word;
   end
 
 endmodule

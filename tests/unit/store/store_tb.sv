@@ -40,7 +40,8 @@ module store_tb;
   logic                     wr_block;
   logic [12:0]              rd_ce;
   logic [7:0]               rd_addr;
-  logic [12:0][255:0]       rd_data;
+  logic [255:0]             rd_north;
+  logic [255:0]             rd_south;
   logic [13:0]              bist_sel = '0;
   logic                     bist_valid = 1'b0;
   logic                     bist_we = 1'b0;
@@ -77,7 +78,8 @@ module store_tb;
     .wr_block     (wr_block),
     .rd_ce        (rd_ce),
     .rd_addr      (rd_addr),
-    .rd_data      (rd_data),
+    .rd_north     (rd_north),
+    .rd_south     (rd_south),
     .bist_sel     (bist_sel[12:0]),
     .bist_valid   (bist_valid),
     .bist_we      (bist_we),
@@ -101,7 +103,8 @@ module store_tb;
     .wr_block       (wr_block),
     .rd_ce          (rd_ce),
     .rd_addr        (rd_addr),
-    .rd_data        (rd_data)
+    .rd_north       (rd_north),
+    .rd_south       (rd_south)
   );
 
   // The history wrapper stands alone here, for its BIST path.
