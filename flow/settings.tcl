@@ -91,7 +91,7 @@ set clock_balance_buffer BUFx4f_ASAP7_75t_L
 # 81 ps worse than sign-off, so the top's hold repair derates the lanes'
 # arcs early by that ratio.
 set lane_early_derate 0.72
-set lane_clock_latency 328              ;# lane clk pin to its registers, mean at the slow corner (lane run 16 after its tree)
+set lane_clock_latency 381              ;# lane clk pin to its registers, mean at the slow corner (lane run 17 after its tree)
 
 # REPAIR
 set hold_margin 10
