@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 # global_route stops on any overflow left after its repair rounds, so a
 # congested placement never reaches detailed routing.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 # In a trial pass the incremental routes after each repair keep their
 # overflow too. With the defaults, each spent its 50 rounds on the congested

@@ -111,6 +111,7 @@ set supply_only_layers {M8 M9}
 
 # ROUTING
 set routing_adjustment 0.25
+set routing_layer_adjustments {}        ;# layer and adjustment pairs over routing_adjustment
 set congestion_iterations 40
 set route_rounds 12
 

@@ -40,6 +40,15 @@ set clock_balance 1
 # REPAIR
 set repair_free_utilization 80
 
+# ROUTING
+# The slab's long nets run east and west, so its horizontal layers carry
+# most of the wire, and the vias from the M2 rails up to each M5 strap take
+# horizontal tracks at every strap. Run 17's global route looped for 55
+# minutes on about 120 overflows, all horizontal, at the M5 straps through
+# the register file (x 173, 179 and 184 um). With 0.15 on M2, M4 and M6 it
+# routed with none, at 55% on M2.
+set routing_layer_adjustments {M2 0.15 M4 0.15 M6 0.15}
+
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which
 # the top joins from M8.
