@@ -15,9 +15,13 @@ source [file join [file dirname [info script]] balance_clocks.tcl]
 if {$design eq "sqrd"} {
   set detached [detach_early_sinks]
 }
+# The lanes' views give their clock pins the lane's own tree as insertion
+# delay, which the tree builder takes off their branch when the lanes stay
+# on the tree (lane_clock_in_tree).
+set insertion [expr {$design eq "sqrd" && $lane_clock_in_tree ? {} : {-no_insertion_delay}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -no_insertion_delay
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$insertion
 set_propagated_clock [all_clocks]
 if {$clock_balance} {
   balance_clock_leaves

@@ -13,6 +13,7 @@ proc detach_early_sinks {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq $::lane_master} {
+      if {$::lane_clock_in_tree} continue
       set pin [$inst findITerm clk]
       set latency $::lane_clock_latency
     } elseif {$master in [list $::factor_master $::history_master]} {

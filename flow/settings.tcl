@@ -91,6 +91,13 @@ set clock_balance_buffer BUFx4f_ASAP7_75t_L
 # 81 ps worse than sign-off, so the top's hold repair derates the lanes'
 # arcs early by that ratio.
 set lane_early_derate 0.72
+# With lane_clock_in_tree the lanes' clock pins stay on the tree, which
+# balances them by the insertion delay in their views. Neither way meets
+# the aim yet (run 17): fed early from tree nets after the tree was built,
+# the lanes came out 220 to 360 ps late, and left on the tree, the top's
+# registers arrived 200 ps later on average and the macro gates 450 to
+# 540 ps after their aim.
+set lane_clock_in_tree 0
 set lane_clock_latency 381              ;# lane clk pin to its registers, mean at the slow corner (lane run 17 after its tree)
 
 # REPAIR
