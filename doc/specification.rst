@@ -84,6 +84,12 @@ the design accepts and the nearest to the plan.
      - 326,981
      - 29,462
      - 38,650
+   * - flow synthesis, Brent-Kung carry map, lane stages merged, two
+       levels (run 17)
+     - 4
+     - 239,408
+     - not read
+     - 29,481 (4 x 6,510 and 3,441 at the top)
 
 Most of the area is in the lanes. Each lane holds a register file of three
 contexts of 44 lane words (2,904 flip-flops with their write and read
@@ -100,7 +106,11 @@ of standard cells. Over both levels that is about 304,000 cells.
 Run 16, on the frozen RTL, gives 67,140 cells (8,033 um2) for the lane and
 36,948 for the top, about 305,000 over both levels. Sign-off's size check
 counts the top's own cells only, so the miss against the plan is kept in
-the pending list as a project item.
+the pending list as a project item. The quick count was taken with the
+26-bit datapath of that time, so it is not comparable with the 36-bit
+flow figures (synthesis record). With the synthesis settings of run 17 the
+lane is 51,420 cells and 6,510 um2 and the top 33,728 cells, about 239,000
+over both levels.
 
 Outline
 ~~~~~~~

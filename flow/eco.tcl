@@ -1,0 +1,97 @@
+set corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/6_final.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints $function_sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+foreach {layer adjustment} $routing_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# PARASITICS
+# Sign-off's own extraction of the routed database when ECO_SPEF names its
+# folder (SS.spef and FF.spef), the flow's extraction otherwise.
+if {[info exists ::env(ECO_SPEF)]} {
+  read_spef -corner slow $::env(ECO_SPEF)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF)/FF.spef
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+}
+utl::info FLW 190 "before the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+# NET SIGNATURES
+# A net whose pins change or move loses its wires, so that detailed route
+# routes it again. The rest keep theirs.
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# REPAIR
+# The design, setup and hold repairs of the route stage, on the extracted
+# parasitics, within the same utilization limit.
+remove_fillers
+global_route -start_incremental
+set before [net_signatures]
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+  -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
+unset_case_analysis [get_ports $test_ports]
+derate_lane_arcs
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+reset_lane_arcs
+set_case_analysis 0 [get_ports $test_ports]
+detailed_placement -max_displacement $legalize_reach
+global_connect
+
+set after [net_signatures]
+set changed 0
+foreach net [[ord::get_db_block] getNets] {
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict exists $after $name] &&
+      [dict get $before $name] eq [dict get $after $name]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr changed
+}
+utl::info FLW 191 "$changed nets changed and routed again"
+
+# ROUTE
+global_route -end_incremental -congestion_iterations $congestion_iterations
+detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
+  -output_drc $build/logs/6_1_eco_drc.rpt -verbose 1
+filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_supplies
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations > 0} {
+  utl::error FLW 192 "$violations placement violations after the ECO"
+}
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+utl::info FLW 193 "after the ECO"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $build/6_1_eco.odb
