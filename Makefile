@@ -241,8 +241,8 @@ CHECKS = \
   "clock report|LANE_CLOCKS=$(LANE_BUILD)/checks/lane_clock_report.log LANE_VIEWS=$(LANE_BUILD)/handoff $(OPENROAD) scripts/clock_report.tcl" \
   "workload activity|python3 scripts/mbist_power.py activity --test workload --out $(POWER)/workload --bench-build $(POWER)/bench" \
   "MBIST activity|python3 scripts/mbist_power.py activity --test mbist --out $(POWER)/mbist --bench-build $(POWER)/bench" \
-  "IR map|$(OPENROAD) scripts/ir_map.tcl" \
-  "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 IR_LANE_IDLE=1 $(OPENROAD) scripts/ir_map.tcl" \
+  "IR map|IR_LANE_ODB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/ir_map.tcl" \
+  "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 IR_LANE_ODB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/ir_map.tcl" \
   "MBIST group power|python3 scripts/mbist_power.py check --workload $(POWER)/workload --mbist $(POWER)/mbist" \
   "flat timing|python3 scripts/flat_timing.py"
 

@@ -450,10 +450,16 @@ IR map
 ------
 
 ``scripts/ir_map.tcl`` gives the static drop of both rails at 1.25 times
-the workload's power, fed from the bumps alone. It reads the routed
-database (``build/sqrd/6_final.odb``, or ``IR_ODB``), the activity folder
+the workload's power, fed from the bumps alone, at each level and summed
+over the two levels. It reads the routed databases of the top
+(``build/sqrd/6_final.odb``, or ``IR_ODB``) and of the lane
+(``build/sqrd_lane/6_final.odb``, or ``IR_LANE_ODB``), the activity folder
 (``build/sqrd/power/workload``, or ``IR_ACTIVITY``) and the bumps
-(``flow/bumps.csv``, or ``IR_BUMPS``).
+(``flow/bumps.csv``, or ``IR_BUMPS``). It holds the requirements' limit of
+3% of 0.7 V on either rail, at the top's own cells and at every lane cell,
+where the drops of both levels add. Sign-off judges each level alone
+against its locked share (1.8% at the top and 0.6% in the lane, at the
+sustained run's power).
 
 Power is taken at the typical corner, whose 0.7 V is the supply that the
 limit refers to, with parasitics estimated from placement and the flow's
@@ -463,54 +469,179 @@ signal of the same name, with a generate block's dot read as a hierarchy
 divider. A flip-flop whose output net is anonymous takes the activity of
 the register named by its cell (``value[3]$_DFF_P_``), inverted for
 ``QN``. The timer propagates activity to everything else. The script fails
-when fewer than half of the register outputs match. Glitches are not
-counted.
+when fewer than half of the register outputs of either level match.
+Glitches are not counted.
 
 Each macro's Liberty power is replaced by its own figure of 0.3 mW plus
 5.7 mW (256x256) or 2.7 mW (64x256) times its access rate. These figures
 are estimates, since the fakeram models are abstract. The script writes
-the power by group and by macro to ``power.tsv`` and the timer's report to
-``power.rpt``, both in the activity folder.
+the power by group, macro and lane to ``power.tsv`` and the timer's report
+to ``power.rpt``, both in the activity folder.
+
+Bumps
+~~~~~
+
+The bump file must hold exactly the checkerboard that the database's die
+takes, from ``bump_origin``, ``bump_pitch`` and ``bump_pad`` in
+``flow/settings.tcl``: every bump on the grid, on its own rail, once, and
+as many bumps as fit on the die. A file for another outline therefore
+fails before any analysis. Run 16's 520 x 360 um trial die takes 35 bumps
+a rail and the 275.346 x 411.750 um outline takes 20. With the bump file of
+the fixed outline, run 16's database failed with ``IR FAIL: the VSS bump at
+(25.000, 375.000) is not on the bump grid of the 520.000 x 360.000 um die``.
 
 OpenROAD's ``analyze_power_grid`` takes its sources from a voltage source
 file (``-vsrc``), one line of x, y, size and voltage for each source. We
 give each bump of the net its 20 um pad as a square, and the solver holds
 every M9 node of that net inside the square at the supply, which are
-points on the bump's own straps. The script first checks that every pad
+points on the bump's own straps. The script also checks that every pad
 lies on an M9 strap of its net. The solver adds any power that it is given
 to the timer's own power of the instance. So each cell is given a quarter
 of its power on top, and each macro the difference between 1.25 times its
 figure and its Liberty power. The "Total power" line of the solver's
 report shows only this added part.
 
-The worst drop of each rail is read from the solver's voltage at every
-cell pin (VDD below 0.7 V, VSS above 0 V). The script prints it in mV and
-in percent of 0.7 V, draws both rails into ``build/sqrd/ir/ir_map.png``
-with ``scripts/ir_picture.py`` (worst pin in 2 um bins, colour scale from 0
-to 3% of the supply, pads outlined, grey where there is no cell pin, macros
-included), and fails with ``IR FAIL`` above 3% on either rail. A macro's
+Two levels
+~~~~~~~~~~
+
+A lane cell sees the top's drop at the lane's supply pins plus the lane's
+own drop from those pins. The script therefore analyses both levels and
+adds them for every lane and rail.
+
+- The lane level runs on the lane's database, in a second OpenROAD session
+  that the script starts with ``IR_LEVEL=lane``, because OpenROAD holds one
+  design at a time. Each lane instance is annotated with the activity of its
+  own instance in the top's simulation (``g_lane[N]/u_lane``), so each lane
+  has its own power. The lane's M7 straps, which are its supply pins, are
+  held at the supply, and the worst drop of a lane cell is taken at 1.25
+  times that power. The results go to ``lanes.tsv`` in the activity folder.
+- At the top, each lane draws 1.25 times the same power. The solver would
+  feed an instance's current at one node tied to the centres of its pin
+  shapes, which puts a whole lane's current into the middle of its twelve
+  straps. So the lane itself draws nothing, and its current is shared
+  evenly by probe cells at the crossings of its supply straps (M7) with the
+  top's straps of the same net on the layer above (M8), which is where the
+  top lands on the lane (156 to 168 a rail for each lane of run 16). A
+  probe is a 0.2 um square pin on the lane's pin layer with no Liberty
+  view, written to ``build/sqrd/ir/ir_probes.lef`` and added in the session
+  only. The top's drop at a lane is its worst probe. The script fails when
+  a lane's supply pins lie on more than one layer or no strap lands on
+  them.
+- ``build/sqrd/ir/levels.tsv`` holds, for each lane and rail, the top's drop
+  at the lane and the lane's own drop. ``scripts/ir_picture.py`` prints the
+  sums, paints each lane's footprint in the map with its sum, and fails with
+  ``LEVELS FAIL`` when any sum is above 3% of 0.7 V or the table lacks a
+  lane's rail or a figure. The script then fails with ``IR FAIL``.
+
+We run the lane's analysis in the script instead of reading the lane's
+sign-off figure, for three reasons. Sign-off gives one figure for both
+rails, and only for lane 0's activity in the workload. It gives none for
+the MBIST run, which the MBIST power check needs. And in the script both
+levels rest on the same activity and the same power for each lane.
+
+The worst drop of each rail at the top is read from the solver's voltage at
+every cell, macro and probe pin (VDD below 0.7 V, VSS above 0 V). The
+script prints it in mV and in percent of 0.7 V, draws both rails into
+``build/sqrd/ir/ir_map.png`` (worst pin in 2 um bins, colour scale from 0
+to 3% of the supply, pads outlined, lanes at their sums, grey where there
+is no pin), and fails with ``IR FAIL`` above 3% on either rail. A macro's
 current enters the grid at a single pin node, so the drop next to a busy
 macro errs high.
 
-Each hardened lane is a current sink at its own sign-off run's power
-(``power_mw`` in the lane's report, or ``IR_LANE_REPORT``), spread over
-its twelve M7 supply straps, since the top's database has no cells inside
-it. With ``IR_LANE_IDLE`` set, as for the MBIST run, a lane is charged only
-its clock and register power, because in that run its gated clocks and
-data nets toggle at about 3.5% of their workload rates. That figure is an
-estimate from the lane's own workload, not from a simulation of the lanes
-in the MBIST run. The lane's own drop (0.45% at its sign-off power) adds
-to the drop at its straps.
+Limits of the sum:
 
-On run 16's routed top the script reads 13.0 mW of top logic, 10.3 mW of
-macros at their access rates and 58.8 mW for the four lanes (82.2 mW), and
-a worst drop of 11.9 mV (1.71%) on VDD and 10.7 mV (1.53%) on VSS, at the
-north edge of the band. At lane 1's straps VDD drops 8.9 mV (1.28%), and
-with the lane's own share at 1.25 times its power that is about 1.84%.
-The map is ``runs/ir_map.png``. The busiest MBIST group draws 53.6 mW
-against 82.2 mW in the sustained run, and passes only because the lanes
-are counted idle as above; counted at their full workload power, it would
-not pass.
+- A lane's current is spread evenly over its landings, not by where its
+  cells switch.
+- The lane's analysis holds its straps at the supply along their whole
+  length, so the M7 between landings (up to 5 um from the nearest) is
+  counted at neither level.
+- The sum adds the worst pin of each level, which need not lie at the same
+  place, so it errs high.
+
+Run 16
+~~~~~~
+
+On run 16's routed top and lane (``IR_BUMPS`` set to the trial die's bump
+file, ``python3 scripts/bumps.py`` on that run's settings), the script reads
+13.03 mW of top logic, 10.32 mW of macros at their access rates and 103.19
+mW for the four lanes (126.54 mW). The lanes draw 25.65 to 25.98 mW each.
+The worst drop at the top is 15.26 mV (2.180%) on VDD, at a landing in the
+north-east corner of lane 1, whose nearest VDD bumps are about 90 um away
+to the west and south-west, and 11.72 mV (1.674%) on VSS, at a filler
+cell beside the north-west corner of lane 0. The sums at 1.25 times the
+workload's power are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Rail
+     - Top at the lane
+     - Lane's own
+     - Sum
+   * - 0
+     - VDD
+     - 7.72 mV
+     - 4.33 mV
+     - 12.05 mV (1.721%)
+   * - 0
+     - VSS
+     - 6.69 mV
+     - 4.30 mV
+     - 10.99 mV (1.570%)
+   * - 1
+     - VDD
+     - 15.26 mV
+     - 4.30 mV
+     - 19.55 mV (2.793%)
+   * - 1
+     - VSS
+     - 6.92 mV
+     - 4.37 mV
+     - 11.29 mV (1.613%)
+   * - 2
+     - VDD
+     - 5.48 mV
+     - 4.21 mV
+     - 9.70 mV (1.385%)
+   * - 2
+     - VSS
+     - 5.24 mV
+     - 4.25 mV
+     - 9.48 mV (1.355%)
+   * - 3
+     - VDD
+     - 12.44 mV
+     - 4.19 mV
+     - 16.63 mV (2.376%)
+   * - 3
+     - VSS
+     - 5.50 mV
+     - 4.27 mV
+     - 9.77 mV (1.396%)
+
+The worst sum is 2.793% at lane 1 on VDD, within 3%, so the check passes
+with 1.4 mV to spare. The script took about 20 minutes on three threads,
+5 of them in the lane level, and 10.6 GB of memory. The map is
+``build/sqrd/ir/ir_map.png``.
+
+These figures rest on a lane power that errs high. The lane's sign-off run,
+which takes the activity of every net from a simulation of the lane's
+netlist, gives 14.70 mW for lane 0, where the script gives 25.86 mW. In the
+script only the registers (94.7% of the lane's register outputs) and 1,038
+named nets come from the simulation, and the timer's propagation counts
+more toggles than the netlist makes in the CORDIC adders and the register
+file's read multiplexers. In a trial run with every lane at the sign-off
+figure of 14.70 mW (a copy of the script, not kept), the worst sum was
+11.07 mV (1.582%) at lane 1 on VDD, 8.64 mV of it at the top, and the worst
+at the top's own cells 13.12 mV (1.874%) on VDD, at the same filler cell.
+
+Before the probes, each lane's current entered at the tie node, and the
+same run read 15.79 mV on VDD and 16.99 mV on VSS at lane 1, with a sum of
+3.051% on VSS, which failed. With the probes VSS reads 6.92 mV there,
+closer to the 2.8 mV of the top's cells beside the lane, so most of the tie
+node's figure was its own crowding. VDD hardly changes (15.26 mV), because
+of the corner's distance from its VDD bumps.
 
 The flow's resistances give M8 and M9 0.34 and 0.36 ohm a square. The
 sign-off command takes about 0.4 ohm a square for M9, so its figure can be
@@ -519,9 +650,10 @@ slightly higher.
 Placed-database trial
 ~~~~~~~~~~~~~~~~~~~~~
 
-No routed database exists yet. We ran the script on the placed database
-of the earlier 288 x 413 um outline, with its grid, and with bumps that ``scripts/bumps.py`` gave for that outline,
-clocks kept ideal (``IR_IDEAL_CLOCKS=1``) and parasitics from placement.
+Before the first routed database, we ran the script, then on one level,
+on the placed database of the earlier 288 x 413 um outline, with its grid
+and with bumps that ``scripts/bumps.py`` gave for that outline, clocks kept
+ideal (``IR_IDEAL_CLOCKS=1``) and parasitics from placement.
 These figures are a trial only, not the hand-off result.
 
 .. list-table::
@@ -581,6 +713,33 @@ which also errs high.
      - 0.129 + 2.69 pJ x 983.04 MHz x 0.191 = 0.63 mW
      - 0.18 mW
 
+Tests
+~~~~~
+
+``tests/checks/test_ir_levels.py`` runs ``scripts/ir_picture.py`` on the
+small tables of ``tests/cases/ir_levels`` (two lanes on a 100 x 100 um die)
+and ``scripts/ir_map.tcl`` once on missing input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected
+   * - ``levels_within.tsv``, lane 1's VSS at exactly 21.0 mV
+     - ``LEVELS PASS: worst sum 3.000%``
+   * - ``levels_over.tsv``, lane 1's VDD at 15.0 plus 6.7 mV
+     - ``LEVELS FAIL: g_lane[1]/u_lane VDD sums to 3.100%, above 3%``
+   * - ``levels_missing_rail.tsv``, lane 1 without VSS
+     - ``LEVELS FAIL``, the missing row named
+   * - ``levels_without_drop.tsv``, lane 0 with no own drop, as a power-only
+       lane run leaves it
+     - ``LEVELS FAIL``, the row named
+   * - ``ir_map.tcl`` with ``IR_LANE_ODB`` pointing to no file
+     - ``IR FAIL: ... does not exist``, before anything is read
+
+The analysis itself takes about 20 minutes on run 16, so it is not in the
+tests.
+
 MBIST group power
 -----------------
 
@@ -590,47 +749,113 @@ sustained run. It reads the groups from the ``group_sel`` case of
 and group 6 holds macro 12 with the history macro, which is selected for
 one address in four. An arm that it cannot read fails the check.
 
-- The sustained run is the logic power of the workload run plus each
-  macro's figure at its access rate.
+- The sustained run is the logic power of the workload run, the four lanes
+  included, plus each macro's figure at its access rate.
 - A group draws its own macros at one access a cycle (the history macro at
   a quarter), the other macros idle at 0.3 mW, and the logic power of the
-  bench's ``mbist`` run. That run holds three complete MBIST runs in 91,839
-  cycles, about 82% of it, and also starts up and passes a short symbol,
-  so its logic figure errs high.
+  bench's ``mbist`` run, the lanes included. That run holds three complete
+  MBIST runs in 91,839 cycles, about 82% of it, and also starts up and
+  passes a 1-RB symbol before and after them, so its logic figure errs
+  high.
 
-Both logic figures come from ``scripts/ir_map.tcl`` on the same database,
+Both logic figures come from ``scripts/ir_map.tcl`` on the same databases,
 the second with ``IR_ACTIVITY`` on the ``mbist`` run and ``IR_POWER_ONLY``
 set. The macro figures are estimates, as above. The check prints every
-group and fails with ``MBIST POWER FAIL`` unless the busiest one is below
-the sustained run.
+group and each lane in both runs, and fails with ``MBIST POWER FAIL``
+unless the busiest group is below the sustained run, or when either table
+lacks its lanes.
 
-On the placed-database trial:
+The lanes in MBIST
+~~~~~~~~~~~~~~~~~~
+
+The lanes are clocked through MBIST and hold their state:
+
+- Every lane takes ``clk`` straight from the top (``rtl/sqrd.sv``), with no
+  clock gate in front of it, so its clock tree runs at 983.04 MHz in every
+  mode.
+- MBIST starts only while the engine is idle, and ``s_axis_tready`` stays
+  low while it is pending or running, so no row load, tone start or result
+  reaches a lane during a run. The scheduler is cleared after the run
+  (``mbist_clear``).
+- Every register group in the lane with an enable sits behind a
+  ``sqrd_clock_gate``: the register file words, the CORDIC's input and
+  write stages, its pre-rotation, rotation, expansion and gain stages, and
+  the direction store. Each
+  enable comes from a row load, a register file write or a valid operation,
+  and the test enable ``cg_test`` (``test_mode | scan_en``) is low in this
+  mode, so those registers get no clock edge.
+- The registers on the free clock (the sequencer's state and the stages'
+  valid flags) take every edge and keep their values.
+
+The ``mbist`` run shows the same. Every lane's ``clk`` makes 1.966e9
+transitions a second, as in the workload. The gated clocks of lanes 1 to 3
+do not toggle at all, and those of lane 0 at 3.5% of their workload rate,
+because lane 0 alone serves the 1-RB symbols before and after the MBIST
+runs. The row bus that all lanes share changes in about 0.03% of the cycles.
+
+Each lane is therefore counted at its own activity in the ``mbist`` run,
+by the lane level of the IR script, with its clock tree, clock gates and
+free-clock registers at the full clock rate.
+
+Run 16
+~~~~~~
+
+On run 16's databases (lanes from the lane level, macros estimates):
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Macros
-     - Logic
+     - Logic, lanes included
+     - Lanes
      - Total
    * - sustained (workload)
-     - 10.3 mW
-     - 109.1 mW
-     - 119.4 mW
+     - 10.32 mW
+     - 116.22 mW
+     - 103.19 mW
+     - 126.54 mW
    * - MBIST group 0 to 5 (two macros)
-     - 15.6 mW
-     - 11.4 mW
-     - 27.0 mW
+     - 15.60 mW
+     - 24.85 mW
+     - 15.34 mW
+     - 40.45 mW
    * - MBIST group 6 (macro 12, history at a quarter)
-     - 10.6 mW
-     - 11.4 mW
-     - 22.0 mW
+     - 10.57 mW
+     - 24.85 mW
+     - 15.34 mW
+     - 35.42 mW
 
-The busiest group draws 22.6% of the sustained run's power. With the
-workload's total power replaced by 15 mW in a copy of ``power.tsv``, the
-check failed with ``MBIST POWER FAIL: group 0 draws 26.98 mW, not below the
-sustained run's 20.38 mW``. A copy of the controller with an arm of
-``group_sel`` that is not a constant failed as unreadable.
+In MBIST lane 0 draws 4.48 mW and lanes 1 to 3 draw 3.62 mW each, against
+25.65 to 25.98 mW in the workload. The busiest group draws 40.45 mW, 32.0%
+of the sustained run, and the check passes. The sustained figure rests on
+the lane power of the IR map, which errs high (see above). With each lane
+at the 14.70 mW of the lane's sign-off run instead, the sustained run would
+be 82.17 mW, and the busiest group, with its lanes as measured here, would
+still be 49.2% of it.
+
+Tests
+~~~~~
+
+``tests/checks/test_mbist_power.py`` runs the check on the small power
+tables of ``tests/cases/mbist_power`` against ``workload/power.tsv``
+(127.32 mW sustained, lanes at 26 mW each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Expected
+   * - ``mbist_measured``, lanes at 4.5 and 3.6 mW
+     - ``MBIST POWER PASS``, group 0 at 40.40 mW
+   * - ``mbist_lanes_busy``, lanes at their workload power during MBIST
+     - ``MBIST POWER FAIL: group 0 draws 129.10 mW, not below the sustained
+       run's 127.32 mW``
+   * - ``mbist_no_lanes``, no lane rows
+     - ``MBIST POWER FAIL``, the lanes missing
+   * - a copy of ``rtl/sqrd_mbist.sv`` with one ``group_sel`` arm that is not
+       a constant
+     - ``MBIST POWER FAIL``, the arm named
 
 Flat timing
 -----------

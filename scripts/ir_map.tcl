@@ -11,10 +11,109 @@ proc normal_name {name} {
   return [string map {\\ {} . /} $name]
 }
 
+# Net names of the netlist join a generate block to its instance with a
+# dot, where the simulation has one more scope, so both sides are compared
+# with every dot read as a divider. A lane's nets are found in the top's
+# simulation under the lane's instance (prefix).
+proc annotate {path prefix} {
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    if {[string index $line 0] eq "#"} continue
+    lassign [split $line \t] name density duty
+    if {$prefix ne "" && [string first $prefix $name] != 0} continue
+    set simulated([normal_name [string range $name [string length $prefix] end]]) [list $density $duty]
+  }
+  close $channel
+
+  set annotated 0
+  set net_count 0
+  foreach net [get_nets *] {
+    incr net_count
+    set key [normal_name [get_full_name $net]]
+    if {![info exists simulated($key)]} continue
+    lassign $simulated($key) density duty
+    foreach pin [sta::net_driver_pins $net] {
+      sta::set_power_pin_activity $pin $density $duty
+      set driven([get_full_name $pin]) 1
+    }
+    incr annotated
+  }
+
+  # A flip-flop's output net is mostly anonymous, but the cell keeps the
+  # register's name with a suffix for its type, such as value[3]$_DFF_P_.
+  # QN carries the inverse, so its duty is turned over.
+  set register_outputs [all_registers -edge_triggered -output_pins]
+  set covered 0
+  foreach pin $register_outputs {
+    if {[info exists driven([get_full_name $pin])]} {
+      incr covered
+      continue
+    }
+    if {![regexp {^(.*)\$_[A-Z0-9_]+_$} [get_full_name [get_cells -of_objects $pin]] -> register]} continue
+    set key [normal_name $register]
+    if {![info exists simulated($key)]} continue
+    lassign $simulated($key) density duty
+    if {[get_property $pin lib_pin_name] eq "QN"} {
+      set duty [expr {1.0 - $duty}]
+    }
+    sta::set_power_pin_activity $pin $density $duty
+    incr covered
+  }
+
+  # The other registers take the activity that the timer propagates from
+  # their inputs. Too few matches means the simulation does not fit this
+  # netlist.
+  set share [expr {100.0 * $covered / max(1, [llength $register_outputs])}]
+  puts [format "ACTIVITY %s%d of %d nets from the simulation, %.1f%% of %d register outputs" \
+    [expr {$prefix eq "" ? "" : "$prefix "}] $annotated $net_count $share [llength $register_outputs]]
+  if {$share < 50.0} {
+    fail "only [format %.1f $share]% of the register outputs of [expr {$prefix eq "" ? "the top" : $prefix}] have simulated activity"
+  }
+}
+
+# The worst drop of a rail over every pin in the solver's voltage file, and
+# the worst over the pins of each group of instances in groups (instance to
+# group). VDD drops below the supply and VSS rises above ground.
+proc read_drops {net path supply_volts {groups {}}} {
+  set channel [open $path]
+  gets $channel
+  set worst 0.0
+  set where ""
+  set pins 0
+  set group_worst [dict create]
+  while {[gets $channel line] >= 0} {
+    lassign [split $line ,] instance terminal layer x y volts
+    set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where "$instance ($x, $y)"
+    }
+    if {[dict exists $groups $instance]} {
+      set group [dict get $groups $instance]
+      if {![dict exists $group_worst $group] || $drop > [lindex [dict get $group_worst $group] 0]} {
+        dict set group_worst $group [list $drop "($x, $y)"]
+      }
+    }
+    incr pins
+  }
+  close $channel
+  if {$pins == 0} {
+    fail "the solver gave no pin voltages for $net in $path"
+  }
+  return [list $worst $where $pins $group_worst]
+}
+
 # INPUTS
+# The script runs once for the top and, from there, once more for the lanes
+# (IR_LEVEL=lane), because OpenROAD holds one design at a time.
+set level [expr {[info exists ::env(IR_LEVEL)] ? $::env(IR_LEVEL) : "top"}]
 set odb $build/6_final.odb
 if {[info exists ::env(IR_ODB)]} {
   set odb $::env(IR_ODB)
+}
+set lane_odb build/sqrd_lane/6_final.odb
+if {[info exists ::env(IR_LANE_ODB)]} {
+  set lane_odb $::env(IR_LANE_ODB)
 }
 set activity $build/power/workload
 if {[info exists ::env(IR_ACTIVITY)]} {
@@ -24,15 +123,15 @@ set bump_file flow/bumps.csv
 if {[info exists ::env(IR_BUMPS)]} {
   set bump_file $::env(IR_BUMPS)
 }
-set lane_report build/signoff/sqrd_lane/report.json
-if {[info exists ::env(IR_LANE_REPORT)]} {
-  set lane_report $::env(IR_LANE_REPORT)
-}
-foreach needed [list $odb $activity/activity.tsv $activity/access_rates.csv $bump_file $lane_report] {
+set power_only [info exists ::env(IR_POWER_ONLY)]
+foreach needed [list $odb $lane_odb $activity/activity.tsv $activity/access_rates.csv $bump_file] {
   if {![file exists $needed]} {
     fail "$needed does not exist"
   }
 }
+set out $build/ir
+file mkdir $out
+set scale 1.25
 
 # LIBERTY, TYPICAL CORNER
 # Power is taken at the typical corner, whose supply is the 0.7 V that the
@@ -45,35 +144,77 @@ foreach flavor {LVT RVT SLVT} {
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${flavor}_TT_nldm_220123.lib
   read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${flavor}_TT_nldm_211120.lib.gz
 }
-read_liberty $platform/lib/NLDM/$factor_master.lib
-read_liberty $platform/lib/NLDM/$history_master.lib
+if {$level eq "top"} {
+  read_liberty $platform/lib/NLDM/$factor_master.lib
+  read_liberty $platform/lib/NLDM/$history_master.lib
+}
 set supply_volts 0.7
 
-# DESIGN AND WIRES
-# The layer resistances are the flow's, M8 and M9 included, because the
-# solver takes them from the parasitics estimate.
-read_db $odb
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-set_wire_rc -clock -layer M5
-read_sdc constraints/sqrd_func.sdc
+# LANE LEVEL
+# Each lane is analysed on the lane's own database with the activity of its
+# instance in the top's run, so the lane draws the same power at both
+# levels. Its supply pins, the M7 straps, are the sources, because the
+# top's M8 straps land on them every 10 um. The table goes to the top's
+# run, which sums the levels.
+if {$level eq "lane"} {
+  source [file join [file dirname [info script]] .. flow lane settings.tcl]
+  read_db $lane_odb
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  read_sdc $function_sdc
+  if {![info exists ::env(IR_IDEAL_CLOCKS)]} {
+    set_propagated_clock [all_clocks]
+  }
+  estimate_parasitics -placement
+  set scene [sta::cmd_scene]
 
-# Before the tree is built a clock net drives thousands of pins, and its
-# propagated slew would inflate every register's clock power.
-if {![info exists ::env(IR_IDEAL_CLOCKS)]} {
-  set_propagated_clock [all_clocks]
+  set table [open $::env(IR_LANE_TABLE) w]
+  puts $table "# generated by scripts/ir_map.tcl from $lane_odb and $activity/activity.tsv, typical corner, drops at $scale times the power"
+  puts $table [join {lane power_mw VDD_mv VDD_at VSS_mv VSS_at} \t]
+  foreach lane $::env(IR_LANES) {
+    annotate $activity/activity.tsv $lane/
+    set lane_mw [expr {[lindex [sta::design_power $scene] 3] * 1e3}]
+    if {$power_only} {
+      puts [format "LANE %s %.2f mW" $lane $lane_mw]
+      puts $table [join [list $lane [format %.4f $lane_mw] - - - -] \t]
+      continue
+    }
+
+    foreach cell [get_cells *] {
+      set watts [lindex [sta::instance_power $cell $scene] 3]
+      psm::set_inst_power [sta::sta_to_db_inst $cell] $scene [expr {($scale - 1.0) * $watts}]
+    }
+    set_pdnsim_net_voltage -net VDD -voltage $supply_volts
+    set_pdnsim_net_voltage -net VSS -voltage 0
+    set row [list $lane [format %.4f $lane_mw]]
+    foreach net {VDD VSS} {
+      analyze_power_grid -net $net -source_type FULL -voltage_file $out/lane.$net.voltage.csv
+      lassign [read_drops $net $out/lane.$net.voltage.csv $supply_volts] worst where
+      lappend row [format %.3f [expr {$worst * 1e3}]] $where
+      puts [format "LANE %s %.2f mW, own %s drop %.2f mV (%.3f%%) at %s" $lane $lane_mw $net \
+        [expr {$worst * 1e3}] [expr {100.0 * $worst / $supply_volts}] $where]
+    }
+    puts $table [join $row \t]
+  }
+  close $table
+  exit 0
 }
-estimate_parasitics -placement
+
+# DESIGN
+read_db $odb
 
 # BUMPS
-# A source is the pad's square, and the solver feeds the net at every node
-# of its top layer inside it, which are points on the M9 straps of the
-# bump's own net.
-set out $build/ir
-file mkdir $out
+# The bump file must hold exactly the grid of the database's die, so that
+# bumps of another outline fail here. A source is the pad's square, and the
+# solver feeds the net at every node of its top layer inside it, which are
+# points on the M9 straps of the bump's own net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_x [expr {[$die dx] / double($dbu)}]
+set die_y [expr {[$die dy] / double($dbu)}]
+set grid_columns [expr {int(floor(($die_x - $bump_pad / 2.0 - $bump_origin) / $bump_pitch + 1e-6)) + 1}]
+set grid_rows [expr {int(floor(($die_y - $bump_pad / 2.0 - $bump_origin) / $bump_pitch + 1e-6)) + 1}]
 set half [expr {round($bump_pad * $dbu / 2)}]
 foreach net {VDD VSS} {
   set straps($net) {}
@@ -90,7 +231,23 @@ foreach net {VDD VSS} {
 }
 set channel [open $bump_file]
 while {[gets $channel line] >= 0} {
-  if {![regexp {^(VDD|VSS),([0-9.]+),([0-9.]+)$} $line -> net x y]} continue
+  if {[string index $line 0] eq "#" || $line eq "net,x_um,y_um"} continue
+  if {![regexp {^(VDD|VSS),([0-9.]+),([0-9.]+)$} $line -> net x y]} {
+    fail "$bump_file: cannot read the line '$line'"
+  }
+  set column [expr {($x - $bump_origin) / $bump_pitch}]
+  set row [expr {($y - $bump_origin) / $bump_pitch}]
+  if {abs($column - round($column)) > 1e-6 || abs($row - round($row)) > 1e-6 ||
+      $column < -1e-6 || $row < -1e-6 || round($column) >= $grid_columns || round($row) >= $grid_rows} {
+    fail "the $net bump at ($x, $y) is not on the bump grid of the [format %.3f $die_x] x [format %.3f $die_y] um die"
+  }
+  if {$net ne [expr {(round($column) + round($row)) % 2 == 0 ? "VDD" : "VSS"}]} {
+    fail "the bump at ($x, $y) is $net, where the checkerboard has the other rail"
+  }
+  if {[info exists placed($x,$y)]} {
+    fail "$bump_file gives the bump at ($x, $y) twice"
+  }
+  set placed($x,$y) 1
   set center_x [expr {round($x * $dbu)}]
   set center_y [expr {round($y * $dbu)}]
   set landed 0
@@ -110,67 +267,32 @@ while {[gets $channel line] >= 0} {
 close $channel
 foreach net {VDD VSS} {
   close $source_file($net)
-  if {$bump_count($net) == 0} {
-    fail "$bump_file has no $net bump"
-  }
 }
+set grid_count [expr {$grid_columns * $grid_rows}]
+if {$bump_count(VDD) + $bump_count(VSS) != $grid_count} {
+  fail [format "%s holds %d bumps, the %.3f x %.3f um die takes %d (%d columns, %d rows)" \
+    $bump_file [expr {$bump_count(VDD) + $bump_count(VSS)}] $die_x $die_y $grid_count $grid_columns $grid_rows]
+}
+puts [format "BUMPS %d VDD and %d VSS on the %.3f x %.3f um die" $bump_count(VDD) $bump_count(VSS) $die_x $die_y]
+
+# WIRES
+# The layer resistances are the flow's, M8 and M9 included, because the
+# solver takes them from the parasitics estimate.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+read_sdc constraints/sqrd_func.sdc
+
+# Before the tree is built a clock net drives thousands of pins, and its
+# propagated slew would inflate every register's clock power.
+if {![info exists ::env(IR_IDEAL_CLOCKS)]} {
+  set_propagated_clock [all_clocks]
+}
+estimate_parasitics -placement
 
 # ACTIVITY
-# Net names of the netlist join a generate block to its instance with a
-# dot, where the simulation has one more scope, so both sides are compared
-# with every dot read as a divider.
-set channel [open $activity/activity.tsv]
-while {[gets $channel line] >= 0} {
-  if {[string index $line 0] eq "#"} continue
-  lassign [split $line \t] name density duty
-  set simulated([normal_name $name]) [list $density $duty]
-}
-close $channel
-
-set annotated 0
-set net_count 0
-foreach net [get_nets *] {
-  incr net_count
-  set key [normal_name [get_full_name $net]]
-  if {![info exists simulated($key)]} continue
-  lassign $simulated($key) density duty
-  foreach pin [sta::net_driver_pins $net] {
-    sta::set_power_pin_activity $pin $density $duty
-    set driven([get_full_name $pin]) 1
-  }
-  incr annotated
-}
-
-# A flip-flop's output net is mostly anonymous, but the cell keeps the
-# register's name with a suffix for its type, such as value[3]$_DFF_P_.
-# QN carries the inverse, so its duty is turned over.
-set register_outputs [all_registers -edge_triggered -output_pins]
-set covered 0
-foreach pin $register_outputs {
-  if {[info exists driven([get_full_name $pin])]} {
-    incr covered
-    continue
-  }
-  if {![regexp {^(.*)\$_[A-Z0-9_]+_$} [get_full_name [get_cells -of_objects $pin]] -> register]} continue
-  set key [normal_name $register]
-  if {![info exists simulated($key)]} continue
-  lassign $simulated($key) density duty
-  if {[get_property $pin lib_pin_name] eq "QN"} {
-    set duty [expr {1.0 - $duty}]
-  }
-  sta::set_power_pin_activity $pin $density $duty
-  incr covered
-}
-set register_share [expr {100.0 * $covered / max(1, [llength $register_outputs])}]
-puts [format "ACTIVITY %d of %d nets from the simulation, %.1f%% of %d register outputs" \
-  $annotated $net_count $register_share [llength $register_outputs]]
-
-# The other registers take the activity that the timer propagates from
-# their inputs. Too few matches means the simulation does not fit this
-# netlist.
-if {$register_share < 50.0} {
-  fail "only [format %.1f $register_share]% of the register outputs have simulated activity"
-}
+annotate $activity/activity.tsv ""
 
 # POWER
 set scene [sta::cmd_scene]
@@ -191,26 +313,53 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # HARDENED LANES
-# A lane draws the power of its own sign-off run on the workload. MBIST
-# starts only with the engine idle and holds the ports, so the lanes get no
-# operation, but their clock still runs up to the lane's clock gates.
-# IR_LANE_IDLE therefore keeps the lane's clock and register power at the
-# workload's rate and drops only its logic, which errs high.
-set channel [open $lane_report]
-set lane_text [read $channel]
-close $channel
-set lane_parts {power_mw}
-if {[info exists ::env(IR_LANE_IDLE)]} {
-  lappend lane_parts combinational_power_mw
-}
-foreach part $lane_parts {
-  if {![regexp "\"$part\": *(\[0-9.eE+-\]+)" $lane_text -> lane_figure($part)]} {
-    fail "$lane_report has no $part"
+# Every lane of the simulation must stand in the database. The lane level
+# then gives each lane its power and its own worst drop.
+set lane_names {}
+set placed_lanes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master} {
+    lappend lane_names [normal_name [$inst getName]]
+    if {[regexp $lane_index_pattern [$inst getName] -> index]} {
+      lappend placed_lanes $index
+    }
   }
 }
-set lane_mw $lane_figure(power_mw)
-if {[info exists ::env(IR_LANE_IDLE)]} {
-  set lane_mw [expr {$lane_mw - $lane_figure(combinational_power_mw)}]
+set simulated_lanes {}
+set channel [open $activity/activity.tsv]
+while {[gets $channel line] >= 0} {
+  if {[regexp "^$lane_index_pattern/" $line -> index] && $index ni $simulated_lanes} {
+    lappend simulated_lanes $index
+  }
+}
+close $channel
+if {![llength $lane_names] || [lsort -integer $placed_lanes] ne [lsort -integer $simulated_lanes]} {
+  fail "$odb holds the lanes {[lsort -integer $placed_lanes]} of $lane_master, the simulation {[lsort -integer $simulated_lanes]}"
+}
+set lane_table $activity/lanes.tsv
+file delete $lane_table
+set ::env(IR_LEVEL) lane
+set ::env(IR_LANES) $lane_names
+set ::env(IR_LANE_TABLE) $lane_table
+set ::env(IR_LANE_ODB) $lane_odb
+set ::env(IR_ACTIVITY) $activity
+if {[catch {exec openroad -no_init -no_splash -exit -threads [thread_count] [info script] >@ stdout 2>@ stderr}]} {
+  fail "the lane level did not finish on $lane_odb"
+}
+unset ::env(IR_LEVEL)
+set channel [open $lane_table]
+while {[gets $channel line] >= 0} {
+  if {[string index $line 0] eq "#" || [string match "lane\t*" $line]} continue
+  lassign [split $line \t] name power vdd_mv vdd_at vss_mv vss_at
+  set lane_power($name) $power
+  set lane_own($name,VDD) $vdd_mv
+  set lane_own($name,VSS) $vss_mv
+}
+close $channel
+foreach name $lane_names {
+  if {![info exists lane_power($name)]} {
+    fail "$lane_table has no row for $name"
+  }
 }
 
 set macros {}
@@ -220,9 +369,9 @@ foreach cell [get_cells *] {
   if {![[$inst getMaster] isBlock]} continue
   set name [normal_name [$inst getName]]
   set master [[$inst getMaster] getName]
+  set liberty [lindex [sta::instance_power $cell $scene] 3]
   if {$master eq $lane_master} {
-    set liberty [lindex [sta::instance_power $cell $scene] 3]
-    lappend lanes [list $inst $name $master [expr {$liberty * 1e3}] $lane_mw]
+    lappend lanes [list $inst $name $master [expr {$liberty * 1e3}] $lane_power($name)]
     continue
   }
   if {![info exists access_rate($name)]} {
@@ -232,20 +381,15 @@ foreach cell [get_cells *] {
     fail "no power figure for the macro master $master"
   }
   lassign [dict get $macro_figures $master] idle active
-  set liberty [lindex [sta::instance_power $cell $scene] 3]
   set own [expr {$idle + $active * $access_rate($name)}]
   lappend macros [list $inst $name $master $access_rate($name) [expr {$liberty * 1e3}] $idle $active $own]
 }
 if {![llength $macros]} {
   fail "$odb holds no macro"
 }
-set lane_count [expr {[llength $north_lanes] + [llength $south_lanes]}]
-if {[llength $lanes] != $lane_count} {
-  fail "$odb holds [llength $lanes] instances of $lane_master, not $lane_count"
-}
 
 set channel [open $activity/power.tsv w]
-puts $channel "# generated by scripts/ir_map.tcl from $odb and $activity/activity.tsv, typical corner, in mW"
+puts $channel "# generated by scripts/ir_map.tcl from $odb, $lane_odb and $activity/activity.tsv, typical corner, in mW"
 puts $channel [join {kind name master rate liberty_mw idle_mw active_mw figure_mw} \t]
 foreach group $group_names index {0 1 2 3 4 5} {
   puts $channel [join [list group $group - - [format %.4f [expr {[lindex $design [expr {4 * $index + 3}]] * 1e3}]] - - -] \t]
@@ -265,20 +409,21 @@ set macro_mw 0.0
 foreach macro $macros {
   set macro_mw [expr {$macro_mw + [lindex $macro 7]}]
 }
-set lanes_mw [expr {[llength $lanes] * $lane_mw}]
-puts [format "POWER logic %.2f mW, macros by access rate %.2f mW, lanes %.2f mW (%.2f mW each from %s), total %.2f mW" \
-  $logic_mw $macro_mw $lanes_mw $lane_mw $lane_report [expr {$logic_mw + $macro_mw + $lanes_mw}]]
-if {[info exists ::env(IR_POWER_ONLY)]} {
+set lanes_mw 0.0
+foreach lane $lanes {
+  set lanes_mw [expr {$lanes_mw + [lindex $lane 4]}]
+}
+puts [format "POWER logic %.2f mW, macros by access rate %.2f mW, lanes %.2f mW, total %.2f mW" \
+  $logic_mw $macro_mw $lanes_mw [expr {$logic_mw + $macro_mw + $lanes_mw}]]
+if {$power_only} {
   exit 0
 }
 
 # INSTANCE CURRENTS
 # The solver adds a given power to the timer's own power of the instance.
-# So every cell gets a quarter of its own power on top, and every macro and
-# lane the difference between 1.25 times its figure and its Liberty power.
-# The solver feeds an instance's current to one node linked to every shape
-# of its supply pin, which for a lane are its twelve M7 straps.
-set scale 1.25
+# So every cell gets a quarter of its own power on top, and every macro the
+# difference between 1.25 times its figure and its Liberty power. The lanes
+# have no Liberty view here and draw nothing themselves.
 foreach cell [get_cells *] {
   set inst [sta::sta_to_db_inst $cell]
   if {[[$inst getMaster] isBlock]} continue
@@ -289,9 +434,92 @@ foreach macro $macros {
   lassign $macro inst name master rate liberty idle active own
   psm::set_inst_power $inst $scene [expr {($scale * $own - $liberty) * 1e-3}]
 }
+
+# LANE CURRENTS
+# The solver feeds an instance's current at one node tied to the centres of
+# its pin shapes, which would put a lane's whole current into the middle of
+# its supply straps. Each lane's current is therefore shared evenly by
+# probe cells, one at each crossing of its straps with the top's straps of
+# the same net on the layer above, where the top lands on the lane. A probe
+# is a 0.2 um square pin with no Liberty view, and its voltage is the top's
+# voltage at that landing.
+set tech [[ord::get_db] getTech]
+set lane_pin_layers {}
 foreach lane $lanes {
-  lassign $lane inst name master liberty own
-  psm::set_inst_power $inst $scene [expr {($scale * $own - $liberty) * 1e-3}]
+  foreach net {VDD VSS} {
+    foreach geometry [[[lindex $lane 0] findITerm $net] getGeometries] {
+      set layer_name [[lindex $geometry 0] getName]
+      if {$layer_name ni $lane_pin_layers} {
+        lappend lane_pin_layers $layer_name
+      }
+    }
+  }
+}
+if {[llength $lane_pin_layers] != 1} {
+  fail "the supply pins of $lane_master are on the layers {$lane_pin_layers}, not on one"
+}
+set pin_layer [$tech findLayer $lane_pin_layers]
+set landing_layer [$tech findRoutingLayer [expr {[$pin_layer getRoutingLevel] + 1}]]
+if {$landing_layer eq "NULL"} {
+  fail "no routing layer lies above the supply pins of $lane_master on $lane_pin_layers"
+}
+
+set probe_lef $out/ir_probes.lef
+set channel [open $probe_lef w]
+puts $channel "# generated by scripts/ir_map.tcl\nVERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+foreach net {VDD VSS} use {POWER GROUND} {
+  puts $channel "MACRO ir_probe_$net\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE 0.2 BY 0.2 ;"
+  puts $channel "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER $lane_pin_layers ;\n        RECT 0 0 0.2 0.2 ;\n    END\n  END $net"
+  puts $channel "END ir_probe_$net"
+}
+puts $channel "END LIBRARY"
+close $channel
+read_lef -library $probe_lef
+
+set probe_half [expr {round(0.1 * $dbu)}]
+set probe_lanes [dict create]
+foreach net {VDD VSS} {
+  set top_net [$block findNet $net]
+  set top_straps {}
+  foreach wire [$top_net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box getTechLayer] eq $landing_layer} {
+        lappend top_straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set probe_master [[ord::get_db] findMaster ir_probe_$net]
+  foreach lane $lanes {
+    lassign $lane inst name master liberty own
+    set landings {}
+    foreach geometry [[$inst findITerm $net] getGeometries] {
+      set rect [lindex $geometry 1]
+      foreach strap $top_straps {
+        lassign $strap left bottom right top
+        set left [expr {max($left, [$rect xMin])}]
+        set right [expr {min($right, [$rect xMax])}]
+        set bottom [expr {max($bottom, [$rect yMin])}]
+        set top [expr {min($top, [$rect yMax])}]
+        if {$right - $left >= 2 * $probe_half && $top - $bottom >= 2 * $probe_half} {
+          lappend landings [list [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+        }
+      }
+    }
+    if {![llength $landings]} {
+      fail "no [$landing_layer getName] strap of $net lands on the supply pins of $name"
+    }
+    set watts [expr {$scale * $own * 1e-3 / [llength $landings]}]
+    foreach landing $landings {
+      lassign $landing x y
+      set probe [odb::dbInst_create $block $probe_master ir_probe_${net}_[dict size $probe_lanes]]
+      $probe setLocation [expr {$x - $probe_half}] [expr {$y - $probe_half}]
+      $probe setPlacementStatus FIRM
+      [$probe findITerm $net] connect $top_net
+      psm::set_inst_power $probe $scene $watts
+      dict set probe_lanes [$probe getName] $name
+    }
+    set landing_count($name,$net) [llength $landings]
+  }
 }
 
 # STATIC DROP
@@ -302,41 +530,54 @@ foreach net {VDD VSS} {
 }
 
 # WORST DROP
-# VDD drops below the supply and VSS rises above ground, at every cell pin.
 set worst_pct 0.0
 foreach net {VDD VSS} {
-  set channel [open $out/$net.voltage.csv]
-  gets $channel
-  set worst($net) 0.0
-  set where($net) ""
-  set pins 0
-  while {[gets $channel line] >= 0} {
-    lassign [split $line ,] instance terminal layer x y volts
-    set drop [expr {$net eq "VDD" ? $supply_volts - $volts : $volts}]
-    if {$drop > $worst($net)} {
-      set worst($net) $drop
-      set where($net) "$instance ($x, $y)"
-    }
-    incr pins
-  }
-  close $channel
-  if {$pins == 0} {
-    fail "the solver gave no pin voltages for $net"
-  }
-  set percent [expr {100.0 * $worst($net) / $supply_volts}]
+  lassign [read_drops $net $out/$net.voltage.csv $supply_volts $probe_lanes] worst where pins at_lanes
+  set percent [expr {100.0 * $worst / $supply_volts}]
   set worst_pct [expr {max($worst_pct, $percent)}]
   puts [format "DROP %s %.2f mV, %.3f%% of %.2f V, at %s, %d bumps, %d pins" \
-    $net [expr {$worst($net) * 1e3}] $percent $supply_volts $where($net) $bump_count($net) $pins]
+    $net [expr {$worst * 1e3}] $percent $supply_volts $where $bump_count($net) $pins]
+  foreach name $lane_names {
+    if {![dict exists $at_lanes $name]} {
+      fail "the solver gave no $net voltage at the supply pins of $name"
+    }
+    lassign [dict get $at_lanes $name] drop at
+    set top_drop($name,$net) $drop
+    puts [format "DROP %s %.2f mV at the supply pins of %s, worst of %d landings at %s" \
+      $net [expr {$drop * 1e3}] $name $landing_count($name,$net) $at]
+  }
 }
 
-# MAP
-set die [$block getDieArea]
-exec python3 scripts/ir_picture.py --vdd $out/VDD.voltage.csv --vss $out/VSS.voltage.csv \
-  --supply $supply_volts --width [expr {[$die dx] / double($dbu)}] --height [expr {[$die dy] / double($dbu)}] \
-  --bumps $bump_file --out $out/ir_map.png >@ stdout 2>@ stderr
+# LEVELS
+# A lane's cell sees the top's drop at the lane's supply pins plus the
+# lane's own drop. The table is judged by scripts/ir_picture.py, which also
+# paints each lane with its sum.
+set channel [open $out/levels.tsv w]
+puts $channel "# generated by scripts/ir_map.tcl from $odb and $lane_odb at $scale times the power of $activity, drops in mV"
+puts $channel [join {lane rail left_um bottom_um right_um top_um top_mv lane_mv} \t]
+foreach lane $lanes {
+  lassign $lane inst name
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    puts $channel [join [list $name $net \
+      [format %.3f [expr {[$box xMin] / double($dbu)}]] [format %.3f [expr {[$box yMin] / double($dbu)}]] \
+      [format %.3f [expr {[$box xMax] / double($dbu)}]] [format %.3f [expr {[$box yMax] / double($dbu)}]] \
+      [format %.3f [expr {$top_drop($name,$net) * 1e3}]] $lane_own($name,$net)] \t]
+  }
+}
+close $channel
+
+# MAP AND SUMS
+set levels_passed [expr {![catch {exec python3 scripts/ir_picture.py --vdd $out/VDD.voltage.csv --vss $out/VSS.voltage.csv \
+  --supply $supply_volts --width $die_x --height $die_y --bumps $bump_file --levels $out/levels.tsv \
+  --out $out/ir_map.png >@ stdout 2>@ stderr}]}]
 
 # VERDICT
 if {$worst_pct > 3.0} {
-  fail [format "worst drop %.3f%% at %.2f times the workload's power, above 3%%" $worst_pct $scale]
+  fail [format "worst drop at the top %.3f%% at %.2f times the workload's power, above 3%%" $worst_pct $scale]
 }
-puts [format "IR PASS: worst drop %.3f%% at %.2f times the workload's power, map in %s" $worst_pct $scale $out/ir_map.png]
+if {!$levels_passed} {
+  fail [format "a lane's summed drop at %.2f times the workload's power is above 3%%, or the map could not be drawn" $scale]
+}
+puts [format "IR PASS: worst drop %.3f%% at the top and every lane's sum within 3%% at %.2f times the workload's power, map in %s" \
+  $worst_pct $scale $out/ir_map.png]

@@ -223,15 +223,17 @@ def check(args):
         return idle + active * rate
 
     # SUSTAINED RUN
-    # Logic includes the hardened lanes at their own figures.
+    # Logic includes the hardened lanes, each at the power that the lane's own
+    # database gives with that lane's activity in the same run.
     sustained_logic = groups["total"] - groups["macro"] + sum(lanes.values())
     sustained_macros = sum(idle + active * rate for rate, idle, active in macros.values())
     sustained = sustained_logic + sustained_macros
 
     # BUSIEST MBIST GROUP
-    # Logic during MBIST comes from the bench's mbist run, averaged over the
-    # whole run. That run also starts up and passes a short symbol, so the
-    # figure errs high.
+    # Logic during MBIST, the lanes included, comes from the bench's mbist
+    # run, averaged over the whole run. The lanes' clock runs through MBIST,
+    # and their gated clocks stay off. That run also starts up and passes a
+    # short symbol, so the figure errs high.
     mbist_logic = mbist_groups["total"] - mbist_groups["macro"] + sum(mbist_lanes.values())
     rows = []
     for number, members in enumerate(read_groups(args.rtl)):
@@ -246,6 +248,8 @@ def check(args):
         names = " ".join(f"{index}" + ("" if rate == 1.0 else f"@{rate:g}") for index, rate in sorted(members.items()))
         label = f"mbist group {number} ({names})"
         print(f"{label:28s} {total - mbist_logic:10.2f} {mbist_logic:10.2f} {total:10.2f}")
+    for name in sorted(lanes):
+        print(f"{name:28s} {lanes[name]:8.2f} mW in the sustained run, {mbist_lanes[name]:8.2f} mW in MBIST")
     print(f"lanes {sum(lanes.values()):.2f} mW in the sustained run and {sum(mbist_lanes.values()):.2f} mW in MBIST, "
           f"both within logic")
     print(f"busiest group {busiest[0]}: its own macros {busiest[2]:.2f} mW, block {busiest[3]:.2f} mW, "
