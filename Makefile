@@ -112,6 +112,19 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 	  -rd in_files="$(STREAM_GDS) $(LANE_BUILD)/6_final.gds" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 
+# ECO
+# Repair on the routed database with sign-off's extraction when ECO_SPEF
+# names its parasitics folder (build/signoff/NAME/parasitics).
+.PHONY: eco lane-eco
+eco: $(BUILD)/6_1_eco.odb
+lane-eco: $(LANE_BUILD)/6_1_eco.odb
+
+$(BUILD)/6_1_eco.odb: $(BUILD)/6_final.odb flow/eco.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_1_eco.log
+
+$(LANE_BUILD)/6_1_eco.odb: $(LANE_BUILD)/6_final.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_1_eco.log
+
 # HAND-OFF VIEWS
 # Abstract LEF, netlist, SDC, and a Liberty view and SPEF for each corner,
 # one corner a session.

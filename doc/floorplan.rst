@@ -36,9 +36,11 @@ share about 73,400 um2 once the macro rows' channels are counted. The
 trial floorplan (lanes at the east end of the macro rows) needs 28 um more
 width than the die has east of the rows, so the lanes move into the band
 between the rows, where they stand as four flat slabs stacked north to
-south. Each slab takes its loads on its west edge and gives its results on
-its east edge, so the data flow stays west to east and no lane bus has to
-cross another lane.
+south. Each slab takes its loads and gives its results on its west edge,
+which faces the scheduler and the factor store, and no lane bus has to
+cross another lane. The first attempt (run 17) gave the results on the
+east edge, and the factor store then stood in a 17 um east region whose
+nets spilled over the lanes (run record of the fixed outline).
 
 .. code-block:: text
 
@@ -46,10 +48,10 @@ cross another lane.
          | F0 | F1   F2 | F3   F4 | F5   F6 |   east strip              |
    y 326 +-----------------------------------------------------------+-+
          | north strip: F0-F6 wrappers, read gather, write bus           |
-         | west |  L0  loads ->                      -> results  | east  |
- s_axis->| ing- |  L1                                           | store |->det_*
-    clk->| est, |  L2                                           | read  |
-         | sched|  L3                                           | port  |
+         | west  |<> L0  loads and results                       | east |
+ s_axis->| ingest|<> L1                                           | read |->det_*
+    clk->| sched |<> L2                                           | port |
+         | store |<> L3                                           |      |
          | south strip: F7-F12 wrappers, read gather, write bus          |
    y 86  +-----------------------------------------------------------+-+
          | H  | F7   F8 | F9   F10| F11  F12|   east strip              |
@@ -58,10 +60,10 @@ cross another lane.
 
 The lanes keep their own state. R stays in a lane's register file from
 tone to tone, and the sort unit in the scheduler works on the applied rows
-that the history returns, so no R flows back west. The only signals that
-return from the east region to the west are the factor store's handshake
-with the scheduler (write turn, slot, expected count, done) and the
-detector's symbol event, about 20 nets.
+that the history returns, so no R flows between the lanes' ends. The only
+signals between the west and east regions are the read port's address and
+select from the detector side, the row gathers' ends and the detector's
+symbol event, about 40 nets besides the gathers.
 
 Area budget
 ~~~~~~~~~~~
@@ -105,21 +107,21 @@ east regions take what is left of the band's width.
      - about 400 wrappers after the write register took the BIST data,
        about 400 gather
    * - west region
-     - 24.1 x 236.25
-     - 5,700
-     - ingest, history port, scheduler and sort, APB, core configuration
-     - 2,510 plus a share of the taps, clock and hold buffers, about 2,900
+     - 33.6 x 236.25
+     - 7,940
+     - ingest, history port, scheduler and sort, factor store (result
+       capture, packing, write register), APB, core configuration
+     - 3,580 plus a share of the taps, clock and hold buffers, about 4,200
    * - lanes
      - 4 x 226.8 x 54.0, 2.16 um apart
      - 48,990
-     - ``sqrd_lane``, R0, loads west, results east
+     - ``sqrd_lane``, R0, loads and results west
      - 4 x about 7,300 (7,023 placed with the new synthesis)
    * - east region
-     - 17.4 x 236.25
-     - 4,110
-     - result capture, packing and write register, read port output
-       register
-     - 1,620 plus a share of the buffers, about 2,100
+     - 8.0 x 236.25
+     - 1,890
+     - the read port's output register beside the detector ports
+     - about 300
    * - lane halos
      - 2.0 um round each lane
      - about 3,600
@@ -127,9 +129,9 @@ east regions take what is left of the band's width.
      -
 
 The figures add up to the core with the macro halos (about 4,000 um2)
-counted. The west region holds its cells at about 50% and the east region
-with the east strips at about 24%, which leaves room for hold repair and
-for the registers at the lanes' ports. The lanes take the density, and
+counted. The west region holds its cells at about 50%, and the east region
+with the east strips, which hold the ends of the row gathers, at a few
+percent. The lanes take the density, and
 their register file is what must route at it.
 
 Lane outline and pins
@@ -144,13 +146,10 @@ Lane outline and pins
      - 226.8 x 54.0 um, core 0.54 um inside it (196 rows of 0.27 um),
        11,945 um2 of core
    * - west edge
-     - loads, starts, ``ctx_busy``, reset, test and scan ports, ``clk`` in
-       the middle: 181 pins on M4, 275 slots at 0.192 um
-   * - east edge
-     - ``done_*`` with ``done_ready`` and ``done_r``: 382 pins on M4 at
-       0.096 um, every other M4 track, 550 slots
+     - every pin, 563, on M4 and M6 at least 0.128 um apart on each, with
+       ``clk`` in the middle: about 360 slots on M4 and 410 on M6
    * - placement at the top
-     - x = 27.648 um (64 x 0.432), y a multiple of 2.16 um (eight rows and
+     - x = 37.152 um (86 x 0.432), y a multiple of 2.16 um (eight rows and
        45 M4 tracks), all four in R0, L0 to L3 from north to south, the
        stack centred in the band with 2.16 um between lanes
 
@@ -173,7 +172,7 @@ Each macro's read pins (``rd_out``, the end nearest the band) leave the pin
 channel on M5 and run north or south over the macro into the strip beside
 it. The write data is one 256-bit bus from the factor store's write
 register to all thirteen macros, since the register also carries the BIST
-data. It runs east to west on M6 over each row, and drops on M5 to each
+data. It runs west to east on M6 over each row, and drops on M5 to each
 pair's pins. Every macro therefore uses the same 256 M6 tracks for its
 write data, and its read escapes use none.
 
@@ -191,15 +190,12 @@ write data, and its read escapes use none.
        gather after merging 256, the east-west handshake about 20: about
        580
      - 41%
-   * - one lane's east edge into the east region
+   * - one lane's west edge from the west region
      - 1,100 on M4 and 620 on M6 over the lane's 53 um, and about 700 free
        on M2: 2,420
-     - 382
-     - 16%
-   * - the lanes' west edges from the west region
-     - the same for each lane
-     - load row 128 to all four, about 50 controls a lane, scan and clock
-     - 8%
+     - 382 results, and the load row (128, shared by the four) with about
+       50 controls
+     - 23%
    * - a macro row's edge over one macro pair and its channel (69.5 um)
      - 1,390 on M5, 900 on M7: 2,290
      - read data 2 x 256, write bus drops 256, address and controls 20:
@@ -208,7 +204,8 @@ write data, and its read escapes use none.
 
 The read gather is the largest flow. Each macro's 256 read bits are ANDed
 with its select in the strip beside it and ORed in a chain that runs east
-along the strip, so only 256 wires a row cross any north-south line. Left
+along the strip, so only 256 wires a row cross any north-south line, and the write bus runs the same way from the
+write register in the west region. Left
 as one flat tree, thirteen read buses of 256 would cross the lanes' span
 (3,328 wires against about 2,800 tracks on both sides), which is what
 overflowed at run 16's north row.
@@ -220,14 +217,14 @@ Timing of the long paths
   with the AND-OR chain, and the output register (``det_data``) in the east
   region at band height. The detector's ports are on the east edge at band
   height, beside that register.
-- Write: the write register in the east region to F0's pins, about 330 um
-  on M6 with repeaters, in one cycle.
+- Write: the write register in the west region to the pins of F6 and F12,
+  about 250 um on M6 with repeaters, in one cycle.
 - BIST: the controller in the H corner drives the macro wrappers' bus
   registers, at most about 300 um away, and each wrapper compares its own
   read data, so no BIST read data crosses the die.
-- Lane ports: every lane port is registered at the top on its far side
-  (the scheduler in the west region, the factor store's capture registers
-  in the east region), with the budgets of the lane's constraints.
+- Lane ports: every lane port is registered at the top on its far side,
+  in the scheduler or the factor store's capture registers, both in the
+  west region, with the budgets of the lane's constraints.
 
 Clock, power and test
 ~~~~~~~~~~~~~~~~~~~~~

@@ -39,8 +39,11 @@ if {$design eq "sqrd_lane"} {
 # The congestion estimate levels out near 1.06 after about six inflation
 # rounds and never reaches the default target of 1.01, so the target is set
 # at that level and the remaining rounds, each reverted, are not run.
-global_placement -timing_driven -routability_driven -density $place_density \
-  -max_phi_coef $place_phi_limit -routability_target_rc_metric $place_congestion_target
+# At the top on the fixed outline the routability-driven placement diverged
+# (GPL-0305) with its free rows split into narrow regions, so there it is
+# timing-driven alone (place_routability).
+set routability [expr {$place_routability ? [list -routability_driven -routability_target_rc_metric $place_congestion_target] : {}}]
+global_placement -timing_driven {*}$routability -density $place_density -max_phi_coef $place_phi_limit
 write_db $build/3_1_global_place.odb
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -25,7 +25,7 @@ set south_row {H F7 F8 F9 F10 F11 F12}
 set lane_master sqrd_lane
 set lane_index_pattern {g_lane\\?\[([0-9]+)\\?\]}
 set lane_stack {L0 L1 L2 L3}
-set lane_west 26.0                      ;# core's west edge to the lanes, the west region and a halo
+set lane_west 35.5                      ;# core's west edge to the lanes, the west region and a halo
 set lane_gap 2.16                       ;# between two lanes of the stack
 set lane_grid 0.432
 set lane_grid_y 2.16
@@ -60,6 +60,7 @@ set scan_strip 10.0                     ;# height of the serpentine strips that 
 set place_density 0.40
 set place_phi_limit 1.03
 set place_congestion_target 1.07
+set place_routability 0
 set legalize_reach {100 100}           ;# um, detailed placement search
 set cell_padding 0                     ;# sites on each side of every cell, placement and legalisation
 set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design

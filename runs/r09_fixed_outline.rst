@@ -140,3 +140,46 @@ delay (``lane_clock_in_tree``), the lanes pulled the top's registers to 747
 ps on average and the macro gates to 1,073 to 1,166 ps. Balancing the
 boundary registers to those late lanes then added 613 and 690 buffers. The
 top's tree is open (item of the pending list).
+
+Second attempt: every lane pin on the west edge
+-----------------------------------------------
+
+The cause of the first attempt's overflow was the east region's width, not
+the total area: the top's own cells took 34% of its rows, but the factor
+store, which captures all four result buses, had to stand in the 17.4 um
+between the lanes and the core's east edge. The second attempt puts every
+lane pin on the lane's west edge (M4 and M6, at least 0.128 um apart on
+each), so the result buses end in the west region beside the scheduler,
+where the loads start, and moves the lane stack 9.5 um east
+(``lane_west`` 35.5 um). The east region then holds only the read port's
+output register beside the detector ports.
+
+A probe of this change took run 17's lane netlist through its tree with the
+new pins, and the top's run 17 netlist through placement on that lane's
+tree views. Its routability-driven global placement diverged:
+
+::
+
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+so it was placed timing-driven alone (``place_routability`` is now 0 at the
+top). A quick global route of that placement left 61,061 overflows, against
+416,091 for the first attempt's routability-driven placement:
+
+::
+
+   M3               953308        500234           52.47%             1 /  8 / 16841
+   M6              1043787        575578           55.14%             6 /  1 / 22563
+   Total          5693971       2518068           44.22%            20 / 21 / 61061
+
+Placement ended at -350.2 ps on 171 endpoints (938 in the first attempt).
+What overflow is left lies over the north macro row (x 90 to 220 um), in
+the nets of the macro wrappers (49,237 of the overflowed gcells' nets are
+wrapper nets, 24,731 factor store nets), and at the corner between H and
+the west region (``sched_hist_rdata``, ``u_history``, ``u_mbist``). Each
+wrapper reads its macro's 256 output bits twice, in the read gather and in
+the BIST comparator, so the read escapes of the north row crowd M5 to M7
+over the macros. The third attempt aims at that: one comparator behind the
+row gather instead of one in each wrapper, or strips wide enough to hold
+both beside their macros. It was not run in this session, and neither the
+lane nor the top was routed on the second attempt's floorplan.

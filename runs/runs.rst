@@ -360,3 +360,39 @@ without macros.
      - 3,644 router (3,440 in sign-off), 622 deck markers
      - 6,122
      - ``r07_first_full_pass.rst``
+   * - 17 lane
+     - placement, slab of 226.8 x 54 um, new synthesis (51,420 cells)
+     - -31.4
+     - not read
+     - not run
+     - 145 (quick route)
+     - not run
+     - 6,920
+     - ``r09_fixed_outline.rst``
+   * - 17 lane
+     - global route after the tree, 0.15 on the horizontal layers, repaired
+     - -48.1
+     - -1,024
+     - +10.0
+     - 0 (about 120 at 0.25, stopped after 55 minutes)
+     - not run
+     - 7,290 after the tree
+     - ``r09_fixed_outline.rst``
+   * - 17 top
+     - placement on the fixed outline, lanes' results on their east edges
+     - -344.7
+     - -92,257
+     - not run
+     - 416,091 (quick route)
+     - not run
+     - 6,148
+     - ``r09_fixed_outline.rst``
+   * - 17 top, probe
+     - placement with every lane pin on the west edge, timing-driven only
+     - -350.2
+     - not read
+     - not run
+     - 61,061 (quick route)
+     - not run
+     - not read
+     - ``r09_fixed_outline.rst``

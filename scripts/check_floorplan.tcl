@@ -130,7 +130,7 @@ foreach macro [dict values $factors] {
 
 # LANES
 # The stack stands in the band, L0 at the north and every lane in R0, so
-# that loads enter on the west edge and results leave on the east edge. Its
+# that loads enter and results leave on the west edge. Its
 # x is lane_west from the core's edge, rounded up to the 0.432 um grid. The
 # flow rounds the centred stack down to the 2.16 um grid, so its centre may
 # lie up to one grid step off the band's.
@@ -151,8 +151,8 @@ foreach label $lane_stack {
   if {[[[$inst findITerm clk] getBBox] xMin] != [$box xMin]} {
     fail "$label ([$inst getOrient]) has its clk pin off its west edge"
   }
-  if {[[[$inst findITerm done_valid] getBBox] xMax] != [$box xMax]} {
-    fail "$label ([$inst getOrient]) has its done_valid pin off its east edge"
+  if {[[[$inst findITerm done_valid] getBBox] xMin] != [$box xMin]} {
+    fail "$label ([$inst getOrient]) has its done_valid pin off its west edge"
   }
   if {[$box xMin] != $lane_x} {
     fail "$label at x = [microns [$box xMin]] um, expected [microns $lane_x] um"
@@ -306,14 +306,14 @@ if {$top} {
 } else {
   set center [dbu [expr {$die_height / 2}]]
   dict set regions center [list west y [expr {$center - [dbu 2]}] [expr {$center + [dbu 2]}] "2 um of the middle of the west edge"]
-  dict set regions east [list east y [dbu 1] [dbu [expr {$die_height - 1}]] "the east edge, 1 um from the corners"]
   dict set regions other [list west y [dbu 1] [dbu [expr {$die_height - 1}]] "the west edge, 1 um from the corners"]
 }
 
-# The lane's result ports (done_*) go east, as in flow/lane/pins.tcl.
+# Every lane pin but the clock is an other, on the west edge, as in
+# flow/lane/pins.tcl.
 proc pin_group {name} {
   global top west_ports east_ports corner_ports center_ports
-  set groups [list center $center_ports east {done_*}]
+  set groups [list center $center_ports]
   if {$top} {
     set groups [list west $west_ports east $east_ports corner $corner_ports center $center_ports]
   }
@@ -351,8 +351,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set layer [[$box getTechLayer] getName]
-  set expected_layer [lindex $pin_layers [expr {$side in {west east} ? 0 : 1}]]
-  if {$layer ne $expected_layer} { fail "port $name is on $layer, expected $expected_layer" }
+  set expected_layers [lindex $pin_layers [expr {$side in {west east} ? 0 : 1}]]
+  if {!$top && $side in {west east}} { set expected_layers $lane_side_layers }
+  if {$layer ni $expected_layers} { fail "port $name is on $layer, expected [join $expected_layers { or }]" }
   set position [expr {$axis eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
   if {$position < $low || $position > $high} {
     fail "port $name at $axis = [microns $position] um lies outside $where"
@@ -370,18 +371,19 @@ foreach bterm [$block getBTerms] {
   if {![dict exists $tracks $layer $axis $position]} {
     fail "port $name at $axis = [microns $position] um is off the $layer tracks"
   }
-  dict lappend edge_pins $side [list $position $name]
+  dict lappend edge_pins "$side $layer" [list $position $name]
 }
 
 # The lane's pins keep the spacing that flow/lane/pins.tcl gives the pin
-# placer, which is every other M4 track on the crowded east edge.
+# placer on each layer of its crowded west edge.
 if {!$top} {
-  dict for {side pins} $edge_pins {
+  dict for {edge pins} $edge_pins {
+    lassign $edge side layer
     set previous ""
     foreach pin [lsort -integer -index 0 $pins] {
       lassign $pin position name
-      if {$previous ne "" && $position - [lindex $previous 0] < [dbu $east_pin_spacing]} {
-        fail "ports [lindex $previous 1] and $name on the $side edge are [microns [expr {$position - [lindex $previous 0]}]] um apart, less than $east_pin_spacing um"
+      if {$previous ne "" && $position - [lindex $previous 0] < [dbu $pin_spacing]} {
+        fail "ports [lindex $previous 1] and $name on the $side edge on $layer are [microns [expr {$position - [lindex $previous 0]}]] um apart, less than $pin_spacing um"
       }
       set previous $pin
     }

@@ -13,11 +13,14 @@ set core_margin 0.54
 set macro_count 0
 
 # PINS
-# Inputs are on the west edge, with the clock in the middle, and outputs on
-# the east edge, both on M4.
+# Every pin is on the west edge, which faces the top's scheduler and factor
+# store, on M4 and M6 at every other track of each, with the clock in the
+# middle. With the results on the east edge, the factor store stood in a
+# 17 um east region at the top and its nets spilled over the lanes (run 17).
 set pin_layers {M4 M5}
+set lane_side_layers {M4 M6}
 set center_ports {clk}
-set east_pin_spacing 0.096               ;# every other M4 track, for 382 outputs on 53 um
+set pin_spacing 0.128
 
 # SCAN
 # The top's chains 3 x lane to 3 x lane + 2 run through the lane.
@@ -32,6 +35,7 @@ set scan_output_gate cg_test
 # of the core, so padding would leave the placer no room, and the target
 # stays just above that share.
 set place_density 0.64
+set place_routability 1
 set cell_padding 0
 
 # CLOCK TREE

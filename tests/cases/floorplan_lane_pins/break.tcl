@@ -21,19 +21,19 @@ proc move_pin {name x y {layer ""}} {
   $bpin setPlacementStatus PLACED
 }
 
-# Pins off the west edge, off M4, off the middle and into the corners, two
-# too close and one between tracks. Every moved pin but done_tag[3] is on a
-# track of its layer, and the lane's own east pins end below 38 um, so the
-# stretch above is free.
+# Pins off the west edge, off its layers, off the middle and into the
+# corners, two too close on M4 and one between tracks. The moved west pins
+# sit above the lane's own, which end below 40 um.
 set east [ord::dbu_to_microns [expr {[[$block getDieArea] xMax] - 42}]]
 move_pin {scan_in[0]} 60.012 0.012 M5
-move_pin {done_r[0]} $east 40.044 M5
+set half [ord::dbu_to_microns [expr {[[lindex [[lindex [[$block findBTerm {done_r[0]}] getBPins] 0] getBoxes] 0] getDX] / 2}]]
+move_pin {done_r[0]} $half 46.044 M5
 move_pin clk 0.042 9.756
 move_pin {scan_in[1]} 0.042 0.492
-move_pin {done_tag[0]} $east 53.1
-move_pin {done_tag[1]} $east 45.036
-move_pin {done_tag[2]} $east 45.084
-move_pin {done_tag[3]} $east 42.0
+move_pin {done_tag[0]} $east 40.044
+move_pin {done_tag[1]} 0.042 50.028 M4
+move_pin {done_tag[2]} 0.042 50.076 M4
+move_pin {done_tag[3]} 0.042 48.0 M4
 
 # Signals and clocks routed up to M8
 $block setMaxRoutingLayer 8

@@ -24,16 +24,22 @@ set gate [$block findInst scan_out_gate_5]
 [$gate findITerm B] disconnect
 [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
 
-# Chain 12 without its input port buffer
-set buffer [$block findInst scan_in_buffer_12]
-set port_net [[$buffer findITerm A] getNet]
-set buffered [[$buffer findITerm Y] getNet]
-foreach iterm [$buffered getITerms] {
-  if {[$iterm getInst] eq $buffer} continue
-  $iterm disconnect
-  $iterm connect $port_net
+# Chain 12 without its input port buffer, and without any repair buffer
+# between the port and the chain's first flip-flop
+set port_net [[$block findBTerm {scan_in[12]}] getNet]
+while {1} {
+  set loads [$port_net getITerms]
+  if {[llength $loads] != 1} break
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} break
+  set buffered [[$buffer findITerm Y] getNet]
+  foreach iterm [$buffered getITerms] {
+    if {[$iterm getInst] eq $buffer} continue
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  odb::dbInst_destroy $buffer
 }
-odb::dbInst_destroy $buffer
 
 # Chain 13 without its output port buffer
 set buffer [$block findInst scan_out_buffer_13]
