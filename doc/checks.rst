@@ -32,12 +32,23 @@ runs past its time-out.
      - every register and macro clock pin has an arrival
    * - IR map
      - ``scripts/ir_map.tcl``
-     - the routed database, the workload's activity, the bump file
-     - the static drop at 1.25 times the sustained power is at most 3%
+     - the routed databases of both levels, the workload's activity, the
+       bump file
+     - the top's drop at each lane plus the lane's own, per rail, at 1.25
+       times the sustained power, is at most 3%
    * - MBIST group power
      - ``scripts/mbist_power.py``
-     - the workload's and the MBIST run's power tables
+     - the workload's and the MBIST run's power tables, the lanes as
+       clocked in each
      - the busiest MBIST group draws less than the sustained run
+   * - flat timing
+     - ``scripts/flat_timing.py``
+     - both levels' sign-off netlists and SPEF
+     - no setup miss at SS and no hold miss at SS or FF in any mode
+   * - floorplan
+     - ``scripts/check_floorplan.tcl``
+     - a placed or routed database of either level
+     - the floorplan, pin, scan, utilization and routing-layer targets hold
 
 Four-state reset run
 --------------------
@@ -333,6 +344,21 @@ to fail for the right reason (``python3 -m pytest tests/checks``).
      - small netlists written by the test: 29 SLVT cells in 100, an unknown
        cell, an unreadable statement, a missing file
      - ``VT FAIL``
+   * - ``test_flat_timing.py``
+     - a lane netlist whose module has another name
+       (``tests/cases/flat_timing_missing_lane``), and copies of the tiny
+       two-level case (``tests/cases/flat_timing_tiny``) with a missing or
+       truncated SPEF, a dropped net, a setup or hold miss, an
+       unconstrained endpoint
+     - ``FLAT TIMING FAIL`` with the cause
+   * - ``test_ir_levels.py``
+     - level tables with a sum over 3%, a missing rail, a lane without its
+       own drop (``tests/cases/ir_levels``); a missing lane database
+     - the IR map's judge exits 1, naming the lane and rail
+   * - ``test_mbist_power.py``
+     - power tables with the lanes at workload power during MBIST, or with
+       no lane rows (``tests/cases/mbist_power``)
+     - the MBIST group power check fails
 
 The scan tests and the netlist tests of the four-state run work on the
 flow's netlist (``SCAN_NETLIST`` and ``FOURSTATE_NETLIST``, default

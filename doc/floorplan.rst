@@ -555,9 +555,11 @@ M4 to M5 vias. M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias
 0.114 um, because pdngen's default arrays break the cut spacing of the
 layout deck there. The grid is heavier than the kit's stock grid (which ends
 at M6 with 5.4 um pitches) and densest on M6 over the band, where the lanes
-switch. On run 16's routed top, ``scripts/ir_map.tcl`` gives a static drop
-of 1.71% on VDD and 1.53% on VSS at 1.25 times the workload's power (see
-the checks notes, IR map).
+switch. On run 16's routed top (trial die, 35 bumps a rail),
+``scripts/ir_map.tcl`` gives a worst drop of 2.180% from the top alone and
+2.793% with the lane's own drop added, on lane 1's VDD, at 1.25 times the
+workload's power (see the checks notes, IR map). The fixed outline has 20
+bumps a rail, and its grid has not been analysed yet.
 
 Scan chains
 -----------

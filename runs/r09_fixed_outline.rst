@@ -183,3 +183,31 @@ over the macros. The third attempt aims at that: one comparator behind the
 row gather instead of one in each wrapper, or strips wide enough to hold
 both beside their macros. It was not run in this session, and neither the
 lane nor the top was routed on the second attempt's floorplan.
+
+Lane detailed route
+-------------------
+
+Run 17's lane went into detailed route from the global route with no
+overflow, at ten threads, and was stopped after three rounds, when the
+count had nearly stopped falling:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 44169.
+   [INFO DRT-0199]   Number of violations = 21232.
+   [INFO DRT-0199]   Number of violations = 19564.
+
+Each round took 20 to 30 minutes. Of the 19,564 violations after the
+third, 17,410 lie between x = 160 and 200 um, the middle of the register
+file, which stands at the lane's east end (x 143 to 226 um). Their nets are
+the register file's (31,528 of the named nets), and the rules are M2
+end-of-line keep-out (8,118 in that stretch), shorts (3,829), metal spacing
+(2,260) and end-of-line spacing (1,971), on M2, M4 and M3. It is the same
+stretch where global route had found its last horizontal overflows at the
+M5 straps. The register file's read multiplexers gather every word's bits
+there, so the local pin and wire density, not the lane's average of 61%,
+decides. The next lane run pads the register file's cells (a site on each
+side of its cells only, about 480 um2) and keeps the rest of the lane as
+it is; the M5 strap pitch in the lane is the other candidate. Neither was
+run in this session, so the lane has no routed database on the fixed
+outline, and no views or sign-off run.
