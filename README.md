@@ -10,99 +10,96 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![run 16's routed top: SRAM macros in the west, the four hardened lanes in the east, the logic band between them, M2 to M9 in colour](runs/layout.png)
+![run 17's placed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells west and east of them and in strips along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
-The block is **not signed off**. Run 16, the first full pass,
-took both levels from a clean checkout to GDS and through a full
-sign-off run in every mode: one rotation lane (`sqrd_lane`, about 67,000
-cells) is hardened by its own flow and placed four times at the top. Both
-levels were routed with two detailed-route rounds only, so their layouts
-still break the routing, drc and lvs checks, and the top takes the trial
-path (global route that keeps its overflow, no timing repair on the
-route). The picture is the top's GDS with the lanes merged in, drawn by
-`scripts/layout_picture.py`. RTL freeze is declared at commit e6841e5
-(see the specification, RTL freeze). Figures come from run 16, recorded in
-`runs/r07_first_full_pass.rst`: the RTL of commit e6841e5, the flow and
-sign-off configuration of commit 79a25c0, unless a row names another run.
-Figures that rest on the fakeram models are estimates.
+The block is **not signed off**. The outline is fixed at RTL freeze at
+275.346 x 411.750 um, and run 17 is the first attempt at it: the four
+hardened lanes (`sqrd_lane`) stand as flat slabs stacked in the band
+between the macro rows (floorplan notes, Plan for the fixed outline). The
+picture is run 17's top after placement, drawn from its database by
+`make picture`'s scripts. Figures come from run 17
+(`runs/r09_fixed_outline.rst`): the lane on the RTL of commit 959fca5
+with the flow of commit 49dd9e4, the top on the RTL and flow of commit
+2ecf9d7, and attempt 2's placement on commit e0ce110, unless a row names
+run 16 (`runs/r07_first_full_pass.rst`, RTL of commit
+e6841e5, flow of commit 79a25c0), whose sign-off runs are the latest at
+either level. Figures that rest on the fakeram models are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput (`bench_tone_cycles`) | at most 32 cycles a tone | 32.000 | sign-off bench, `+test=workload`, run 16 |
-| Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, run 16 |
+| Throughput (`bench_tone_cycles`) | at most 32 cycles a tone | 32 | sign-off bench, `+test=workload`, on the RTL of commit deaefce |
+| Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000, size check 150,000) | about 50,000 planned | 67,140 per lane and 36,948 at the top with macros and lanes (synthesis), about 305,000 over both levels; sign-off's size check counts the top's own cells only and passes | synthesis reports, run 16 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane: -67.2 ps (54 endpoints) and -12.1 ps at outputs; top: -570.7 ps in function (646 endpoints, the BIST select of a factor macro), -282 ps in the BIST mode | sign-off `slack`, run 16 |
-| Hold at SS and FF | at least 0 | lane: +4.0 ps; top: -44.7 ps at FF on 322 endpoints from the lanes' outputs (top balanced to the lane's tree views) | sign-off `slack`, run 16 |
-| Port skew | at most 51 ps | lane: 31.8 ps (120 ps in run 14, before leaf balancing); top: 140 ps at SS, clock slew 185.5 ps at TT against 60 ps | sign-off `clocks`, run 16 |
-| Global route overflow | none | lane: 0 (24.8% of resources); top: 6 after 40 rounds (stopped), 552 in the five-round trial route it went on with | run 16 |
-| Detailed route | no violations | lane: 10,231 after two rounds, 9,346 in sign-off with 1,313 shorts; top: 3,644 after two rounds, 3,440 in sign-off with 496 shorts | run 16 |
-| DRC, LVS | no class beyond a stock block's, no error | lane: 571 markers in 15 rules, 335 shorts; top: 622 markers in 17 rules, 270 shorts | sign-off `drc`, `lvs`, run 16 |
-| Sign-off runs | SIGNOFF PASS | lane: FAIL, 21 checks pass, and routing, drc, lvs, slack and electrical stand in the pending list (record failed only on its own stale row, since removed); top: FAIL, 5 checks pass, 13 are open on the pending list and 13 failed only because their pending rows had nothing left to hold (rows removed) | `signoff run`, run 16 |
-| Static IR drop at 1.25 x the sustained power | at most 3% (2.4% at the sustained power, locked; lane 0.6%) | top 1.71% on VDD, 1.53% on VSS from the bumps (`runs/ir_map.png`), lane 0.45% in its sign-off; sign-off's top figure 1.52% on VDD (limit 2.4%) | `scripts/ir_map.tcl`, sign-off `ir`, run 16 |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned | lane 51,420 and top 33,728 at synthesis, about 239,000 over both levels (run 16: 305,000); the top's own cells and the lane's pass their ceilings, the sum does not | synthesis reports, run 17 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane after global route: -48.1 ps (the gain path of run 16, -67.2 ps at sign-off, is fixed); top after placement: -344.7 ps on the south row's read gather | flow reports, run 17 |
+| Hold at SS and FF | at least 0 | lane after global route: +10.0 ps; top not run past its tree; run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs, which the lane's views hide from sign-off (-8.0 and -44.7 ps) | flow reports, run 17; `scripts/flat_timing.py`, run 16 |
+| Flat timing across the levels | no violation | run 16: setup -570.7 ps at SS in function, -282.3 ps in BIST; hold as above; the twelve scan outputs from the lanes are timed | `scripts/flat_timing.py`, run 16 |
+| Port skew | at most 51 ps | lane: 31.8 ps (run 16); top: 140 ps at SS (run 16); run 17's top tree is open | sign-off `clocks`, run 16 |
+| Global route overflow | none | lane: 0 after 0.15 on the horizontal layers; top: 416,091 in a quick route of attempt 1's placement, 61,061 for attempt 2's | run 17 |
+| Detailed route | no violations | lane: 44,169, 21,232 and 19,564 after three rounds, stopped, 17,410 of them in the middle of the register file; top: not run on the fixed outline | run 17 |
+| DRC, LVS | no class beyond a stock block's, no error | run 16: lane 571 markers and 335 shorts, top 622 markers and 270 shorts | sign-off `drc`, `lvs`, run 16 |
+| Sign-off runs | SIGNOFF PASS | run 16: lane FAIL with 21 checks passing, top FAIL with 5; not run on the fixed outline | `signoff run`, run 16 |
+| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | run 16 on its trial die: worst sum 2.793% on lane 1's VDD (top 15.26 mV at the lane, lane 4.30 mV), top alone 2.180%; not robust, since the script's lane power is 1.76 times sign-off's; sign-off's top figure 1.52% | `scripts/ir_map.tcl`, sign-off `ir`, run 16 |
 | SLVT share | at most 28% of instances | lane 23.6%, top 18.9% | `scripts/check_vt.py`, run 16 |
-| Utilization on the routed design | 56% | 28.0% over every level's cells on the 520 x 360 um trial outline; lane 50% of its own core | `scripts/check_floorplan.tcl`, `scripts/outline.tcl`, run 16 |
-| Outline at 56% | die area goal at RTL freeze | 275.346 x 411.750 um = 113,374 um2 (specification, Outline); the present two-level floorplan does not fit in it | `scripts/outline.tcl`, run 16 |
-| Memory BIST in simulation | passes on the final netlist | passes in sign-off's gate-level runs on both final netlists, and a stuck bit in each of the 14 macros is caught on the RTL | sign-off `gatesim`, `bench`, run 16 |
-| Four-state run after reset | no control output unknown | passes on the top's final netlist with the lanes' gates; it cannot see an unreset flop inside a lane, since the top qualifies every lane output | `scripts/fourstate.py`, run 16 |
-| MBIST group power | below the sustained run's | 53.6 mW for the busiest group against 82.2 mW, with the lanes counted idle (estimates on the abstract SRAM model) | `scripts/mbist_power.py`, run 16 |
-| Scan chains | 16 chains shift on the final netlist | all 16 chains shift on the top's final netlist with the lanes' netlist (2,092 to 2,093 flip-flops in chains 0 to 11, 1,263 to 1,264 in 12 to 14, 92 on pclk) | `scripts/scan_flush.py`, run 16 |
-| Coverage | 90% of lines and of branches | 99.1% of lines, 98.9% of branches (top configuration); lane 99.3% and 99.5% | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 25 of 30 (miss, in `signoff/pending`), control passes; lane: 28 of 30 and 17 of 20 | sign-off `mutants`, run 16 |
+| Utilization | 56% on the routed design | run 17 placed: 46.1% over both levels (lanes at 6,920 um2, 58% of their core), the top's own cells at 34.0% of its rows; the floorplan check passes on run 17's placed top | `scripts/check_floorplan.tcl`, run 17 |
+| Outline | die at most 113,374 um2 (goal) | run 17 on 275.346 x 411.750 um (113,374 um2) does not route yet (attempt 1 of 3) | run 17 |
+| Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault; on netlists, run 16 | sign-off `bench`, commit deaefce; `gatesim`, run 16 |
+| Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 16's top netlist; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
+| MBIST group power | below the sustained run's | 40.45 mW for the busiest group, 32.0% of 126.54 mW, with the lanes clocked as in the MBIST run (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, run 16 |
+| Scan chains | 16 chains shift on the final netlist | all 16 on run 16's top netlist with the lane's netlist | `scripts/scan_flush.py`, run 16 |
+| Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 (commit 18def20); lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
 
 ## Closed and open
 
 Closed: specification and interface, reference model, full-size RTL of
-every unit (frozen at commit e6841e5), the top-level testbench (eight runs
-passing in sign-off's bench check, which also tests the lane where it
-stands), constraints by mode for both levels, the top's clock domain crossings
-(listed after run 16 and passing in a `--only crossings` run on its
-layout) and its constant read data bits, the flow of both levels from synthesis to GDS with the
-lane's timing views one corner a run, the bump assignment and sign-off's
-power sources generated from the outline, a full sign-off run of each
-level in every mode, coverage above 90% at both levels, gate-level
-simulation from any start at both levels, the lane's port skew, and the
-project checks on both levels' final databases.
+every unit (frozen at commit e6841e5, with the changes of design review
+rows 17, 27 and 28 since), the top-level testbench (eight runs passing in
+sign-off's bench check, which also tests the lane where it stands),
+constraints by mode for both levels, the flow of both levels from synthesis
+to GDS (run 16, on the trial outline), the bump assignment and sign-off's power sources generated from the
+outline, the floorplan plan for the fixed outline with its review, the
+project's own checks (scan flush, four-state, SLVT share, floorplan,
+outline, IR map summed over the levels, MBIST group power, flat timing),
+each seen to fail on a bad input, and the top's mutant bar. CI runs
+sign-off's function checks beside the flow: `.ci/run` on a clean clone of
+commit e0ce110 with an empty HOME passed in 897 seconds (25 minutes on
+commit 45ff7fe, when the two ran one after the other).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Neither level routes clean. The lane's register file needs more room
-  than a density of 0.66 with a site of padding gives (10,231 violations
-  after two rounds, against 8,182 at 0.62 without padding in run 14). The
-  top's band overflows at the corner beside the history macro and along
-  the north macro row, and its detailed route ran only two rounds.
-- Setup fails at both levels: in the lane, a 1.03 ns path from the last
-  rotate stage's control into the gain stage; at the top, the BIST select
-  of each factor macro, whose hold padding lands on the trunk that drives
-  all 256 write data multiplexers. Both call for RTL changes with these
-  reports as their reason. The top's route had no timing repair.
-- The top was built on the lane's views from after its tree. On the
-  routed lane's views it misses hold by up to 44.7 ps at the lanes'
-  outputs, and its lane LEF differs from the routed one (`macros`). The
-  lane's views carry no shift arcs, so the twelve scan outputs that come
-  from the lanes are unconstrained in shift (`constrained`).
-- The top's run was not made with `--record` (`record`).
-- The outline at 56% (113,374 um2) does not hold the present floorplan:
-  the four lanes at 50% of their own cores, the macros and the top's cells
-  need about 119,400 um2 of core, and neither the lane at 50% nor the band
-  at 28% routes clean yet.
-- The design is about six times the planned 50,000 cells (see the
-  specification, Size). Sign-off's size check counts only the top's own
-  cells and passes, so this stands in the pending list as a project item.
-- Mutants: 25 of 30 against 26. None of the five survivors shows at the
-  ports in function, so no test that keeps to the specification can kill
-  them (see the verification notes).
-- CI runs the model tests, sign-off's function checks, the lane through
-  placement with its floorplan check and early run, and the top through
-  its scan swap with its early run. By hand on commit d7faf22 it passed
-  in 27 minutes, and `.ci/run` on a clean clone of commit 45ff7fe with an
-  empty HOME passed in 25 minutes, longer than the 20 minutes CI aims at. The false path to
-  the `SI` pins in the function and BIST modes rests on the floorplan
-  check, which fails any scan flip-flop whose enable is not on `scan_en`;
-  `scan_en` is held at 0 there.
+- The fixed outline does not route yet. Attempt 1 (run 17) left 416,091
+  overflows in a quick global route of the top's placement, in the east
+  region (17.4 um wide), which held the factor store with all four result
+  buses, and over the lanes, where the top has no tracks. Attempt 2, now
+  the flow's, puts every lane pin on the lane's west edge, so the factor
+  store stands beside the scheduler; a probe of it left 61,061 overflows,
+  over the north macro row where each wrapper reads its macro twice (read
+  gather and BIST comparator). A third attempt is planned (run record of
+  the fixed outline); neither level has been routed on attempt 2.
+- The top's clock tree: the lanes' early clock feeds came out 220 to 360 ps
+  late, and the top's registers averaged 543 ps before the feeds and 884 ps
+  after them. Port skew and clock slew at the top (run 16: 140 ps and
+  185.5 ps) wait for it.
+- The lane's register file: global route needed 0.15 on the horizontal
+  layers (the M5 straps' vias take horizontal tracks in it), and detailed
+  route stalled at 19,564 violations after three rounds, nearly all in the
+  register file's middle. The next lane run pads the register file's cells
+  (run record of the fixed outline).
+- Setup at both levels (run 17: lane -48.1 ps at global route on the
+  CORDIC's rotate stages, top -344.7 ps on the row gather after placement),
+  hold at the lanes' outputs (flat timing), slew.
+- DRC, LVS, antennas and the ECO stage (`flow/eco.tcl`, whose repair half
+  ran on run 16's routed lane and whose route half has not run) at both
+  levels, and a sign-off run with `--record` at each. The power grid of the
+  fixed outline (20 bumps a rail) has not been analysed.
+- The size over both levels (about 239,000 cells against the planned
+  50,000); the ceilings are locked per level and each level passes its own.
+- The IR sum passes on run 16 only with the script's lane power, 1.76 times
+  sign-off's.
 
 ## Layout of the repository
 
@@ -136,7 +133,10 @@ make lane-views                                                # its LEF and Lib
 make synth floorplan pdn scan place cts grt                    # top, on the lane's views
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
+make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
+make lane-eco eco                                              # ECO repair on a routed database (written, not yet run)
 make handoff                                                   # the top's abstract LEF, netlist, SDC, Liberty and SPEF
+make picture                                                   # runs/layout.png from the final database
 make signoff                                                   # lane, then top: sign-off command and project checks
 make lane-check-floorplan check-floorplan                      # floorplan and scan targets of each level
 bash .ci/run                                                   # what CI runs
@@ -147,10 +147,12 @@ Stages read their settings from `flow/settings.tcl`, and the lane's from
 after N rounds; with `ROUTE_TRIAL=1` global route keeps its overflow. make
 decides by file dates, so a stage can also be run by hand, for example
 `FLOW_DESIGN=sqrd_lane BUILD=build/sqrd_lane openroad -exit flow/cts.tcl`.
+Run 17's lane was built with `make lane-route LANE_BUILD=build/r17_lane`
+up to global route on a frozen copy of the flow, and its top with
+`LANE_VIEWS` pointing at views written by `flow/handoff.tcl` with
+`HANDOFF_PLACED=1` from the lane's `4_cts.odb` (see the run record).
 Run 16 was built with `ROUTE_ROUNDS=2 make lane-route`, then
 `ROUTE_TRIAL=1 ROUTE_REPAIR=0 make grt` and `ROUTE_TRIAL=1 ROUTE_ROUNDS=2
-make route` at the top, whose placement and tree used the lane's views
-from after its tree (`LANE_VIEWS` pointing at views written by
-`flow/handoff.tcl` with `HANDOFF_PLACED=1` from `4_cts.odb`).
+make route` at the top.
 
 `build/` holds every generated file and is not part of the repository.
