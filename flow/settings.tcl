@@ -63,6 +63,7 @@ set place_congestion_target 1.07
 set place_routability 0
 set legalize_reach {100 100}           ;# um, detailed placement search
 set cell_padding 0                     ;# sites on each side of every cell, placement and legalisation
+set regfile_padding 0                  ;# sites on each side of every lane register file cell
 set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design
 
 # CLOCK TREE

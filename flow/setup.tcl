@@ -49,6 +49,9 @@ proc prepare_design {} {
   if {$::cell_padding > 0} {
     set_placement_padding -global -left $::cell_padding -right $::cell_padding
   }
+  if {$::regfile_padding > 0} {
+    set_placement_padding -instances [get_cells u_regfile/*] -left $::regfile_padding -right $::regfile_padding
+  }
 }
 
 # REPAIR LIMIT

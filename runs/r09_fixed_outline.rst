@@ -211,3 +211,23 @@ side of its cells only, about 480 um2) and keeps the rest of the lane as
 it is; the M5 strap pitch in the lane is the other candidate. Neither was
 run in this session, so the lane has no routed database on the fixed
 outline, and no views or sign-off run.
+
+Register file padding
+---------------------
+
+A probe on the flow of the second attempt (every lane pin on the west
+edge) gave the register file's cells alone a site of padding on each side
+(``regfile_padding``) and took run 17's lane netlist through its tree.
+Routed globally at 0.25 on every layer with congestion allowed (ten
+rounds), like run 17's tree database, it left 37 overflows against 117:
+
+::
+
+   M2              298157        164062           55.03%             1 /  0 / 11
+   M4              324398        111559           34.39%             1 /  0 / 16
+   Total          1717460        582367           33.91%             4 /  1 / 37
+
+After its tree and repair the lane stood at -2.3 ps and +8.9 ps of hold
+(run 17: -48.5 and +7.8 ps), at 60% of its core. Both the pin edge and the
+padding changed between the two, so the figures do not split the gain
+between them. Detailed route was not run on it.

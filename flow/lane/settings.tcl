@@ -38,6 +38,12 @@ set place_density 0.64
 set place_routability 1
 set cell_padding 0
 
+# Run 17's detailed route stalled at 19,564 violations after three rounds,
+# 17,410 of them in the middle of the register file, on its own nets (M2
+# end-of-line keep-out and shorts). Only the register file's cells get a
+# site on each side.
+set regfile_padding 1
+
 # CLOCK TREE
 set clock_balance 1
 
