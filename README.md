@@ -66,7 +66,8 @@ project's own checks (scan flush, four-state, SLVT share, floorplan,
 outline, IR map summed over the levels, MBIST group power, flat timing),
 each seen to fail on a bad input, and the top's mutant bar. CI runs
 sign-off's function checks beside the flow: `.ci/run` on a clean clone of
-commit e0ce110 with an empty HOME passed in 897 seconds (25 minutes on
+commit e0ce110 with an empty HOME passed in 897 seconds, and on commit
+CICOMMIT in CISECONDS seconds (25 minutes on
 commit 45ff7fe, when the two ran one after the other).
 
 Open (each stands in `signoff/pending` with its figure):
@@ -87,8 +88,10 @@ Open (each stands in `signoff/pending` with its figure):
 - The lane's register file: global route needed 0.15 on the horizontal
   layers (the M5 straps' vias take horizontal tracks in it), and detailed
   route stalled at 19,564 violations after three rounds, nearly all in the
-  register file's middle. The next lane run pads the register file's cells
-  (run record of the fixed outline).
+  register file's middle. The flow now pads the register file's cells by a
+  site; a probe's tree database then routed globally at 0.25 with 37
+  overflows against 117, but has not been detail-routed (run record of the
+  fixed outline).
 - Setup at both levels (run 17: lane -48.1 ps at global route on the
   CORDIC's rotate stages, top -344.7 ps on the row gather after placement),
   hold at the lanes' outputs (flat timing), slew.
