@@ -67,7 +67,7 @@ outline, IR map summed over the levels, MBIST group power, flat timing),
 each seen to fail on a bad input, and the top's mutant bar. CI runs
 sign-off's function checks beside the flow: `.ci/run` on a clean clone of
 commit e0ce110 with an empty HOME passed in 897 seconds, and on commit
-CICOMMIT in CISECONDS seconds (25 minutes on
+821c8db in 796 seconds (25 minutes on
 commit 45ff7fe, when the two ran one after the other).
 
 Open (each stands in `signoff/pending` with its figure):
