@@ -396,3 +396,21 @@ without macros.
      - not run
      - not read
      - ``r09_fixed_outline.rst``
+   * - 17 lane
+     - detailed route, stopped after three rounds
+     - not read
+     - not read
+     - not read
+     - 0
+     - 44,169, 21,232, 19,564 router violations, 17,410 in the register file's middle
+     - not read
+     - ``r09_fixed_outline.rst``
+   * - 18 lane, probe
+     - tree, west-edge pins, register file padded a site; congestion route at 0.25
+     - -2.3
+     - not read
+     - +8.9
+     - 37 (ten rounds, congestion allowed; run 17: 117)
+     - not run
+     - 7,222
+     - ``r09_fixed_outline.rst``
