@@ -405,7 +405,7 @@ without macros.
      - 44,169, 21,232, 19,564 router violations, 17,410 in the register file's middle
      - not read
      - ``r09_fixed_outline.rst``
-   * - 18 lane, probe
+   * - 17 lane, probe
      - tree, west-edge pins, register file padded a site; congestion route at 0.25
      - -2.3
      - not read
