@@ -279,3 +279,19 @@ requirements and the plan, and worked concrete cases through it.
      - store unit test ``traffic`` (every macro read back, latency 4 on
        every read); bench runs on the top; the gather's structure in the
        synthesized netlist; global route of the next top placement
+   * - 29
+     - With each wrapper's gather stage and comparator in the 4.6 um strip
+       beside its macro, the macro's 256 read bits leave the pin channel,
+       turn along the strip and meet the gather bus from the neighbouring
+       wrapper there. The strip has about 200 horizontal tracks against
+       three 256-bit buses in each macro's stretch, so the quick global
+       route of the third attempt (run 20) still left 74,412 overflows,
+       most of them in the strips, over the north row and over the lanes.
+     - high
+     - The pin channels are 9 um wide and hold rows. Both wrappers of a
+       pair are fenced in their channel for global placement, so each
+       macro's read bits meet the gather stage at its pins and only the
+       gathered word leaves the channel, on M6 over the next macro. The
+       unpaired macros (F6, F12) keep the east strip. RTL unchanged.
+     - quick global route of run 22 (1,453 overflows); the floorplan check
+       (channel width as set, with rows)

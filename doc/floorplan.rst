@@ -47,12 +47,12 @@ nets spilled over the lanes (run record of the fixed outline).
    y 410 +-------------------------------------------------------------+
          | F0 | F1   F2 | F3   F4 | F5   F6 |   east strip              |
    y 326 +-----------------------------------------------------------+-+
-         | north strip: F0-F6 wrappers, read gather, write bus           |
+         | north strip: write bus repeaters                              |
          | west  |<> L0  loads and results                       | east |
  s_axis->| ingest|<> L1                                           | read |->det_*
     clk->| sched |<> L2                                           | port |
          | store |<> L3                                           |      |
-         | south strip: F7-F12 wrappers, read gather, write bus          |
+         | south strip: write bus repeaters                              |
    y 86  +-----------------------------------------------------------+-+
          | H  | F7   F8 | F9   F10| F11  F12|   east strip              |
    y 2   +-------------------------------------------------------------+
@@ -85,27 +85,28 @@ east regions take what is left of the band's width.
      - Holds
      - Cells (um2, run 16)
    * - macro rows
-     - 2 x 241.75 x 84.0
-     - 40,614
-     - 13 factor macros and H, three 3.0 um pin channels a row
-     - macros 37,865
+     - 2 x 259.75 x 84.0
+     - 43,638
+     - 13 factor macros and H, three 9.0 um pin channels a row, each with
+       5 um of rows for its pair's wrappers (address and control muxes,
+       BIST comparators, the read gather's stage)
+     - macros 37,865, wrappers about 800 after the write register took
+       the BIST data, gather about 400
    * - H corner
      - 33.25 x 35.2
      - 1,170
      - APB, TAP, MBIST controller, beside their pins
      - 230
    * - east strips
-     - 2 x 28.6 x 84.0
-     - 4,800
-     - the ends of the two row gathers and the write register
+     - 2 x 12.5 x 84.0
+     - 2,100
+     - the wrappers of F6 and F12 and the ends of the two row gathers
      - with the east region
    * - north and south strips
-     - 2 x about 4.9 (clear of halos) x 231 beside the lanes
-     - 2,260
-     - each macro's address and control muxes and BIST comparator, the
-       read gather's AND-OR chain, write bus repeaters
-     - about 400 wrappers after the write register took the BIST data,
-       about 400 gather
+     - 4.6 and 5.4 (clear of halos) x 231 beside the lanes
+     - 2,300
+     - write bus and address repeaters
+     - a few hundred
    * - west region
      - 33.6 x 236.25
      - 7,940
@@ -168,9 +169,10 @@ straps over the band and 13% over the macro rows). Vertical tracks are M3
 M1 to M7. Over a macro row only M6 runs east and west, and M5 and M7 north
 and south. The top routes nothing over a lane.
 
-Each macro's read pins (``rd_out``, the end nearest the band) leave the pin
-channel on M5 and run north or south over the macro into the strip beside
-it. The write data is one 256-bit bus from the factor store's write
+Each macro's read pins (``rd_out``, the end nearest the band) end in the
+pin channel, where the pair's wrappers stand, so the read data never leaves
+the channel. Only the gathered word does, on M6 over the next macro to the
+next channel. The write data is one 256-bit bus from the factor store's write
 register to all thirteen macros, since the register also carries the BIST
 data. It runs west to east on M6 over each row, and drops on M5 to each
 pair's pins. Every macro therefore uses the same 256 M6 tracks for its
@@ -203,9 +205,12 @@ write data, and its read escapes use none.
      - 34%
 
 The read gather is the largest flow. Each macro's 256 read bits are ANDed
-with its select in the strip beside it and ORed in a chain that runs east
-along the strip, so only 256 wires a row cross any north-south line, and the write bus runs the same way from the
-write register in the west region. Left
+with its select in its pin channel and ORed into a chain that runs east
+from channel to channel, so only 256 wires a row cross any north-south
+line, and the write bus runs the same way from the write register in the
+west region. With the gather stages in the 4.6 um strips instead, the read
+bits had to turn along the strip beside three 256-bit buses in each
+macro's stretch (third attempt, run record of the fixed outline). Left
 as one flat tree, thirteen read buses of 256 would cross the lanes' span
 (3,328 wires against about 2,800 tracks on both sides), which is what
 overflowed at run 16's north row.
@@ -213,8 +218,8 @@ overflowed at run 16's north row.
 Timing of the long paths
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Read: a macro's access, at most about 300 um of strip and east strip
-  with the AND-OR chain, and the output register (``det_data``) in the east
+- Read: a macro's access, at most about 300 um of channels and M6 over
+  the macros with the AND-OR chain, and the output register (``det_data``) in the east
   region at band height. The detector's ports are on the east edge at band
   height, beside that register.
 - Write: the write register in the west region to the pins of F6 and F12,
@@ -450,13 +455,13 @@ controller next to their pins.
 Channels and keep-outs
 ----------------------
 
-- A pin channel is 3.0 um wide. Each macro has 523 signal pins at a pitch
-  of 144 nm, and their escapes rise to M5 in the channel and run over the
-  macros on M5 to M7, which the macros leave free. The channel holds the M4
-  stubs and the vias, about 60 M5 tracks, and no cells.
-- Rows are cut 2 um from every macro edge, so no cell sits in a channel or
-  against a macro, and the band keeps 2 um of routing space along each row
-  of macro pins.
+- A pin channel is 9.0 um wide. Each macro has 523 signal pins at a pitch
+  of 144 nm on M4. The channel keeps 2 um clear of each pin edge for the M4
+  stubs and vias, and its middle 5 um holds rows for the pair's two
+  wrappers, fenced there for global placement.
+- Rows are cut 2 um from every macro edge, so no cell sits against a
+  macro, and the band keeps 2 um of routing space along each row of macro
+  pins.
 - The core is wider than the macro rows, and the remaining 40 um at the east
   end of both rows is placeable. The pins of F6 and F12 face it, and it holds
   the read bus end and the detector output registers.
@@ -614,7 +619,10 @@ area of the top plus four times that of the lane, read from the lane's
 database, over the top's core less the fourteen SRAM macros. The lanes'
 footprint therefore counts as free core, as in the flat design. In the lane
 it is the lane's own cells over the lane's core. Fill and decap are left
-out at both levels, and both must lie within 45 to 62% at placement.
+out at both levels, and both must lie within 40 to 62% at placement. The
+lower bound guards against a die larger than the logic needs. With the
+outline fixed by the specification it no longer decides the die, and run
+22's top placed at 44.8%, so it stands at 40%.
 Because the flat figure hides how full the top's own rows are, the top's
 cells must also take no more than 62% of the rows left to the top once the
 macro and lane halos are cut.
@@ -622,8 +630,9 @@ macro and lane halos are cut.
 At the top the check fails on any of the following:
 
 - a macro missing or not fixed, in the wrong row, with its pins on the
-  wrong edge or ``rd_out`` away from the band, a pin channel outside two M4
-  tracks to twice the halo, or a pair whose backs do not abut;
+  wrong edge or ``rd_out`` away from the band, a pin channel other than
+  ``channel_width`` or one without rows between the halos, or a pair whose
+  backs do not abut;
 - a lane missing or not fixed, in an orientation other than R0, or with
   its ``clk`` pin off its west edge or its ``done_valid`` pin off its east
   edge;

@@ -127,7 +127,7 @@ set band_top [ord::microns_to_dbu [expr {$band_top - $macro_halo}]]
 set count [llength $lane_stack]
 set stack_height [expr {$count * $lane_master_height + ($count - 1) * $gap}]
 set y [expr {($band_bottom + $band_top + $stack_height) / 2 - $lane_master_height}]
-set y [expr {$y - $y % $grid_y}]
+set y [expr {$y - $y % $grid_y + ($y % $grid_y > $grid_y / 2 ? $grid_y : 0)}]
 set x [ord::microns_to_dbu [expr {$core_left + $lane_west}]]
 set x [expr {$x + (-$x) % $grid}]
 foreach label $lane_stack {
@@ -166,6 +166,104 @@ foreach inst [$block getInsts] {
 # ROWS AND TAPS
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L
+
+# WRAPPER FENCES
+# Unfenced, the placer pulled the macro wrappers' cells toward the rows'
+# east ends, away from their macros' pins (run 18: wrappers 4 to 6 and 10
+# to 12 centred at x 248 to 262 um), and their read data then crossed the
+# rows on M6. Each wrapper stays in the strip beside its own macro.
+proc fence_cells {name box prefixes} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[[$cell getMaster] isBlock]} continue
+    foreach prefix $prefixes {
+      if {[string first $prefix [$cell getName]] == 0} {
+        $group addInst $cell
+        incr members
+        break
+      }
+    }
+  }
+  lassign $box left bottom right top
+  utl::info FLW 117 [format "%s %.2f x %.2f um, %d cells" $name [ord::dbu_to_microns [expr {$right - $left}]] \
+    [ord::dbu_to_microns [expr {$top - $bottom}]] $members]
+}
+
+# In the channels, each pair's wrappers stand between the two pin edges, so
+# that a macro's read data and the pair's gather stage meet at its pins and
+# only the gathered word leaves the channel.
+if {$wrapper_fences eq "channel"} {
+  set halo [ord::microns_to_dbu $macro_halo]
+  set fences [dict create]
+  foreach row [list $north_row $south_row] side {north south} {
+    set count [llength $row]
+    for {set position 0} {$position < $count} {incr position} {
+      set inst [dict get $slots [lindex $row $position]]
+      set box [$inst getBBox]
+      set pins_east [expr {[$inst getOrient] in {MY R180}}]
+      if {$pins_east} {
+        set left [expr {[$box xMax] + $halo}]
+        set right [expr {$position + 1 < $count ?
+          [[[dict get $slots [lindex $row [expr {$position + 1}]]] getBBox] xMin] - $halo : [$core_box xMax]}]
+      } else {
+        set left [expr {[[[dict get $slots [lindex $row [expr {$position - 1}]]] getBBox] xMax] + $halo}]
+        set right [expr {[$box xMin] - $halo}]
+      }
+      set key [list $side $left $right]
+      set prefix [string range [$inst getName] 0 end-[string length u_macro]]
+      if {[dict exists $fences $key]} {
+        lassign [dict get $fences $key] bottom top prefixes
+        dict set fences $key [list [expr {min($bottom, [$box yMin])}] [expr {max($top, [$box yMax])}] \
+          [concat $prefixes [list $prefix]]]
+      } else {
+        dict set fences $key [list [$box yMin] [$box yMax] [list $prefix]]
+      }
+    }
+  }
+  set index 0
+  dict for {key fence} $fences {
+    lassign $key side left right
+    lassign $fence bottom top prefixes
+    fence_cells fence_channel_$index [list $left $bottom $right $top] $prefixes
+    incr index
+  }
+} elseif {$wrapper_fences} {
+  set halo [ord::microns_to_dbu $macro_halo]
+  set row_height_dbu [ord::microns_to_dbu $row_height]
+  foreach label [concat $north_row $south_row] {
+    if {![string match F* $label]} continue
+    set inst [dict get $slots $label]
+    set box [$inst getBBox]
+    if {[lsearch $north_row $label] >= 0} {
+      set low [expr {$stack_top + $halo}]
+      set high $band_top
+    } else {
+      set low $band_bottom
+      set high [expr {$stack_bottom - $halo}]
+    }
+    set low [expr {$low + (-$low) % $row_height_dbu}]
+    set high [expr {$high - $high % $row_height_dbu}]
+    set prefix [string range [$inst getName] 0 end-[string length u_macro]]
+    set region [odb::dbRegion_create $block fence_$label]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [$box xMin] $low [$box xMax] $high
+    set group [odb::dbGroup_create $region fence_$label]
+    set members 0
+    foreach cell [$block getInsts] {
+      if {[string first $prefix [$cell getName]] == 0 && ![[$cell getMaster] isBlock]} {
+        $group addInst $cell
+        incr members
+      }
+    }
+    utl::info FLW 117 [format "%s fence %.2f x %.2f um, %d cells" $label \
+      [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] [ord::dbu_to_microns [expr {$high - $low}]] $members]
+  }
+}
 
 # PINS
 constrain_pins

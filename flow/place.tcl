@@ -44,6 +44,16 @@ if {$design eq "sqrd_lane"} {
 # timing-driven alone (place_routability).
 set routability [expr {$place_routability ? [list -routability_driven -routability_target_rc_metric $place_congestion_target] : {}}]
 global_placement -timing_driven {*}$routability -density $place_density -max_phi_coef $place_phi_limit
+
+# The wrapper fences guide global placement only. Legalisation with them in
+# place searched for over 25 minutes after the first repair, carrying repair
+# buffers out of the fences, so from here on cells move locally without them.
+foreach region [[ord::get_db_block] getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
 write_db $build/3_1_global_place.odb
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

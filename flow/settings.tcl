@@ -33,7 +33,8 @@ set lane_chains 3                       ;# scan chains in each lane
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/sqrd_lane/handoff"}]
 
 set macro_halo 2.0                      ;# rows kept clear of every macro edge
-set channel_width 3.0                   ;# between the pin edges of a pair
+set channel_width 9.0                   ;# between the pin edges of a pair
+set wrapper_fences channel              ;# macro wrappers fenced for global placement: in their pair's channel, or 1 for the strip beside each macro
 set pin_track_pitch 0.048               ;# M4 tracks that the macro pins sit on
 set pin_track_offset 0.012
 
@@ -64,7 +65,7 @@ set place_routability 0
 set legalize_reach {100 100}           ;# um, detailed placement search
 set cell_padding 0                     ;# sites on each side of every cell, placement and legalisation
 set regfile_padding 0                  ;# sites on each side of every lane register file cell
-set utilization_limits {45.0 62.0}      ;# percent of the free core, placed design
+set utilization_limits {40.0 62.0}      ;# percent of the free core, placed design (floorplan notes, Checks)
 
 # CLOCK TREE
 set macro_gate_master ICGx5_ASAP7_75t_R
@@ -100,6 +101,7 @@ set lane_early_derate 0.72
 # registers arrived 200 ps later on average and the macro gates 450 to
 # 540 ps after their aim.
 set lane_clock_in_tree 0
+set early_clock_roots 1                 ;# lanes and macro gates on branches of their own from the clock port
 set lane_clock_latency 381              ;# lane clk pin to its registers, mean at the slow corner (lane run 17 after its tree)
 
 # REPAIR

@@ -231,3 +231,233 @@ After its tree and repair the lane stood at -2.3 ps and +8.9 ps of hold
 (run 17: -48.5 and +7.8 ps), at 60% of its core. Both the pin edge and the
 padding changed between the two, so the figures do not split the gain
 between them. Detailed route was not run on it.
+
+Third attempt: wrapper fences and a centred stack
+-------------------------------------------------
+
+Read against its nets, the second attempt's placement (run 18, the flow as
+committed for it) showed two faults of the floorplan rather than of its
+density. The lane stack stood 2.16 um off centre, because its y was
+rounded down to the 2.16 um grid, which left 3.2 um of rows beside the
+south row and 6.75 um beside the north row. And the placer had pulled the
+macro wrappers' cells toward the rows' east ends, away from their macros'
+pins, so that their read data crossed the rows on M6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper cells, mean x (um)
+     - W4
+     - W5
+     - W6
+     - W10
+     - W11
+     - W12
+   * - their macro's span
+     - 140 to 174
+     - 177 to 210
+     - 210 to 243
+     - 140 to 174
+     - 177 to 210
+     - 210 to 243
+   * - run 18
+     - 249.4
+     - 253.4
+     - 256.8
+     - 247.9
+     - 260.4
+     - 262.6
+   * - run 20
+     - 175.6
+     - 202.1
+     - 232.1
+     - 167.4
+     - 201.9
+     - 230.6
+
+The third attempt (run 20) rounds the stack to the nearest grid step, which
+gives 5.4 um of rows beside the south row and 4.6 um beside the north row,
+and fences each wrapper's cells (586 each, 57 um2) in the strip beside its
+macro, 33.25 x 4.32 um in the north and 33.25 x 5.13 um in the south, for
+global placement. With the fences kept, legalisation after the first
+repair searched for over 25 minutes to carry repair buffers out of the
+strips, and was stopped. The fences now guide global placement only, and
+are removed before repair. The run took run 18's netlists and the placed
+lane views of the second attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, placed
+     - WNS (ps)
+     - Failing endpoints
+     - Quick global route overflow
+   * - run 18 (second attempt, as committed)
+     - -232.6
+     - 328
+     - 101,330
+   * - run 20 (third attempt)
+     - -276.7
+     - 346
+     - 74,412
+
+::
+
+   M3               953308        509618           53.46%             2 /  5 / 17203
+   M4               729445        290560           39.83%             8 /  1 / 15102
+   M6              1045536        582918           55.75%             5 /  1 / 25601
+   Total           5698031       2526100           44.33%            25 / 17 / 74412
+
+The wrappers' nets in overflowed gcells fell from 49,380 to 31,637, but
+the factor store's rose to 53,725. Binned by region, the overflow lies over
+the lanes (13,615 of the report's 29,338 gcell overflows) and over the
+north macro row (11,579), while the west and east regions beside the stack
+show 102 and 53. Over lane L0 the nets are the read gather's links between
+neighbouring wrappers and two-pin repair nets from the west region (x 33
+um) and from the east region (x 266 um) to the north strip: the five
+rounds of the quick route take the straight path over the lane, where the
+top has no tracks, rather than the detour through the side regions. The
+worst placed path is now inside the factor store (``capture_tag`` to
+``ev_saturated``, four wires with 200 to 300 ps of slew), whose cells stand
+spread from x 19 to 273 um.
+
+This is the third attempt at the fixed outline, and it does not route at
+placement either.
+
+Wider outlines
+--------------
+
+Two probes took the third attempt's flow to wider dies, to see whether the
+side regions were what the fixed outline lacked: 335.346 um with the lanes
+40 um further east (run 21a) and 375.346 um with them 60 um further east
+(run 21b), both at the fixed height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, placed
+     - Die width (um)
+     - WNS (ps)
+     - Quick global route overflow
+   * - run 20
+     - 275.346
+     - -276.7
+     - 74,412
+   * - run 21a
+     - 335.346
+     - -125.1
+     - 25,533
+   * - run 21b
+     - 375.346
+     - -264.5
+     - 29,354
+
+Sixty more microns of width took the overflow to a third, and a hundred
+did no better. In run 21a the overflow gathered at the north-west corner
+of the stack (x 80 to 100 um), over F1 and F2 and in the north strip, and
+its nets were the macros' read data (6,696 in that corner), the gather's
+links between wrappers (4,884) and the factor store's buffered nets. The
+side regions were not the limit: the strip beside each macro was, where
+every macro's read bits had to turn east beside the incoming gather bus.
+
+Fourth attempt: the gather in the pin channels
+----------------------------------------------
+
+The fourth attempt (run 22) keeps the fixed outline and moves each pair's
+wrappers into its pin channel, where the macros' read pins are. The
+channels widen from 3.0 to 9.0 um, which leaves 5 um of rows between the
+2 um halos, and both wrappers of a pair (1,172 cells, about 114 um2) are
+fenced there for global placement (27% of the channel's rows). The
+unpaired F6 and F12 keep the east strip. The macro rows grow from 241.75
+to 259.75 um, which the east strip gives up. A macro's read bits now meet
+the gather stage at its pins, and only the gathered word leaves the
+channel, on M6 over the next macro. The RTL is unchanged (design review
+row 29).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, placed
+     - WNS (ps)
+     - Failing endpoints
+     - Quick global route overflow
+   * - run 20 (third attempt)
+     - -276.7
+     - 346
+     - 74,412
+   * - run 22 (fourth attempt)
+     - -141.6
+     - 236
+     - 1,453
+
+::
+
+   M3               949776        482215           50.77%             0 /  5 / 523
+   M5              1106879        525345           47.46%             1 /  3 / 442
+   M6              1045536        343652           32.87%             3 /  0 / 299
+   Total           5681321       2094100           36.86%            11 / 12 / 1453
+
+M6 use fell from 55.8% to 32.9%. Of the report's 1,453 gcell overflows,
+914 lie over the lanes (two buffered nets that cross the whole stack
+north to south carry 465 of them), 355 along the south row and 180 in the
+west region, at the corner between the history macro and F7, where the
+history's read and write data (``sched_hist_rdata``, ``u_history``) leave
+the channel that H shares with F7. The top's own cells take 31.0% of its
+rows, and the placed design 44.8% of the free core.
+
+A global route of the same placement with 40 rounds of overflow repair (39
+minutes, congestion allowed) left 294 overflows:
+
+::
+
+   M5              1106879        552428           49.91%             1 /  2 / 78
+   M6              1045536        329242           31.49%             3 /  1 / 73
+   Total           5681321       2190623           38.56%            11 /  6 / 294
+
+They lie at the history macro's corner (x 0 to 50 um, y 30 to 100 um),
+on the history's read and write data and the scheduler's nets, where the
+history's 512 data bits leave the channel that H shares with F7 for the
+west region. The tree, its repairs and detailed route were not run on this
+placement in this session.
+
+Top clock tree: early roots
+---------------------------
+
+Run 17 fed the lanes and the macro clock gates after the tree from the
+register tree's nets nearest them, and the feeds loaded those nets. The
+tree now starts from four buffers beside the clock port: one for the
+register tree, one for the lanes and one for each row's macro gates
+(``early_clock_roots``). The tree builder builds the register and lane
+trees in one call, given every gated net by name, and clock net repair
+buffers the rows' gate nets. Built as one tree, the two rows' gates came
+out 250 ps apart, the north row 250 ps after its aim. Run 22's tree took
+its placement with the tree views of the committed lane (run 19's tree
+database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top tree
+     - Registers' mean (ps)
+     - Lane clock pins (ps)
+     - Macro gates (ps)
+   * - run 17, feeds from tree nets
+     - 543 before the feeds, 884 after
+     - 722 to 858, aim 503
+     - 833 to 900, aim 664
+   * - run 22, early roots
+     - 516
+     - 169 to 200, aim 135
+     - 152 to 341, aim 296
+
+The lanes now arrive 34 to 65 ps after their aim, against the 40 ps that
+the lane's port budgets keep for it. The macro gates scatter round their
+aim, since nothing trims their branches. Balancing the boundary registers
+then put the channel and detector port registers at 502 to 754 ps. Before
+hold repair, hold stood at -252.4 ps on 1,481 endpoints, the history's
+read data into ``u_sched/read_data`` (the history's gate is 118 ps early)
+and ``u_ingest/hist_wdata`` (captured at up to 783 ps), and hold repair
+stopped at its buffer limit (RSZ-0060, 5,903 buffers), so the tree stage
+did not finish. Setup after setup repair was -379.3 ps. The trim of each
+macro gate's branch to its aim, and a narrower balance of the port
+registers, are the next steps for the top's tree.

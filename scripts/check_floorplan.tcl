@@ -101,8 +101,8 @@ foreach row [list $north_row $south_row] north {1 0} {
     }
     if {$previous ne ""} {
       set gap [microns [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
-      if {$position % 2 == 1 && ($gap < 2 * $pin_track_pitch || $gap > 2 * $macro_halo)} {
-        fail "$label: pin channel of $gap um, expected one that only pin access needs"
+      if {$position % 2 == 1 && ($gap <= 2 * $macro_halo || abs($gap - $channel_width) > $pin_track_pitch)} {
+        fail "$label: pin channel of $gap um, expected $channel_width um with rows for the pair's wrappers"
       }
       if {$position % 2 == 0 && $gap != 0} {
         fail "$label: backs of $gap um apart, expected abutted"
