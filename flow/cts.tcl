@@ -19,19 +19,17 @@ if {$design eq "sqrd"} {
 # delay, which the tree builder takes off their branch when the lanes stay
 # on the tree (lane_clock_in_tree).
 set insertion [expr {$design eq "sqrd" && $lane_clock_in_tree ? {} : {-no_insertion_delay}}]
-set clock_nets {}
-if {$design eq "sqrd" && $early_clock_roots} {
-  set clock_nets [list -clk_nets [split_clock_roots $detached]]
-  detailed_placement -max_displacement $legalize_reach
-}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter {*}$insertion {*}$clock_nets
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$insertion
 set_propagated_clock [all_clocks]
 if {$clock_balance} {
   balance_clock_leaves
 }
-if {$design eq "sqrd" && !$early_clock_roots} {
+if {$design eq "sqrd" && $early_clock_roots} {
+  attach_early_roots $detached
+  estimate_parasitics -placement
+} elseif {$design eq "sqrd"} {
   attach_early_sinks $detached
   estimate_parasitics -placement
 }

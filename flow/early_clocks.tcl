@@ -151,16 +151,14 @@ proc report_early_sinks {detached} {
 }
 
 # EARLY ROOTS
-# With early_clock_roots the clock port's net carries a buffer beside the
-# port for the register tree, one for the lanes and one for each row's macro
-# clock gates. Fed from the register tree's nets after the tree, the lanes
-# loaded those nets and came out 220 to 360 ps late (run 17). A second tree
-# builder call stops in its characterization (CTS-0065), so the register
-# and lane trees are built in one call, each gated net listed, since the
-# builder builds only the nets that it is given. The rows' gate nets are
-# left to clock net repair: built as one tree, the north row's gates came
-# out 250 ps after their aim and hold repair ran out of buffers (run 22).
-proc split_clock_roots {detached} {
+# With early_clock_roots the lanes and each row's macro clock gates hang on
+# buffers of their own on the clock port's net, beside the port, once the
+# register tree is built. Fed from the register tree's nets, the lanes
+# loaded those nets and came out 220 to 360 ps late (run 17). Built by the
+# tree builder in one call with the register tree, which needs every gated
+# net listed, the gated branches were left unbalanced and hold repair ran
+# out of buffers (run 22). Clock net repair buffers the early nets.
+proc attach_early_roots {detached} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::early_clock_buffer]
   set port [$block findBTerm clk]
@@ -169,25 +167,19 @@ proc split_clock_roots {detached} {
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
   set nets {}
-  foreach kind {registers lanes north south} {
+  foreach kind {lanes north south} {
     set buffer [odb::dbInst_create $block $buffer_master "clock_root_$kind"]
     set net [odb::dbNet_create $block "clk_$kind"]
     $net setSigType CLOCK
+    [$buffer findITerm A] connect $root_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     dict set nets $kind $net
   }
-  foreach iterm [$root_net getITerms] {
-    $iterm disconnect
-    $iterm connect [dict get $nets registers]
-  }
-  foreach kind {registers lanes north south} {
-    [[$block findInst "clock_root_$kind"] findITerm A] connect $root_net
-  }
-  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
   foreach entry $detached {
     set pin [lindex $entry 0]
     if {[[[$pin getInst] getMaster] getName] eq $::lane_master} {
@@ -197,19 +189,4 @@ proc split_clock_roots {detached} {
     }
     $pin connect [dict get $nets $kind]
   }
-
-  set names [list clk_registers clk_lanes]
-  foreach clock_port {pclk tck} {
-    lappend names [[[$block findBTerm $clock_port] getNet] getName]
-  }
-  foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend names [$gated getName]
-    }
-  }
-  # The tree builder reads the names from one string, so a name with
-  # escaped brackets must not be braced as a list element would be.
-  return [join $names " "]
 }

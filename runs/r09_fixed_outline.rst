@@ -424,15 +424,20 @@ Top clock tree: early roots
 ---------------------------
 
 Run 17 fed the lanes and the macro clock gates after the tree from the
-register tree's nets nearest them, and the feeds loaded those nets. The
-tree now starts from four buffers beside the clock port: one for the
-register tree, one for the lanes and one for each row's macro gates
-(``early_clock_roots``). The tree builder builds the register and lane
-trees in one call, given every gated net by name, and clock net repair
-buffers the rows' gate nets. Built as one tree, the two rows' gates came
-out 250 ps apart, the north row 250 ps after its aim. Run 22's tree took
-its placement with the tree views of the committed lane (run 19's tree
+register tree's nets nearest them, and the feeds loaded those nets. Two
+ways of feeding them from the clock port's own net were tried on run 22's
+placement, with the tree views of the committed lane (run 19's tree
 database):
+
+- A: four buffers beside the port, for the register tree, the lanes and
+  each row's macro gates, with the register and lane trees built in one
+  tree builder call. The call then builds only the nets it is given, so
+  every gated net is listed, and the gated branches are not balanced
+  against the free ones. A second call for the early nets alone stopped
+  in its characterization (CTS-0065).
+- B (the flow's now): the register tree built as before, then a buffer on
+  the port's net for the lanes and one for each row's gates, whose nets
+  clock net repair buffers.
 
 .. list-table::
    :header-rows: 1
@@ -441,23 +446,31 @@ database):
      - Registers' mean (ps)
      - Lane clock pins (ps)
      - Macro gates (ps)
+     - Hold before its repair
    * - run 17, feeds from tree nets
      - 543 before the feeds, 884 after
      - 722 to 858, aim 503
      - 833 to 900, aim 664
-   * - run 22, early roots
+     - not read
+   * - run 22, A
      - 516
      - 169 to 200, aim 135
      - 152 to 341, aim 296
+     - -252.4 ps, 1,481 endpoints
+   * - run 22, B
+     - 496
+     - 228 to 267, aim 115
+     - 153 to 342, aim 276
+     - -269.4 ps, 1,344 endpoints
 
-The lanes now arrive 34 to 65 ps after their aim, against the 40 ps that
-the lane's port budgets keep for it. The macro gates scatter round their
-aim, since nothing trims their branches. Balancing the boundary registers
-then put the channel and detector port registers at 502 to 754 ps. Before
-hold repair, hold stood at -252.4 ps on 1,481 endpoints, the history's
-read data into ``u_sched/read_data`` (the history's gate is 118 ps early)
-and ``u_ingest/hist_wdata`` (captured at up to 783 ps), and hold repair
-stopped at its buffer limit (RSZ-0060, 5,903 buffers), so the tree stage
-did not finish. Setup after setup repair was -379.3 ps. The trim of each
-macro gate's branch to its aim, and a narrower balance of the port
-registers, are the next steps for the top's tree.
+In A, with the rows' gates as one tree, the north row came out 250 ps after
+its aim. In both, the macro gates scatter round their aim, since nothing
+trims their branches, and the history's gate is about 100 ps early. The
+worst hold endpoints are the history's data (``u_sched/read_data``,
+``u_ingest/hist_wdata``, captured at up to 761 ps once the boundary
+registers are balanced) and the scheduler's start and load registers. In
+A, hold repair stopped at its buffer limit (RSZ-0060, 5,903 buffers), so
+the tree stage did not finish; B was stopped before its hold repair. Setup
+after the tree's setup repair was -379.3 ps in A. The trim of each macro
+gate's branch to its aim, the lanes' net built as a tree, and a narrower
+balance of the port registers are the next steps for the top's tree.

@@ -414,3 +414,48 @@ without macros.
      - not run
      - 7,222
      - ``r09_fixed_outline.rst``
+   * - 18 top
+     - placement, second attempt as committed (every lane pin on the west edge)
+     - -232.6
+     - not read
+     - not run
+     - 101,330 (quick route)
+     - not run
+     - not read
+     - ``r09_fixed_outline.rst``
+   * - 19 lane
+     - committed lane flow (west-edge pins, register file padded a site): tree, global route at 0.15 on M2, M4 and M6, detailed route
+     - -16.8 after global route
+     - -114
+     - +9.9
+     - 0
+     - 41,012, 18,693 and 17,553 router violations after three rounds, in the register file at the lane's west end
+     - 7,222 after the tree
+     - ``r09_fixed_outline.rst``
+   * - 20 top
+     - placement, third attempt (stack centred, wrappers fenced in the strips)
+     - -276.7
+     - -35,222
+     - not run
+     - 74,412 (quick route)
+     - not run
+     - not read
+     - ``r09_fixed_outline.rst``
+   * - 21a, 21b top
+     - placement on dies 335.346 and 375.346 um wide
+     - -125.1, -264.5
+     - not read
+     - not run
+     - 25,533 and 29,354 (quick route)
+     - not run
+     - not read
+     - ``r09_fixed_outline.rst``
+   * - 22 top
+     - placement, fourth attempt (wrappers in 9 um pin channels); tree from early roots
+     - -141.6 placed; -379.3 after the tree's setup repair
+     - not read
+     - -252.4 before hold repair, which ran out of buffers
+     - 1,453 (quick route), 294 (40 rounds)
+     - not run
+     - 5,454 placed (top's own cells)
+     - ``r09_fixed_outline.rst``
