@@ -126,14 +126,64 @@ $(LANE_BUILD)/6_1_eco.odb: $(LANE_BUILD)/6_final.odb flow/eco.tcl $(LANE_SETTING
 	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_1_eco.log
 
 # HAND-OFF VIEWS
-# Abstract LEF, netlist, SDC, and a Liberty view and SPEF for each corner,
-# one corner a session.
-.PHONY: handoff
-handoff: $(BUILD)/handoff/sqrd_slow.lib $(BUILD)/handoff/sqrd_fast.lib $(BUILD)/6_final.gds
+# Every view comes from the final databases, in sessions of one corner and
+# one mode each. The top's Liberty views cover the modes that integration
+# times, and the lane's own views come from its views rule below.
+HANDOFF = $(BUILD)/handoff
+LANE_HANDOFF = $(LANE_BUILD)/handoff
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SOURCES = flow/handoff.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 
-$(BUILD)/handoff/sqrd_%.lib: $(BUILD)/6_final.odb flow/handoff.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	mkdir -p $(BUILD)/handoff
-	HANDOFF_CORNER=$* $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*.log
+.PHONY: handoff check-views
+handoff: $(HANDOFF)/sqrd.gds $(HANDOFF)/sqrd.lef $(HANDOFF)/sqrd.v \
+  $(foreach mode,func shift mbist,$(HANDOFF)/sqrd_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sqrd_$(corner).spef $(HANDOFF)/sqrd_func_$(corner).lib $(HANDOFF)/sqrd_shift_$(corner).lib) \
+  $(LANE_HANDOFF)/sqrd_lane.lef $(LANE_HANDOFF)/sqrd_lane.v \
+  $(foreach mode,func shift,$(LANE_HANDOFF)/sqrd_lane_$(mode).sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/sqrd_lane_$(corner).spef $(LANE_HANDOFF)/sqrd_lane_$(corner).lib)
+
+$(HANDOFF)/sqrd.gds: $(BUILD)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/sqrd.lef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_slow.lib $(HANDOFF_SOURCES)
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_CORNER=slow HANDOFF_VIEWS="lef verilog" $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_layout.log
+
+$(HANDOFF)/sqrd.v: $(HANDOFF)/sqrd.lef
+	test -f $@
+
+$(HANDOFF)/sqrd_%.spef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+	mkdir -p $(HANDOFF) $(BUILD)/logs
+	HANDOFF_CORNER=$* HANDOFF_VIEWS=spef $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_spef.log
+
+$(HANDOFF)/sqrd_func_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+	HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_VIEWS=lib HANDOFF_SPEF=$< \
+	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_func.log
+
+$(HANDOFF)/sqrd_shift_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+	HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_VIEWS=lib HANDOFF_SPEF=$< \
+	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_shift.log
+
+# The port budgets of a mode's SDC are taken at the slow corner.
+$(HANDOFF)/sqrd_%.sdc: $(HANDOFF)/sqrd_slow.spef $(LANE_VIEWS)/sqrd_lane_slow.lib $(HANDOFF_SOURCES)
+	HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF_VIEWS=sdc HANDOFF_SPEF=$< \
+	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_sdc_$*.log
+
+$(LANE_HANDOFF)/sqrd_lane_%.spef: $(LANE_HANDOFF)/sqrd_lane_%.lib
+	test -f $@
+
+$(LANE_HANDOFF)/sqrd_lane.v: $(LANE_HANDOFF)/sqrd_lane_slow.lib
+	test -f $@
+
+$(LANE_HANDOFF)/sqrd_lane_%.sdc: $(LANE_HANDOFF)/sqrd_lane_slow.spef $(HANDOFF_SOURCES) flow/lane/settings.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF_VIEWS=sdc HANDOFF_SPEF=$< \
+	  $(LANE_OPENROAD) flow/handoff.tcl 2>&1 | tee $(LANE_BUILD)/logs/handoff_sdc_$*.log
+
+# Every view read back in OpenROAD and OpenSTA, and the top's Liberty views
+# timed at the ports against both levels timed flat.
+check-views: handoff scripts/check_views.py scripts/check_views.tcl
+	python3 scripts/check_views.py --top $(HANDOFF) --lane $(LANE_HANDOFF) --out $(BUILD)/check_views --jobs 2
 
 # FLAT TIMING
 # Both levels' sign-off netlists and SPEF timed as one design, a session a
