@@ -307,6 +307,7 @@ CHECKS = \
   "IR map|IR_LANE_ODB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/ir_map.tcl" \
   "MBIST power table|IR_ACTIVITY=$(POWER)/mbist IR_POWER_ONLY=1 IR_LANE_ODB=$(LANE_BUILD)/6_final.odb $(OPENROAD) scripts/ir_map.tcl" \
   "MBIST group power|python3 scripts/mbist_power.py check --workload $(POWER)/workload --mbist $(POWER)/mbist" \
+  "MBIST on the netlists|python3 scripts/netlist_bench.py $(BUILD)/6_final.v --block $(LANE_BUILD)/6_final.v --build $(BUILD)/checks/netlist_bench --jobs 3" \
   "flat timing|python3 scripts/flat_timing.py"
 
 .PHONY: checks

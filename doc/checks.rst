@@ -49,6 +49,16 @@ runs past its time-out.
      - ``scripts/check_floorplan.tcl``
      - a placed or routed database of either level
      - the floorplan, pin, scan, utilization and routing-layer targets hold
+   * - memory BIST on the netlists
+     - ``scripts/netlist_bench.py``
+     - the top's final netlist and the lane's
+     - March C+ passes from APB and from the TAP in every group, and a stuck
+       bit in a factor macro and in the history macro is flagged
+   * - hand-off views
+     - ``scripts/check_views.py``
+     - the views of ``make handoff`` for both levels
+     - every view reads back without an unexpected warning, and every port
+       of the top's Liberty view is timed
 
 Four-state reset run
 --------------------
@@ -1085,3 +1095,37 @@ registers timed in shift. It then breaks one thing at a time and expects
      - one unconstrained endpoint
    * - ``CORNER=TT``
      - the corner is refused
+
+Memory BIST on the netlists
+---------------------------
+
+``scripts/netlist_bench.py`` builds the top's netlist with the four lanes
+resolved to the lane's netlist, fill and taps removed, the kit's cell
+models and the project's SRAM and clock gate models, in Verilator with the
+lane compiled as a block of its own. The bench in ``tests/netlist`` binds a
+monitor to each SRAM model, so it reaches no path inside the netlist, and
+runs three tests from a random start state: a run started from APB, one
+from the TAP, and one from APB with a stuck bit in macro 7 and in the
+history macro. Each checks the read and write counts of every macro (2,304
+and 1,280 for a factor macro, 576 and 320 for the history macro), that the
+groups follow one another with at most two macros accessed at a time, the
+result registers over APB and the TAP, and that the ports stay closed for
+25,088 to 27,000 cycles. On run 16's netlists it passed in 11 min 48 s on
+three jobs (fail flags 0x2080 with the stuck bits), and with the history's
+fail flag tied low it failed, reading 0x80. The check does not yet write
+the MBIST run's activity for the group power check, whose script runs the
+RTL bench.
+
+Hand-off views
+--------------
+
+``scripts/check_views.py`` reads every LEF, Liberty view, netlist, SPEF and
+SDC of ``make handoff`` back in OpenROAD and OpenSTA and holds each view's
+pins to the netlist's ports. It then times both levels flat and the top's
+Liberty view in a one-instance wrapper, with every port delay at zero, and
+reports the view's slack less the flat slack at each port and corner. It
+fails on a read error, an unexpected warning, a net without parasitics or a
+port that the view leaves untimed, but not on the size of a difference. Its
+tests run on a two-level case with a LEF missing a pin and a truncated
+Liberty among the broken inputs.
+
