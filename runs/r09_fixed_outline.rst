@@ -474,3 +474,42 @@ the tree stage did not finish; B was stopped before its hold repair. Setup
 after the tree's setup repair was -379.3 ps in A. The trim of each macro
 gate's branch to its aim, the lanes' net built as a tree, and a narrower
 balance of the port registers are the next steps for the top's tree.
+
+With the tree's hold buffer limit raised from 12% to 30% for a probe
+(variant B, not the flow's setting), the tree stage finished with 7,457
+hold buffers, hold +5.0 ps and setup -347.7 ps after repair. The flow's
+global route of that database (40 rounds, no overflow allowed) had not
+ended after an hour: after its 40 rounds it took the non-default rule off a
+clock net and began another 40, and it printed no overflow figure before
+it was stopped.
+
+Committed lane, detailed route
+------------------------------
+
+Run 19 is the committed lane flow (every pin on the west edge, the
+register file padded a site) on run 17's lane netlist, from its tree
+through global route (0 overflows at 0.15 on M2, M4 and M6, -16.8 ps and
++9.9 ps after repair) into detailed route at ten threads. The register
+file now stands at the lane's west end, beside the pins (x 1.6 to 91 um),
+and after the second round its violations lay there too (x 20 to 80 um):
+M2 end-of-line keep-out 8,259, shorts 3,498, metal spacing 2,478. Unlike
+run 17's, the count kept falling:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 41012.
+   [INFO DRT-0199]   Number of violations = 18693.
+   [INFO DRT-0199]   Number of violations = 17553.
+   [INFO DRT-0199]   Number of violations = 9138.
+   [INFO DRT-0199]   Number of violations = 6336.
+
+The rounds took 26, 46, 39, 65 and 59 minutes on the shared machine, so
+the twelve rounds of the flow would not end in this session, and the run
+was still in its sixth round when this record was written.
+
+A probe with three sites of padding on the register file's cells (run 23)
+placed and built its tree at 60% (-21.0 ps, +8.8 ps), but its congestion
+route at 0.25 on every layer, which left 37 overflows with one site,
+kept taking the non-default rule off the register file's gated clock nets
+(46 of them) and had not ended after 55 minutes, so it was stopped. More
+padding is not the register file's cure.

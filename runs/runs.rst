@@ -429,7 +429,7 @@ without macros.
      - -114
      - +9.9
      - 0
-     - 41,012, 18,693 and 17,553 router violations after three rounds, in the register file at the lane's west end
+     - 41,012, 18,693, 17,553, 9,138 and 6,336 router violations after five rounds, in the register file at the lane's west end
      - 7,222 after the tree
      - ``r09_fixed_outline.rst``
    * - 20 top
@@ -458,4 +458,22 @@ without macros.
      - 1,453 (quick route), 294 (40 rounds)
      - not run
      - 5,454 placed (top's own cells)
+     - ``r09_fixed_outline.rst``
+   * - 22 top, probe
+     - tree with the hold buffer limit at 30%, then the flow's global route
+     - -347.7 after the tree
+     - -56,390
+     - +5.0 (7,457 hold buffers)
+     - not read; global route stopped after an hour
+     - not run
+     - not read
+     - ``r09_fixed_outline.rst``
+   * - 23 lane, probe
+     - register file padded three sites: tree, congestion route at 0.25
+     - -21.0
+     - not read
+     - +8.8
+     - not read; stopped after 55 minutes without converging
+     - not run
+     - 7,226 after the tree
      - ``r09_fixed_outline.rst``

@@ -44,7 +44,7 @@ either level. Figures that rest on the fakeram models are estimates.
 | Flat timing across the levels | no violation | run 16: setup -570.7 ps at SS in function, -282.3 ps in BIST; hold as above; the twelve scan outputs from the lanes are timed | `scripts/flat_timing.py`, run 16 |
 | Port skew | at most 51 ps | lane: 31.8 ps (run 16); top: 140 ps at SS (run 16); the top's tree on the fixed outline is open (run 22: lanes fed 113 to 152 ps after their aim, macro gates within 124 ps of theirs) | sign-off `clocks`, run 16; flow reports, run 22 |
 | Global route overflow | none | lane: 0 after 0.15 on the horizontal layers (run 19); top: 294 after 40 rounds on the fourth attempt's placement, at the history macro's corner (quick routes: 416,091, 101,330, 74,412 and 1,453 for attempts 1 to 4) | runs 17 to 22 |
-| Detailed route | no violations | lane: 41,012, 18,693, 17,553 and 9,138 after four rounds (run 19, register file padded a site), still running when this was written, nearly all in the register file; top: not run on the fixed outline | run 19 |
+| Detailed route | no violations | lane: 41,012, 18,693, 17,553, 9,138 and 6,336 after five rounds (run 19, register file padded a site), nearly all in the register file, not yet converged; top: not run on the fixed outline | run 19 |
 | DRC, LVS | no class beyond a stock block's, no error | run 16: lane 571 markers and 335 shorts, top 622 markers and 270 shorts | sign-off `drc`, `lvs`, run 16 |
 | Sign-off runs | SIGNOFF PASS | run 16: lane FAIL with 21 checks passing, top FAIL with 5; not run on the fixed outline | `signoff run`, run 16 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | run 16 on its trial die: worst sum 2.793% on lane 1's VDD (top 15.26 mV at the lane, lane 4.30 mV), top alone 2.180%; not robust, since the script's lane power is 1.76 times sign-off's; sign-off's top figure 1.52% | `scripts/ir_map.tcl`, sign-off `ir`, run 16 |
@@ -95,9 +95,9 @@ Open (each stands in `signoff/pending` with its figure):
   setup -347.7 ps. Port skew and clock slew at the top (run 16: 140 ps and
   185.5 ps) wait for it.
 - The lane's register file: detailed route of the committed lane (run 19)
-  fell from 41,012 to 9,138 violations in four rounds of about 50 minutes,
-  nearly all in the register file, and had not converged when it was
-  stopped. Global route needs 0.15 on the horizontal layers.
+  fell from 41,012 to 6,336 violations in five rounds of 26 to 65 minutes,
+  nearly all in the register file, and has not converged; three sites of
+  padding made the register file's global route worse (run 23). Global route needs 0.15 on the horizontal layers.
 - Setup at both levels (lane -16.8 ps at global route, top -141.6 ps after
   placement and -347.7 ps after its tree), hold at the lanes' outputs
   (flat timing), slew.
