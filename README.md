@@ -74,8 +74,9 @@ timing, hand-off view read-back), each seen to fail on a bad input, the
 top's mutant bar, the hand-off view scripts (`make handoff`, `make
 check-views`, tried on run 16's databases) and the integration notes
 (`doc/integration.rst`). CI runs sign-off's function checks beside the
-flow: `.ci/run` on a clean clone of commit e0ce110 with an empty HOME
-passed in 897 seconds, and on commit 821c8db in 796 seconds.
+flow: `.ci/run` on a clean clone of commit d0ceb6f with an empty HOME
+passed in 930 seconds, beside a ten-thread detailed route (commit 821c8db:
+796 seconds on a quieter machine).
 
 Open (each stands in `signoff/pending` with its figure):
 
