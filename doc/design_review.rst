@@ -316,3 +316,18 @@ requirements and the plan, and worked concrete cases through it.
      - lane bench, coverage and mutants on the RTL; the flops' output
        wire in the placed lane (19.8 to 5.1 um); global and detailed route
        of run 26
+   * - 31
+     - One address multiplexer, selected by the factor store's
+       ``write_active``, fed the address pins of all thirteen factor
+       macros. Its select and outputs spanned the die, and with the top's
+       tree aligned that path missed setup by 132.2 ps on 43 macro address
+       pins (run 31b).
+     - medium
+     - Each macro's address takes the write row under that macro's own
+       write select, a register that already drove its enable and write
+       enable, and the read address otherwise. A macro that is not written
+       during a write keeps the read address and is not enabled, since no
+       read is granted while a write runs (the ``read_meets_write``
+       assertion). Function, latency and the ports are unchanged.
+     - top bench, coverage and mutants on the RTL (sign-off's function
+       checks, commit of this row); the top's tree stage of run 32

@@ -28,7 +28,7 @@ if {$clock_balance} {
 }
 if {$design eq "sqrd" && $early_clock_roots} {
   attach_early_roots $detached
-  set fed [expr {$early_gate_trim ? [refeed_clock_gates] : {}}]
+  set fed [expr {$early_gate_trim || $tree_alignment ? [refeed_clock_gates] : {}}]
   estimate_parasitics -placement
 } elseif {$design eq "sqrd"} {
   attach_early_sinks $detached
@@ -39,7 +39,12 @@ detailed_placement -max_displacement $legalize_reach
 if {$design eq "sqrd"} {
   estimate_parasitics -placement
   report_early_sinks $detached
-  if {$early_gate_trim} {
+  if {$tree_alignment} {
+    align_tree [early_gates $detached [expr {$early_clock_roots ? $fed : {}}]]
+    detailed_placement -max_displacement $legalize_reach
+    estimate_parasitics -placement
+    report_early_sinks $detached
+  } elseif {$early_gate_trim} {
     set gates [early_gates $detached [expr {$early_clock_roots ? $fed : {}}]]
     delay_register_tree $gates
     detailed_placement -max_displacement $legalize_reach
@@ -48,8 +53,10 @@ if {$design eq "sqrd"} {
     detailed_placement -max_displacement $legalize_reach
     estimate_parasitics -placement
   }
-  balance_boundaries
-  detailed_placement -max_displacement $legalize_reach
+  if {!$tree_alignment} {
+    balance_boundaries
+    detailed_placement -max_displacement $legalize_reach
+  }
 }
 
 # CONSTRAINTS AFTER THE TREE
@@ -59,6 +66,13 @@ set ::clock_tree_built 1
 read_constraints $function_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {$design eq "sqrd" && $tree_alignment && $macro_skew} {
+  if {[skew_macros]} {
+    detailed_placement -max_displacement $legalize_reach
+    estimate_parasitics -placement
+    report_early_sinks $detached
+  }
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns

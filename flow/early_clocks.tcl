@@ -250,8 +250,8 @@ proc gated_registers {gates} {
   return $exclude
 }
 
-proc trim_early_gates {gates} {
-  set mean [register_mean_arrival [gated_registers $gates]]
+proc trim_early_gates {gates {aim {}}} {
+  set mean [expr {$aim eq "" ? [register_mean_arrival [gated_registers $gates]] : $aim}]
   set cell [lindex [get_lib_cells */$::trim_buffer] 0]
   set shorts {}
   foreach gate $gates {
@@ -269,19 +269,19 @@ proc trim_early_gates {gates} {
       lassign $gate pin sinks
       set arrival [mean_of $sinks]
       set short [expr {$mean - $arrival}]
-      set count [expr {min($::trim_max_buffers, int($short / $per_buffer))}]
+      # The first pass adds part of its estimate, since a buffer's delay
+      # was 30 ps against the first guess of 25 (run 31), which overshot.
+      set share [expr {$pass == 0 ? 0.7 : 1.0}]
+      set count [expr {min($::trim_max_buffers, int($short * $share / $per_buffer))}]
       if {$short < $::trim_tolerance || $count < 1} continue
       lappend before [list $sinks $arrival]
       set box [$pin getBBox]
-      for {set i 0} {$i < $count} {incr i} {
-        insert_buffer -buffer_cell $cell -net [get_nets [[$pin getNet] getName]] -load_pins [get_pins [pin_name $pin]] \
-          -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-          -buffer_name gate_trim_$index -net_name gate_trim_net
-        incr index
-        incr added
-      }
+      chain_buffers [$pin getNet] [list $pin] $count [[ord::get_db] findMaster $::trim_buffer] [$box xMin] [$box yMin]
+      incr index $count
+      incr added $count
     }
     if {!$added} break
+    detailed_placement -max_displacement $::legalize_reach
     estimate_parasitics -placement
     set delay 0.0
     foreach entry $before {
@@ -406,4 +406,269 @@ proc delay_register_tree {gates} {
   set mean [expr {$before + $buffers * $::tree_delay_buffer_ps}]
   utl::info FLW 189 [format "register tree delayed by %d buffers: mean %.1f ps, about %.1f ps after them, lanes' mean %.1f ps" \
     $buffers $before $mean $lane_mean]
+}
+
+# TREE ALIGNMENT
+# With tree_alignment every register on clk is aimed at one arrival, the
+# lanes' mean register arrival, which the lanes' port budgets count from.
+# The early lanes get buffers ahead of their clock pin until they meet the
+# latest lane, the register tree gets a chain between the clock port and its
+# root until its late leaves meet the aim, every early leaf net gets buffers
+# ahead of its registers, and every early gate (the macros' and the top's
+# own on clk_gates) gets buffers ahead of its clock pin. On run 29's tree
+# the free registers spread from 250 to 470 ps below the root, while the
+# lanes' registers sat at about 605 to 633 ps, and every measurement here is
+# made on buffers that the database gets directly: after insert_buffer on
+# the port's net the same session read the chain at a third of its delay
+# (run 29: 96 against 270 ps for 11 buffers, read again in a new session).
+
+set ::chain_index 0
+proc chain_buffers {net sinks count master x y} {
+  set block [ord::get_db_block]
+  set upstream $net
+  for {set i 0} {$i < $count} {incr i} {
+    while {[$block findInst "clock_align_buffer_$::chain_index"] ne "NULL" || [$block findNet "clock_align_$::chain_index"] ne "NULL"} {
+      incr ::chain_index
+    }
+    set buffer [odb::dbInst_create $block $master "clock_align_buffer_$::chain_index"]
+    set next [odb::dbNet_create $block "clock_align_$::chain_index"]
+    incr ::chain_index
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $upstream
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set upstream $next
+  }
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $upstream
+  }
+}
+
+proc iterm_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc lane_clock_arrivals {} {
+  set lanes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::lane_master} continue
+    lappend lanes [list [$inst findITerm clk] [rise_arrival [$inst getName]/clk]]
+  }
+  return $lanes
+}
+
+# The free registers on clk: those behind no early gate, and none of a
+# block. A register behind one of the small gates left on the tree counts.
+proc free_clk_registers {gates} {
+  set exclude [gated_registers $gates]
+  set pins {}
+  foreach entry [register_clock_pins] {
+    lassign $entry inst name
+    # The gates' sinks carry the database's names, whose brackets are
+    # escaped, where the timer's names are not.
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [dict exists $exclude [pin_name $iterm]]} continue
+    if {[clock_port $iterm] ne "clk"} continue
+    lappend pins $entry
+  }
+  return $pins
+}
+
+proc percentile {values share} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int([llength $sorted] * $share))}]]
+}
+
+proc align_tree {gates} {
+  set db [ord::get_db]
+  set master [$db findMaster $::tree_delay_buffer]
+  estimate_parasitics -placement
+
+  # Lanes to the latest lane.
+  set lanes [lane_clock_arrivals]
+  set latest -1e9
+  foreach lane $lanes { set latest [expr {max($latest, [lindex $lane 1])}] }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set added 0
+    foreach lane $lanes {
+      lassign $lane pin arrival
+      set count [expr {int(($latest - $arrival) / $::tree_delay_buffer_ps + 0.5)}]
+      if {$count < 1} continue
+      chain_buffers [$pin getNet] [list $pin] $count $master {*}[iterm_location $pin]
+      incr added $count
+    }
+    if {!$added} break
+    detailed_placement -max_displacement $::legalize_reach
+    estimate_parasitics -placement
+    set lanes [lane_clock_arrivals]
+  }
+  set total 0.0
+  foreach lane $lanes {
+    lassign $lane pin arrival
+    utl::info FLW 197 [format "%s at %.1f ps" [pin_name $pin] $arrival]
+    set total [expr {$total + $arrival + $::lane_clock_latency}]
+  }
+  set aim [expr {$total / [llength $lanes]}]
+  utl::info FLW 198 [format "aim: the lanes' mean register arrival %.1f ps" $aim]
+
+  # The register tree's chain, until its late leaves (tree_align_share of
+  # the free registers arrive before them) meet the aim.
+  set free [free_clk_registers $gates]
+  set block [ord::get_db_block]
+  set port [$block findBTerm clk]
+  set port_net [$port getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[string match clock_root_* [[$iterm getInst] getName]]} continue
+    lappend roots $iterm
+  }
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set arrivals [lmap entry $free {rise_arrival [lindex $entry 1]}]
+    set late [percentile [lsearch -all -inline -not $arrivals {}] $::tree_align_share]
+    set count [expr {min($::tree_delay_max_buffers, int(($aim - $late) / $::tree_delay_buffer_ps))}]
+    utl::info FLW 199 [format "register tree pass %d: late leaves at %.1f ps, %d buffers" $pass $late $count]
+    if {$count < 1} break
+    chain_buffers $port_net $roots $count $master $x $y
+    # The chain's first buffer now hangs on the port's net, and the next
+    # pass lengthens the chain there.
+    set roots [list [[$block findInst "clock_align_buffer_[expr {$::chain_index - $count}]"] findITerm A]]
+    detailed_placement -max_displacement $::legalize_reach
+    estimate_parasitics -placement
+  }
+
+  # Early leaves to the aim, then the early gates.
+  align_leaves $free $aim
+  trim_early_gates $gates $aim
+}
+
+# Each early leaf net gets, a pass at a time, the chain of buffers that the
+# last pass's delay a buffer says it still lacks, between its driver and its
+# registers. One buffer a pass took 2,962 buffers over 16 passes and left
+# 160 of 249 leaf nets early (run 31).
+proc align_leaves {pins aim} {
+  set db [ord::get_db]
+  set per_buffer $::align_leaf_buffer_ps
+  set total 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    lassign [leaf_arrivals $pins] mean leaves sinks
+    set before {}
+    set added 0
+    dict for {net arrivals} $leaves {
+      set average [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set short [expr {$aim - $average}]
+      if {$short < $::clock_balance_window} continue
+      set share [expr {$pass == 0 ? 0.8 : 1.0}]
+      set count [expr {min(24, int($short * $share / $per_buffer + 0.5))}]
+      if {$count < 1} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set master [$db findMaster $::clock_balance_buffer]
+      lassign [[$driver getInst] getLocation] x y
+      chain_buffers $net [dict get $sinks $net] $count $master $x $y
+      lappend before [list [dict get $sinks $net] $average $count]
+      incr added $count
+    }
+    utl::info FLW 200 [format "leaf pass %d: mean %.1f ps, aim %.1f ps, %d buffers on %d early leaf nets" \
+      $pass $mean $aim $added [llength $before]]
+    if {!$added} break
+    incr total $added
+    detailed_placement -max_displacement $::legalize_reach
+    estimate_parasitics -placement
+    set delay 0.0
+    foreach entry $before {
+      lassign $entry iterms average count
+      set now [mean_of [lmap iterm $iterms {pin_name $iterm}]]
+      set delay [expr {$delay + ($now - $average)}]
+    }
+    set per_buffer [expr {max(5.0, $delay / $added)}]
+  }
+  lassign [leaf_arrivals $pins] mean leaves
+  set arrivals [concat {*}[dict values $leaves]]
+  utl::info FLW 201 [format "%d leaf buffers, registers at %.1f to %.1f ps (10%%: %.1f, 90%%: %.1f), mean %.1f ps" \
+    $total [percentile $arrivals 0.0] [percentile $arrivals 1.0] [percentile $arrivals 0.1] [percentile $arrivals 0.9] $mean]
+}
+
+# MACRO SKEW
+# Aligned with the registers, the macros at the head of each row's read
+# gather missed setup on their read data (macro 0: -126.2 ps out, -43.0 ps
+# in), and those at its end on their inputs (macro 6: +347.4 ps out, -67.3
+# ps in; run 32 after its tree). Each macro's clock moves by half the
+# difference of its worst output and input setup slack, within
+# macro_skew_early before and macro_skew_late after the aim: later by more
+# buffers ahead of its gate, earlier by taking buffers off its trim chain.
+proc macro_slacks {inst} {
+  set in 1e9
+  set out 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "clk"} continue
+    set slack [get_property [get_pins [pin_name $iterm]] slack_max]
+    if {![string is double -strict $slack] || $slack > 1e6} continue
+    if {[$iterm isOutputSignal]} {
+      set out [expr {min($out, $slack)}]
+    } else {
+      set in [expr {min($in, $slack)}]
+    }
+  }
+  return [list $in $out]
+}
+
+proc skew_macros {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::trim_buffer]
+  set moved 0
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $::factor_master $::history_master]} { lappend macros $inst }
+  }
+  # Every macro's slacks are read before any clock moves.
+  set slacks [lmap inst $macros {macro_slacks $inst}]
+  foreach inst $macros slack $slacks {
+    lassign $slack in out
+    if {$in > 1e8 || $out > 1e8} continue
+    set offset [expr {max(-$::macro_skew_early, min($::macro_skew_late, ($out - $in) / 2.0))}]
+    set count [expr {int(abs($offset) / $::macro_skew_buffer_ps + 0.5)}]
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || $count < 1} {
+      utl::info FLW 202 [format "%s: setup %.1f ps in, %.1f ps out, left" [$inst getName] $in $out]
+      continue
+    }
+    set pin [[$gate getInst] findITerm CLK]
+    if {$offset > 0} {
+      chain_buffers [$pin getNet] [list $pin] $count $master {*}[iterm_location $pin]
+    } else {
+      # Walk up the trim chain and feed the gate from the net that many
+      # buffers before it.
+      set net [$pin getNet]
+      set removed {}
+      for {set i 0} {$i < $count} {incr i} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match clock_align_buffer_* [[$driver getInst] getName]]} break
+        if {[llength [$net getITerms]] != 2} break
+        lappend removed [$driver getInst]
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if {[llength $removed]} {
+        $pin disconnect
+        $pin connect $net
+        foreach buffer $removed {
+          set output [[$buffer findITerm Y] getNet]
+          odb::dbInst_destroy $buffer
+          if {[llength [$output getITerms]] == 0} { odb::dbNet_destroy $output }
+        }
+      }
+      set count [expr {-[llength $removed]}]
+    }
+    incr moved
+    utl::info FLW 203 [format "%s: setup %.1f ps in, %.1f ps out, clock moved by %d buffers" [$inst getName] $in $out $count]
+  }
+  return $moved
 }

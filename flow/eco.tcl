@@ -1,6 +1,10 @@
+# ECO
+# The last repairs run on the routed database, before the fill: design,
+# setup to eco_setup_margin and hold, then only the nets whose pins changed
+# or moved are routed again, the rest keeping their wires.
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/6_final.odb
+read_db $build/5_2_route.odb
 prepare_design
 set ::clock_tree_built 1
 read_constraints $function_sdc
@@ -49,7 +53,7 @@ remove_fillers
 global_route -start_incremental
 set before [net_signatures]
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
   -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
 unset_case_analysis [get_ports $test_ports]
 derate_lane_arcs
@@ -76,11 +80,8 @@ utl::info FLW 191 "$changed nets changed and routed again"
 # ROUTE
 global_route -end_incremental -congestion_iterations $congestion_iterations
 detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
-  -output_drc $build/logs/6_1_eco_drc.rpt -verbose 1
-filler_placement {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
-  FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+  -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
 global_connect
-check_supplies
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
   utl::error FLW 192 "$violations placement violations after the ECO"
@@ -94,4 +95,4 @@ report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $build/6_1_eco.odb
+write_db $build/5_3_eco.odb

@@ -88,6 +88,18 @@ set macro_gate_latency 110              ;# macro clock gate's CLK to the macro's
 # registers' mean, but hold before repair stayed at -366 ps (run record of
 # the top's tree).
 set early_gate_trim 0
+# With tree_alignment every register on clk, the lanes', the macros' and
+# those behind the top's clock gates, is aimed at the lanes' mean register
+# arrival (align_tree in the flow's early clocks).
+set tree_alignment 1
+set align_leaf_buffer_ps 17.0          ;# first guess of a leaf buffer's delay (run 31: 16.9 ps for BUFx12f)
+# Each macro's clock may move from the aim toward its worse side of setup
+# (skew_macros in the flow's early clocks).
+set macro_skew 1
+set macro_skew_early 150               ;# ps before the aim at most
+set macro_skew_late 80                 ;# ps after the aim at most, since each macro input needs 50 ps of hold
+set macro_skew_buffer_ps 26.0          ;# a trim buffer's delay (run 32: 25.8 to 26.9 ps)
+set tree_align_share 0.9               ;# the register tree's chain brings this share of the free registers up to the aim
 set trim_buffer BUFx2_ASAP7_75t_R       ;# delay ahead of an early gate
 set trim_tolerance 10.0                 ;# ps an early gate's registers may lead the free registers' mean
 set trim_max_buffers 16               ;# a pass, a gate
@@ -130,6 +142,11 @@ set hold_buffer_percent 12
 # fixed outline are most of the core, so the flow converts (repair_limit).
 set repair_free_utilization 75
 set setup_margin 0
+# The ECO on the routed database repairs to a margin: with sign-off's own
+# extraction, sign-off read the launch latency of an input's reference pin
+# 15.4 ps later than the flow's timer (lane run 26, start_ctx into the
+# sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
+set eco_setup_margin 20
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 

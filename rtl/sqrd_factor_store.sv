@@ -212,9 +212,12 @@ module sqrd_factor_store #(
   end
 
   // MACROS
-  logic [7:0] macro_addr;
-
-  assign macro_addr = write_active ? write_row : rd_addr;
+  // Each macro's address takes the write row under its own write select,
+  // which stands beside it, and the read address otherwise. One shared
+  // select (write_active) fanned out to all thirteen address multiplexers
+  // over the whole die, and the tree stage read -132.2 ps on that path
+  // (run 31). A macro that is not written keeps the read address, and it
+  // is not enabled while another is written (read_meets_write).
 
   // READ GATHER
   // Macros 0 to 6 stand in the north row and 7 to 12 in the south row, each
@@ -244,7 +247,7 @@ module sqrd_factor_store #(
       .cg_test       (cg_test),
       .ce            (rd_ce[m] | write_select[m]),
       .we            (write_select[m]),
-      .addr          (macro_addr),
+      .addr          (write_select[m] ? write_row : rd_addr),
       .wdata         (write_word),
       .gather_select (rd_ce[m]),
       .gather_in     (gather_in),

@@ -84,5 +84,64 @@ run 29 probe delayed the tree by 34 buffers and put 1,458 registers past
 1,000 ps. The chain is now sized from the setting (25 ps a buffer at the
 slow corner) without measuring it again.
 
-Not run: the tree stage to its end, hold repair, global route on the tree.
-The top's tree on the fixed outline stays open.
+Run 29's tree read again (run 31)
+---------------------------------
+
+A new session on run 29's saved tree, before hold repair, read the free
+registers at about 770 ps and the gated ones at about 405 ps (for example
+``clkbuf_0_clk`` at 386.3 ps behind the 11-buffer chain, and the history
+wrapper's ``bist_sel_q`` at 772.1 ps). The same tree read 327.7 ps for the
+free registers and 84.3 ps at ``clkbuf_0_clk`` before the chain, in the
+building session and in a new one alike, so the fault is the chain: after
+``insert_buffer`` on the clock port's net the building session read its 11
+buffers as 96 ps, where they are 270 ps. The trim then aimed every gate at
+a mean that was 350 ps too early. The register tree itself also spreads:
+below its root the free registers arrive 250 to 470 ps later, with a
+113.1 ps stage on a 26.8 fF trunk (``clkbuf_1_0_1_clk``) toward the
+history macro on the bottom edge.
+
+Tree alignment (runs 31 and 32)
+-------------------------------
+
+Every register on ``clk`` is now aimed at one arrival, the lanes' mean
+register arrival, which the lanes' port budgets count from
+(``align_tree`` in the flow's early clocks, ``tree_alignment``). The
+early lanes get buffers ahead of their clock pins up to the latest lane;
+a chain between the clock port and the register tree's root brings the
+tree's late leaves (90% of the free registers before them) to the aim;
+each early leaf net gets a chain ahead of its registers, sized from the
+last pass's delay a buffer; and each early gate gets a chain ahead of its
+clock pin. Every buffer goes in through the database, and the placement is
+legalized before each reading.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Registers on clk after alignment
+     - Hold before repair (ps)
+     - After hold repair
+   * - 31a
+     - run 29's
+     - gated registers counted as free (their names' brackets escaped in
+       the database), 2,962 leaf buffers at one a pass, 485 to 684 ps
+     - -252.6
+     - 3,803 hold buffers; setup -154.0 ps, hold -19.8 ps read in a new
+       session
+   * - 31b
+     - run 29's
+     - 615.4 to 668.6 ps, gates 611 to 645 ps, aim 636.6 ps; 6 chain,
+       258 leaf and 385 trim buffers
+     - -108.6
+     - 3,456 hold buffers; setup -132.2 ps (TNS -12.6 ns, 234 endpoints),
+       hold +12.4 ps, read in a new session
+
+On run 31b the lanes' clock pins moved from 264 to 282 ps to 239 to 256
+ps through the later steps, since the chain took the register tree's
+root off the clock port's own net, so the lanes' registers stand about
+25 ps before the aim. Of the 234 setup misses, 162 are macro read data into
+``u_read_port/det_data`` and 43 are ``u_factor_store/write_active`` into
+the macros' address pins, through one address multiplexer that fanned out
+over the die (-132.2 ps). The factor store now gives each macro's address
+its own write select (design review row 31).
