@@ -8,6 +8,17 @@
 # afterwards, each through its own buffer, from the free-clock tree net whose
 # arrival best leads the top's registers by that latency.
 
+# A macro's clock gate, ahead of the clock buffer at its pin.
+proc macro_gate {inst} {
+  set net [[$inst findITerm clk] getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]]} { return $driver }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 205 "no clock gate ahead of [$inst getName]"
+}
+
 proc detach_early_sinks {} {
   set detached {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -17,8 +28,7 @@ proc detach_early_sinks {} {
       set pin [$inst findITerm clk]
       set latency $::lane_clock_latency
     } elseif {$master in [list $::factor_master $::history_master]} {
-      set pin [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-      set pin [$pin findITerm CLK]
+      set pin [[macro_gate $inst] findITerm CLK]
       set latency $::macro_gate_latency
     } else {
       continue
@@ -309,7 +319,7 @@ proc refeed_clock_gates {} {
   set macro_gates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [list $::factor_master $::history_master]} {
-      dict set macro_gates [[[[$inst findITerm clk] getNet] getFirstOutput] getInst] 1
+      dict set macro_gates [macro_gate $inst] 1
     }
   }
   set fed {}
@@ -636,8 +646,8 @@ proc skew_macros {} {
     if {$in > 1e8 || $out > 1e8} continue
     set offset [expr {max(-$::macro_skew_early, min($::macro_skew_late, ($out - $in) / 2.0))}]
     set count [expr {int(abs($offset) / $::macro_skew_buffer_ps + 0.5)}]
-    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
-    if {$gate eq "NULL" || $count < 1} {
+    set gate [[macro_gate $inst] findITerm GCLK]
+    if {$count < 1} {
       utl::info FLW 202 [format "%s: setup %.1f ps in, %.1f ps out, left" [$inst getName] $in $out]
       continue
     }

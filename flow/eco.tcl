@@ -4,7 +4,11 @@
 # or moved are routed again, the rest keeping their wires.
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_2_route.odb
+# ECO_INPUT and ECO_OUTPUT name the databases of a second pass, which
+# repairs on the routed result of the first with the flow's extraction.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco.odb"}]
+read_db $build/$eco_input
 prepare_design
 set ::clock_tree_built 1
 read_constraints $function_sdc
@@ -18,11 +22,11 @@ foreach {layer adjustment} $routing_layer_adjustments {
 # PARASITICS
 # Sign-off's own extraction of the routed database when ECO_SPEF names its
 # folder (SS.spef and FF.spef), the flow's extraction otherwise.
-if {[info exists ::env(ECO_SPEF)]} {
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 } else {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_routed
 }
 utl::info FLW 190 "before the ECO"
 report_worst_slack -max
@@ -52,7 +56,12 @@ proc net_signatures {} {
 remove_fillers
 global_route -start_incremental
 set before [net_signatures]
+# The test controls are freed for the design repair as at the tree: under
+# case analysis their nets were left as they were, and cg_test kept 424 ps
+# of slew on 81 of the register file's clock gates (lane run 30).
+unset_case_analysis [get_ports $test_ports]
 repair_design
+set_case_analysis 0 [get_ports $test_ports]
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
   -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
 unset_case_analysis [get_ports $test_ports]
@@ -80,7 +89,7 @@ utl::info FLW 191 "$changed nets changed and routed again"
 # ROUTE
 global_route -end_incremental -congestion_iterations $congestion_iterations
 detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
-  -output_drc $build/logs/5_3_eco_drc.rpt -verbose 1
+  -output_drc $build/logs/[file rootname $eco_output]_drc.rpt -verbose 1
 global_connect
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations > 0} {
@@ -88,11 +97,12 @@ if {$violations ne "" && $violations > 0} {
 }
 
 # REPORTS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# With ECO_SPEF read, the nets that the ECO left keep its parasitics here.
+extract_routed
 utl::info FLW 193 "after the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 
-write_db $build/5_3_eco.odb
+write_db $build/$eco_output

@@ -81,7 +81,7 @@ if {"lib" in $views || "sdc" in $views || "spef" in $views} {
   } elseif {[info exists ::env(HANDOFF_SPEF)]} {
     read_spef $::env(HANDOFF_SPEF)
   } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    extract_routed
     write_spef $out/${design}_$corner.spef
     read_spef $out/${design}_$corner.spef
   }

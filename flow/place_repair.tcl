@@ -25,6 +25,39 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 142 "$sized macro clock gates sized to $macro_gate_master"
 
+# MACRO CLOCK PINS
+# Even sized, the gate's 85 um of wire left 208 ps of slew at the macro's
+# clock pin at SS (run 32), where sign-off's clock-pin limit is 60 ps at TT.
+# A clock buffer at the pin drives it, and the gate drives the buffer. The
+# cells off the rows below take it to the nearest row beside the pin.
+set pin_buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set pin_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni [list $factor_master $history_master]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set buffer [odb::dbInst_create [ord::get_db_block] $pin_buffer_master "[$inst getName]_clock_pin_buffer"]
+  set fed [odb::dbNet_create [ord::get_db_block] "[$inst getName]_clock_pin"]
+  $fed setSigType CLOCK
+  $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $fed
+  $pin connect $fed
+  # Beside the pin, off the macro's edge that holds it (a mirrored macro
+  # has its pins on its east edge).
+  set box [$pin getBBox]
+  set outline [$inst getBBox]
+  if {[$box xMin] - [$outline xMin] < [$outline xMax] - [$box xMax]} {
+    set x [expr {[$outline xMin] - 2 * [$pin_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$outline xMax] + [$pin_buffer_master getWidth]}]
+  }
+  $buffer setLocation $x [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr pin_buffers
+}
+utl::info FLW 204 "$pin_buffers clock buffers at the macros' clock pins"
+
 # CELLS OFF THE ROWS
 # Global placement leaves a few hundred cells of the macro wrappers on top
 # of the macro rows, beside the far end of a pin edge. Legalisation moved

@@ -73,6 +73,7 @@ set utilization_limits {40.0 62.0}      ;# percent of the free core, placed desi
 
 # CLOCK TREE
 set macro_gate_master ICGx5_ASAP7_75t_R
+set macro_clock_buffer BUFx12f_ASAP7_75t_L   ;# drives each macro's clock pin
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 24

@@ -313,3 +313,47 @@ proc first_stage {inst clock} {
   }
   return 0
 }
+
+# EXTRACTION
+# OpenRCX takes a via's resistance from its cut layer in the technology,
+# where the platform's LEF gives none. The platform's own via resistances
+# (setRC.tcl, in kilohms) go there before every extraction of routed wires;
+# V9 joins the supply layers only and takes V8's.
+proc extract_routed {} {
+  set resistances {}
+  set file [open $::platform/setRC.tcl]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+      dict set resistances $via [expr {$kilohms * 1000.0}]
+    }
+  }
+  close $file
+  if {![dict exists $resistances V1]} {
+    utl::error FLW 206 "no via resistance in $::platform/setRC.tcl"
+  }
+  if {![dict exists $resistances V9] && [dict exists $resistances V8]} {
+    dict set resistances V9 [dict get $resistances V8]
+  }
+  dict for {via ohms} $resistances {
+    set layer [[ord::get_db_tech] findLayer $via]
+    if {$layer eq "NULL"} { utl::error FLW 207 "no cut layer $via" }
+    $layer setResistance $ohms
+  }
+  # As in sign-off, one process corner of the rules serves every timing
+  # corner, and the SPEF is read back for each. Extracted without the
+  # process corner or the via resistances, the routed lane read +105.6 ps
+  # of setup on done_tag; with both, -36.0 ps, which the flow's timer also
+  # read with sign-off's own SPEF (lane run 30).
+  if {![info exists ::rcx_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::rcx_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef [file join $::build routed_extraction.spef]
+  write_spef $spef
+  if {[llength $::corners] > 1} {
+    foreach corner $::corners { read_spef -corner $corner $spef }
+  } else {
+    read_spef $spef
+  }
+}
