@@ -91,7 +91,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SETTIN
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # GDS
@@ -118,25 +118,14 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # sign-off run's), with sign-off's. Only the nets that the repair touched
 # are routed again, and the fill follows in the final stage.
 .PHONY: eco lane-eco
-eco: $(BUILD)/5_4_eco.odb
-lane-eco: $(LANE_BUILD)/5_4_eco.odb
+eco: $(BUILD)/5_3_eco.odb
+lane-eco: $(LANE_BUILD)/5_3_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_3_eco.log
-
-# A second pass repairs on the first pass's routed wires with the flow's own
-# extraction: the first pass's estimate of the nets it changed read the
-# lane's done_tag outputs 52 ps better than its own routing gave (lane run
-# 30: +16.1 ps estimated, -36.0 ps on the routed wires with sign-off's
-# extraction read by the flow's timer, -21.2 ps in sign-off).
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb flow/eco.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	ECO_SPEF= ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
-
-$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	ECO_SPEF= ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_4_eco.log
 
 # HAND-OFF VIEWS
 # Every view comes from the final databases, in sessions of one corner and
@@ -280,7 +269,7 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	$(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb

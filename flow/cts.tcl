@@ -95,6 +95,22 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# The macros' clocks move again on the repaired slacks, which differ from
+# the unrepaired ones by up to 150 ps at a macro's inputs (run 33: macro 0
+# -146.3 ps before repair, -11.1 ps after), and setup is repaired again.
+if {$design eq "sqrd" && $tree_alignment && $macro_skew} {
+  if {[skew_macros]} {
+    detailed_placement -max_displacement $legalize_reach
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
+      -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
+    detailed_placement -max_displacement $legalize_reach
+    estimate_parasitics -placement
+    report_worst_slack -max
+    report_tns
+  }
+}
+
 unset_case_analysis [get_ports $test_ports]
 derate_lane_arcs
 # Each failing endpoint uses a pass, so the default of 10,000 ends the repair early (RSZ-0064).

@@ -264,8 +264,15 @@ proc trim_early_gates {gates {aim {}}} {
   set mean [expr {$aim eq "" ? [register_mean_arrival [gated_registers $gates]] : $aim}]
   set cell [lindex [get_lib_cells */$::trim_buffer] 0]
   set shorts {}
+  # A gate named in gate_offsets is aimed that many ps after the mean.
+  set aims {}
   foreach gate $gates {
-    lappend shorts [expr {$mean - [mean_of [lindex $gate 1]]}]
+    set offset 0.0
+    dict for {pattern value} $::gate_offsets {
+      if {[string match $pattern [pin_name [lindex $gate 0]]]} { set offset $value }
+    }
+    lappend aims [expr {$mean + $offset}]
+    lappend shorts [expr {$mean + $offset - [mean_of [lindex $gate 1]]}]
   }
 
   # Each pass adds the buffers that the last pass's delay a buffer says
@@ -275,10 +282,10 @@ proc trim_early_gates {gates {aim {}}} {
   for {set pass 0} {$pass < 3} {incr pass} {
     set added 0
     set before {}
-    foreach gate $gates {
+    foreach gate $gates aim $aims {
       lassign $gate pin sinks
       set arrival [mean_of $sinks]
-      set short [expr {$mean - $arrival}]
+      set short [expr {$aim - $arrival}]
       # The first pass adds part of its estimate, since a buffer's delay
       # was 30 ps against the first guess of 25 (run 31), which overshot.
       set share [expr {$pass == 0 ? 0.7 : 1.0}]
@@ -301,10 +308,10 @@ proc trim_early_gates {gates {aim {}}} {
     set per_buffer [expr {max(5.0, $delay / $added)}]
     utl::info FLW 187 [format "trim pass %d: %d buffers, %.1f ps a buffer" $pass $added $per_buffer]
   }
-  foreach gate $gates short $shorts {
+  foreach gate $gates short $shorts aim $aims {
     lassign $gate pin sinks
-    utl::info FLW 185 [format "%s: %d sinks at %.1f ps against the free registers' mean %.1f ps, %.1f ps short before its trim" \
-      [pin_name $pin] [llength $sinks] [mean_of $sinks] $mean $short]
+    utl::info FLW 185 [format "%s: %d sinks at %.1f ps against its aim %.1f ps, %.1f ps short before its trim" \
+      [pin_name $pin] [llength $sinks] [mean_of $sinks] $aim $short]
   }
   utl::info FLW 186 "$index trim buffers ahead of the early gates"
 }
@@ -631,6 +638,7 @@ proc macro_slacks {inst} {
   return [list $in $out]
 }
 
+set ::macro_skew_moved [dict create]
 proc skew_macros {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::trim_buffer]
@@ -644,7 +652,10 @@ proc skew_macros {} {
   foreach inst $macros slack $slacks {
     lassign $slack in out
     if {$in > 1e8 || $out > 1e8} continue
-    set offset [expr {max(-$::macro_skew_early, min($::macro_skew_late, ($out - $in) / 2.0))}]
+    # The bounds hold for the moves of every call together.
+    set name [$inst getName]
+    set done [expr {[dict exists $::macro_skew_moved $name] ? [dict get $::macro_skew_moved $name] : 0.0}]
+    set offset [expr {max(-$::macro_skew_early - $done, min($::macro_skew_late - $done, ($out - $in) / 2.0))}]
     set count [expr {int(abs($offset) / $::macro_skew_buffer_ps + 0.5)}]
     set gate [[macro_gate $inst] findITerm GCLK]
     if {$count < 1} {
@@ -677,6 +688,7 @@ proc skew_macros {} {
       }
       set count [expr {-[llength $removed]}]
     }
+    dict set ::macro_skew_moved $name [expr {$done + $count * $::macro_skew_buffer_ps}]
     incr moved
     utl::info FLW 203 [format "%s: setup %.1f ps in, %.1f ps out, clock moved by %d buffers" [$inst getName] $in $out $count]
   }

@@ -50,50 +50,109 @@ proc net_signatures {} {
   return $signatures
 }
 
-# REPAIR
-# The design, setup and hold repairs of the route stage, on the extracted
-# parasitics, within the same utilization limit.
-remove_fillers
-global_route -start_incremental
-set before [net_signatures]
-# The test controls are freed for the design repair as at the tree: under
-# case analysis their nets were left as they were, and cg_test kept 424 ps
-# of slew on 81 of the register file's clock gates (lane run 30).
-unset_case_analysis [get_ports $test_ports]
-repair_design
-set_case_analysis 0 [get_ports $test_ports]
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
-  -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
-unset_case_analysis [get_ports $test_ports]
-derate_lane_arcs
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-  -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
-reset_lane_arcs
-set_case_analysis 0 [get_ports $test_ports]
-detailed_placement -max_displacement $legalize_reach
-global_connect
-
-set after [net_signatures]
-set changed 0
-foreach net [[ord::get_db_block] getNets] {
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict exists $after $name] &&
-      [dict get $before $name] eq [dict get $after $name]} continue
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# THRESHOLD VOLTAGES ONLY
+# With eco_route 0 the ECO only swaps cells for their twins of another
+# threshold voltage, which have the same outline and pins, and adds, moves
+# and reconnects nothing, so every wire stays. The platform's Liberty has no
+# footprints, so sizing within a footprint would also have sized up.
+# The routed mode below rewrote the wires of nets it had not touched (lane
+# run 30: u_sequencer/_2152_ kept its pins and went from 228 wire entries
+# to 43), and sign-off's routing check then found about 25,000 markers,
+# mostly M2 minimum area and corner spacing, on a database whose own
+# router had reported none.
+if {!$eco_route} {
+  utl::warn FLW 208 "the ECO swaps threshold voltages only: no buffer, no move, no routing"
+  set widths [dict create]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    dict set masters [$inst getName] [$inst getMaster]
   }
-  incr changed
-}
-utl::info FLW 191 "$changed nets changed and routed again"
+  # The global router follows every swap, and without an incremental
+  # session of its own it crashed on the first (lane run 36, addDirtyNet).
+  global_route -start_incremental
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
+    -max_iterations $setup_repair_iterations -skip_last_gasp
+  # HOLD GUARD
+  # Faster twins shorten hold paths too: run 36's swaps took hold at FF
+  # from -0.5 to -24.4 ps. A swapped cell with a pin whose hold slack is
+  # under the hold margin, with the test controls free, gets its own
+  # master back, until none is left.
+  unset_case_analysis [get_ports $test_ports]
+  set block [ord::get_db_block]
+  for {set pass 0} {$pass < 8} {incr pass} {
+    set back 0
+    foreach inst [$block getInsts] {
+      set original [dict get $masters [$inst getName]]
+      if {$original eq [$inst getMaster]} continue
+      set worst 1e9
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set slack [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slack_min]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+      }
+      if {$worst < $hold_margin} {
+        $inst swapMaster $original
+        incr back
+      }
+    }
+    utl::info FLW 210 "hold guard pass $pass: $back cells given their own threshold voltage back"
+    if {!$back} break
+  }
+  set_case_analysis 0 [get_ports $test_ports]
+  global_route -end_incremental -congestion_iterations $congestion_iterations
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $widths [$inst getName]] || [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
+      utl::error FLW 209 "[$inst getName] was added or changed its width in the ECO"
+    }
+  }
+} else {
 
-# ROUTE
-global_route -end_incremental -congestion_iterations $congestion_iterations
-detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
-  -output_drc $build/logs/[file rootname $eco_output]_drc.rpt -verbose 1
-global_connect
-set violations [check_placement -verbose]
-if {$violations ne "" && $violations > 0} {
-  utl::error FLW 192 "$violations placement violations after the ECO"
+  # REPAIR
+  # The design, setup and hold repairs of the route stage, on the extracted
+  # parasitics, within the same utilization limit.
+  remove_fillers
+  global_route -start_incremental
+  set before [net_signatures]
+  # The test controls are freed for the design repair as at the tree: under
+  # case analysis their nets were left as they were, and cg_test kept 424 ps
+  # of slew on 81 of the register file's clock gates (lane run 30).
+  unset_case_analysis [get_ports $test_ports]
+  repair_design
+  set_case_analysis 0 [get_ports $test_ports]
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
+    -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
+  unset_case_analysis [get_ports $test_ports]
+  derate_lane_arcs
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+  reset_lane_arcs
+  set_case_analysis 0 [get_ports $test_ports]
+  detailed_placement -max_displacement $legalize_reach
+  global_connect
+  
+  set after [net_signatures]
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict exists $after $name] &&
+        [dict get $before $name] eq [dict get $after $name]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  utl::info FLW 191 "$changed nets changed and routed again"
+  
+  # ROUTE
+  global_route -end_incremental -congestion_iterations $congestion_iterations
+  detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
+    -output_drc $build/logs/[file rootname $eco_output]_drc.rpt -verbose 1
+  global_connect
+  set violations [check_placement -verbose]
+  if {$violations ne "" && $violations > 0} {
+    utl::error FLW 192 "$violations placement violations after the ECO"
+  }
 }
 
 # REPORTS

@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/5_4_eco.odb
+read_db $build/5_3_eco.odb
 prepare_design
 
 # FILL

@@ -100,6 +100,11 @@ set macro_skew 1
 set macro_skew_early 150               ;# ps before the aim at most
 set macro_skew_late 80                 ;# ps after the aim at most, since each macro input needs 50 ps of hold
 set macro_skew_buffer_ps 26.0          ;# a trim buffer's delay (run 32: 25.8 to 26.9 ps)
+# Gates aimed after the mean, by ps. The detector data registers behind the
+# read port's output gate had 363.9 ps of setup to the det_data ports and
+# missed by up to 113.8 ps on the read gather (run 33); sign-off holds port
+# registers within 50.9 ps of the mean, so they take 35 ps of it.
+set gate_offsets {u_read_port/u_output_gate/u_icg/CLK 35.0}
 set tree_align_share 0.9               ;# the register tree's chain brings this share of the free registers up to the aim
 set trim_buffer BUFx2_ASAP7_75t_R       ;# delay ahead of an early gate
 set trim_tolerance 10.0                 ;# ps an early gate's registers may lead the free registers' mean
@@ -148,6 +153,7 @@ set setup_margin 0
 # 15.4 ps later than the flow's timer (lane run 26, start_ctx into the
 # sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
 set eco_setup_margin 20
+set eco_route 0                         ;# 1: the ECO buffers, moves and routes the nets it changed (see the flow's ECO)
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 

@@ -349,11 +349,12 @@ proc extract_routed {} {
     set ::rcx_corner_defined 1
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef [file join $::build routed_extraction.spef]
+  set spef [file join $::build routed_extraction_[pid].spef]
   write_spef $spef
   if {[llength $::corners] > 1} {
     foreach corner $::corners { read_spef -corner $corner $spef }
   } else {
     read_spef $spef
   }
+  file delete $spef
 }

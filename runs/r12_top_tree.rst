@@ -145,3 +145,46 @@ root off the clock port's own net, so the lanes' registers stand about
 the macros' address pins, through one address multiplexer that fanned out
 over the die (-132.2 ps). The factor store now gives each macro's address
 its own write select (design review row 31).
+
+Runs 32 to 35 are on the RTL of that row, placed on run 26's routed lane
+views (placement -129.3 ps, ideal clocks, mostly the read gather into
+``det_data``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree stage
+     - Hold before repair (ps)
+     - After repair
+   * - 32
+     - alignment as 31b; registers 595.0 to 649.7 ps, aim 613.3 ps
+     - -122.2
+     - 3,050 hold buffers; setup -126.2 ps on ``det_data`` (read gather
+       from macro 0, whose clock pin had 208 ps of slew behind its gate's
+       85 um of wire), hold +7.5 ps
+   * - 33
+     - a BUFx12f at each macro's clock pin; each macro's clock moved by
+       half its input and output setup difference (``skew_macros``), on the
+       slacks before repair
+     - -122.2
+     - 5,018 hold buffers; setup -113.8 ps, TNS -6.2 ns; 92 of 131
+       ``det_data`` misses start at the wrappers' ``gather_select_q``, the
+       rest at macro read data
+   * - 35
+     - and the macros moved again on the slacks after setup repair, and
+       the read port's output gate aimed 35 ps after the mean, within
+       sign-off's 50.9 ps port skew (its ``det_data`` registers had
+       363.9 ps of setup to the ports)
+     - -121.5
+     - 4,825 hold buffers; setup -58.5 ps (TNS -233 ps before hold
+       repair), hold +7.1 ps; worst paths ``u_sched/load_ctx`` into lanes 2
+       and 3 (-58.5, -50.9 ps), a macro address (-46.4 ps), ``det_data``
+       (-36.3 ps)
+
+Run 33's slacks before and after setup repair differed by up to 150 ps at
+a macro's inputs (macro 0: -146.3 ps before, -11.1 ps after), which is why
+run 35 moves the macros a second time. The tree stage of the fixed outline
+now finishes; its figures come from the flow's placement parasitics, and
+the lanes' views of run 26 behind them were written with the flow's old
+extraction (see the lane ECO record).

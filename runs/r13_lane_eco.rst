@@ -1,0 +1,70 @@
+Lane ECO on the routed database
+===============================
+
+Run 26's lane routed with no router violation on the fixed outline, and
+its sign-off stayed open on slack (setup -55.0 ps, output setup -24.7 ps,
+hold -0.5 ps at FF) and electrical (179 pins over 320 ps of slew at SS).
+This record takes the ECO stage (``flow/eco.tcl``, ``make lane-eco``) to
+that database.
+
+Sign-off against the flow's timer
+---------------------------------
+
+With sign-off's own SPEF of run 26 read into the flow's timer, the worst
+setup read -40.0 ps where sign-off read -55.0 ps. On the worst path, from
+``start_ctx[0]`` into ``u_sequencer/tag[0][15]``, the capture clock agreed
+to the picosecond (296.3 ps), but the input's reference pin, a register
+file flop, was 336.6 ps late in the flow's timer and 352.0 ps in
+sign-off's. The ECO therefore repairs setup to 20 ps (``eco_setup_margin``).
+
+Run 30: repair, then the router on the changed nets
+---------------------------------------------------
+
+The first form of the stage repaired design, setup and hold on sign-off's
+SPEF, legalized, destroyed the wires of every net whose pins had changed
+or moved, and routed those again.
+
+- Setup, 554 endpoints below the margin: 430 cells resized (350 of them
+  threshold-voltage swaps), 6 clones, 19 pin swaps; the flow's estimate
+  +16.1 ps. Hold, 148 endpoints: 85 buffers, +10.0 ps.
+- Design repair found 6 nets and buffered them. ``cg_test``, under case
+  analysis, was left as it was, with 424 ps of slew at 81 register file
+  clock gates. The stage now frees the test controls for that repair, as
+  the tree stage does.
+- 886 nets routed again: 8,579, 1,464, 1,062, 98, 19, 2, 2 and 0
+  violations over eight rounds, 1 h 40 min at eight threads.
+- Sign-off (not recorded, a trial): routing FAIL, with about 25,000
+  markers (M2 minimum area 15,020, M3 corner spacing 4,895, M4 corner
+  spacing 1,364), DRC FAIL, output setup -21.2 ps on 17 outputs from
+  ``u_sequencer/done_ctx[1]``, setup -0.2 ps, the slew as above. Hold,
+  LVS, clocks, IR and the function checks passed.
+
+The router had rewritten nets that the ECO had not touched. Net
+``u_sequencer/_2152_`` kept its eleven pins on unmoved cells, and its
+wire went from 228 entries to 43. Checked with the router's own DRC in a
+20 x 20 um box of the sequencer, run 26's routed database held 15 markers
+and run 30's 39,898, mostly shorts to VSS on M2, minimum area and
+rectangle-only. Why the router drops those shapes was not found. The
+stage's routed form stays in the flow (``eco_route 1``) but is off.
+
+Two more faults came out of the same run:
+
+- The flow's own extraction, which the ECO and the hand-off views use,
+  read +105.6 ps of setup on the routed lane's ``done_tag`` outputs, where
+  the same timer read -36.0 ps on sign-off's SPEF. It extracted with no
+  process corner in a two-corner session, and with no via resistance. It
+  now sets the platform's via resistances on the cut layers, defines one
+  process corner as sign-off does, and reads the SPEF back for each corner.
+  On run 30's database it then reads -35.98 ps, the figure from sign-off's
+  SPEF.
+- The hand-off views of run 26 were written with that extraction, so their
+  arcs are optimistic by an amount not measured here.
+
+Run 36: threshold voltages only
+-------------------------------
+
+The stage now swaps cells for their twins of another threshold voltage
+only (``repair_timing -sequence vt_swap``), which have the same outline
+and pins, so that no wire changes and the router does not run. It fails
+if any cell was added or changed its width. Hold and slew are not
+repaired in this form.
