@@ -91,7 +91,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SETTIN
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # GDS
@@ -113,10 +113,12 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 
 # ECO
-# The last repairs run on the routed database, with its own extraction or,
+# The last repairs on the routed database, with its own extraction or,
 # when ECO_SPEF names a parasitics folder (SS.spef and FF.spef, such as a
-# sign-off run's), with sign-off's. Only the nets that the repair touched
-# are routed again, and the fill follows in the final stage.
+# sign-off run's), with sign-off's. The stage is not in the chain to the
+# final database: on the lane, both its forms left the routed wires broken
+# (run record of the lane ECO). FINISH_INPUT=5_3_eco.odb gives its result
+# to the final stage.
 .PHONY: eco lane-eco
 eco: $(BUILD)/5_3_eco.odb
 lane-eco: $(LANE_BUILD)/5_3_eco.odb
@@ -269,7 +271,7 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	$(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb

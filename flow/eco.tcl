@@ -13,11 +13,6 @@ prepare_design
 set ::clock_tree_built 1
 read_constraints $function_sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-foreach {layer adjustment} $routing_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # PARASITICS
 # Sign-off's own extraction of the routed database when ECO_SPEF names its
@@ -68,8 +63,13 @@ if {!$eco_route} {
     dict set widths [$inst getName] [[$inst getMaster] getWidth]
     dict set masters [$inst getName] [$inst getMaster]
   }
-  # The global router follows every swap, and without an incremental
-  # session of its own it crashed on the first (lane run 36, addDirtyNet).
+  # The global router follows every swap. Without an incremental session
+  # it crashed on the first (addDirtyNet, also with no layers set up), and
+  # ending that session took the wires off the 1,161 nets of the swapped
+  # cells (lane run 36). With the session opened and never ended, the
+  # written database still had 1,450 nets without wires against run 26's
+  # 289, so this form does not keep the wires either, and the stage is not
+  # in the chain to the final database.
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
     -max_iterations $setup_repair_iterations -skip_last_gasp
@@ -100,13 +100,18 @@ if {!$eco_route} {
     if {!$back} break
   }
   set_case_analysis 0 [get_ports $test_ports]
-  global_route -end_incremental -congestion_iterations $congestion_iterations
   foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $widths [$inst getName]] || [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
       utl::error FLW 209 "[$inst getName] was added or changed its width in the ECO"
     }
   }
 } else {
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  foreach {layer adjustment} $routing_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
 
   # REPAIR
   # The design, setup and hold repairs of the route stage, on the extracted

@@ -57,8 +57,10 @@ Two more faults came out of the same run:
   process corner as sign-off does, and reads the SPEF back for each corner.
   On run 30's database it then reads -35.98 ps, the figure from sign-off's
   SPEF.
-- The hand-off views of run 26 were written with that extraction, so their
-  arcs are optimistic by an amount not measured here.
+- The hand-off views of run 26 were written with that extraction, in
+  sessions of one corner each. Written again with the new one, the largest
+  rise delay of each of their 388 output arcs came out unchanged at SS and
+  FF, so the old views stand.
 
 Run 36: threshold voltages only
 -------------------------------
@@ -67,4 +69,30 @@ The stage now swaps cells for their twins of another threshold voltage
 only (``repair_timing -sequence vt_swap``), which have the same outline
 and pins, so that no wire changes and the router does not run. It fails
 if any cell was added or changed its width. Hold and slew are not
-repaired in this form.
+repaired in this form; a swapped cell whose pins fall under the hold
+margin gets its own master back.
+
+- 547 cells swapped; on sign-off's SPEF of run 26 the repair's own reading
+  went from -40.0 to -26.6 ps at the worst endpoint (``done_r[281]``, 44
+  endpoints under the margin). The hold guard gave one cell back.
+- The first try crashed on the first swap inside the global router
+  (``addDirtyNet``), which the stage had set up for the routed form. The
+  second set up an incremental global route around the swaps, which took
+  the wires off the 1,161 nets of the swapped cells: sign-off found them
+  open. With the global router left out, the first swap crashed it as
+  before. With an incremental session opened and never ended, the written
+  database held 1,450 nets without wires against run 26's 289, and
+  ``u_sequencer/_2152_`` again had 43 wire entries against 228.
+
+Outcome
+-------
+
+Neither form keeps the routed wires on this OpenROAD build: every change
+to a cell on the routed database, even a swap for a twin of the same
+outline, cost the wires of that cell's nets, in whole or in part, and the
+router did not restore them cleanly. The ECO stage therefore stays out of
+the chain to the final database (``FINISH_INPUT`` names its result), and
+the lane's closing run is still run 26, whose sign-off stays open on slack
+and electrical. Not tried: swapping cells from a Tcl list in a session with
+no router at all, routing every net again from the guides after the
+repair (3 h 25 min for the lane's first route), and spare cells.

@@ -531,3 +531,57 @@ without macros.
      - not run
      - not read
      - ``r12_top_tree.rst``
+   * - 30 lane, ECO
+     - run 26's routed database: design, setup (20 ps margin) and hold repair on sign-off's SPEF, 886 nets routed again
+     - +16.1 estimated; sign-off -21.2 (output setup, 17 outputs), -0.2 (setup)
+     - -69.6 estimated
+     - +10.0 estimated; passes in sign-off
+     - not run
+     - sign-off routing about 25,000 markers (the router rewrote untouched nets)
+     - not read
+     - ``r13_lane_eco.rst``
+   * - 31 top, probes
+     - run 29's placement; tree aligned to the lanes' mean (31a with the gated registers counted as free, 31b fixed)
+     - -154.0 (31a), -132.2 (31b) after the tree
+     - -12,606.9 (31b)
+     - -252.6, -108.6 before hold repair; +12.4 after (31b)
+     - not run
+     - not run
+     - not read
+     - ``r12_top_tree.rst``
+   * - 32 top
+     - RTL of design review row 31, placed on run 26's routed lane views; tree aligned
+     - -129.3 placed; -126.2 after the tree
+     - -9,364.8 after setup repair
+     - -122.2 before hold repair, +7.5 after
+     - not run
+     - not run
+     - not read
+     - ``r12_top_tree.rst``
+   * - 33 top
+     - run 32's placement; a buffer at each macro's clock pin, macro clocks skewed on the slacks before repair
+     - -113.8 after the tree
+     - -6,219.2
+     - -122.2 before hold repair, +7.05 after
+     - not run
+     - not run
+     - not read
+     - ``r12_top_tree.rst``
+   * - 35 top
+     - run 33's placement; macros skewed again after setup repair, read port output gate +35 ps
+     - -58.5 after the tree
+     - -233.2 before hold repair
+     - -121.5 before hold repair, +7.05 after
+     - global route running at the time of writing
+     - not run
+     - not read
+     - ``r12_top_tree.rst``
+   * - 36 lane, ECO
+     - run 26's routed database: threshold-voltage swaps only (547), with a hold guard, no routing
+     - -26.6 estimated on sign-off's SPEF of run 26
+     - -69.6 estimated
+     - see the record
+     - n/a
+     - 1,450 nets without wires (run 26: 289)
+     - not read
+     - ``r13_lane_eco.rst``
