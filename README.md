@@ -16,24 +16,27 @@ The block is **not signed off**, and the top is not routed on the outline
 fixed at RTL freeze (275.346 x 411.750 um). The four hardened lanes
 (`sqrd_lane`) stand as flat slabs stacked in the band between the macro
 rows (floorplan notes, Plan for the fixed outline). Five attempts at the
-top's floorplan are recorded in `runs/r09_fixed_outline.rst`. The fifth,
-now the flow's, puts each macro pair's wrappers in a 9 um pin channel and
-stands the history macro on the core's bottom edge, and its placement
-routes globally with 3 overflows after 40 rounds (run 28a). The lane's
-register file now stands as an array of bit columns, and the lane routes
-with no router violation on the fixed outline (run 26,
-`runs/r11_register_file.rst`). The
-top's clock tree is the open blocker (`runs/r12_top_tree.rst`).
+top's floorplan are recorded in `runs/r09_fixed_outline.rst`; the fifth,
+now the flow's, stands the history macro on the core's bottom edge. The
+lane routes with no router violation on the fixed outline (run 26,
+`runs/r11_register_file.rst`), and its sign-off is open on slack and
+slew. The top's clock tree on the fixed outline now finishes: every
+register on `clk` is aimed at the lanes' mean register arrival, and the
+macros' clocks are skewed by their own setup (run 35: setup -58.5 ps and
+hold +7.1 ps after the tree, `runs/r12_top_tree.rst`). The ECO stage on
+the routed lane broke its wires in both its forms, so it is out of the
+chain to the final database (`runs/r13_lane_eco.rst`).
 The picture is run 22's placed top, drawn from its placement database by
 `make picture`'s scripts.
 
-Figures come from runs 17 to 29: the lane on the RTL of commit 3be0fcf
+Figures come from runs 17 to 36: the lane on the RTL of commit 3be0fcf
 with the lane flow of commit 7f569a5 (run 26, whose sign-off is the
 latest at that level), the top on the RTL of commit deaefce (runs 22 to
-29), unless a row names run 16 (`runs/r07_first_full_pass.rst`, RTL of
-commit e6841e5, flow of commit 79a25c0), whose sign-off run is the latest
-at the top. Figures that rest on the fakeram models are
-estimates.
+31) or of commit a846e7c (runs 32 to 35, design review row 31, with the
+flow of commit 22b9c3d for run 35), unless a row names run 16
+(`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of commit
+79a25c0), whose sign-off run is the latest at the top. Figures that rest
+on the fakeram models are estimates.
 
 ## Targets and results
 
@@ -43,11 +46,11 @@ estimates.
 | Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,728 (run 17); each level within its own ceiling | synthesis reports, runs 17 and 26 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed: -55.0 ps in function (262 of 6,331 endpoints, from the start_ctx input into the sequencer), output setup -24.7 ps on 29 done_r outputs (run 26 sign-off); top after placement: -136.4 ps (run 29) | sign-off `slack`, run 26; flow reports, run 29 |
-| Hold at SS and FF | at least 0 | lane, routed: -0.5 ps at FF on one scan input (run 26 sign-off); top before hold repair on its tree: -269.4 ps (run 22) to -365.6 ps (run 29), and the tree stage does not finish (`runs/r12_top_tree.rst`); run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs | sign-off `slack`, run 26; flow reports, runs 22 to 29; `scripts/flat_timing.py`, run 16 |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,968 on the RTL of design review row 31 (run 32; run 17: 33,728); each level within its own ceiling | synthesis reports, runs 17, 26 and 32 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed: -55.0 ps in function (262 of 6,331 endpoints, from the start_ctx input into the sequencer), output setup -24.7 ps on 29 done_r outputs (run 26 sign-off); top after its tree on the fixed outline: -58.5 ps (run 35, placement parasitics; placed -129.3 ps in run 32) | sign-off `slack`, run 26; flow reports, runs 32 and 35 |
+| Hold at SS and FF | at least 0 | lane, routed: -0.5 ps at FF on one scan input (run 26 sign-off); top on the fixed outline: -121.5 ps before hold repair and +7.1 ps after 4,825 hold buffers (run 35; run 29: -365.6 ps, and the stage did not finish); run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs | sign-off `slack`, run 26; flow reports, run 35; `scripts/flat_timing.py`, run 16 |
 | Flat timing across the levels | no violation | run 16: setup -570.7 ps at SS in function, -282.3 ps in BIST; hold as above; the twelve scan outputs from the lanes are timed | `scripts/flat_timing.py`, run 16 |
-| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: 25.5 ps at SS over 3,204 port registers, clock slew 57.0 ps (run 26 sign-off); top: 140 ps and 185.5 ps (run 16), its tree on the fixed outline is open | sign-off `clocks`, runs 26 and 16 |
+| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: 25.5 ps at SS over 3,204 port registers, clock slew 57.0 ps (run 26 sign-off); top: 140 ps and 185.5 ps (run 16); on the fixed outline the top's registers on clk arrive at 595 to 650 ps (run 32) and a buffer drives each macro's clock pin, which had 208 ps of slew; not read by sign-off, since the top is not routed there | sign-off `clocks`, runs 26 and 16; flow reports, runs 32 to 35 |
 | Global route overflow | none | lane: 0 (run 26); top: 3 after 40 rounds on the fifth attempt's placement, in the H/F7 channel at the top of H's pins (run 28a; run 22: 294) | runs 26 and 28 |
 | Detailed route | no violations | lane: 0 after the flow's twelve rounds (run 26: 24,772 after the first, 14 after the ninth, 3 h 25 min at ten threads; run 19: 6,336 after five); top: not run on the fixed outline | run 26 |
 | DRC, LVS | no class beyond a stock block's, no error | lane, routed: no marker beyond the stock classes in the deck's windows, 0 shorts and 0 opens (run 26 sign-off); top: run 16's 622 markers and 270 shorts, not routed on the fixed outline | sign-off `routing`, `drc`, `lvs`, run 26 |
@@ -61,13 +64,13 @@ estimates.
 | MBIST group power | below the sustained run's | 38.24 mW for the busiest group against 127.80 mW for the sustained run (29.9%), from one MBIST run on run 16's final netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py --saif`, run 16 |
 | Scan chains | 16 chains shift on the final netlist | all 16 on run 16's top netlist with the lane's netlist | `scripts/scan_flush.py`, run 16 |
 | Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 (commit 18def20); lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 (RTL of commit a846e7c; commit 18def20 the same); lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
 
 ## Closed and open
 
 Closed: specification and interface, reference model, full-size RTL of
 every unit (frozen at commit e6841e5, with the changes of design review
-rows 17, 27, 28 and 30 since), the top-level testbench (eight runs passing
+rows 17, 27, 28, 30 and 31 since), the top-level testbench (eight runs passing
 in sign-off's bench check, which also tests the lane where it stands),
 constraints by mode for both levels, the flow of both levels from synthesis
 to GDS (run 16, on the trial outline), the bump assignment and sign-off's
@@ -75,7 +78,9 @@ power sources generated from the outline, the floorplan plan for the fixed
 outline with its review and design review rows 29 and 30, the lane's
 register file array (routed with no router violation, run 26), the history
 macro on the core's bottom edge (3 overflows after 40 rounds, run 28a),
-the corrected planned size (specification, Size), the project's own
+the corrected planned size (specification, Size), the top's clock tree
+stage on the fixed outline (run 35), the flow's extraction of routed
+wires, which now matches sign-off's (the ECO record), the project's own
 checks (scan flush, four-state, SLVT share, floorplan, outline, IR map
 summed over the levels with its power table, MBIST group power from one
 MBIST run on the final netlists, memory BIST on the netlists, flat timing,
@@ -87,28 +92,23 @@ flow (see Building and testing for its last run).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's clock tree on the fixed outline. Hold before repair is -269 to
-  -366 ps and hold repair runs out of buffers, so the tree stage does not
-  finish. The causes found so far are the macro gates' latency (measured
-  72 to 165 ps against the 220 ps assumed), the top's clock gates, whose
-  registers came 90 to 200 ps after the mean, and the lanes' late feed,
-  which leaves the registers balanced to the lanes 300 ps after their
-  neighbours. A trim of every early gate and a delay of the register tree
-  (written, off) aligned the gates within 25 ps but left -365.6 ps, now on
-  the macro wrappers' BIST registers and the scheduler (`runs/r12_top_tree.rst`).
-- The top's global route keeps 3 overflows in the H/F7 channel (run 28a),
-  and the top has not been routed on the fixed outline.
+- The top on the fixed outline is not routed. Its tree stage now finishes
+  (run 35: setup -58.5 ps, hold +7.1 ps after the tree, on the placement
+  parasitics), and the global route on that tree is recorded in the run
+  table (run 35). Its detailed route, DRC, LVS, antennas and a sign-off
+  run with `--record` have not been run there.
 - The lane's sign-off on the fixed outline (run 26, `--record`): routing,
   DRC, LVS, clocks, IR and the function checks pass; setup (-55.0 ps),
   output setup (-24.7 ps), hold (-0.5 ps at FF on one scan input) and slew
-  (179 pins, the register file's clock gates' test enable) stay open, and
-  the ECO stage has not run on it.
-- Setup at both levels (lane -44.6 ps at global route, top -136.4 ps after
-  placement), hold at the lanes' outputs (flat timing), slew.
-- DRC, LVS, antennas and the ECO stage (`flow/eco.tcl`, whose repair half
-  ran on run 16's routed lane and whose route half has not run) at both
-  levels, and a sign-off run with `--record` at each. The hand-off views
-  and release 1.0 wait for routed databases.
+  (179 pins, the register file's clock gates' test enable) stay open.
+- The ECO stage (`flow/eco.tcl`). On the routed lane, its routed form
+  (run 30) left about 25,000 markers in sign-off's routing check, and its
+  threshold-voltage form (run 36) left 1,450 nets without wires against
+  289, so it is out of the chain to the final database
+  (`runs/r13_lane_eco.rst`). The lane's slack and slew misses therefore
+  have no repair on the routed database yet.
+- Flat timing, the hand-off views from final databases and release 1.0
+  wait for a routed top.
 - The lane's own IR drop reads 0.604% at the sustained power in
   `scripts/ir_map.tcl` on the script's lane power (placed, run 19), over its
   0.6% share, where sign-off's `ir` reads 0.383% on the routed lane (run
@@ -141,8 +141,8 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 505e1cf with an empty HOME passed in
-709 seconds (commit 4a4d8c6: 667 seconds). It runs sign-off's function
+`.ci/run` on a clean clone of commit c7e8fd8 with an empty HOME passed in
+799 seconds (commit 505e1cf: 709 seconds). It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
@@ -155,7 +155,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO repair on a routed database (written, not yet run)
+make lane-eco eco                                              # ECO on a routed database, not in the chain to the final one (see runs/r13_lane_eco.rst)
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
