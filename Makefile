@@ -91,7 +91,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SETTIN
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_2_route.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # GDS
@@ -115,18 +115,18 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # ECO
 # The last repairs on the routed database, with its own extraction or,
 # when ECO_SPEF names a parasitics folder (SS.spef and FF.spef, such as a
-# sign-off run's), with sign-off's. The stage is not in the chain to the
-# final database: on the lane, both its forms left the routed wires broken
-# (run record of the lane ECO). FINISH_INPUT=5_3_eco.odb gives its result
-# to the final stage.
+# sign-off run's), with sign-off's. By default (eco_route 0) it swaps
+# threshold voltages only, found in one session and applied to the routed
+# database in another, which fails if any wire changed (run record of the
+# lane ECO).
 .PHONY: eco lane-eco
 eco: $(BUILD)/5_3_eco.odb
 lane-eco: $(LANE_BUILD)/5_3_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 
-$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_3_eco.log
 
 # HAND-OFF VIEWS
@@ -271,7 +271,7 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_2_route.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	$(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb

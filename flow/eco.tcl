@@ -65,11 +65,12 @@ if {!$eco_route} {
   }
   # The global router follows every swap. Without an incremental session
   # it crashed on the first (addDirtyNet, also with no layers set up), and
-  # ending that session took the wires off the 1,161 nets of the swapped
-  # cells (lane run 36). With the session opened and never ended, the
-  # written database still had 1,450 nets without wires against run 26's
-  # 289, so this form does not keep the wires either, and the stage is not
-  # in the chain to the final database.
+  # with one the repair's updates took the wires off the nets of the
+  # swapped cells (lane run 36: 1,450 nets without wires against 289). A
+  # plain swap of the database's master keeps them (u_sequencer/_5633_:
+  # 228 wire entries on its net before and after). So this session only
+  # finds the swaps and writes them down, and a session of its own applies
+  # them to the routed database (flow/eco_apply.tcl).
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
     -max_iterations $setup_repair_iterations -skip_last_gasp
@@ -105,6 +106,19 @@ if {!$eco_route} {
       utl::error FLW 209 "[$inst getName] was added or changed its width in the ECO"
     }
   }
+  set swaps [open $build/eco_swaps.txt w]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict get $masters [$inst getName]] ne [$inst getMaster]} {
+      puts $swaps [list [$inst getName] [[$inst getMaster] getName]]
+      incr count
+    }
+  }
+  close $swaps
+  utl::info FLW 211 "$count threshold-voltage swaps written to $build/eco_swaps.txt"
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] \
+    [file join [file dirname [info script]] eco_apply.tcl] >@ stdout 2>@ stderr
+  exit
 } else {
 
   set_routing_layers -signal $signal_layers -clock $clock_layers

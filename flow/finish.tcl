@@ -1,6 +1,6 @@
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_2_route.odb"}]
+read_db $build/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "5_3_eco.odb"}]
 prepare_design
 
 # FILL
