@@ -1,7 +1,12 @@
 # ECO
-# The last repairs run on the routed database, before the fill: design,
-# setup to eco_setup_margin and hold, then only the nets whose pins changed
-# or moved are routed again, the rest keeping their wires.
+# The last repairs on the routed database, before the fill. By default
+# (eco_route 0) only threshold-voltage swaps, to eco_setup_margin: this
+# session finds them and flow/eco_apply.tcl applies them to the routed
+# database in a session of its own. With eco_route 1, design, setup and
+# hold repair, and only the nets whose pins changed or moved are routed
+# again (its one run on the lane wrote the database after the extraction,
+# which rewrote the wires, so it is not judged yet; run record of the lane
+# ECO).
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 # ECO_INPUT and ECO_OUTPUT name the databases of a second pass, which
@@ -50,11 +55,7 @@ proc net_signatures {} {
 # threshold voltage, which have the same outline and pins, and adds, moves
 # and reconnects nothing, so every wire stays. The platform's Liberty has no
 # footprints, so sizing within a footprint would also have sized up.
-# The routed mode below rewrote the wires of nets it had not touched (lane
-# run 30: u_sequencer/_2152_ kept its pins and went from 228 wire entries
-# to 43), and sign-off's routing check then found about 25,000 markers,
-# mostly M2 minimum area and corner spacing, on a database whose own
-# router had reported none.
+# Threshold-voltage swaps change no wire, so the router does not run.
 if {!$eco_route} {
   utl::warn FLW 208 "the ECO swaps threshold voltages only: no buffer, no move, no routing"
   set widths [dict create]
@@ -175,12 +176,12 @@ if {!$eco_route} {
 }
 
 # REPORTS
-# With ECO_SPEF read, the nets that the ECO left keep its parasitics here.
+# The database is written before the extraction, which rewrites the wires
+# it reads (flow/eco_apply.tcl).
+write_db $build/$eco_output
 extract_routed
 utl::info FLW 193 "after the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-
-write_db $build/$eco_output

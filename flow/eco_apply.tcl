@@ -55,10 +55,14 @@ if {$unwired_after != $unwired_before || $entries_after != $entries_before} {
   utl::error FLW 215 "the swaps changed the routed wires"
 }
 
+# The database is written before the extraction, which rewrites the wires
+# it reads: written after it, lane run 37's database kept every net's wire
+# but u_sequencer/_2152_ had 43 wire entries against 228, and sign-off's
+# routing check found about 25,000 markers, as on run 30.
+write_db $build/$eco_output
 extract_routed
 utl::info FLW 193 "after the ECO"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
-write_db $build/$eco_output

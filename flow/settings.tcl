@@ -153,7 +153,7 @@ set setup_margin 0
 # 15.4 ps later than the flow's timer (lane run 26, start_ctx into the
 # sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
 set eco_setup_margin 20
-set eco_route 0                         ;# 1: the ECO buffers, moves and routes the nets it changed (see the flow's ECO)
+set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (not yet judged, see the flow's ECO)
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 

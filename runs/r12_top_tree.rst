@@ -182,6 +182,13 @@ views (placement -129.3 ps, ideal clocks, mostly the read gather into
        and 3 (-58.5, -50.9 ps), a macro address (-46.4 ps), ``det_data``
        (-36.3 ps)
 
+Run 35's global route on that tree kept 95 overflows after the flow's 40
+rounds (M6 39, M4 18, M5 17, M7 11, M3 6, M2 4; 41.3% of the tracks in
+use), where run 28a's placement without the tree had kept 3, so the stage
+stopped and the routes were not saved. The tree and its repairs add about
+1,000 clock buffers and 4,825 hold buffers to the top's 34,000 cells. Where
+the overflows lie was not read.
+
 Run 33's slacks before and after setup repair differed by up to 150 ps at
 a macro's inputs (macro 0: -146.3 ps before, -11.1 ps after), which is why
 run 35 moves the macros a second time. The tree stage of the fixed outline

@@ -39,13 +39,17 @@ or moved, and routed those again.
   ``u_sequencer/done_ctx[1]``, setup -0.2 ps, the slew as above. Hold,
   LVS, clocks, IR and the function checks passed.
 
-The router had rewritten nets that the ECO had not touched. Net
+Nets that the ECO had not touched came out changed. Net
 ``u_sequencer/_2152_`` kept its eleven pins on unmoved cells, and its
 wire went from 228 entries to 43. Checked with the router's own DRC in a
 20 x 20 um box of the sequencer, run 26's routed database held 15 markers
 and run 30's 39,898, mostly shorts to VSS on M2, minimum area and
-rectangle-only. Why the router drops those shapes was not found. The
-stage's routed form stays in the flow (``eco_route 1``) but is off.
+rectangle-only. This was first put down to the router; run 37 below
+showed that the stage wrote its database after the flow's extraction,
+which rewrites the wires it reads. Whether run 30's routing itself was
+clean was not checked. The routed form stays in the flow (``eco_route 1``),
+now writing its database before the extraction, and is off until it is
+tried again.
 
 Two more faults came out of the same run:
 
@@ -84,15 +88,41 @@ margin gets its own master back.
   database held 1,450 nets without wires against run 26's 289, and
   ``u_sequencer/_2152_`` again had 43 wire entries against 228.
 
+Run 37: swaps applied in a session of their own
+-----------------------------------------------
+
+A plain swap of an instance's master in the database keeps its nets'
+wires (``u_sequencer/_5633_``, AND5x1 from SLVT to RVT: 228 wire entries
+on ``u_sequencer/_2152_`` before and after, with and without an
+incremental global route open). The wires were lost to the repair's own
+updates. The stage therefore finds the swaps with the resizer, writes them
+down (``eco_swaps.txt``), and applies them in a new session on the routed
+database (``flow/eco_apply.tcl``), which fails if any net loses its wire or
+any wire changes, or if a swap names a master of another width (seen once,
+``tests/cases/eco_wider_swap``: FLW-0213).
+
+- 546 swaps; nets without wires 289 before and 289 after; wire entries
+  2,809,334 before and after.
+- Sign-off of that database (``--record``): routing FAIL with about
+  25,000 markers and DRC FAIL (11,200 V1 enclosures by M2), as on run 30,
+  while slack improved (below). Its ``u_sequencer/_2152_`` again had 43
+  wire entries: the apply session had written the database after the
+  flow's extraction, which rewrites the wires (OpenRCX), and both ECO
+  sessions did. The database is now written before the extraction, and
+  run 37 was applied and finished again.
+- The flow's extraction then reads setup -26.6 ps (run 26 on the same
+  timer: -40.0 ps), TNS -69.7 ps, hold -0.5 ps: the readings of the repair
+  on sign-off's SPEF. Run 36's +21.4 ps and -24.4 ps had been read on its
+  broken wires.
+
 Outcome
 -------
 
-Neither form keeps the routed wires on this OpenROAD build: every change
-to a cell on the routed database, even a swap for a twin of the same
-outline, cost the wires of that cell's nets, in whole or in part, and the
-router did not restore them cleanly. The ECO stage therefore stays out of
-the chain to the final database (``FINISH_INPUT`` names its result), and
-the lane's closing run is still run 26, whose sign-off stays open on slack
-and electrical. Not tried: swapping cells from a Tcl list in a session with
-no router at all, routing every net again from the guides after the
-repair (3 h 25 min for the lane's first route), and spare cells.
+The routed form (``eco_route 1``) has not been judged on a database
+written before the extraction, and stays off.
+The threshold-voltage form keeps them when its swaps are applied in a
+session of their own, and is in the chain to the final database. It
+cannot add a buffer, so hold and slew misses, and setup that a faster
+twin does not reach, stay for a routed ECO that works. Not tried: routing
+every net again from the guides after a full repair (3 h 25 min for the
+lane's first route), and spare cells.

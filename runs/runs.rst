@@ -572,7 +572,7 @@ without macros.
      - -58.5 after the tree
      - -233.2 before hold repair
      - -121.5 before hold repair, +7.05 after
-     - global route running at the time of writing
+     - 95 after the flow's 40 rounds (M6 39, M4 18, M5 17, M7 11, M3 6, M2 4); the stage stops
      - not run
      - not read
      - ``r12_top_tree.rst``
@@ -584,4 +584,13 @@ without macros.
      - n/a
      - 1,450 nets without wires (run 26: 289)
      - not read
+     - ``r13_lane_eco.rst``
+   * - 37 lane, ECO
+     - run 26's routed database: 546 threshold-voltage swaps found in one session and applied in another; every wire kept
+     - sign-off -29.4 (18 endpoints, load_ctx into a register file gate's enable); output setup -11.2 (2 outputs)
+     - sign-off -183.1 (setup), -12.2 (output setup)
+     - sign-off -0.5 at FF on one scan input
+     - n/a
+     - see the sign-off row
+     - 7,339 after fill
      - ``r13_lane_eco.rst``
