@@ -110,6 +110,15 @@ any wire changes, or if a swap names a master of another width (seen once,
   flow's extraction, which rewrites the wires (OpenRCX), and both ECO
   sessions did. The database is now written before the extraction, and
   run 37 was applied and finished again.
+- Applied again, written before the extraction (228 wire entries on
+  ``u_sequencer/_2152_``), finished and signed off with ``--record``:
+  SIGNOFF OPEN, 24 checks passing, open on slack and electrical. Routing,
+  DRC, LVS, clocks, IR, equivalence, gate-level simulation and the function
+  checks pass. Setup -29.4 ps at SS in function (18 of 6,331 endpoints,
+  TNS -183 ps, from ``load_ctx[0]`` into a register file clock gate's
+  enable; run 26: -55.0 ps on 262), output setup -11.2 ps on 2 outputs
+  (run 26: -24.7 ps on 29), hold -0.5 ps at FF on one scan input (as run
+  26), slew over 320 ps on 179 pins (as run 26).
 - The flow's extraction then reads setup -26.6 ps (run 26 on the same
   timer: -40.0 ps), TNS -69.7 ps, hold -0.5 ps: the readings of the repair
   on sign-off's SPEF. Run 36's +21.4 ps and -24.4 ps had been read on its

@@ -591,6 +591,6 @@ without macros.
      - sign-off -183.1 (setup), -12.2 (output setup)
      - sign-off -0.5 at FF on one scan input
      - n/a
-     - see the sign-off row
+     - sign-off routing and DRC pass
      - 7,339 after fill
      - ``r13_lane_eco.rst``

@@ -14,5 +14,6 @@ sqrd_lane,hold_slack_ns,-0.000527
 sqrd_lane,period_ns,1.01725
 sqrd_lane,power_mw,12.4331
 sqrd_lane,setup_slack_ns,-0.029434
+sqrd_lane,synth_cells,53381
 sqrd_lane,timed_endpoints,19587
 sqrd_lane,wire_length_um,301510

@@ -23,15 +23,17 @@ lane routes with no router violation on the fixed outline (run 26,
 slew. The top's clock tree on the fixed outline now finishes: every
 register on `clk` is aimed at the lanes' mean register arrival, and the
 macros' clocks are skewed by their own setup (run 35: setup -58.5 ps and
-hold +7.1 ps after the tree, `runs/r12_top_tree.rst`). The ECO stage on
-the routed lane broke its wires in both its forms, so it is out of the
-chain to the final database (`runs/r13_lane_eco.rst`).
+hold +7.1 ps after the tree, `runs/r12_top_tree.rst`), but its global
+route on that tree keeps 95 overflows. The ECO stage swaps threshold
+voltages on the routed lane and keeps every wire, which took the lane
+from -55.0 to -29.4 ps of setup in sign-off (run 37,
+`runs/r13_lane_eco.rst`).
 The picture is run 22's placed top, drawn from its placement database by
 `make picture`'s scripts.
 
-Figures come from runs 17 to 36: the lane on the RTL of commit 3be0fcf
-with the lane flow of commit 7f569a5 (run 26, whose sign-off is the
-latest at that level), the top on the RTL of commit deaefce (runs 22 to
+Figures come from runs 17 to 37: the lane on the RTL of commit 3be0fcf
+with the lane flow of commit 7f569a5 (run 26) and the ECO of commit
+52e1500 (run 37, whose sign-off is the latest at that level), the top on the RTL of commit deaefce (runs 22 to
 31) or of commit a846e7c (runs 32 to 35, design review row 31, with the
 flow of commit 22b9c3d for run 35), unless a row names run 16
 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of commit
@@ -47,14 +49,14 @@ on the fakeram models are estimates.
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
 | Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,968 on the RTL of design review row 31 (run 32; run 17: 33,728); each level within its own ceiling | synthesis reports, runs 17, 26 and 32 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed: -55.0 ps in function (262 of 6,331 endpoints, from the start_ctx input into the sequencer), output setup -24.7 ps on 29 done_r outputs (run 26 sign-off); top after its tree on the fixed outline: -58.5 ps (run 35, placement parasitics; placed -129.3 ps in run 32) | sign-off `slack`, run 26; flow reports, runs 32 and 35 |
-| Hold at SS and FF | at least 0 | lane, routed: -0.5 ps at FF on one scan input (run 26 sign-off); top on the fixed outline: -121.5 ps before hold repair and +7.1 ps after 4,825 hold buffers (run 35; run 29: -365.6 ps, and the stage did not finish); run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs | sign-off `slack`, run 26; flow reports, run 35; `scripts/flat_timing.py`, run 16 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after the ECO's threshold-voltage swaps: -29.4 ps in function (18 of 6,331 endpoints, TNS -183 ps, from the load_ctx input into a register file gate's enable), output setup -11.2 ps on 2 done_r outputs (run 37 sign-off; run 26: -55.0 and -24.7 ps); top after its tree on the fixed outline: -58.5 ps (run 35, placement parasitics; placed -129.3 ps in run 32) | sign-off `slack`, run 37; flow reports, runs 32 and 35 |
+| Hold at SS and FF | at least 0 | lane, routed: -0.5 ps at FF on one scan input (run 37 sign-off, as run 26); top on the fixed outline: -121.5 ps before hold repair and +7.1 ps after 4,825 hold buffers (run 35; run 29: -365.6 ps, and the stage did not finish); run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs | sign-off `slack`, run 37; flow reports, run 35; `scripts/flat_timing.py`, run 16 |
 | Flat timing across the levels | no violation | run 16: setup -570.7 ps at SS in function, -282.3 ps in BIST; hold as above; the twelve scan outputs from the lanes are timed | `scripts/flat_timing.py`, run 16 |
 | Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: 25.5 ps at SS over 3,204 port registers, clock slew 57.0 ps (run 26 sign-off); top: 140 ps and 185.5 ps (run 16); on the fixed outline the top's registers on clk arrive at 595 to 650 ps (run 32) and a buffer drives each macro's clock pin, which had 208 ps of slew; not read by sign-off, since the top is not routed there | sign-off `clocks`, runs 26 and 16; flow reports, runs 32 to 35 |
-| Global route overflow | none | lane: 0 (run 26); top: 3 after 40 rounds on the fifth attempt's placement, in the H/F7 channel at the top of H's pins (run 28a; run 22: 294) | runs 26 and 28 |
+| Global route overflow | none | lane: 0 (run 26); top: 95 after 40 rounds on run 35's tree (M6 39, M4 18, M5 17), 3 on the fifth attempt's placement before a tree (run 28a; run 22: 294) | runs 26, 28 and 35 |
 | Detailed route | no violations | lane: 0 after the flow's twelve rounds (run 26: 24,772 after the first, 14 after the ninth, 3 h 25 min at ten threads; run 19: 6,336 after five); top: not run on the fixed outline | run 26 |
-| DRC, LVS | no class beyond a stock block's, no error | lane, routed: no marker beyond the stock classes in the deck's windows, 0 shorts and 0 opens (run 26 sign-off); top: run 16's 622 markers and 270 shorts, not routed on the fixed outline | sign-off `routing`, `drc`, `lvs`, run 26 |
-| Sign-off runs | SIGNOFF PASS | lane on the fixed outline (run 26): SIGNOFF OPEN, 25 checks passing, open on `slack` and `electrical` (slew over 320 ps on 179 pins at SS, the worst 401 ps on the register file's clock gates' test enable), seven not applicable; top: run 16 FAIL, not run on the fixed outline | `signoff run signoff/sqrd_lane.toml --record`, run 26 |
+| DRC, LVS | no class beyond a stock block's, no error | lane, routed: no marker beyond the stock classes in the deck's windows, 0 shorts and 0 opens (run 26 and run 37 sign-off); top: run 16's 622 markers and 270 shorts, not routed on the fixed outline | sign-off `routing`, `drc`, `lvs`, run 26 |
+| Sign-off runs | SIGNOFF PASS | lane on the fixed outline (run 37, run 26 with the ECO's 546 threshold-voltage swaps): SIGNOFF OPEN, 24 checks passing, open on `slack` and `electrical` (slew over 320 ps on 179 pins at SS, the worst 401 ps on the register file's clock gates' test enable); routing, DRC, LVS, clocks and IR pass; top: run 16 FAIL, not run on the fixed outline | `signoff run signoff/sqrd_lane.toml --record`, run 37 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | lane alone, routed: 0.343% VDD and 0.383% VSS at sign-off's power (run 26 sign-off); fixed outline with the placed top (runs 22 and 19): worst sum 1.953% on lane 0's VDD, top alone 1.417% (1.134% at the sustained power), the lane's own 0.755% on the script's lane power, which ran 1.76 times sign-off's on run 16 | sign-off `ir`, run 26; `scripts/ir_map.tcl`, `runs/r10_ir_fixed_outline.rst` |
 | SLVT share | at most 28% of instances | lane 23.6%, top 18.9% | `scripts/check_vt.py`, run 16 |
 | Utilization | 56% on the routed design | run 22 placed: 44.8% over both levels (lanes at 6,851 um2, 57% of their core), the top's own cells at 31.0% of its rows; the floorplan check passes on it | `scripts/check_floorplan.tcl`, run 22 |
@@ -80,7 +82,8 @@ register file array (routed with no router violation, run 26), the history
 macro on the core's bottom edge (3 overflows after 40 rounds, run 28a),
 the corrected planned size (specification, Size), the top's clock tree
 stage on the fixed outline (run 35), the flow's extraction of routed
-wires, which now matches sign-off's (the ECO record), the project's own
+wires, which now matches sign-off's, and the ECO's threshold-voltage
+swaps on a routed database (the ECO record), the project's own
 checks (scan flush, four-state, SLVT share, floorplan, outline, IR map
 summed over the levels with its power table, MBIST group power from one
 MBIST run on the final netlists, memory BIST on the netlists, flat timing,
@@ -97,16 +100,16 @@ Open (each stands in `signoff/pending` with its figure):
   parasitics), and the global route on that tree is recorded in the run
   table (run 35). Its detailed route, DRC, LVS, antennas and a sign-off
   run with `--record` have not been run there.
-- The lane's sign-off on the fixed outline (run 26, `--record`): routing,
-  DRC, LVS, clocks, IR and the function checks pass; setup (-55.0 ps),
-  output setup (-24.7 ps), hold (-0.5 ps at FF on one scan input) and slew
-  (179 pins, the register file's clock gates' test enable) stay open.
-- The ECO stage (`flow/eco.tcl`). On the routed lane, its routed form
-  (run 30) left about 25,000 markers in sign-off's routing check, and its
-  threshold-voltage form (run 36) left 1,450 nets without wires against
-  289, so it is out of the chain to the final database
-  (`runs/r13_lane_eco.rst`). The lane's slack and slew misses therefore
-  have no repair on the routed database yet.
+- The lane's sign-off on the fixed outline (run 37, `--record`): routing,
+  DRC, LVS, clocks, IR and the function checks pass; setup (-29.4 ps on 18
+  endpoints), output setup (-11.2 ps on 2 outputs), hold (-0.5 ps at FF on
+  one scan input) and slew (179 pins, the register file's clock gates'
+  test enable) stay open.
+- The ECO stage (`flow/eco.tcl`, `runs/r13_lane_eco.rst`) swaps threshold
+  voltages only, and keeps every wire (run 37). Its routed form, which
+  could add the buffers that the slew and hold misses need, is off: its
+  one run wrote its database after the flow's extraction, which rewrote
+  the wires, so it has not been judged.
 - Flat timing, the hand-off views from final databases and release 1.0
   wait for a routed top.
 - The lane's own IR drop reads 0.604% at the sustained power in
@@ -155,7 +158,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO on a routed database, not in the chain to the final one (see runs/r13_lane_eco.rst)
+make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
