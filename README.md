@@ -33,9 +33,10 @@ The picture is run 22's placed top, drawn from its placement database by
 
 Figures come from runs 17 to 37: the lane on the RTL of commit 3be0fcf
 with the lane flow of commit 7f569a5 (run 26) and the ECO of commit
-52e1500 (run 37, whose sign-off is the latest at that level), the top on the RTL of commit deaefce (runs 22 to
-31) or of commit a846e7c (runs 32 to 35, design review row 31, with the
-flow of commit 22b9c3d for run 35), unless a row names run 16
+52e1500 (run 37, whose sign-off is the latest at that level), the top
+on the RTL of commit deaefce (runs 22 to 31) or of commit a846e7c
+(runs 32 to 35, design review row 31, with the flow of commit 22b9c3d
+for run 35), unless a row names run 16
 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of commit
 79a25c0), whose sign-off run is the latest at the top. Figures that rest
 on the fakeram models are estimates.
