@@ -145,8 +145,8 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit c7e8fd8 with an empty HOME passed in
-799 seconds (commit 505e1cf: 709 seconds). It runs sign-off's function
+`.ci/run` on a clean clone of commit 26795bd with an empty HOME passed in
+820 seconds (commit c7e8fd8: 799 seconds). It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
