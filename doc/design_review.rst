@@ -331,3 +331,15 @@ requirements and the plan, and worked concrete cases through it.
        assertion). Function, latency and the ports are unchanged.
      - top bench, coverage and mutants on the RTL (sign-off's function
        checks, commit of this row); the top's tree stage of run 32
+   * - 32
+     - Row 21's fix assumed the lane's pins on M4 alone. The lane's west
+       edge now holds pins on M4 and M6 (``lane_side_layers``), and on the
+       2.16 um grid L0 and L2 stood half an M6 track off the top's tracks:
+       detailed route found no access point for L0's ``cg_test`` (run 41,
+       DRT-0073).
+     - high
+     - Every lane's y is a multiple of 0.192 um, where the M4 and M6 track
+       grids meet, and the lanes stand 2.256 um apart, so that 54 um plus
+       the gap stays on that grid. The top's rows stay 2 um from each lane.
+     - the floorplan script's placement and the floorplan check (run 45);
+       detailed route of run 45

@@ -115,7 +115,7 @@ east regions take what is left of the band's width.
        capture, packing, write register), APB, core configuration
      - 3,580 plus a share of the taps, clock and hold buffers, about 4,200
    * - lanes
-     - 4 x 226.8 x 54.0, 2.16 um apart
+     - 4 x 226.8 x 54.0, 2.256 um apart
      - 48,990
      - ``sqrd_lane``, R0, loads and results west
      - 4 x about 7,300 (7,023 placed with the new synthesis)
@@ -151,14 +151,17 @@ Lane outline and pins
      - every pin, 563, on M4 and M6 at least 0.128 um apart on each, with
        ``clk`` in the middle: about 360 slots on M4 and 410 on M6
    * - placement at the top
-     - x = 37.152 um (86 x 0.432), y a multiple of 2.16 um (eight rows and
-       45 M4 tracks), all four in R0, L0 to L3 from north to south, the
-       stack centred in the band with 2.16 um between lanes
+     - x = 37.152 um (86 x 0.432), y a multiple of 0.192 um (four M4 and
+       three M6 tracks), all four in R0, L0 to L3 from north to south, the
+       stack centred in the band with 2.256 um between lanes
 
 Every lane keeps R0, so the load bus's pins lie in the same order on every
 lane and the bus runs straight down the west region. A y of a multiple of
-2.16 um puts each lane's M4 pins on the top's M4 tracks and its rows on the
-top's row parity.
+0.192 um puts each lane's M4 and M6 pins on the top's tracks. The first
+plan's 2.16 um grid (eight rows and 45 M4 tracks) left L0 and L2 half an M6
+track off, and detailed route found no access point for L0's ``cg_test``
+(run 41). The lane's rows need no parity with the top's, since the halo
+keeps the top's rows 2 um away.
 
 Lane register file
 ~~~~~~~~~~~~~~~~~~
@@ -664,12 +667,12 @@ At the top the check fails on any of the following:
   its ``clk`` pin off its west edge or its ``done_valid`` pin off its east
   edge;
 - a lane x other than ``lane_west`` from the core's west edge rounded up to
-  the 0.432 um grid, an x off that grid or a y off the 2.16 um grid;
+  the 0.432 um grid, an x off that grid or a y off the 0.192 um grid;
 - a lane outside the core, past the core's east edge less the halo, or
   inside the halo of a macro row;
 - lanes that are not stacked from L0 in the north to L3 in the south with
-  exactly ``lane_gap`` (2.16 um) between neighbours, or a stack whose centre
-  lies one grid step (2.16 um) or more from the centre of the band;
+  exactly ``lane_gap`` (2.256 um) between neighbours, or a stack whose
+  centre lies one grid step (0.192 um) or more from the centre of the band;
 - a lane whose ``clk`` pin is not on ``clk`` or whose ``scan_en`` pin is
   not on ``scan_en``;
 - a cell or row inside the halo of a macro or a lane;

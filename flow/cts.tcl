@@ -61,11 +61,12 @@ if {$design eq "sqrd"} {
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets are taken from the mean clock arrival, which needs the built
-# tree, so the constraints are read again.
+# tree, so the constraints are read again, on the placement's parasitics
+# of the built tree.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $function_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 if {$design eq "sqrd" && $tree_alignment && $macro_skew} {
   if {[skew_macros]} {
     detailed_placement -max_displacement $legalize_reach

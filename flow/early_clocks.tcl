@@ -694,3 +694,124 @@ proc skew_macros {} {
   }
   return $moved
 }
+
+# TRIM ON THE ROUTE
+# The tree is aimed on the placement's parasitics, which underrate its long
+# wires: on run 39's global route the read port's registers came 130 ps
+# after the registers' mean, where the tree had aimed them 35 ps after it.
+# After global route, each of the top's clock gates with a chain of align
+# buffers ahead of its clock pin, and each lane, is brought back to the mean
+# of the registers behind no such gate, plus the gate's offset, by taking
+# buffers off its chain or adding to it, on the route's parasitics. The
+# macros' gates keep the skew that skew_macros gave them.
+
+# The align buffers that drive a pin one after another, nearest first.
+proc chain_ahead {iterm} {
+  set chain {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match clock_align_buffer_* [$inst getName]]} break
+    lappend chain $inst
+    set iterm [$inst findITerm A]
+  }
+  return $chain
+}
+
+# A buffer taken off a chain: its loads move to its input's net.
+proc unchain {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out
+}
+
+proc retrim_on_route {{apply 1}} {
+  set block [ord::get_db_block]
+  set targets {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $::lane_master} {
+      set pin [$inst findITerm clk]
+      set sinks {}
+    } elseif {[string match ICG* $master]} {
+      set pin [$inst findITerm CLK]
+      set sinks [gate_sinks $inst]
+      set macro 0
+      foreach sink $sinks {
+        if {[[[$block findInst [file dirname $sink]] getMaster] isBlock]} { set macro 1 }
+      }
+      if {$macro || ![llength $sinks]} continue
+    } else {
+      continue
+    }
+    set chain [chain_ahead $pin]
+    if {$master ne $::lane_master && ![llength $chain]} continue
+    lappend targets [list $inst $pin $sinks $chain]
+  }
+  set exclude {}
+  # The sinks carry the database's names, with escaped brackets, and the
+  # timer's names have none.
+  foreach target $targets {
+    foreach sink [lindex $target 2] {
+      dict set exclude $sink 1
+      dict set exclude [string map {"\\\[" "\[" "\\\]" "\]"} $sink] 1
+    }
+  }
+  set mean [register_mean_arrival $exclude]
+  utl::info FLW 220 [format "trim on the route: %d gates and lanes, free registers' mean %.1f ps" [llength $targets] $mean]
+  set master [[ord::get_db] findMaster $::trim_buffer]
+  set removed 0
+  set added 0
+  foreach target $targets {
+    lassign $target inst pin sinks chain
+    set name [pin_name $pin]
+    set offset 0.0
+    dict for {pattern value} $::gate_offsets {
+      if {[string match $pattern $name]} { set offset $value }
+    }
+    if {[llength $sinks]} {
+      set arrival [mean_of $sinks]
+    } else {
+      set arrival [expr {[rise_arrival $name] + $::lane_clock_latency}]
+    }
+    if {$arrival eq ""} continue
+    set error [expr {$arrival - $mean - $offset}]
+    # A chain buffer's delay, from the chain itself where it has one.
+    set per_buffer $::trim_buffer_ps
+    if {[llength $chain] >= 2} {
+      set head [rise_arrival [pin_name [[lindex $chain end] findITerm A]]]
+      set tail [rise_arrival $name]
+      if {$head ne "" && $tail ne ""} {
+        set per_buffer [expr {max(5.0, ($tail - $head) / [llength $chain])}]
+      }
+    }
+    set count [expr {int(abs($error) / $per_buffer + 0.5)}]
+    set action "kept"
+    if {!$apply} {
+      set action "reported"
+    } elseif {$error > 0 && $count > 0} {
+      set count [expr {min($count, [llength $chain])}]
+      foreach buffer [lrange $chain 0 [expr {$count - 1}]] { unchain $buffer }
+      incr removed $count
+      set action "$count buffers off"
+    } elseif {$error < 0 && $count > 0} {
+      set box [$pin getBBox]
+      chain_buffers [$pin getNet] [list $pin] $count $master [$box xMin] [$box yMin]
+      incr added $count
+      set action "$count buffers on"
+    }
+    utl::info FLW 221 [format "%s: %s at %.1f ps, %+.1f ps from its aim, %.1f ps a buffer, %s" \
+      $name [expr {[llength $sinks] ? "[llength $sinks] sinks" : "registers"}] $arrival $error $per_buffer $action]
+  }
+  utl::info FLW 222 "trim on the route: $removed buffers taken off, $added added"
+  return [expr {$removed + $added}]
+}

@@ -13,21 +13,27 @@ source [file join [file dirname [info script]] setup.tcl]
 # repairs on the routed result of the first with the flow's extraction.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_route.odb"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco.odb"}]
+# ECO_ROUTE overrides the setting for one run.
+if {[info exists ::env(ECO_ROUTE)]} {
+  set eco_route $::env(ECO_ROUTE)
+}
 read_db $build/$eco_input
 prepare_design
-set ::clock_tree_built 1
-read_constraints $function_sdc
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 # Sign-off's own extraction of the routed database when ECO_SPEF names its
-# folder (SS.spef and FF.spef), the flow's extraction otherwise.
+# folder (SS.spef and FF.spef), the flow's extraction otherwise. The
+# constraints are read after them, so that the port budgets' reference pin
+# is chosen on the routed clock, as in sign-off.
 if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   read_spef -corner slow $::env(ECO_SPEF)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF)/FF.spef
 } else {
   extract_routed
 }
+set ::clock_tree_built 1
+read_constraints $function_sdc
+set_propagated_clock [all_clocks]
 utl::info FLW 190 "before the ECO"
 report_worst_slack -max
 report_worst_slack -min
@@ -134,6 +140,10 @@ if {!$eco_route} {
   remove_fillers
   global_route -start_incremental
   set before [net_signatures]
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
   # The test controls are freed for the design repair as at the tree: under
   # case analysis their nets were left as they were, and cg_test kept 424 ps
   # of slew on 81 of the register file's clock gates (lane run 30).
@@ -148,9 +158,24 @@ if {!$eco_route} {
     -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
   reset_lane_arcs
   set_case_analysis 0 [get_ports $test_ports]
-  detailed_placement -max_displacement $legalize_reach
+  # Cells that the repairs neither added nor resized are locked while the
+  # new and resized ones are legalized, so that only their nets lose wires.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  utl::info FLW 194 "[llength $locked] unchanged cells locked for legalization"
+  detailed_placement -max_displacement $eco_legalize_reach
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   global_connect
-  
+
   set after [net_signatures]
   set changed 0
   foreach net [[ord::get_db_block] getNets] {
@@ -169,6 +194,13 @@ if {!$eco_route} {
   detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
     -output_drc $build/logs/[file rootname $eco_output]_drc.rpt -verbose 1
   global_connect
+  # Padding guides placement only, and the hold buffers that the route
+  # stage put beside padded register file cells fail its check (lane run
+  # 38), so it is cleared ahead of the check, as in the fill.
+  set_placement_padding -global -left 0 -right 0
+  if {$design eq "sqrd_lane"} {
+    set_placement_padding -instances [get_cells u_regfile/*] -left 0 -right 0
+  }
   set violations [check_placement -verbose]
   if {$violations ne "" && $violations > 0} {
     utl::error FLW 192 "$violations placement violations after the ECO"

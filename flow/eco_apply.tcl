@@ -8,9 +8,6 @@ set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_2_r
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_3_eco.odb"}]
 read_db $build/$eco_input
 prepare_design
-set ::clock_tree_built 1
-read_constraints $function_sdc
-set_propagated_clock [all_clocks]
 
 proc unwired {} {
   set count 0
@@ -61,6 +58,9 @@ if {$unwired_after != $unwired_before || $entries_after != $entries_before} {
 # routing check found about 25,000 markers, as on run 30.
 write_db $build/$eco_output
 extract_routed
+set ::clock_tree_built 1
+read_constraints $function_sdc
+set_propagated_clock [all_clocks]
 utl::info FLW 193 "after the ECO"
 report_worst_slack -max
 report_worst_slack -min

@@ -25,10 +25,10 @@ if {$violations ne "" && $violations > 0} {
 }
 
 # REPORTS
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $function_sdc
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
 report_worst_slack -min

@@ -84,21 +84,32 @@ proc snap {value phase up} {
 # top edge (run 22), it left a corner below it that the placer filled with
 # scheduler cells, whose nets crossed the macro beside its own data and the
 # south write bus.
+#
+# With history_own_channel, the history macro's pins face west, into a
+# channel of its own on the core's west edge, and the south row's factor
+# macros pair up after it. Sharing a channel with F7's pin edge, its 770 pins
+# and F7's sat on the same M4 tracks, and global route kept 95 overflows at
+# the history macro's north-east corner, where its data turn toward the
+# scheduler (run 35).
 set core_box [$block getCoreArea]
 foreach row [list $north_row $south_row] flipped {0 1} {
+  set own [expr {$flipped && $history_own_channel}]
+  set shift [expr {$own ? 0 : 1}]
+  set lead [expr {$own ? $channel_width : 0.0}]
   set position 0
   foreach label $row {
     set inst [dict get $slots $label]
     set height [[$inst getMaster] getHeight]
     set phase [pin_phase $inst $flipped]
+    set pins_east [expr {($position + $shift) % 2 == 1}]
     if {!$flipped} {
-      set orient [expr {$position % 2 == 0 ? "MY" : "R0"}]
+      set orient [expr {$pins_east ? "MY" : "R0"}]
       set y [snap [expr {[$core_box yMax] - $height}] $phase 0]
     } else {
-      set orient [expr {$position % 2 == 0 ? "R180" : "MX"}]
+      set orient [expr {$pins_east ? "R180" : "MX"}]
       set y [snap [$core_box yMin] $phase 1]
     }
-    set x [ord::microns_to_dbu [expr {$core_left + $position * $factor_width + (($position + 1) / 2) * $channel_width}]]
+    set x [ord::microns_to_dbu [expr {$core_left + $lead + $position * $factor_width + (($position + $shift) / 2) * $channel_width}]]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
@@ -214,7 +225,8 @@ if {$wrapper_fences eq "channel"} {
         set right [expr {$position + 1 < $count ?
           [[[dict get $slots [lindex $row [expr {$position + 1}]]] getBBox] xMin] - $halo : [$core_box xMax]}]
       } else {
-        set left [expr {[[[dict get $slots [lindex $row [expr {$position - 1}]]] getBBox] xMax] + $halo}]
+        set left [expr {$position > 0 ?
+          [[[dict get $slots [lindex $row [expr {$position - 1}]]] getBBox] xMax] + $halo : [$core_box xMin]}]
         set right [expr {[$box xMin] - $halo}]
       }
       set key [list $side $left $right]

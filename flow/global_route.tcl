@@ -2,9 +2,11 @@ set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_cts.odb
 prepare_design
-set ::clock_tree_built 1
+# The router takes its clock nets from the constraints. Read before the
+# route with the tree taken as unbuilt, they set no reference pin, and they
+# are read again once the route's parasitics are known.
+set ::clock_tree_built 0
 read_constraints $function_sdc
-set_propagated_clock [all_clocks]
 
 # GLOBAL ROUTE
 # global_route stops on any overflow left after its repair rounds, so a
@@ -24,16 +26,33 @@ if {$route_trial} {
   global_route -allow_congestion -congestion_iterations $route_trial_iterations -verbose \
     -congestion_report_file $build/logs/5_1_congestion.rpt
 } else {
-  global_route -congestion_iterations $congestion_iterations -verbose \
+  # With grt_critical_nets, that share of the nets, the most critical on the
+  # placement's parasitics, has its layers assigned by resistance.
+  set critical_args {}
+  if {$grt_critical_nets > 0} {
+    estimate_parasitics -placement
+    set critical_args [list -critical_nets_percentage $grt_critical_nets -resistance_aware]
+  }
+  global_route -congestion_iterations $congestion_iterations -verbose {*}$critical_args \
     -congestion_report_file $build/logs/5_1_congestion.rpt
 }
+
+# CONSTRAINTS
+# The port budgets' reference pin is the register nearest the mean clock
+# arrival when the constraints are read, so they are read on the route's
+# parasitics, as sign-off reads them after its extraction. Read with no
+# parasitics, they took u_read_port/det_data[54], whose clock then came
+# 130 ps after the mean (run 39).
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_constraints $function_sdc
+set_propagated_clock [all_clocks]
 
 # REPAIR ON THE ROUTE
 # Setup and hold read worse with the route's parasitics than with the
 # placement's, so design, setup and hold are repaired again here and the
 # changed nets routed again. The test controls are freed for the design and
 # hold repair, as at the tree.
-estimate_parasitics -global_routing
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
@@ -59,6 +78,23 @@ if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0"} {
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_args
+}
+
+# TRIM ON THE ROUTE
+# The clock gates' chains and the lanes' feeds, set on the placement's
+# parasitics, are trimmed again on the route's (flow/early_clocks.tcl). It
+# comes after the repairs: a repair after it stopped with EST-0104
+# (inconsistent parasitics state, run 42).
+if {$design eq "sqrd" && $route_retrim} {
+  source [file join [file dirname [info script]] early_clocks.tcl]
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  if {[retrim_on_route]} {
+    detailed_placement -max_displacement $legalize_reach
+  }
+  global_route -end_incremental {*}$incremental_args
+  estimate_parasitics -global_routing
+  retrim_on_route 0
 }
 global_connect
 check_supplies

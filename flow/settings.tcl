@@ -19,21 +19,24 @@ set south_row {H F7 F8 F9 F10 F11 F12}
 # HARDENED LANES
 # The four lanes stand in the band between the macro rows as a stack of flat
 # slabs, L0 at the north, all in R0, each taking loads on its west edge and
-# giving results on its east edge. Their x is a multiple of 0.432 um and
-# their y of 2.16 um, where the site, row and M4 track grids meet, so the
-# lanes' M4 pins stay on the top's tracks.
+# giving results on its east edge. Their x is a multiple of 0.432 um, where
+# the site and M5 track grids meet, and their y of 0.192 um, where the M4
+# and M6 track grids meet, so the lanes' M4 and M6 pins stay on the top's
+# tracks. On the 2.16 um grid L0 and L2 stood half an M6 track off, and
+# detailed route found no access point for L0's cg_test (run 41, DRT-0073).
 set lane_master sqrd_lane
 set lane_index_pattern {g_lane\\?\[([0-9]+)\\?\]}
 set lane_stack {L0 L1 L2 L3}
 set lane_west 35.5                      ;# core's west edge to the lanes, the west region and a halo
-set lane_gap 2.16                       ;# between two lanes of the stack
+set lane_gap 2.256                      ;# between two lanes of the stack: 54 + 2.256 um is 293 x 0.192 um
 set lane_grid 0.432
-set lane_grid_y 2.16
+set lane_grid_y 0.192
 set lane_chains 3                       ;# scan chains in each lane
 set lane_views [expr {[info exists ::env(LANE_VIEWS)] ? $::env(LANE_VIEWS) : "build/sqrd_lane/handoff"}]
 
 set macro_halo 2.0                      ;# rows kept clear of every macro edge
 set channel_width 9.0                   ;# between the pin edges of a pair
+set history_own_channel 0               ;# 1: the history macro's pins face west into a channel of its own (run 40)
 set wrapper_fences channel              ;# macro wrappers fenced for global placement: in their pair's channel, or 1 for the strip beside each macro
 set pin_track_pitch 0.048               ;# M4 tracks that the macro pins sit on
 set pin_track_offset 0.012
@@ -153,6 +156,7 @@ set setup_margin 0
 # 15.4 ps later than the flow's timer (lane run 26, start_ctx into the
 # sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
 set eco_setup_margin 20
+set eco_legalize_reach {10 10}         ;# um, legalization of the routed ECO
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (not yet judged, see the flow's ECO)
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
@@ -164,7 +168,12 @@ set supply_only_layers {M8 M9}
 
 # ROUTING
 set routing_adjustment 0.25
-set routing_layer_adjustments {}        ;# layer and adjustment pairs over routing_adjustment
+# On M4 to M7 the adjustment is lower: run 35's tree kept 95 overflows
+# (M6 39, M4 18, M5 17, M7 11) at 41% usage, and with these none after 32
+# rounds (run 39). The lane keeps its own.
+set routing_layer_adjustments {M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+set grt_critical_nets 0                 ;# percent of nets whose layers global route assigns by resistance
+set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
 set congestion_iterations 40
 set route_rounds 12
 

@@ -6,6 +6,12 @@ source [file join [file dirname [info script]] settings.tcl]
 if {$design eq "sqrd_lane"} {
   source [file join [file dirname [info script]] lane settings.tcl]
 }
+# FLOW_SETTINGS_OVERRIDE names a file of settings over these, for a trial
+# run; a setting that a trial decides is then committed here.
+if {[info exists ::env(FLOW_SETTINGS_OVERRIDE)] && $::env(FLOW_SETTINGS_OVERRIDE) ne ""} {
+  utl::warn FLW 100 "settings from $::env(FLOW_SETTINGS_OVERRIDE) over the flow's"
+  source $::env(FLOW_SETTINGS_OVERRIDE)
+}
 set build $::env(BUILD)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
@@ -190,6 +196,7 @@ proc band_edges {} {
   set bottom [[$block getCoreArea] yMin]
   set top [[$block getCoreArea] yMax]
   set corner 0
+  set history_top $bottom
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [list $::factor_master $::history_master]} continue
     set box [$inst getBBox]
@@ -200,9 +207,11 @@ proc band_edges {} {
     }
     if {[[$inst getMaster] getName] eq $::history_master} {
       set corner [$box xMax]
+      set history_top [$box yMax]
     }
   }
-  return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $corner]]
+  return [list [ord::dbu_to_microns $bottom] [ord::dbu_to_microns $top] [ord::dbu_to_microns $corner] \
+    [ord::dbu_to_microns $history_top]]
 }
 
 # STREAM PINS
@@ -233,7 +242,7 @@ proc spread_ports {ports low high} {
 # are spread over the band on either side of them.
 proc constrain_pins {} {
   global west_ports east_ports corner_ports center_ports macro_halo die_width
-  lassign [band_edges] bottom top corner
+  lassign [band_edges] bottom top corner history_top
   set low [expr {$bottom + $macro_halo}]
   set high [expr {$top - $macro_halo}]
   set corner [expr {$corner + $macro_halo}]
@@ -245,7 +254,16 @@ proc constrain_pins {} {
   spread_ports [get_ports [lrange $stream $half end]] [expr {$middle + 3}] $high
   set_io_pin_constraint -pin_names [get_ports $center_ports] -region left:[expr {$middle - 2}]-[expr {$middle + 2}]
   set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:$low-$high
-  set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
+  # With history_own_channel the APB and TAP ports stand on the west edge
+  # between the history macro and the band, beside the register and TAP
+  # logic, since the south edge under the history macro then leads into its
+  # pin channel. Otherwise they stand on the south edge under it.
+  if {$::history_own_channel} {
+    set_io_pin_constraint -pin_names [get_ports $corner_ports] \
+      -region left:[expr {$history_top + $macro_halo}]-[expr {$bottom - $macro_halo}]
+  } else {
+    set_io_pin_constraint -pin_names [get_ports $corner_ports] -region bottom:0-$corner
+  }
   set others {}
   foreach port [get_ports *] {
     set name [get_name $port]

@@ -75,11 +75,23 @@ if {$history ne ""} {
 
 # Each row runs west to east with its pairs facing across a pin channel:
 # the even slot has its pins on the east edge, the odd slot on the west,
-# and rd_out is at the end toward the band.
+# and rd_out is at the end toward the band. With history_own_channel the
+# south row starts with the history macro's pins facing a channel of its own
+# on the core's west edge, and its pairs follow one slot later.
 foreach row [list $north_row $south_row] north {1 0} {
   if {!$top} break
   set previous ""
   set position 0
+  set own [expr {!$north && $history_own_channel}]
+  if {$own} {
+    set first [dict get $factors [lindex $row 0]]
+    set gap [microns [expr {[[$first getBBox] xMin] - [$core xMin]}]]
+    if {abs($gap - $channel_width) > $pin_track_pitch} {
+      fail "[lindex $row 0]: pin channel of $gap um to the core's west edge, expected $channel_width um"
+    }
+    # One slot ahead, so that the pairs' parity below holds.
+    set position 1
+  }
   foreach label $row {
     if {![dict exists $factors $label]} { incr position; continue }
     set inst [dict get $factors $label]
@@ -299,7 +311,13 @@ if {$top} {
   set center [dbu [expr {$die_width / 2}]]
   dict set regions west [list west y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
   dict set regions east [list east y [expr {$band_bottom + $halo}] [expr {$band_top - $halo}] "the band"]
-  dict set regions corner [list south x 0 $corner_right "the corner beside the history macro"]
+  if {$history_own_channel} {
+    set history_top [expr {$history eq "" ? $band_bottom : [[$history getBBox] yMax]}]
+    dict set regions corner [list west y [expr {$history_top + $halo}] [expr {$band_bottom - $halo}] \
+      "the west edge between the history macro and the band"]
+  } else {
+    dict set regions corner [list south x 0 $corner_right "the corner beside the history macro"]
+  }
   set middle [expr {($band_bottom + $band_top) / 2}]
   dict set regions center [list west y [expr {$middle - [dbu 2]}] [expr {$middle + [dbu 2]}] "2 um of the middle of the band on the west edge"]
   dict set regions other [list south x $corner_right [expr {[$die xMax] - $halo}] "the south edge from the corner to $macro_halo um short of the east edge"]

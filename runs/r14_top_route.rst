@@ -1,0 +1,124 @@
+Top global and detailed route on the fixed outline
+==================================================
+
+Run 35's tree (``runs/r12_top_tree.rst``) kept 95 overflows after the
+flow's 40 global-route rounds, and the stage stopped (GRT-0116). This record
+reads where they were, what cleared them, and what the route's parasitics
+then showed about the port budgets and the clock. Runs 39 to 44 all start
+from run 35's tree database (RTL of commit a846e7c, lane views of run 26).
+
+Where the overflows were
+------------------------
+
+The congestion report of run 35 (``5_1_congestion.rpt``, 67 entries) puts
+50 of them within x 30 to 52 um, y 34 to 53 um: the north-east corner of
+the history macro H and the mouth of the pin channel that H shares with
+F7. The nets in them are ``sched_hist_rdata`` (H's read data, bound for
+the scheduler in the west region), H's wrapper and F7's gather. Most
+entries are one track over (capacity 2 to 27, usage one more); the worst,
+capacity 9 against a usage of 20, is the vertical capacity of the column
+just inside H's east edge at its top, where only M5 and M7 pass over the
+macro. The rest lie in single GCells over F8, F10 and F11 at y 34.8 um, at
+their pin edges. Overall usage was 41.3%, so the misses were local, on the
+upper layers (M6 39, M4 18, M5 17, M7 11).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route
+     - After the stage's repairs (route parasitics)
+   * - 39
+     - global-route adjustment on M4 and M5 0.15, on M6 and M7 0.10
+       (0.25 before); M2 and M3 stay at 0.25
+     - no overflow after 32 of 40 rounds, usage 32.6%, 1,298,062 um
+     - setup -139.7 ps (TNS -2,953 ps), hold +1.9 ps; the worst setup,
+       ``s_axis_tuser`` into the ingest's clock gate enable, counts from a
+       reference pin 778 ps into the tree
+   * - 40
+     - H turned to face west into a pin channel of its own on the core's
+       west edge, F7 to F12 paired after it, the APB and TAP ports moved to
+       the west edge above H (``history_own_channel``, floorplan to tree)
+     - not reached: the tree stage stopped at the hold buffer limit
+       (RSZ-0060, 6,058 buffers; hold before repair -137.5 ps against run
+       35's -121.5 ps on 2,070 endpoints)
+     - setup -120.7 ps before hold repair (placement parasitics; run 35:
+       -60.2 ps)
+   * - 41
+     - run 39, and the constraints read on the route's parasitics
+     - no overflow after 32 rounds, 1,296,844 um
+     - setup -27.9 ps after setup repair (5 endpoints), -152.6 ps after
+       hold repair (TNS -1,605 ps); hold -13.7 ps on 3 endpoints of F7's
+       write data, 1,799 hold buffers
+   * - 42, 43
+     - run 41 with the gate chains and lane feeds trimmed on the route
+       before the repairs; 43 also with 10% of the nets given layers by
+       resistance (``grt_critical_nets``)
+     - no overflow
+     - not reached: the design repair after the trim stopped with EST-0104
+       (inconsistent parasitics state)
+   * - 44
+     - run 41 with the trim after the repairs
+     - see below
+     - see below
+
+Run 40 is not taken further: its tree stage did not finish, and its
+setting is off in the flow (``history_own_channel 0``). It was judged at the
+tree stage only, so what it does to the route is not known.
+
+Reference pin of the port budgets
+---------------------------------
+
+Sign-off reads the committed constraints after its own extraction, one
+corner a session (the specification's port budgets count from the mean
+clock arrival at the registers, through ``at_mean_arrival``, which picks
+the register nearest the mean when the constraints are read). The flow's
+global-route stage read them straight after loading the database, with no
+parasitics, and the register nearest the mean there was
+``u_read_port/det_data[54]``, whose clock comes through the longest wires
+on the die. On the route's parasitics it arrives at 723.8 ps (slow) and
+462.1 ps (fast) against the registers' mean of 593.5 and 332.8 ps, so
+every input budget came 130 ps late and every output budget 130 ps early
+(run 39). The stage now reads the constraints once without the tree (for
+the router's clock nets) and again once the route's parasitics are
+estimated; the tree stage, the ECO and the fill read them after their own
+parasitics too. In run 41 the chosen register was
+``u_sched/read_data[215]``, and the input path into the ingest's clock gate
+went from -139.7 ps to -83.0 ps.
+
+Clock on the route's parasitics
+-------------------------------
+
+Read on run 39's global route, the top's clock gates put their registers
++5 to +46 ps after the free registers' mean of 600.2 ps, past their aims,
+the read port's output gate 45.8 ps past its aim of +35 ps; the lanes'
+registers sat -19.0 to -4.3 ps from it. In run 42 the same gate read +4.8
+ps before the trim and +54.3 ps after the incremental route that followed
+it, although its own chain was kept: the gate's 120 um feed is routed
+anew with each incremental route.
+
+Setup on run 41's route
+-----------------------
+
+Read again on run 41's database with the route's parasitics, the worst
+endpoints fall into these groups:
+
+- the BIST address bus from ``u_mbist/bist_addr`` to the wrappers of F5,
+  F6 and F10 to F12 (-152.6 to -59.6 ps): the controller stands in the
+  south-west corner and the bus runs about 300 um, and the hold repair put
+  four buffers (about 130 ps) on its trunk for the history wrapper beside
+  the controller;
+- the channel input ``s_axis_tuser`` into the ingest's clock gate enable
+  (-94.8 ps), an input that gates a clock within the cycle;
+- ``u_sched/load_ctx`` into lanes 2 and 3 (-70.4 and -65.3 ps), one
+  register driving all four lanes' pins over 220 um;
+- ``u_sched/load_row`` (-55.7 ps), ``u_factor_store/write_word`` (-45.5 ps),
+  the read port's clock gate enable (-43.2 ps) and
+  ``u_factor_store/ev_saturated`` (-58.6 ps).
+
+Setup repair had brought these to -27.9 ps before the hold repair; the
+hold buffers on shared trunks took it back to -152.6 ps.
