@@ -121,13 +121,22 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # lane ECO).
 .PHONY: eco lane-eco
 eco: $(BUILD)/5_3_eco.odb
-lane-eco: $(LANE_BUILD)/5_3_eco.odb
+lane-eco: $(LANE_BUILD)/5_4_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
 
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_3_eco.log
+
+# The lane's second ECO pass is the routed form on the first's database:
+# design, setup and hold repair, and only the changed nets routed again
+# (lane run 38: the register file gates' test enable buffered, 58 hold
+# buffers, 186 nets routed again to no violation).
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 LD_PRELOAD=$(JEMALLOC) \
+	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
+	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_4_eco.log
 
 # HAND-OFF VIEWS
 # Every view comes from the final databases, in sessions of one corner and
@@ -271,8 +280,8 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_3_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	$(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	FINISH_INPUT=5_4_eco.odb $(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

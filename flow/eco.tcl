@@ -2,11 +2,10 @@
 # The last repairs on the routed database, before the fill. By default
 # (eco_route 0) only threshold-voltage swaps, to eco_setup_margin: this
 # session finds them and flow/eco_apply.tcl applies them to the routed
-# database in a session of its own. With eco_route 1, design, setup and
-# hold repair, and only the nets whose pins changed or moved are routed
-# again (its one run on the lane wrote the database after the extraction,
-# which rewrote the wires, so it is not judged yet; run record of the lane
-# ECO).
+# database in a session of its own. With eco_route 1 (or ECO_ROUTE=1),
+# design, setup and hold repair, and only the nets whose pins changed or
+# moved are routed again: the lane's second pass (lane run 38, run record
+# of the lane ECO).
 set corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 # ECO_INPUT and ECO_OUTPUT name the databases of a second pass, which

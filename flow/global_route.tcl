@@ -20,6 +20,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # overflow too. With the defaults, each spent its 50 rounds on the congested
 # top (run 16: over 20 minutes for the first).
 set incremental_args {}
+# With incremental_overflow, the incremental routes after the repairs keep
+# an overflow and report its places, and the stage fails at its end, after
+# writing its database, so that both can be read (run 45 stopped in the
+# route after hold repair).
+if {$incremental_overflow} {
+  set incremental_args [list -allow_congestion]
+}
 if {$route_trial} {
   utl::warn FLW 150 "trial pass: global route keeps its overflow"
   set incremental_args [list -allow_congestion -congestion_iterations $route_trial_iterations]
@@ -56,6 +63,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
+if {$incremental_overflow} {
+  grt::set_congestion_report_file $build/logs/5_1_incremental_congestion.rpt
+}
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental {*}$incremental_args
@@ -107,6 +117,9 @@ if {$violations ne "" && $violations > 0} {
 }
 
 write_db $build/5_1_grt.odb
+if {$incremental_overflow} {
+  utl::error FLW 154 "the incremental routes were allowed to keep an overflow: read $build/logs/5_1_incremental_congestion.rpt"
+}
 
 # REPORTS
 # A route that keeps its overflow gives no parasitics after antenna repair

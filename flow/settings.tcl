@@ -157,7 +157,7 @@ set setup_margin 0
 # sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
 set eco_setup_margin 20
 set eco_legalize_reach {10 10}         ;# um, legalization of the routed ECO
-set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (not yet judged, see the flow's ECO)
+set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 
@@ -173,6 +173,7 @@ set routing_adjustment 0.25
 # rounds (run 39). The lane keeps its own.
 set routing_layer_adjustments {M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set grt_critical_nets 0                 ;# percent of nets whose layers global route assigns by resistance
+set incremental_overflow 0              ;# 1: the incremental routes after the repairs keep an overflow (a probe)
 set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
 set congestion_iterations 40
 set route_rounds 12

@@ -124,14 +124,37 @@ any wire changes, or if a swap names a master of another width (seen once,
   on sign-off's SPEF. Run 36's +21.4 ps and -24.4 ps had been read on its
   broken wires.
 
+Run 38: the routed form as a second pass
+-----------------------------------------
+
+Run 38 starts from run 37's ECO database (the 546 swaps applied) with the
+routed form (``ECO_ROUTE=1``, ``ECO_SPEF`` naming run 37's sign-off
+parasitics), written before the extraction. Its first session stopped
+after detailed route had reached no violation (1 h 16 min, six threads):
+``check_placement`` failed the padding check on 27 hold buffers that the
+route stage had put beside padded register file cells, which the fill
+clears ahead of its own check; the ECO now clears it too. Run again, from
+the same input, with the constraints read after the parasitics:
+
+- before: setup -30.4 ps, TNS -210.1 ps, hold -0.5 ps on sign-off's SPEF;
+- repairs: 6 buffers on 7 nets over their slew (the test controls free,
+  the register file gates' ``cg_test`` among them), 90 cells resized (41
+  threshold-voltage swaps), 58 hold buffers; 53,035 unchanged cells were
+  locked while the new and resized ones were legalized within 10 um;
+- 186 nets lost their wires and were routed again: 2,102 violations after
+  the first round, 634, 566, 23, 2, 2, then none;
+- after, on the flow's extraction: setup +5.8 ps, TNS 0, hold +8.7 ps;
+  36 pins over the 320 ps slew limit, all in the register file's read
+  multiplexers (worst 344.2 ps), where 77 were listed before.
+
+The make chain runs this pass as ``5_4_eco.odb`` on the flow's own
+extraction, which read the routed lane as sign-off did on run 37 (-36.0
+ps both); run 38 used sign-off's SPEF of run 37.
+
 Outcome
 -------
 
-The routed form (``eco_route 1``) has not been judged on a database
-written before the extraction, and stays off.
-The threshold-voltage form keeps them when its swaps are applied in a
-session of their own, and is in the chain to the final database. It
-cannot add a buffer, so hold and slew misses, and setup that a faster
-twin does not reach, stay for a routed ECO that works. Not tried: routing
-every net again from the guides after a full repair (3 h 25 min for the
-lane's first route), and spare cells.
+The threshold-voltage form is the first ECO pass and the routed form the
+second, both in the lane's chain to the final database. Not tried:
+routing every net again from the guides after a full repair (3 h 25 min
+for the lane's first route), and spare cells.
