@@ -63,8 +63,24 @@ Runs
        (inconsistent parasitics state)
    * - 44
      - run 41 with the trim after the repairs
-     - see below
-     - see below
+     - no overflow
+     - setup -124.7 ps (TNS -6,024 ps), hold -25.3 ps (F7's write data);
+       the trim took 16 buffers off the gates' chains, which the repairs
+       before it had not seen
+   * - 45
+     - the lanes on a 0.192 um grid, 2.256 um apart (design review row
+       32), from the floorplan, with the trim after the repairs
+     - no overflow in the first route; the incremental route after hold
+       repair (1,669 buffers) stopped with an overflow (GRT-0116)
+     - setup -27.1 ps after setup repair (placement: -57.3 ps after the
+       tree, with 5,859 hold buffers)
+   * - 46
+     - run 41's global route with L0 and L2 moved up 96 nm onto the M6
+       grid and the 21 supply vias that then left L0's M7 straps removed
+       (``flow/trials/shift_lanes.tcl``); detailed route, the ECO's
+       threshold-voltage swaps, fill and GDS
+     - no overflow (run 41's)
+     - detailed route to no violation in eight rounds; see below
 
 Run 40 is not taken further: its tree stage did not finish, and its
 setting is off in the flow (``history_own_channel 0``). It was judged at the
@@ -122,3 +138,27 @@ endpoints fall into these groups:
 
 Setup repair had brought these to -27.9 ps before the hold repair; the
 hold buffers on shared trunks took it back to -152.6 ps.
+
+Run 41's lanes and detailed route
+---------------------------------
+
+Detailed route on run 41 stopped at pin access: no access point for
+``g_lane[0].u_lane/cg_test`` (DRT-0073). The top's M6 tracks start at
+16 nm and repeat every 64 nm, and the lanes stood on a 2.16 um grid, which
+is 33.75 M6 pitches: L1 and L3 (y 207.36 and 95.04 um) had their M6 pins on
+track, L0 and L2 (263.52 and 151.2 um) half a pitch off. The lanes now
+stand on multiples of 0.192 um (four M4 and three M6 pitches), 2.256 um
+apart (design review row 32); run 45 is that floorplan.
+
+Since run 45's global route did not finish, run 46 takes run 41's route
+and moves L0 and L2 up by 96 nm, onto both grids. Over L0, 21 of the 231
+vias from M8 onto the lane's M7 straps then lay partly off a strap, at the
+straps' ends, and were removed; over L1 to L3 none. Detailed route, eight
+threads, 54 min 30 s: 17,515 violations after the first round, then
+3,107, 2,491, 187, 57, 48, 48 and none after the eighth; 592,999 vias.
+
+On the flow's extraction of the routed top, before the ECO: setup
+-237.4 ps, TNS -26.8 ns, hold -14.9 ps, against -152.6 ps on run 41's
+global route. The ECO's 872 threshold-voltage swaps (23 given back by the
+hold guard) took setup to -181.2 ps and TNS to -13.7 ns, every wire kept
+(2,728,184 wire entries before and after).

@@ -594,3 +594,57 @@ without macros.
      - sign-off routing and DRC pass
      - 7,339 after fill
      - ``r13_lane_eco.rst``
+   * - 38 lane, ECO
+     - run 37's ECO database: the routed ECO as a second pass (6 slew buffers, 90 cells resized, 58 hold buffers, 186 nets routed again)
+     - sign-off +3.6
+     - sign-off 0
+     - sign-off +8.7
+     - n/a
+     - sign-off routing and DRC pass
+     - 7,308 after fill
+     - ``r13_lane_eco.rst``
+   * - 39 top
+     - global route on run 35's tree with M4 and M5 at 0.15, M6 and M7 at 0.10
+     - -139.7 after the stage's repairs
+     - -2,953
+     - +1.9
+     - 0 after 32 rounds
+     - not run
+     - not read
+     - ``r14_top_route.rst``
+   * - 40 top
+     - floorplan with H facing west into its own channel, to the tree
+     - -120.7 before hold repair
+     - not read
+     - -137.5 before repair; the stage stopped at the buffer limit
+     - not reached
+     - not run
+     - not read
+     - ``r14_top_route.rst``
+   * - 41 top
+     - run 39 with the constraints read on the route's parasitics
+     - -27.9 after setup repair, -152.6 after hold repair
+     - -1,605
+     - -13.7 (3 endpoints)
+     - 0 after 32 rounds
+     - detailed route stopped at pin access (DRT-0073, L0's cg_test)
+     - not read
+     - ``r14_top_route.rst``
+   * - 42, 43 top
+     - run 41 with the trim before the repairs (43: 10% of nets by resistance)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not run
+     - not read
+     - ``r14_top_route.rst``
+   * - 44 top
+     - run 41 with the trim after the repairs
+     - -124.7
+     - -6,024
+     - -25.3
+     - 0
+     - not run
+     - not read
+     - ``r14_top_route.rst``
