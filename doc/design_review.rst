@@ -341,5 +341,6 @@ requirements and the plan, and worked concrete cases through it.
      - Every lane's y is a multiple of 0.192 um, where the M4 and M6 track
        grids meet, and the lanes stand 2.256 um apart, so that 54 um plus
        the gap stays on that grid. The top's rows stay 2 um from each lane.
-     - the floorplan script's placement and the floorplan check (run 45);
-       detailed route of run 45
+     - the floorplan script's placement (run 45: L0 to L3 at multiples of
+       64 and 48 nm); detailed route of run 46, run 41's route with L0 and
+       L2 moved onto that grid, with no pin-access error and no violation

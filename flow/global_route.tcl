@@ -21,9 +21,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # top (run 16: over 20 minutes for the first).
 set incremental_args {}
 # With incremental_overflow, the incremental routes after the repairs keep
-# an overflow and report its places, and the stage fails at its end, after
-# writing its database, so that both can be read (run 45 stopped in the
-# route after hold repair).
+# an overflow, and the stage fails at its end, after writing its database
+# under another name, so that it can be read (run 45 stopped in the route
+# after hold repair). An incremental route writes no congestion report (run 47).
 if {$incremental_overflow} {
   set incremental_args [list -allow_congestion]
 }
@@ -63,9 +63,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $test_ports]
 repair_design
 set_case_analysis 0 [get_ports $test_ports]
-if {$incremental_overflow} {
-  grt::set_congestion_report_file $build/logs/5_1_incremental_congestion.rpt
-}
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental {*}$incremental_args
@@ -116,10 +113,11 @@ if {$violations ne "" && $violations > 0} {
   utl::error FLW 152 "$violations placement violations after repair"
 }
 
-write_db $build/5_1_grt.odb
 if {$incremental_overflow} {
-  utl::error FLW 154 "the incremental routes were allowed to keep an overflow: read $build/logs/5_1_incremental_congestion.rpt"
+  write_db $build/5_1_grt_overflow.odb
+  utl::error FLW 154 "the incremental routes were allowed to keep an overflow: $build/5_1_grt_overflow.odb is for reading, not for detailed route"
 }
+write_db $build/5_1_grt.odb
 
 # REPORTS
 # A route that keeps its overflow gives no parasitics after antenna repair

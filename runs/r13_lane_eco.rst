@@ -151,6 +151,12 @@ The make chain runs this pass as ``5_4_eco.odb`` on the flow's own
 extraction, which read the routed lane as sign-off did on run 37 (-36.0
 ps both); run 38 used sign-off's SPEF of run 37.
 
+A third pass, the routed form again on run 38's ECO database with run
+38's sign-off parasitics, stopped in the resizer after its design repair
+(2 nets over their slew): RSZ-0074, no tree from the global routes for a
+cloned cell's net (``clone7906/Y``). It wrote no database, and run 38
+stays the lane's final.
+
 Outcome
 -------
 

@@ -162,3 +162,64 @@ On the flow's extraction of the routed top, before the ECO: setup
 global route. The ECO's 872 threshold-voltage swaps (23 given back by the
 hold guard) took setup to -181.2 ps and TNS to -13.7 ns, every wire kept
 (2,728,184 wire entries before and after).
+
+Run 46's sign-off
+-----------------
+
+``signoff run signoff/sqrd.toml --record`` on run 46 (with run 38's lane
+views and GDS), 48 min at six cores. SIGNOFF FAIL: the failures are all
+pending rows that nothing under them failed any more (macros, routing,
+DRC, LVS, constrained, the die-area goal and the record), and those rows
+are removed. Open:
+
+- slack: setup -181.2 ps at SS in function (255 of 8,396 endpoints, 13.57
+  ns in all; the worst ``u_factor_store/g_macro[1].u_sram/gather_select_q``
+  into ``u_read_port/det_data[202]``) and in BIST (242 endpoints); hold
+  -14.9 ps at FF on 6 endpoints, scan inputs of the read port's
+  ``det_data`` registers;
+- clocks: port skew 84.9 ps at SS against 50.9 ps, on 4 of 610 port
+  registers (``u_read_port/det_data[54]`` at 666.5 ps against a mean of
+  581.6 ps; 8 at FF), and clock slew 120.2 ps at TT on 9 of 3,974 pins at
+  F5's BIST address registers. Run 46's route predates the trim on the
+  route, which brought that gate to -9.1 ps from its aim in run 44;
+- electrical: slew over 320 ps on 349 pins at SS (worst 525.7 ps at
+  ``u_factor_store/place16101/A``) and one output over its capacitance;
+- levels: the lane's run 38 is not PASS.
+
+Routing (0 violations, shorts and opens of 52,788 nets), DRC (no marker
+beyond the stock classes in 236 of 1,176 windows), LVS (0 shorts, 0 opens),
+IR (0.960% VDD and 0.886% VSS against 1.8%), the grid, power, the
+function checks, equivalence, gate-level simulation and mutants pass.
+
+Flat timing (``scripts/flat_timing.py`` on both levels' sign-off netlists
+and SPEF): setup -181.2 ps at SS in function (782 endpoints, TNS -28.62
+ns; -140.8 ps inside L0), hold -60.1 ps at SS (147 endpoints, from the
+lanes' sequencer and register file into the factor store's
+``capture_r`` and ``capture_tag``) and -20.6 ps at FF (28 endpoints).
+
+The routed ECO on the top
+-------------------------
+
+The ECO's routed form on run 46's ECO database (``ECO_ROUTE=1``, the
+flow's extraction) repaired slew on 252 nets and inserted 179 hold
+buffers. With 46,761 unchanged cells locked, 1,196 nets lost their wires.
+The session then died in ``global_route -end_incremental`` with a
+segmentation fault (``grt::GlobalRouter::removeWireUsage``, in
+``odb::dbWireDecoder::next``). The lane's two passes ran the same
+sequence without a fault. The cause is not read, and the top's routed
+ECO has not run.
+
+Runs 45 and 47
+--------------
+
+Run 45 is the flow's own floorplan with the lanes on the 0.192 um grid
+(2.256 um apart). Placement and tree took 10 minutes; after the tree,
+setup was -57.3 ps and hold +3.0 ps, with 5,859 hold buffers (run 35:
+4,825). The first global route had no overflow (32.5% usage). Setup
+repair on the route reached -27.1 ps (9 endpoints), hold repair inserted
+1,669 buffers, and the incremental route after it stopped with an
+overflow (GRT-0116). Run 47 repeats the stage from run 45's tree with
+the incremental routes allowed to keep their overflow: both ended with
+congestion (GRT-0115). An incremental route writes no congestion report,
+so where the overflow lies has not been read. Run 41's incremental routes,
+on the 2.16 um lane grid, had none.

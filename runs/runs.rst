@@ -648,3 +648,30 @@ without macros.
      - not run
      - not read
      - ``r14_top_route.rst``
+   * - 45 top
+     - the lanes on the 0.192 um grid (design review row 32), floorplan to global route, with the trim after the repairs
+     - -57.3 after the tree; -27.1 after setup repair on the route
+     - not read
+     - +3.0 after the tree (5,859 hold buffers)
+     - 0 in the first route; the incremental route after hold repair stopped with an overflow
+     - not run
+     - not read
+     - ``r14_top_route.rst``
+   * - 46 top
+     - run 41's global route with L0 and L2 moved 96 nm onto the M6 grid (trial script); detailed route, the threshold-voltage ECO (872 swaps), fill, GDS with run 38's lane
+     - sign-off -181.2 (255 endpoints)
+     - sign-off -13,570
+     - sign-off -14.9 at FF (6 scan inputs)
+     - 0 (run 41's)
+     - 0 router violations after eight rounds; sign-off routing, DRC and LVS pass
+     - 5,971 (sign-off)
+     - ``r14_top_route.rst``
+   * - 47 top
+     - run 45's tree with the incremental routes allowed to keep an overflow (a probe)
+     - not read
+     - not read
+     - not read
+     - the incremental route after hold repair kept congestion (GRT-0115); no report of its places
+     - not run
+     - not read
+     - ``r14_top_route.rst``

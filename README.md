@@ -10,36 +10,49 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![run 22's placed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
+![run 46's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
-The block is **not signed off**, and the top is not routed on the outline
-fixed at RTL freeze (275.346 x 411.750 um). The four hardened lanes
-(`sqrd_lane`) stand as flat slabs stacked in the band between the macro
-rows (floorplan notes, Plan for the fixed outline). Five attempts at the
-top's floorplan are recorded in `runs/r09_fixed_outline.rst`; the fifth,
-now the flow's, stands the history macro on the core's bottom edge. The
-lane routes with no router violation on the fixed outline (run 26,
-`runs/r11_register_file.rst`), and its sign-off is open on slack and
-slew. The top's clock tree on the fixed outline now finishes: every
-register on `clk` is aimed at the lanes' mean register arrival, and the
-macros' clocks are skewed by their own setup (run 35: setup -58.5 ps and
-hold +7.1 ps after the tree, `runs/r12_top_tree.rst`), but its global
-route on that tree keeps 95 overflows. The ECO stage swaps threshold
-voltages on the routed lane and keeps every wire, which took the lane
-from -55.0 to -29.4 ps of setup in sign-off (run 37,
-`runs/r13_lane_eco.rst`).
-The picture is run 22's placed top, drawn from its placement database by
-`make picture`'s scripts.
+The block is **not signed off**. Both levels are now routed on the outline
+fixed at RTL freeze (275.346 x 411.750 um) with no router violation. The
+four hardened lanes (`sqrd_lane`) stand as flat slabs stacked in the band
+between the macro rows (floorplan notes, Plan for the fixed outline).
 
-Figures come from runs 17 to 37: the lane on the RTL of commit 3be0fcf
-with the lane flow of commit 7f569a5 (run 26) and the ECO of commit
-52e1500 (run 37, whose sign-off is the latest at that level), the top
-on the RTL of commit deaefce (runs 22 to 31) or of commit a846e7c
-(runs 32 to 35, design review row 31, with the flow of commit 22b9c3d
-for run 35), unless a row names run 16
-(`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of commit
-79a25c0), whose sign-off run is the latest at the top. Figures that rest
-on the fakeram models are estimates.
+- Lane (run 38, `runs/r13_lane_eco.rst`): the ECO's routed form, run as
+  a second pass after its threshold-voltage swaps, took sign-off's setup
+  from -29.4 ps to +3.6 ps and hold from -0.5 ps to +8.7 ps. Sign-off
+  (`--record`) is open only on slew: 9 pins over 320 ps at SS and 36 at
+  FF, in the register file's read multiplexers.
+- Top (run 46, `runs/r14_top_route.rst`): global route has no overflow
+  since the upper layers' adjustment came down (run 39). Detailed route
+  reached no violation in eight rounds. Sign-off (`--record`) passes
+  routing, LVS, IR, the macros and the constraints. It is open on setup
+  (-181.2 ps at SS), hold (-14.9 ps at FF on 6 scan inputs), port skew
+  (84.9 ps on 4 of 610 port registers), clock slew (9 pins) and signal
+  slew (349 pins at SS).
+
+Run 46 is run 41's global route with lanes L0 and L2 moved 96 nm onto the
+top's M6 tracks (`flow/trials/shift_lanes.tcl`). On the former 2.16 um
+lane grid those two lanes stood half an M6 track off, and detailed route
+found no access point for a pin (design review row 32). The flow now
+places the lanes on that grid itself (run 45). That run's global route
+stopped in the incremental route after hold repair, so run 46 is not yet
+reproduced from the floorplan. The picture is run 46's routed top, drawn
+from its final database by `make picture`'s scripts.
+
+Figures come from these runs, unless a row names another run:
+
+- The lane: run 38, on the RTL of commit 3be0fcf. The flow of commit
+  7f569a5 built it up to route (run 26), the threshold-voltage ECO of
+  commit 52e1500 followed (run 37), and then the routed ECO of commit
+  dc2fe08.
+- The top: run 46, on the RTL of commit a846e7c (design review row 31).
+  Its tree is run 35's (flow of commit 22b9c3d). Its global route is run
+  41's, the global-route stage of commit c9b3673 with `route_retrim 0`.
+  Detailed route, the ECO and the fill come from commit dc2fe08.
+- Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
+  commit 79a25c0) is the trial outline's full pass.
+
+Figures that rest on the fakeram models are estimates.
 
 ## Targets and results
 
@@ -49,19 +62,19 @@ on the fakeram models are estimates.
 | Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,968 on the RTL of design review row 31 (run 32; run 17: 33,728); each level within its own ceiling | synthesis reports, runs 17, 26 and 32 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after the ECO's threshold-voltage swaps: -29.4 ps in function (18 of 6,331 endpoints, TNS -183 ps, from the load_ctx input into a register file gate's enable), output setup -11.2 ps on 2 done_r outputs (run 37 sign-off; run 26: -55.0 and -24.7 ps); top after its tree on the fixed outline: -58.5 ps (run 35, placement parasitics; placed -129.3 ps in run 32) | sign-off `slack`, run 37; flow reports, runs 32 and 35 |
-| Hold at SS and FF | at least 0 | lane, routed: -0.5 ps at FF on one scan input (run 37 sign-off, as run 26); top on the fixed outline: -121.5 ps before hold repair and +7.1 ps after 4,825 hold buffers (run 35; run 29: -365.6 ps, and the stage did not finish); run 16 flat timing: -89.3 ps at SS, -74.2 ps at FF at the lanes' outputs | sign-off `slack`, run 37; flow reports, run 35; `scripts/flat_timing.py`, run 16 |
-| Flat timing across the levels | no violation | run 16: setup -570.7 ps at SS in function, -282.3 ps in BIST; hold as above; the twelve scan outputs from the lanes are timed | `scripts/flat_timing.py`, run 16 |
-| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: 25.5 ps at SS over 3,204 port registers, clock slew 57.0 ps (run 26 sign-off); top: 140 ps and 185.5 ps (run 16); on the fixed outline the top's registers on clk arrive at 595 to 650 ps (run 32) and a buffer drives each macro's clock pin, which had 208 ps of slew; not read by sign-off, since the top is not routed there | sign-off `clocks`, runs 26 and 16; flow reports, runs 32 to 35 |
-| Global route overflow | none | lane: 0 (run 26); top: 95 after 40 rounds on run 35's tree (M6 39, M4 18, M5 17), 3 on the fifth attempt's placement before a tree (run 28a; run 22: 294) | runs 26, 28 and 35 |
-| Detailed route | no violations | lane: 0 after the flow's twelve rounds (run 26: 24,772 after the first, 14 after the ninth, 3 h 25 min at ten threads; run 19: 6,336 after five); top: not run on the fixed outline | run 26 |
-| DRC, LVS | no class beyond a stock block's, no error | lane, routed: no marker beyond the stock classes in the deck's windows, 0 shorts and 0 opens (run 26 and run 37 sign-off); top: run 16's 622 markers and 270 shorts, not routed on the fixed outline | sign-off `routing`, `drc`, `lvs`, run 26 |
-| Sign-off runs | SIGNOFF PASS | lane on the fixed outline (run 37, run 26 with the ECO's 546 threshold-voltage swaps): SIGNOFF OPEN, 24 checks passing, open on `slack` and `electrical` (slew over 320 ps on 179 pins at SS, the worst 401 ps on the register file's clock gates' test enable); routing, DRC, LVS, clocks and IR pass; top: run 16 FAIL, not run on the fixed outline | `signoff run signoff/sqrd_lane.toml --record`, run 37 |
-| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | lane alone, routed: 0.343% VDD and 0.383% VSS at sign-off's power (run 26 sign-off); fixed outline with the placed top (runs 22 and 19): worst sum 1.953% on lane 0's VDD, top alone 1.417% (1.134% at the sustained power), the lane's own 0.755% on the script's lane power, which ran 1.76 times sign-off's on run 16 | sign-off `ir`, run 26; `scripts/ir_map.tcl`, `runs/r10_ir_fixed_outline.rst` |
-| SLVT share | at most 28% of instances | lane 23.6%, top 18.9% | `scripts/check_vt.py`, run 16 |
-| Utilization | 56% on the routed design | run 22 placed: 44.8% over both levels (lanes at 6,851 um2, 57% of their core), the top's own cells at 31.0% of its rows; the floorplan check passes on it | `scripts/check_floorplan.tcl`, run 22 |
-| Outline | die at most 113,374 um2 (goal) | every run since 17 is on 275.346 x 411.750 um (113,374 um2); the lane routes there (run 26), the top is not routed | runs 17 to 29 |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,968 on the RTL of design review row 31 (run 32, sign-off's count in run 46: 33,950; run 17: 33,728); each level within its own ceiling | synthesis reports, runs 17, 26 and 32 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after both ECO passes: +3.6 ps (run 38 sign-off; run 37: -29.4 ps, run 26: -55.0 ps); top, routed on the fixed outline after the threshold-voltage ECO: -181.2 ps in function and in BIST (255 of 8,396 endpoints, TNS -13.57 ns; the worst from a factor macro wrapper's gather select into the read port's det_data registers), -237.4 ps before the ECO (run 46 sign-off and flow extraction) | sign-off `slack`, runs 38 and 46 |
+| Hold at SS and FF | at least 0 | lane, routed: +8.7 ps (run 38 sign-off; run 37: -0.5 ps at FF on one scan input); top, routed: -14.9 ps at FF on 6 endpoints, the read port's det_data scan inputs (run 46 sign-off) | sign-off `slack`, runs 38 and 46 |
+| Flat timing across the levels | no violation | runs 46 and 38: setup -181.2 ps at SS in function (782 endpoints, TNS -28.62 ns; -140.8 ps inside L0 from the top's late load inputs) and in BIST; hold -60.1 ps at SS (147 endpoints, the lanes' outputs into the factor store's capture registers, which the lane's single-table views hide from sign-off) and -20.6 ps at FF (28 endpoints); shift setup passes (run 16: setup -570.7 ps, hold -89.3 ps) | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 46 and 38 |
+| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 38 sign-off; run 26: 25.5 ps, clock slew 57.0 ps); top, routed: port skew 84.9 ps at SS on 4 of 610 port registers (the read port's det_data registers; 8 at FF), clock slew 120.2 ps at TT on 9 of 3,974 pins (F5's BIST address registers) (run 46 sign-off; run 16: 140 ps on 425 registers and 185.5 ps) | sign-off `clocks`, runs 38 and 46 |
+| Global route overflow | none | lane: 0 (run 26); top: 0 after 32 rounds with the upper layers' adjustment lowered (runs 39 and 41; run 35: 95 after 40 rounds); on the floorplan of design review row 32 the first route has none, but the incremental route after hold repair keeps an overflow (runs 45 and 47) | runs 26, 39, 41, 45 and 47 |
+| Detailed route | no violations | lane: 0 (run 26, and the routed ECO pass of run 38 in seven rounds); top: 0 after eight rounds, 54 min 30 s at eight threads (run 46: 17,515 after the first) | runs 26, 38 and 46 |
+| DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 38 and run 46 sign-off; run 16's top: 622 markers and 270 shorts) | sign-off `routing`, `drc`, `lvs`, runs 38 and 46 |
+| Sign-off runs | SIGNOFF PASS | lane (run 38, `--record`): FAIL only on its slack row in pending, which nothing under it failed and which is since removed, and open on `electrical` (slew over 320 ps on 9 pins at SS and 36 at FF in the register file's read multiplexers); top (run 46, `--record`): FAIL only on pending rows that nothing under them failed (macros, routing, DRC, LVS, constraints, the die-area goal, the record), since removed, and open on `slack`, `clocks`, `electrical` and `levels`; every other check passes at both levels | `signoff run ... --record`, runs 38 and 46 |
+| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.343% VDD, 0.383% VSS (run 38); top 0.960% VDD, 0.886% VSS (run 46), summed 1.343%, 1.679% at 1.25 times; the project's map per lane (`scripts/ir_map.tcl`) has not run on these final databases (runs 22 and 19, placed: worst sum 1.953%) | sign-off `ir`, runs 38 and 46; `runs/r10_ir_fixed_outline.rst` |
+| SLVT share | at most 28% of instances | lane 19.65% (10,447 of 53,170 logic cells, run 38), top 27.05% (12,837 of 47,457, run 46, after its ECO's 872 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 38 and 46 |
+| Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
+| Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (run 46) | sign-off `goals`, run 46 |
 | Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault; on netlists, run 16 | sign-off `bench`, commit deaefce; `gatesim`, run 16 |
 | Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 16's top netlist; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
 | MBIST group power | below the sustained run's | 38.24 mW for the busiest group against 127.80 mW for the sustained run (29.9%), from one MBIST run on run 16's final netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py --saif`, run 16 |
@@ -82,9 +95,14 @@ outline with its review and design review rows 29 and 30, the lane's
 register file array (routed with no router violation, run 26), the history
 macro on the core's bottom edge (3 overflows after 40 rounds, run 28a),
 the corrected planned size (specification, Size), the top's clock tree
-stage on the fixed outline (run 35), the flow's extraction of routed
-wires, which now matches sign-off's, and the ECO's threshold-voltage
-swaps on a routed database (the ECO record), the project's own
+stage on the fixed outline (run 35), its global route with no overflow
+(runs 39 and 41), the port budgets read on the route's parasitics, the
+clock trim on the route (run 44), the top's detailed route to no violation
+with routing, DRC, LVS and IR passing in sign-off (run 46), the flow's
+extraction of routed wires, which now matches sign-off's, the ECO's
+threshold-voltage swaps on a routed database and its routed form as the
+lane's second pass (runs 37 and 38), the lane's setup and hold (run 38),
+the project's own
 checks (scan flush, four-state, SLVT share, floorplan, outline, IR map
 summed over the levels with its power table, MBIST group power from one
 MBIST run on the final netlists, memory BIST on the netlists, flat timing,
@@ -96,27 +114,37 @@ flow (see Building and testing for its last run).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top on the fixed outline is not routed. Its tree stage now finishes
-  (run 35: setup -58.5 ps, hold +7.1 ps after the tree, on the placement
-  parasitics), and the global route on that tree is recorded in the run
-  table (run 35). Its detailed route, DRC, LVS, antennas and a sign-off
-  run with `--record` have not been run there.
-- The lane's sign-off on the fixed outline (run 37, `--record`): routing,
-  DRC, LVS, clocks, IR and the function checks pass; setup (-29.4 ps on 18
-  endpoints), output setup (-11.2 ps on 2 outputs), hold (-0.5 ps at FF on
-  one scan input) and slew (179 pins, the register file's clock gates'
-  test enable) stay open.
-- The ECO stage (`flow/eco.tcl`, `runs/r13_lane_eco.rst`) swaps threshold
-  voltages only, and keeps every wire (run 37). Its routed form, which
-  could add the buffers that the slew and hold misses need, is off: its
-  one run wrote its database after the flow's extraction, which rewrote
-  the wires, so it has not been judged.
-- Flat timing, the hand-off views from final databases and release 1.0
-  wait for a routed top.
+- The top's timing (run 46 sign-off): setup -181.2 ps at SS (255
+  endpoints: the read gather into det_data, the BIST address bus across
+  the die, the channel input into the ingest's clock gate, the scheduler's
+  loads into the lanes), hold -14.9 ps at FF on 6 scan inputs, port skew
+  84.9 ps on 4 of 610 registers (the read port's, whose clock feed reads
+  longer on the route, before the trim on the route existed), clock slew
+  on 9 pins, and signal slew on 349 pins at SS. The ECO's routed form
+  crashed in the global router's incremental update on the top (a
+  segmentation fault in its wire decoder), so only the threshold-voltage
+  pass has run there. Most of the setup misses need RTL or floorplan work:
+  one register drives the BIST address to every wrapper, and an input
+  gates a clock within the cycle.
+- Run 46 is a trial route: run 41's global route with two lanes moved
+  96 nm by a script. On the flow's own floorplan with the corrected lane
+  grid (runs 45 and 47), the incremental route after hold repair keeps an
+  overflow. Where it lies has not been read, since an incremental route
+  writes no congestion report.
+- The lane's sign-off (run 38): slew over 320 ps on 9 pins at SS and 36
+  at FF, in the register file's read multiplexers. A third, routed ECO
+  pass stopped in the resizer (RSZ-0074, no global route for a cloned
+  cell's net).
+- Flat timing (runs 46 and 38) fails: setup as at the top, hold -60.1 ps
+  at SS on the lanes' outputs into the factor store, which the lane's
+  single-table views hide from the top's sign-off.
+- The hand-off views from the final databases and release 1.0 have not
+  been built.
 - The lane's own IR drop reads 0.604% at the sustained power in
   `scripts/ir_map.tcl` on the script's lane power (placed, run 19), over its
   0.6% share, where sign-off's `ir` reads 0.383% on the routed lane (run
-  26); the top's drop has been read on placement only.
+  38). The project's map per lane has not run on the final databases,
+  where sign-off reads the top at 0.960% (run 46).
 - The top's Liberty views are optimistic against flat timing (run 16:
   median +34.3 ps for output hold at SS, at most +82.6 ps), since the model
   has no OCV derate and one clock-to-output table.
@@ -145,8 +173,8 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 26795bd with an empty HOME passed in
-820 seconds (commit c7e8fd8: 799 seconds). It runs sign-off's function
+`.ci/run` on a clean clone of commit c7e5caa with an empty HOME passed in
+862 seconds (commit 26795bd: 820 seconds). It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
@@ -159,7 +187,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire
+make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire, and in the lane a routed second pass
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
@@ -181,5 +209,11 @@ and each top with `LANE_VIEWS` pointing at views written by
 Run 16 was built with `ROUTE_ROUNDS=2 make lane-route`, then
 `ROUTE_TRIAL=1 ROUTE_REPAIR=0 make grt` and `ROUTE_TRIAL=1 ROUTE_ROUNDS=2
 make route` at the top.
+Runs 38 to 47 ran the stages by hand, with `BUILD` and `LANE_VIEWS` set
+and the input database copied from the run they start from. A trial
+setting comes from a file that `FLOW_SETTINGS_OVERRIDE` names. Run 38 gave
+its ECO sign-off's parasitics with `ECO_SPEF`, and run 46 started from run
+41's global route through `flow/trials/shift_lanes.tcl` (see the run
+records).
 
 `build/` holds every generated file and is not part of the repository.
