@@ -147,6 +147,12 @@ the same input, with the constraints read after the parasitics:
   36 pins over the 320 ps slew limit, all in the register file's read
   multiplexers (worst 344.2 ps), where 77 were listed before.
 
+Sign-off with ``--record``: SIGNOFF FAIL on the slack row in pending,
+since nothing under it failed any more (setup +3.6 ps, hold +8.7 ps), and
+open on electrical (slew over 320 ps on 9 pins at SS, 13 at TT and 36 at
+FF, worst 344.2 ps at ``u_regfile/_33417_/A``). Run again with the row
+removed: SIGNOFF OPEN, 25 checks passing, open on electrical alone.
+
 The make chain runs this pass as ``5_4_eco.odb`` on the flow's own
 extraction, which read the routed lane as sign-off did on run 37 (-36.0
 ps both); run 38 used sign-off's SPEF of run 37.

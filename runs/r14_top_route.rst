@@ -170,7 +170,8 @@ Run 46's sign-off
 views and GDS), 48 min at six cores. SIGNOFF FAIL: the failures are all
 pending rows that nothing under them failed any more (macros, routing,
 DRC, LVS, constrained, the die-area goal and the record), and those rows
-are removed. Open:
+are removed. Run again on the pending list without them: SIGNOFF OPEN,
+25 checks passing, with the same figures. Open:
 
 - slack: setup -181.2 ps at SS in function (255 of 8,396 endpoints, 13.57
   ns in all; the worst ``u_factor_store/g_macro[1].u_sram/gather_select_q``
@@ -205,9 +206,13 @@ flow's extraction) repaired slew on 252 nets and inserted 179 hold
 buffers. With 46,761 unchanged cells locked, 1,196 nets lost their wires.
 The session then died in ``global_route -end_incremental`` with a
 segmentation fault (``grt::GlobalRouter::removeWireUsage``, in
-``odb::dbWireDecoder::next``). The lane's two passes ran the same
-sequence without a fault. The cause is not read, and the top's routed
-ECO has not run.
+``odb::dbWireDecoder::next`` and ``odb::dbVia::getTopLayer``). Run 48
+repeated it on a copy of the same database with the changed nets' wires
+destroyed only after the incremental route, and died at the same place,
+so the fault is not in the destroyed wires. The lane's two passes ran the
+same sequence without a fault. The cause is not read, and the top's
+routed ECO has not run; the flow keeps the order that the lane's passes
+used.
 
 Runs 45 and 47
 --------------

@@ -675,3 +675,12 @@ without macros.
      - not run
      - not read
      - ``r14_top_route.rst``
+   * - 48 top, ECO
+     - the routed ECO on run 46's ECO database, the changed nets' wires destroyed after the incremental route
+     - not reached
+     - not reached
+     - not reached
+     - the session died in the incremental route (segmentation fault, as on run 46's own attempt)
+     - not run
+     - not read
+     - ``r14_top_route.rst``

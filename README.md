@@ -20,12 +20,13 @@ between the macro rows (floorplan notes, Plan for the fixed outline).
 - Lane (run 38, `runs/r13_lane_eco.rst`): the ECO's routed form, run as
   a second pass after its threshold-voltage swaps, took sign-off's setup
   from -29.4 ps to +3.6 ps and hold from -0.5 ps to +8.7 ps. Sign-off
-  (`--record`) is open only on slew: 9 pins over 320 ps at SS and 36 at
-  FF, in the register file's read multiplexers.
+  (`--record`) is SIGNOFF OPEN, on slew alone: 9 pins over 320 ps at SS
+  and 36 at FF, in the register file's read multiplexers.
 - Top (run 46, `runs/r14_top_route.rst`): global route has no overflow
   since the upper layers' adjustment came down (run 39). Detailed route
-  reached no violation in eight rounds. Sign-off (`--record`) passes
-  routing, LVS, IR, the macros and the constraints. It is open on setup
+  reached no violation in eight rounds. Sign-off (`--record`) is SIGNOFF
+  OPEN: it passes routing, DRC, LVS, IR, the macros, the constraints and
+  the die-area goal, and is open on setup
   (-181.2 ps at SS), hold (-14.9 ps at FF on 6 scan inputs), port skew
   (84.9 ps on 4 of 610 port registers), clock slew (9 pins) and signal
   slew (349 pins at SS).
@@ -70,7 +71,7 @@ Figures that rest on the fakeram models are estimates.
 | Global route overflow | none | lane: 0 (run 26); top: 0 after 32 rounds with the upper layers' adjustment lowered (runs 39 and 41; run 35: 95 after 40 rounds); on the floorplan of design review row 32 the first route has none, but the incremental route after hold repair keeps an overflow (runs 45 and 47) | runs 26, 39, 41, 45 and 47 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO pass of run 38 in seven rounds); top: 0 after eight rounds, 54 min 30 s at eight threads (run 46: 17,515 after the first) | runs 26, 38 and 46 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 38 and run 46 sign-off; run 16's top: 622 markers and 270 shorts) | sign-off `routing`, `drc`, `lvs`, runs 38 and 46 |
-| Sign-off runs | SIGNOFF PASS | lane (run 38, `--record`): FAIL only on its slack row in pending, which nothing under it failed and which is since removed, and open on `electrical` (slew over 320 ps on 9 pins at SS and 36 at FF in the register file's read multiplexers); top (run 46, `--record`): FAIL only on pending rows that nothing under them failed (macros, routing, DRC, LVS, constraints, the die-area goal, the record), since removed, and open on `slack`, `clocks`, `electrical` and `levels`; every other check passes at both levels | `signoff run ... --record`, runs 38 and 46 |
+| Sign-off runs | SIGNOFF PASS | lane (run 38, `--record`, run again on the present pending list): SIGNOFF OPEN, 25 checks passing, open only on `electrical` (slew over 320 ps on 9 pins at SS and 36 at FF in the register file's read multiplexers); top (run 46, `--record`, run again on the present pending list): SIGNOFF OPEN, 25 checks passing, open on `slack`, `clocks`, `electrical` and `levels`; the first run also failed the pending rows that nothing under them failed any more (macros, routing, DRC, LVS, constraints, the die-area goal, the record), which are removed | `signoff run ... --record`, runs 38 and 46 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.343% VDD, 0.383% VSS (run 38); top 0.960% VDD, 0.886% VSS (run 46), summed 1.343%, 1.679% at 1.25 times; the project's map per lane (`scripts/ir_map.tcl`) has not run on these final databases (runs 22 and 19, placed: worst sum 1.953%) | sign-off `ir`, runs 38 and 46; `runs/r10_ir_fixed_outline.rst` |
 | SLVT share | at most 28% of instances | lane 19.65% (10,447 of 53,170 logic cells, run 38), top 27.05% (12,837 of 47,457, run 46, after its ECO's 872 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 38 and 46 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
