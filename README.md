@@ -174,8 +174,8 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit c7e5caa with an empty HOME passed in
-862 seconds (commit 26795bd: 820 seconds). It runs sign-off's function
+`.ci/run` on a clean clone of commit 3c4b8b1 with an empty HOME passed in
+619 seconds (commit c7e5caa: 862 seconds). It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
