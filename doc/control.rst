@@ -47,6 +47,17 @@ any cycle in which the scheduler does not use the history port. The
 scheduler raises ``hist_claim`` one cycle before each of its accesses, so
 the ingest knows a cycle ahead whether the buffer will drain.
 
+The buffer's clock gate opens in every cycle in which ``s_axis_tready`` is
+high at a write position (any beat of tone 0, the staging beat of other
+tones), whether or not a beat arrives. Its enable therefore comes from
+registers alone. With ``s_axis_tvalid`` and ``s_axis_tuser`` in its cone,
+the enable missed setup by 94.8 ps on run 41's global route, because an
+input with a 450 ps budget had to cross from the west edge and settle
+before the gate's early clock. The ready rules already leave the buffer empty or draining in such a
+cycle, so a capture without a beat overwrites only a word that is not
+valid. ``buffer_valid`` still follows the accepted beat alone, and the
+ingest asserts that the gate never opens while a word is held.
+
 ``s_axis_tready`` comes from a register, which is computed a cycle ahead
 for both cases (a beat taken and none) so that ``s_axis_tvalid`` only
 selects between them. It is ANDed with ``rst_n`` so that it is low in the
@@ -169,8 +180,17 @@ Loads and start
 ---------------
 
 Slot ``s`` runs on lane ``s mod LANES`` in context ``s / LANES``.
-``load_valid`` and ``start_valid`` are one-hot per lane. The other load and
-start signals are shared by all lanes.
+``load_valid`` and ``start_valid`` are one-hot per lane. The start signals
+are shared by all lanes.
+
+Each lane has its own copy of ``load_ctx``, ``load_full``, ``load_index``
+and ``load_row``, and of the clock gate of ``load_row``, so that each copy
+can be placed beside its lane's pins. A single set of registers drove all
+four lanes over about 220 um and missed setup at lanes 2 and 3 by up to
+70.4 ps on run 41's global route. Every copy loads in every load cycle, whichever lane
+is loaded, so each lane sees exactly the values and cycles that the shared
+registers gave. The copies' processes carry the ``keep`` attribute, because
+synthesis would otherwise merge the equal registers into one.
 
 .. list-table::
    :header-rows: 1
@@ -399,8 +419,8 @@ Ports
      - one bit per lane
    * - ``load_ctx``, ``load_full``, ``load_index``, ``load_row``
      - out
-     - 2, 1, 2, 128
-     - shared by the lanes
+     - ``LANES`` x (2, 1, 2, 128)
+     - one copy per lane, lane ``l`` in element ``l``
    * - ``start_valid``
      - out
      - ``LANES``
@@ -553,3 +573,24 @@ own.
 The first trial had 34-bit norm accumulators and missed by 207 ps. They
 are now split into two sums, which are joined one stage later.
 
+In the flow's synthesis of the top, with the lanes as black boxes, the
+lane copies of the load registers stand as four separate sets of 133
+flip-flops, each set with its own clock gate (``g_load[0]`` to
+``g_load[3]`` in ``u_sched``). Against the shared registers they add 399
+flip-flops and three clock gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top synthesis
+     - Cells
+     - Area (um2, macros included)
+     - ``sqrd_sched`` cells (without the sort)
+   * - shared load registers
+     - 35,184
+     - 41,481.1
+     - 8,171
+   * - one copy per lane
+     - 36,394
+     - 41,626.4
+     - 9,411

@@ -344,3 +344,52 @@ requirements and the plan, and worked concrete cases through it.
      - the floorplan script's placement (run 45: L0 to L3 at multiples of
        64 and 48 nm); detailed route of run 46, run 41's route with L0 and
        L2 moved onto that grid, with no pin-access error and no violation
+   * - 33
+     - The read gather ran as one AND-OR chain of up to seven stages a row,
+       and one select register in each wrapper drove its 256 AND gates
+       through one buffer. In run 46, ``gather_select_q`` of F1 into
+       ``det_data`` missed setup by 181.2 ps at SS, and the path from a
+       macro's read data by 78.4 ps.
+     - high
+     - Each row is gathered in a west and an east chain (F0 to F3 and F4 to
+       F6, F7 to F9 and F10 to F12), merged by one OR at the row's east end.
+       Each wrapper keeps eight copies of its select, one for each 32 bits.
+       The read latency stays at four cycles.
+     - top bench (``FIGURE read_latency`` 4, every read compared), the
+       store's unit bench; synthesis keeps 13 x 8 select flip-flops; the
+       top's next route
+   * - 34
+     - One BIST address register drove all fourteen wrappers, and hold
+       repair put buffers for the history wrapper beside the controller on
+       the trunk that both macro rows share. In run 41, F5, F6 and F10 to
+       F12 missed setup by up to 152.6 ps.
+     - medium
+     - Three address registers (history, north row, south row) load the
+       same value in the same cycle, so March C+ is unchanged. The factor
+       store's write register is also kept as one copy for each row.
+     - bench run ``mbist`` with a fault in every macro, the register unit
+       bench's MBIST runs; synthesis keeps 3 x 8 address flip-flops; the
+       top's next route
+   * - 35
+     - The ingest's buffer clock gate took its enable from ``s_axis_tvalid``
+       and ``s_axis_tuser`` within the cycle. With the input budget and the
+       gate's early clock it missed setup by 94.8 ps on run 41's route.
+     - high
+     - The enable is ``tready_q`` and the write position, both from
+       registers. The buffer captures whenever the ingest is ready at a
+       write position, and ``buffer_valid`` still follows the accepted beat
+       alone, so the stream ports behave as before.
+     - the ingest's assertion that the gate never opens while a word is
+       held, in every top and control unit bench run; the top's next route
+   * - 36
+     - One set of load registers (``load_ctx``, ``load_full``,
+       ``load_index``, ``load_row``) drove all four lanes over about 220 um.
+       ``load_ctx`` missed setup by 70.4 ps at lane 2 and ``load_row`` by
+       55.7 ps on run 41's route.
+     - high
+     - Each lane has its own copy of the load registers and its own clock
+       gate, kept apart in synthesis. Every copy loads in every load cycle,
+       so each lane's pins see the same values and timing as before.
+     - the control unit bench (each lane wired to its own copy, and an
+       assertion that the copies agree on every cycle), the top bench;
+       synthesis keeps four sets of 133 flip-flops; the top's next route

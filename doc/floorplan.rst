@@ -210,15 +210,15 @@ write data, and its read escapes use none.
    * - north-south line through the lanes (each side of them)
      - 1,140 on M6 over the macro row, 260 in the strip (4.9 um clear):
        1,400
-     - write bus 256, address and enables 30, BIST bus and fail 20, read
-       gather after merging 256, the east-west handshake about 20: about
-       580
-     - 41%
+     - write bus 256, address and enables 30, BIST bus and fail 20, the
+       read gather's west and east chains 512, the east-west handshake
+       about 20: about 840
+     - 60%
    * - one lane's west edge from the west region
      - 1,100 on M4 and 620 on M6 over the lane's 53 um, and about 700 free
        on M2: 2,420
-     - 382 results, and the load row (128, shared by the four) with about
-       50 controls
+     - 382 results, and the lane's own copy of the load row (128) with
+       about 50 controls
      - 23%
    * - a macro row's edge over one macro pair and its channel (69.5 um)
      - 1,390 on M5, 900 on M7: 2,290
@@ -228,9 +228,10 @@ write data, and its read escapes use none.
 
 The read gather is the largest flow. Each macro's 256 read bits are ANDed
 with its select in its pin channel and ORed into a chain that runs east
-from channel to channel, so only 256 wires a row cross any north-south
-line, and the write bus runs the same way from the write register in the
-west region. With the gather stages in the 4.6 um strips instead, the read
+from channel to channel. Each row has a west and an east chain (F0 to F3
+and F4 to F6, F7 to F9 and F10 to F12), merged by one OR at the row's east
+end, so at most 512 wires a row cross any north-south line. The write bus
+runs the same way from the write register in the west region. With the gather stages in the 4.6 um strips instead, the read
 bits had to turn along the strip beside three 256-bit buses in each
 macro's stretch (third attempt, run record of the fixed outline). Left
 as one flat tree, thirteen read buses of 256 would cross the lanes' span

@@ -70,8 +70,16 @@ this holds. When ``write_expected`` is low nothing is written and
 The capture register and the write register load through their own
 ``sqrd_clock_gate``. The address bus to the macros is shared. It carries
 the write row in cycle 23 and the read row in every other cycle. The write
-register drives the data pins of all thirteen macros with no logic in
-between, in function and in memory BIST (see the memory BIST bus below).
+register drives the data pins of the macros with no logic in between, in
+function and in memory BIST (see the memory BIST bus below). Its word has
+two copies that load together, ``write_word`` for the north row and
+``write_word_south`` for the south row, so that each copy can stand on its
+own row's side of the band and drives six or seven macros instead of
+thirteen.
+
+``ev_singular`` and ``ev_saturated`` are the AND of ``write_active`` with
+bits 251 and 252 of the write register. They pulse in cycle 23 as before,
+and the packing cone no longer ends in an event register.
 
 Ready rule
 ~~~~~~~~~~
@@ -132,32 +140,52 @@ gate also closes in reset, so a read cut off by a reset never changes it.
 Read gather
 ~~~~~~~~~~~
 
-The read data is gathered in two chains, one for each macro row, that run
-from macro to macro west to east along the strip beside the row. Macro
-``g_macro[m]`` is Fm of the floorplan, and ``m`` is the tone address bits
-11:8.
+The read data is gathered in four chains, a west and an east one for each
+macro row, that run from macro to macro west to east along the strip
+beside the row. Macro ``g_macro[m]`` is Fm of the floorplan, and ``m`` is
+the tone address bits 11:8.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Chain, west to east
+     - West chain
+     - East chain
      - Bus at the east end
    * - north
-     - ``g_macro[0]`` to ``g_macro[6]``
+     - ``g_macro[0]`` to ``g_macro[3]``
+     - ``g_macro[4]`` to ``g_macro[6]``
      - ``rd_north``
    * - south
-     - ``g_macro[7]`` to ``g_macro[12]``
+     - ``g_macro[7]`` to ``g_macro[9]``
+     - ``g_macro[10]`` to ``g_macro[12]``
      - ``rd_south``
 
 Each stage sits in the macro's wrapper. The wrapper registers its own
-``rd_ce`` bit (``gather_select_q``, on ``clk``), gates ``rd_out`` with it
-and ORs the result into ``gather_in``, the bus from the macro to its west.
-``gather_out`` carries the merged bus on to the next macro. The first
-wrapper of a row (``ROW_START``) starts the bus from its own gated word
-and leaves ``gather_in`` unread. The read port ORs ``rd_north`` and
-``rd_south`` once, beside the output register. At most one macro is
-selected, so the word is the same as that of a flat AND-OR of the thirteen.
+``rd_ce`` bit on ``clk`` in eight copies (``gather_select_q[7:0]``), one
+for each group of 32 bits, gates ``rd_out`` with them and ORs the result
+into ``gather_in``, the bus from the macro to its west. ``gather_out``
+carries the merged bus on to the next macro. The first wrapper of a chain
+(``CHAIN_START``) starts the bus from its own gated word and leaves
+``gather_in`` unread. The end of the west chain runs past the east chain's
+macros as wire, and the store ORs the two chain ends of a row into
+``rd_north`` or ``rd_south``. The read port ORs those two once, beside the
+output register. At most one macro is selected, so the word is the same as
+that of a flat AND-OR of the thirteen.
+
+We split the rows because the single chain of run 46 had up to seven
+AND-OR stages in series, each a weak cell driving 20 to 38 fF of wire to
+the next channel, and it missed setup by 181.2 ps at SS into ``det_data``.
+The west chain now ends after its fourth macro, so the longest path has
+two stages fewer between the channels and reaches the east end over
+repeated wire. The select copies are in separate ``always_ff`` blocks
+with a ``keep`` attribute, which the slang frontend puts on the flip-flops,
+so that Yosys does not merge them. One select had driven the 256 gates
+through a buffer tree of about 150 ps.
+
+The split costs one more 256-bit bus over the east part of each row, on
+M6 over F4 to F6 and F10 to F12. At the cut through the lanes the crossing
+nets go from about 580 to about 840 of 1,400 tracks on each side (60%).
 
 The flow synthesizes the top hierarchically and keeps every module, and ABC
 restructures only within one. Each merge therefore stays a gate level of
@@ -170,11 +198,11 @@ fixed outline left 257,304 overflows, with the read port's nets in 47,190
 of the overflowed bins, the thirteen read buses (``rd_data``) in 29,594
 and the factor store's nets in 23,640.
 
-The select register has no reset, because it matters only while
+The select registers have no reset, because they matter only while
 ``access_valid`` is high. That flag is cleared in reset, so by the time it
-is set the register holds ``rd_ce`` of a cycle out of reset.
+is set the registers hold ``rd_ce`` of a cycle out of reset.
 
-The two row starts get their ``gather_in`` from a tie cell in the
+The four chain starts get their ``gather_in`` from a tie cell in the
 synthesized netlist. The tie has no other load, and ``repair_tie_fanout``
 at the floorplan removes it.
 
@@ -206,13 +234,22 @@ every figure resting on them is an estimate. With a 1,017 ps period and
 30 ps of setup uncertainty, about 770 ps remain after ``clk`` to
 ``rd_out`` for the gather, the wire along the strip and the east strip (up
 to about 300 um) and the output register's setup, less the skew of the
-gated macro clock. The longest chain starts at ``g_macro[0]`` and has
-eight gate levels: the AND in its wrapper, an AO21 in each of the six
-wrappers east of it and the OR in the read port. On the synthesized
-netlist at SS, with the derates of the function constraints, ideal clocks
-and no wires, that path arrives at ``det_data`` at 492.5 ps with 485.9 ps
-of slack. The flat tree had three levels and 634.3 ps of slack on the same
-terms. These figures rest on the fakeram model and are estimates.
+gated macro clock. The longest chain starts at ``g_macro[0]`` and has six
+gate levels: the AND in its wrapper, an AO21 in each of the three wrappers
+east of it, the row's OR in the store and the OR in the read port. On the
+synthesized netlist at SS, with the derates of the function constraints,
+ideal clocks and no wires, that path arrives at ``det_data`` at 411.9 ps
+with 566.6 ps of slack. The single chain had eight levels and 485.9 ps of
+slack, and the flat tree three levels and 634.3 ps, on the same terms.
+These figures rest on the fakeram model and are estimates.
+
+On run 46's route the single chain took 100 to 150 ps for each hop
+between channels. A path from ``g_macro[0]``'s ``rd_out`` then reached
+``det_data`` at -78.4 ps, and one from its select register at -181.2 ps,
+about 100 ps of which was the select's buffer tree. We expect the select
+copies to remove most of that, and the split to take the west chain's
+three AO21 hops east of F3 off the path, roughly another 100 to 150 ps.
+The route has not been run again on this RTL.
 
 On the access side the spine register drives the wrapper's 2:1 BIST mux and
 then the macro pins and the enable of the macro's clock gate. The ICG
@@ -239,7 +276,7 @@ Wrappers
      - ``clk``, ``rst_n_pin``, ``rst_n``
      - three flops with the pin as data; both edges of ``rst_n`` follow
        the pin after three rising edges, so ``clk`` must run in reset
-   * - ``sqrd_sram_256x256 #(ROW_START)``
+   * - ``sqrd_sram_256x256 #(CHAIN_START)``
      - ``clk``, ``cg_test``, ``ce``, ``we``, ``addr[7:0]``,
        ``wdata[255:0]``, ``gather_select``, ``gather_in[255:0]``,
        ``gather_out[255:0]``, ``bist_sel``, ``bist_valid``, ``bist_we``,
@@ -269,7 +306,10 @@ Memory BIST bus
 
 A wrapper registers the whole BIST bus once. While the registered
 ``bist_sel`` is high the macro pins take the bus: ``ce`` from
-``bist_valid``, ``we`` from ``bist_we`` and the address. The data pins
+``bist_valid``, ``we`` from ``bist_we`` and the address. The controller
+drives the address from three registers that load the same value, kept
+apart in synthesis: ``bist_addr`` for the history, ``bist_addr_north`` for
+F0 to F6 and ``bist_addr_south`` for F7 to F12. The data pins
 take ``bist_data`` copied to every bit. The history wrapper does this in
 its data mux. The factor macros get it from the store's write register,
 which loads 256 copies of ``bist_data`` on every BIST write (a cycle with
@@ -323,7 +363,11 @@ difference, so hold repair pads it. In run 16 the clock reached the
 registers of macro 2 at 411 ps and the macro at 579 ps (SS, hold
 analysis). Where a register drives many pins, repair puts the padding on
 the shared trunk. That trunk then also carries the setup path to every
-pin, and macro 2 missed setup by 571 ps at SS in function. These figures
+pin, and macro 2 missed setup by 571 ps at SS in function. The same
+happened to the controller's address in run 41: four hold buffers for the
+history wrapper beside the controller stood on the trunk to both rows,
+and F5, F6 and F10 to F12 missed setup by up to 152.6 ps. Each group now
+has its own address register. These figures
 rest on the fakeram models and are estimates.
 
 The factor macros therefore keep their BIST registers off the data bus.
@@ -340,9 +384,11 @@ the scheduler's and the ingest's registers through the port mux of
 ``sqrd_history`` and has no register of its own. Its data pins span 12 um
 of the macro edge against 37 um on a factor macro, and in run 16 its worst
 data-pin path was a functional one with 42 ps of setup slack at SS.
-Copies of the select for groups of data bits would not survive synthesis,
-because Yosys merges equal flip-flops and the slang frontend passes no
-``keep`` attribute on to them.
+Yosys merges equal flip-flops. A ``keep`` attribute on the signal does not
+stop that, since the slang frontend puts it on the wire, but one on the
+``always_ff`` block reaches the flip-flops and keeps each copy. The read
+select copies, the two write registers and the BIST address registers are
+written that way, each copy in a block of its own.
 
 Simulation models
 -----------------
@@ -424,7 +470,7 @@ Ports
      - a word was written, and its symbol bit
    * - ``ev_singular``, ``ev_saturated``
      - out
-     - one-cycle event pulses
+     - one-cycle event pulses, from the write register
    * - ``wr_block``
      - out
      - the next cycle's read would meet the write
@@ -435,10 +481,13 @@ Ports
      - out
      - read gather of the north row (macros 0 to 6) and of the south row
        (macros 7 to 12)
-   * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_addr[7:0]``,
-       ``bist_data``, ``bist_clear``
+   * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_data``,
+       ``bist_clear``
      - in
      - memory BIST bus
+   * - ``bist_addr_north[7:0]``, ``bist_addr_south[7:0]``
+     - in
+     - BIST address for macros 0 to 6 and 7 to 12
    * - ``bist_fail[12:0]``
      - out
      - fail flag of each macro

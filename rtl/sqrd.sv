@@ -110,6 +110,8 @@ module sqrd #(
   logic        bist_valid;
   logic        bist_we;
   logic [7:0]  bist_addr;
+  logic [7:0]  bist_addr_north;
+  logic [7:0]  bist_addr_south;
   logic        bist_data;
   logic        bist_clear;
   logic [13:0] bist_fail;
@@ -204,7 +206,9 @@ module sqrd #(
     .bist_sel      (bist_sel),
     .bist_valid    (bist_valid),
     .bist_we       (bist_we),
-    .bist_addr     (bist_addr),
+    .bist_addr       (bist_addr),
+    .bist_addr_north (bist_addr_north),
+    .bist_addr_south (bist_addr_south),
     .bist_data     (bist_data),
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail)
@@ -296,10 +300,10 @@ module sqrd #(
 
   // SCHEDULER AND SORT
   logic [LANES-1:0]             load_valid;
-  logic [1:0]                   load_ctx;
-  logic                         load_full;
-  logic [1:0]                   load_index;
-  logic [127:0]                 load_row;
+  logic [LANES-1:0][1:0]        load_ctx;
+  logic [LANES-1:0]             load_full;
+  logic [LANES-1:0][1:0]        load_index;
+  logic [LANES-1:0][127:0]      load_row;
   logic [LANES-1:0]             start_valid;
   logic [1:0]                   start_ctx;
   logic                         start_full;
@@ -382,10 +386,10 @@ module sqrd #(
       .rst_n       (core_rst_n),
       .cg_test     (cg_test),
       .load_valid  (load_valid[lane]),
-      .load_ctx    (load_ctx),
-      .load_full   (load_full),
-      .load_index  (load_index),
-      .load_row    (load_row),
+      .load_ctx    (load_ctx[lane]),
+      .load_full   (load_full[lane]),
+      .load_index  (load_index[lane]),
+      .load_row    (load_row[lane]),
       .start_valid (start_valid[lane]),
       .start_ctx   (start_ctx),
       .start_full  (start_full),
@@ -440,7 +444,8 @@ module sqrd #(
     .bist_sel       (bist_sel[12:0]),
     .bist_valid     (bist_valid),
     .bist_we        (bist_we),
-    .bist_addr      (bist_addr),
+    .bist_addr_north (bist_addr_north),
+    .bist_addr_south (bist_addr_south),
     .bist_data      (bist_data),
     .bist_clear     (bist_clear),
     .bist_fail      (bist_fail[12:0])

@@ -34,7 +34,8 @@ module sqrd_factor_store #(
   input  logic [12:0]             bist_sel,
   input  logic                    bist_valid,
   input  logic                    bist_we,
-  input  logic [7:0]              bist_addr,
+  input  logic [7:0]              bist_addr_north,
+  input  logic [7:0]              bist_addr_south,
   input  logic                    bist_data,
   input  logic                    bist_clear,
   output logic [12:0]             bist_fail
@@ -150,29 +151,23 @@ module sqrd_factor_store #(
   assign packed_word[251]     = capture_status[0];
   assign packed_word[252]     = capture_status[1] | (|clamped);
 
-  // STATUS EVENTS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ev_singular  <= 1'b0;
-      ev_saturated <= 1'b0;
-    end else begin
-      ev_singular  <= capture_valid & packed_word[251];
-      ev_saturated <= capture_valid & packed_word[252];
-    end
-  end
-
   // WRITE REGISTER
   // A BIST write loads the test bit into every bit of the write register,
-  // which drives the data pins of all thirteen macros directly. A BIST mux
-  // behind the register would hang each wrapper's select on all 256 data
-  // pins, and hold repair pads that select next to its macro.
+  // which drives the data pins of the macros directly. A BIST mux behind
+  // the register would hang each wrapper's select on all 256 data pins, and
+  // hold repair pads that select next to its macro.
+  // The word register has one copy for each macro row, kept apart in
+  // synthesis, so that each copy can stand on its own row's side of the
+  // band and drives half the pins.
   logic         bist_write;
   logic         write_active;
   logic [12:0]  write_select;
   logic         write_clk;
   logic         write_sym;
   logic [7:0]   write_row;
-  logic [255:0] write_word;
+  logic [255:0] write_word;        // north row
+  logic [255:0] write_word_south;
+  logic [255:0] write_next;
 
   assign bist_write = (|bist_sel) && bist_valid && bist_we;
 
@@ -195,11 +190,26 @@ module sqrd_factor_store #(
     .gated_clk   (write_clk)
   );
 
+  assign write_next = capture_valid ? {3'b000, packed_word} : {256{bist_data}};
+
   always_ff @(posedge write_clk) begin
-    write_sym  <= capture_tag[23];
-    write_row  <= capture_tag[7:0];
-    write_word <= capture_valid ? {3'b000, packed_word} : {256{bist_data}};
+    write_sym <= capture_tag[23];
+    write_row <= capture_tag[7:0];
   end
+
+  (* keep *) always_ff @(posedge write_clk) begin
+    write_word <= write_next;
+  end
+
+  (* keep *) always_ff @(posedge write_clk) begin
+    write_word_south <= write_next;
+  end
+
+  // STATUS EVENTS
+  // The events are read from the write register in the cycle after the
+  // packing, which keeps the packing cone off their paths.
+  assign ev_singular  = write_active & write_word[251];
+  assign ev_saturated = write_active & write_word[252];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -221,49 +231,56 @@ module sqrd_factor_store #(
 
   // READ GATHER
   // Macros 0 to 6 stand in the north row and 7 to 12 in the south row, each
-  // from west to east. Each row's read bus passes through the wrappers in
-  // that order, and every merge stays inside its own wrapper. Synthesis
-  // therefore keeps the chain along the row and cannot rebuild it as one
-  // tree, whose nodes the placer would put in the band between the rows.
-  localparam int SOUTH_START = 7;
+  // from west to east. Each row is gathered in a west and an east chain,
+  // and each chain's bus passes through the wrappers in that order with
+  // every merge inside its own wrapper. Synthesis therefore keeps each
+  // chain along the row and cannot rebuild it as one tree, whose nodes the
+  // placer would put in the band between the rows. The west chain's end
+  // runs past the east chain's macros as wire, and the two meet in one OR
+  // at the row's east end.
+  localparam int NORTH_EAST_START = 4;
+  localparam int SOUTH_START      = 7;
+  localparam int SOUTH_EAST_START = 10;
 
   logic [12:0][255:0] gather;
 
   for (genvar m = 0; m < 13; m++) begin : g_macro
-    localparam bit ROW_START = (m == 0) || (m == SOUTH_START);
+    localparam bit CHAIN_START = (m == 0) || (m == NORTH_EAST_START) || (m == SOUTH_START) ||
+                                 (m == SOUTH_EAST_START);
+    localparam bit NORTH       = m < SOUTH_START;
 
     logic [255:0] gather_in;
 
-    if (ROW_START) begin : g_row_start
+    if (CHAIN_START) begin : g_chain_start
       assign gather_in = '0;
-    end else begin : g_row_next
+    end else begin : g_chain_next
       assign gather_in = gather[m - 1];
     end
 
     sqrd_sram_256x256 #(
-      .ROW_START (ROW_START)
+      .CHAIN_START (CHAIN_START)
     ) u_sram (
       .clk           (clk),
       .cg_test       (cg_test),
       .ce            (rd_ce[m] | write_select[m]),
       .we            (write_select[m]),
       .addr          (write_select[m] ? write_row : rd_addr),
-      .wdata         (write_word),
+      .wdata         (NORTH ? write_word : write_word_south),
       .gather_select (rd_ce[m]),
       .gather_in     (gather_in),
       .gather_out    (gather[m]),
       .bist_sel      (bist_sel[m]),
       .bist_valid    (bist_valid),
       .bist_we       (bist_we),
-      .bist_addr     (bist_addr),
+      .bist_addr     (NORTH ? bist_addr_north : bist_addr_south),
       .bist_data     (bist_data),
       .bist_clear    (bist_clear),
       .bist_fail     (bist_fail[m])
     );
   end
 
-  assign rd_north = gather[SOUTH_START - 1];
-  assign rd_south = gather[12];
+  assign rd_north = gather[NORTH_EAST_START - 1] | gather[SOUTH_START - 1];
+  assign rd_south = gather[SOUTH_EAST_START - 1] | gather[12];
 
   // CHECKS
   // Checks wait for a first reset, because from an unknown start the reset

@@ -257,14 +257,20 @@ module sqrd_ingest (
   end
 
   // WRITE BUFFER
+  // The buffer's clock runs whenever tready is high at a write position, beat
+  // or not, so that no stream input reaches the gate's enable. The ready
+  // rules leave the buffer empty or draining in each such cycle, and
+  // buffer_valid alone marks a taken beat.
   logic push;
+  logic buffer_load;
   logic buffer_clk;
 
-  assign push = take & write_beat;
+  assign push        = take & write_beat;
+  assign buffer_load = tready_q & write_beat;
 
   sqrd_clock_gate u_gate_buffer (
     .clk         (clk),
-    .enable      (push),
+    .enable      (buffer_load),
     .test_enable (cg_test),
     .gated_clk   (buffer_clk)
   );
@@ -344,7 +350,7 @@ module sqrd_ingest (
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end
-    if (reset_seen && rst_n && push) begin
+    if (reset_seen && rst_n && buffer_load) begin
       assert (!buffer_held)
         else $error("ingest: write buffer overrun");
     end

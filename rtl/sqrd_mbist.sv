@@ -25,7 +25,9 @@ module sqrd_mbist (
   output logic [13:0] bist_sel,
   output logic        bist_valid,
   output logic        bist_we,
-  output logic [7:0]  bist_addr,
+  output logic [7:0]  bist_addr,        // history
+  output logic [7:0]  bist_addr_north,  // F0 to F6
+  output logic [7:0]  bist_addr_south,  // F7 to F12
   output logic        bist_data,
   output logic        bist_clear,
   input  logic [13:0] bist_fail
@@ -253,16 +255,43 @@ module sqrd_mbist (
       bist_sel   <= 14'd0;
       bist_valid <= 1'b0;
       bist_we    <= 1'b0;
-      bist_addr  <= 8'd0;
       bist_data  <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
       bist_sel   <= (state == CLEAR) ? 14'h3fff : (state == MARCH) ? group_sel : 14'd0;
       bist_valid <= state == MARCH;
       bist_we    <= element == 3'd0 || operation == 2'd1;
-      bist_addr  <= address;
       bist_data  <= (operation == 2'd0) ? background : !background;
       bist_clear <= state == CLEAR;
+    end
+  end
+
+  // ADDRESS REGISTERS
+  // The history and each macro row get their own copy of the address,
+  // kept apart in synthesis. Hold repair for the history wrapper beside the
+  // controller then pads only the history's net, not the trunks that cross
+  // the die to the rows.
+  (* keep *) always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      bist_addr <= 8'd0;
+    end else begin
+      bist_addr <= address;
+    end
+  end
+
+  (* keep *) always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      bist_addr_north <= 8'd0;
+    end else begin
+      bist_addr_north <= address;
+    end
+  end
+
+  (* keep *) always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      bist_addr_south <= 8'd0;
+    end else begin
+      bist_addr_south <= address;
     end
   end
 

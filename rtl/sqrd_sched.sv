@@ -30,10 +30,10 @@ module sqrd_sched #(
   input  logic [255:0]                 hist_rdata,
 
   output logic [LANES-1:0]             load_valid,
-  output logic [1:0]                   load_ctx,
-  output logic                         load_full,
-  output logic [1:0]                   load_index,
-  output logic [127:0]                 load_row,
+  output logic [LANES-1:0][1:0]        load_ctx,       // one copy per lane
+  output logic [LANES-1:0]             load_full,
+  output logic [LANES-1:0][1:0]        load_index,
+  output logic [LANES-1:0][127:0]      load_row,
   output logic [LANES-1:0]             start_valid,
   output logic [1:0]                   start_ctx,
   output logic                         start_full,
@@ -361,7 +361,7 @@ module sqrd_sched #(
   logic [127:0] load_source;
   logic [7:0]   load_perm;
   logic [127:0] load_permuted;
-  logic         load_clk;
+  logic [1:0]   load_index_next;
 
   assign load_row_index = 2'(cycle - LOAD_ROW);
   assign load_window    = admitted && cycle >= LOAD_ROW && cycle < LOAD_ROW + 5'd4;
@@ -380,15 +380,45 @@ module sqrd_sched #(
     end
   end
 
-  sqrd_clock_gate u_gate_load (
-    .clk         (clk),
-    .enable      (load_now),
-    .test_enable (cg_test),
-    .gated_clk   (load_clk)
-  );
+  assign load_index_next = sort_full ? load_row_index : {1'b0, load_y};
 
-  always_ff @(posedge load_clk) begin
-    load_row <= load_permuted;
+  // Each lane has its own copy of the load registers, to be placed beside its
+  // pins, because one register could not reach all four lanes in the cycle.
+  // The keep attribute stops synthesis from merging the equal copies.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_load
+    logic         load_clk;
+    logic [1:0]   ctx;
+    logic         full;
+    logic [1:0]   index;
+    logic [127:0] row;
+
+    sqrd_clock_gate u_gate_load (
+      .clk         (clk),
+      .enable      (load_now),
+      .test_enable (cg_test),
+      .gated_clk   (load_clk)
+    );
+
+    (* keep *)
+    always_ff @(posedge load_clk) begin
+      row <= load_permuted;
+    end
+
+    // These three decode into the lane's word-gate enables. They stay on
+    // the free clock, so that the enables settle before the gates' clock.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (load_now) begin
+        ctx   <= tone_ctx;
+        full  <= sort_full;
+        index <= load_index_next;
+      end
+    end
+
+    assign load_ctx[lane]   = ctx;
+    assign load_full[lane]  = full;
+    assign load_index[lane] = index;
+    assign load_row[lane]   = row;
   end
 
   always_ff @(posedge clk) begin
@@ -398,14 +428,6 @@ module sqrd_sched #(
     end else begin
       load_valid  <= load_now ? tone_lane : '0;
       start_valid <= (admitted && cycle == START) ? tone_lane : '0;
-    end
-
-    // These three decode into every lane's word-gate enables. They stay on
-    // the free clock, so that the enables settle before the gates' clock.
-    if (load_now) begin
-      load_ctx   <= tone_ctx;
-      load_full  <= sort_full;
-      load_index <= sort_full ? load_row_index : {1'b0, load_y};
     end
 
     if (admitted && cycle == START) begin

@@ -1,6 +1,6 @@
 // 256x256 factor store macro with its clock gate, BIST mux, comparator and read gather stage.
 module sqrd_sram_256x256 #(
-  parameter bit ROW_START = 1'b0      // first macro of its row, gather_in unread
+  parameter bit CHAIN_START = 1'b0    // first macro of its gather chain, gather_in unread
 ) (
   input  logic         clk,
   input  logic         cg_test,
@@ -92,20 +92,27 @@ module sqrd_sram_256x256 #(
 
   // READ GATHER
   // The read select is registered here, beside the macro, and gates rd_out
-  // in the cycle after the access. The gated word is ORed into the row's bus
-  // from the macro to the west, and gather_out carries it on to the east.
-  logic         gather_select_q;
-  logic [255:0] gather_word;
+  // in the cycle after the access. The gated word is ORed into the chain's
+  // bus from the macro to the west, and gather_out carries it on to the east.
+  // Each group of 32 bits has its own copy of the select, kept apart in
+  // synthesis, so that no select drives all 256 gates through one buffer.
+  localparam int SELECT_GROUPS = 8;
+  localparam int GROUP_BITS    = 256 / SELECT_GROUPS;
 
-  always_ff @(posedge clk) begin
-    gather_select_q <= gather_select;
+  logic [SELECT_GROUPS-1:0] gather_select_q;
+  logic [255:0]             gather_word;
+
+  for (genvar g = 0; g < SELECT_GROUPS; g++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      gather_select_q[g] <= gather_select;
+    end
+
+    assign gather_word[g*GROUP_BITS +: GROUP_BITS] = rdata[g*GROUP_BITS +: GROUP_BITS] & {GROUP_BITS{gather_select_q[g]}};
   end
 
-  assign gather_word = rdata & {256{gather_select_q}};
-
-  if (ROW_START) begin : g_row_start
+  if (CHAIN_START) begin : g_chain_start
     assign gather_out = gather_word;
-  end else begin : g_row_next
+  end else begin : g_chain_next
     assign gather_out = gather_in | gather_word;
   end
 

@@ -95,10 +95,10 @@ module control_tb #(
   logic         bist_fail;
 
   logic [LANES-1:0]          load_valid;
-  logic [1:0]                load_ctx;
-  logic                      load_full;
-  logic [1:0]                load_index;
-  logic [127:0]              load_row;
+  logic [LANES-1:0][1:0]     load_ctx;
+  logic [LANES-1:0]          load_full;
+  logic [LANES-1:0][1:0]     load_index;
+  logic [LANES-1:0][127:0]   load_row;
   logic [LANES-1:0]          start_valid;
   logic [1:0]                start_ctx;
   logic                      start_full;
@@ -240,10 +240,10 @@ module control_tb #(
         .rst_n       (rst_n),
         .cg_test     (cg_test),
         .load_valid  (load_valid[l]),
-        .load_ctx    (load_ctx),
-        .load_full   (load_full),
-        .load_index  (load_index),
-        .load_row    (load_row),
+        .load_ctx    (load_ctx[l]),
+        .load_full   (load_full[l]),
+        .load_index  (load_index[l]),
+        .load_row    (load_row[l]),
         .start_valid (start_valid[l]),
         .start_ctx   (start_ctx),
         .start_full  (start_full),
@@ -267,7 +267,7 @@ module control_tb #(
         .clk         (clk),
         .rst_n       (rst_n),
         .load_valid  (load_valid[l]),
-        .load_ctx    (load_ctx),
+        .load_ctx    (load_ctx[l]),
         .start_valid (start_valid[l]),
         .start_ctx   (start_ctx),
         .start_tag   (start_tag),
@@ -712,9 +712,14 @@ module control_tb #(
       // Loads and starts
       assert ($onehot0(load_valid) && $onehot0(start_valid))
         else $error("tb: more than one lane loaded or started");
+      for (int l = 1; l < LANES; l++) begin
+        assert (load_ctx[l] == load_ctx[0] && load_full[l] == load_full[0] &&
+                load_index[l] == load_index[0] && load_row[l] == load_row[0])
+          else $error("tb: lane %0d's load copy differs from lane 0's", l);
+      end
       for (int l = 0; l < LANES; l++) begin
         if (load_valid[l]) begin
-          loads.push_back('{lane: l, ctx: int'(load_ctx), index: int'(load_index), full: load_full, row: load_row});
+          loads.push_back('{lane: l, ctx: int'(load_ctx[l]), index: int'(load_index[l]), full: load_full[l], row: load_row[l]});
         end
         if (start_valid[l]) begin
           check_start(l);

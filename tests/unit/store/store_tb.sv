@@ -83,7 +83,8 @@ module store_tb;
     .bist_sel     (bist_sel[12:0]),
     .bist_valid   (bist_valid),
     .bist_we      (bist_we),
-    .bist_addr    (bist_addr),
+    .bist_addr_north (bist_addr),
+    .bist_addr_south (bist_addr),
     .bist_data    (bist_data),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_fail[12:0])
