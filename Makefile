@@ -56,7 +56,7 @@ place: $(BUILD)/3_place.odb
 # LANE_VIEWS=$(LANE_BUILD)/views_placed those of the placed lane, which CI uses.
 # A new lane view rebuilds the top from its floorplan.
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(LANE_VIEWS)/sqrd_lane.lef \
-  $(LANE_VIEWS)/sqrd_lane_slow.lib $(LANE_VIEWS)/sqrd_lane_typical.lib $(LANE_VIEWS)/sqrd_lane_fast.lib
+  $(foreach corner,slow typical fast,$(LANE_VIEWS)/sqrd_lane_$(corner).lib $(LANE_VIEWS)/sqrd_lane_$(corner)_early.lib)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/2_1_floorplan.log
 
 $(BUILD)/2_2_pdn.odb: $(BUILD)/2_1_floorplan.odb flow/pdn.tcl flow/bumps.csv $(FLOW_SETTINGS)
@@ -121,7 +121,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # lane ECO).
 .PHONY: eco lane-eco
 eco: $(BUILD)/5_3_eco.odb
-lane-eco: $(LANE_BUILD)/5_4_eco.odb
+lane-eco: $(LANE_BUILD)/5_5_eco.odb
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
@@ -138,6 +138,14 @@ $(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb flow/eco.tcl $(LANE_SETTING
 	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_4_eco.log
 
+# The third pass splits the register file's resistive read selects (lane
+# run 49: 11 buffers on 6 nets, 30 nets routed again), with setup repair
+# that clones no gate and hold repair.
+$(LANE_BUILD)/5_5_eco.odb: $(LANE_BUILD)/5_4_eco.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split setup hold" LD_PRELOAD=$(JEMALLOC) \
+	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
+	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_5_eco.log
+
 # HAND-OFF VIEWS
 # Every view comes from the final databases, in sessions of one corner and
 # one mode each. The top's Liberty views cover the modes that integration
@@ -153,33 +161,34 @@ handoff: $(HANDOFF)/sqrd.gds $(HANDOFF)/sqrd.lef $(HANDOFF)/sqrd.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/sqrd_$(corner).spef $(HANDOFF)/sqrd_func_$(corner).lib $(HANDOFF)/sqrd_shift_$(corner).lib) \
   $(LANE_HANDOFF)/sqrd_lane.lef $(LANE_HANDOFF)/sqrd_lane.v \
   $(foreach mode,func shift,$(LANE_HANDOFF)/sqrd_lane_$(mode).sdc) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/sqrd_lane_$(corner).spef $(LANE_HANDOFF)/sqrd_lane_$(corner).lib)
+  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_HANDOFF)/sqrd_lane_$(corner).spef $(LANE_HANDOFF)/sqrd_lane_$(corner).lib \
+    $(LANE_HANDOFF)/sqrd_lane_$(corner)_early.lib)
 
 $(HANDOFF)/sqrd.gds: $(BUILD)/6_final.gds
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/sqrd.lef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_slow.lib $(HANDOFF_SOURCES)
+$(HANDOFF)/sqrd.lef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_slow.lib $(LANE_VIEWS)/sqrd_lane_slow_early.lib $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF) $(BUILD)/logs
 	HANDOFF_CORNER=slow HANDOFF_VIEWS="lef verilog" $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_layout.log
 
 $(HANDOFF)/sqrd.v: $(HANDOFF)/sqrd.lef
 	test -f $@
 
-$(HANDOFF)/sqrd_%.spef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+$(HANDOFF)/sqrd_%.spef: $(BUILD)/6_final.odb $(LANE_VIEWS)/sqrd_lane_%.lib $(LANE_VIEWS)/sqrd_lane_%_early.lib $(HANDOFF_SOURCES)
 	mkdir -p $(HANDOFF) $(BUILD)/logs
 	HANDOFF_CORNER=$* HANDOFF_VIEWS=spef $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_spef.log
 
-$(HANDOFF)/sqrd_func_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+$(HANDOFF)/sqrd_func_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(LANE_VIEWS)/sqrd_lane_%_early.lib $(HANDOFF_SOURCES)
 	HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_VIEWS=lib HANDOFF_SPEF=$< \
 	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_func.log
 
-$(HANDOFF)/sqrd_shift_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(HANDOFF_SOURCES)
+$(HANDOFF)/sqrd_shift_%.lib: $(HANDOFF)/sqrd_%.spef $(LANE_VIEWS)/sqrd_lane_%.lib $(LANE_VIEWS)/sqrd_lane_%_early.lib $(HANDOFF_SOURCES)
 	HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_VIEWS=lib HANDOFF_SPEF=$< \
 	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_$*_shift.log
 
 # The port budgets of a mode's SDC are taken at the slow corner.
-$(HANDOFF)/sqrd_%.sdc: $(HANDOFF)/sqrd_slow.spef $(LANE_VIEWS)/sqrd_lane_slow.lib $(HANDOFF_SOURCES)
+$(HANDOFF)/sqrd_%.sdc: $(HANDOFF)/sqrd_slow.spef $(LANE_VIEWS)/sqrd_lane_slow.lib $(LANE_VIEWS)/sqrd_lane_slow_early.lib $(HANDOFF_SOURCES)
 	HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF_VIEWS=sdc HANDOFF_SPEF=$< \
 	  $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/handoff_sdc_$*.log
 
@@ -251,7 +260,7 @@ lane-place: $(LANE_BUILD)/3_place.odb
 lane-cts: $(LANE_BUILD)/4_cts.odb
 lane-route: $(LANE_BUILD)/5_2_route.odb
 lane-gds: $(LANE_BUILD)/6_final.gds
-lane-views: $(LANE_BUILD)/handoff/sqrd_lane_slow.lib $(LANE_BUILD)/handoff/sqrd_lane_typical.lib $(LANE_BUILD)/handoff/sqrd_lane_fast.lib
+lane-views: $(foreach corner,slow typical fast,$(LANE_BUILD)/handoff/sqrd_lane_$(corner).lib $(LANE_BUILD)/handoff/sqrd_lane_$(corner)_early.lib)
 lane: lane-gds lane-views
 
 $(LANE_BUILD)/2_1_floorplan.odb: $(LANE_BUILD)/1_synth.v flow/lane/floorplan.tcl flow/lane/pins.tcl $(LANE_SETTINGS)
@@ -280,8 +289,8 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	FINISH_INPUT=5_4_eco.odb $(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_5_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	FINISH_INPUT=5_5_eco.odb $(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -298,6 +307,12 @@ $(LANE_BUILD)/views_placed/sqrd_lane_%.lib: $(LANE_BUILD)/3_place.odb flow/hando
 $(LANE_BUILD)/handoff/sqrd_lane.lef: $(LANE_BUILD)/handoff/sqrd_lane_slow.lib
 	test -f $@
 $(LANE_BUILD)/views_placed/sqrd_lane.lef: $(LANE_BUILD)/views_placed/sqrd_lane_slow.lib
+	test -f $@
+
+# Each corner's session writes the early view beside its own.
+$(LANE_BUILD)/handoff/sqrd_lane_%_early.lib: $(LANE_BUILD)/handoff/sqrd_lane_%.lib
+	test -f $@
+$(LANE_BUILD)/views_placed/sqrd_lane_%_early.lib: $(LANE_BUILD)/views_placed/sqrd_lane_%.lib
 	test -f $@
 
 $(LANE_BUILD)/handoff/sqrd_lane_%.lib: $(LANE_BUILD)/6_final.odb flow/handoff.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)

@@ -16,6 +16,9 @@ set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_
 if {[info exists ::env(ECO_ROUTE)]} {
   set eco_route $::env(ECO_ROUTE)
 }
+if {[info exists ::env(ECO_REPAIRS)]} {
+  set eco_repairs $::env(ECO_REPAIRS)
+}
 read_db $build/$eco_input
 prepare_design
 
@@ -53,6 +56,70 @@ proc net_signatures {} {
     dict set signatures [$net getName] [lsort $pins]
   }
   return $signatures
+}
+
+# SLEW SPLIT
+# A net on which a load sees more slew than slew_split_limit on the loaded
+# parasitics keeps its nearer half of loads, and the far half moves onto
+# buffers placed at their own centroid, one for each slew_split_group
+# loads. The register file's read selects were resistive rather than
+# overloaded (lane run 38: 9.8 ps at a BUFx16f, 344 ps at the far loads),
+# which repair_design on the wire load model left alone.
+proc split_slow_nets {limit group buffer} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set net [get_nets -of_objects $pin]
+    if {$net eq ""} continue
+    set name [get_full_name $net]
+    if {[lsearch -exact $nets $name] < 0} { lappend nets $name }
+  }
+  set count 0
+  foreach name $nets {
+    set dbnet [$block findNet $name]
+    if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      lassign [$iterm getAvgXY] ok x y
+      lappend loads [list $iterm $x $y]
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set ranked {}
+    foreach load $loads {
+      lassign $load iterm x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    # the nearer half stays on the driver
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set far [lsort -real -index 2 $far]
+    for {set start 0} {$start < [llength $far]} {incr start $group} {
+      set members [lrange $far $start [expr {$start + $group - 1}]]
+      set pins {}
+      set sx 0
+      set sy 0
+      foreach member $members {
+        lassign $member distance iterm x y
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set cx [expr {double($sx) / [llength $members] / $dbu}]
+      set cy [expr {double($sy) / [llength $members] / $dbu}]
+      insert_buffer -buffer_cell $buffer -net $name -load_pins $pins -location [list $cx $cy] -buffer_name slew_split_$count -net_name slew_split_net_$count
+      incr count
+    }
+    utl::info FLW 195 "net $name: [llength $far] of [llength $loads] loads moved onto buffers"
+  }
+  utl::info FLW 196 "$count buffers split [llength $nets] resistive nets"
+  return $count
 }
 
 # THRESHOLD VOLTAGES ONLY
@@ -146,16 +213,29 @@ if {!$eco_route} {
   # The test controls are freed for the design repair as at the tree: under
   # case analysis their nets were left as they were, and cg_test kept 424 ps
   # of slew on 81 of the register file's clock gates (lane run 30).
+  utl::info FLW 197 "routed ECO repairs: $eco_repairs"
+  if {"split" in $eco_repairs} {
+    split_slow_nets $slew_split_limit $slew_split_group $slew_split_buffer
+  }
   unset_case_analysis [get_ports $test_ports]
-  repair_design
+  if {"design" in $eco_repairs} {
+    repair_design
+  }
   set_case_analysis 0 [get_ports $test_ports]
-  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
-    -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
+  # Gate cloning left a clone's net without a global route in the lane's
+  # third pass (RSZ-0074), so a pass after the first routed one skips it.
+  if {"setup" in $eco_repairs} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns $setup_repair_tns \
+      -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp \
+      {*}[expr {"split" in $eco_repairs ? "-skip_gate_cloning" : ""}]
+  }
   unset_case_analysis [get_ports $test_ports]
-  derate_lane_arcs
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
-  reset_lane_arcs
+  if {"hold" in $eco_repairs} {
+    derate_lane_arcs
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+      -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+    reset_lane_arcs
+  }
   set_case_analysis 0 [get_ports $test_ports]
   # Cells that the repairs neither added nor resized are locked while the
   # new and resized ones are legalized, so that only their nets lose wires.

@@ -16,16 +16,9 @@ foreach {layer adjustment} $routing_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# In a trial pass the incremental routes after each repair keep their
-# overflow too. With the defaults, each spent its 50 rounds on the congested
-# top (run 16: over 20 minutes for the first).
 set incremental_args {}
-# With incremental_overflow, the incremental routes after the repairs keep
-# an overflow, and the stage fails at its end, after writing its database
-# under another name, so that it can be read (run 45 stopped in the route
-# after hold repair). An incremental route writes no congestion report (run 47).
-if {$incremental_overflow} {
-  set incremental_args [list -allow_congestion]
+if {$route_full_reroute} {
+  set incremental_args [list -allow_congestion -congestion_iterations $incremental_route_iterations]
 }
 if {$route_trial} {
   utl::warn FLW 150 "trial pass: global route keeps its overflow"
@@ -61,7 +54,7 @@ set_propagated_clock [all_clocks]
 # changed nets routed again. The test controls are freed for the design and
 # hold repair, as at the tree.
 unset_case_analysis [get_ports $test_ports]
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_case_analysis 0 [get_ports $test_ports]
 global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
@@ -100,6 +93,17 @@ if {$design eq "sqrd" && $route_retrim} {
     detailed_placement -max_displacement $legalize_reach
   }
   global_route -end_incremental {*}$incremental_args
+}
+
+# FULL ROUTE
+# The repairs' incremental routes kept their overflow, so every net is
+# routed again here, and an overflow left after this route stops the stage.
+if {$route_full_reroute && !$route_trial} {
+  global_route -congestion_iterations $congestion_iterations -verbose \
+    -congestion_report_file $build/logs/5_1_final_congestion.rpt
+  estimate_parasitics -global_routing
+}
+if {$design eq "sqrd" && $route_retrim} {
   estimate_parasitics -global_routing
   retrim_on_route 0
 }
@@ -113,10 +117,6 @@ if {$violations ne "" && $violations > 0} {
   utl::error FLW 152 "$violations placement violations after repair"
 }
 
-if {$incremental_overflow} {
-  write_db $build/5_1_grt_overflow.odb
-  utl::error FLW 154 "the incremental routes were allowed to keep an overflow: $build/5_1_grt_overflow.odb is for reading, not for detailed route"
-}
 write_db $build/5_1_grt.odb
 
 # REPORTS

@@ -48,6 +48,149 @@ set source_db [expr {[info exists ::env(HANDOFF_DB)] ? $::env(HANDOFF_DB) : "$bu
 set out [expr {[info exists ::env(HANDOFF_OUT)] ? $::env(HANDOFF_OUT) : "$build/handoff"}]
 file mkdir $out
 
+# EARLY VIEW
+# write_timing_model gives each output one clock-to-output table, from its
+# latest path, and the top would time hold with it too. The early view moves
+# each output's cell_rise and cell_fall down by the gap between the output's
+# late and early arrival from the lane's registers, measured here at the
+# constraints' output load, and keeps every other group as written.
+# write_timing_model sets the constraints' derates aside, so the arrivals
+# are measured without them too, since the top derates the view's arcs
+# again. With the derates the median gap at the slow corner came out 54 ps
+# wider (lane run 38).
+proc output_arrivals {} {
+  unset_timing_derate
+  set registers [all_registers -clock_pins]
+  set arrivals {}
+  foreach min_max {max min} {
+    foreach edge {rise fall} {
+      foreach end [sta::find_timing_paths -from $registers -${edge}_to [all_outputs] -path_delay $min_max \
+                     -group_path_count 100000000 -endpoint_path_count 1] {
+        dict set arrivals [get_full_name [$end pin]] $min_max $edge [expr {[$end data_arrival_time] * 1e12}]
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc shifted_values {line shift} {
+  set parts [split $line \"]
+  for {set i 1} {$i < [llength $parts]} {incr i 2} {
+    set numbers {}
+    foreach value [split [lindex $parts $i] ,] {
+      if {![string is double -strict [string trim $value]]} {
+        return -code error "cannot read '$value' as a table value"
+      }
+      lappend numbers [format %.5f [expr {[string trim $value] - $shift}]]
+    }
+    lset parts $i [join $numbers ,]
+  }
+  return [join $parts \"]
+}
+
+# One clock-to-output group of a pin, its tables shifted by the pin's gaps
+proc shifted_group {lines pin gaps} {
+  set table ""
+  set in_values 0
+  set shifted {}
+  set result {}
+  foreach line $lines {
+    if {[regexp {^\s*(\w+)\(.*\)\s*\{\s*$} $line -> group]} {
+      set table [expr {$group eq "cell_rise" ? "rise" : ($group eq "cell_fall" ? "fall" : "")}]
+    }
+    if {$table ne "" && [regexp {^\s*values\(} $line]} {
+      set in_values 1
+      lappend shifted $table
+    }
+    if {$in_values} {
+      if {[catch {shifted_values $line [dict get $gaps $table]} line]} {
+        utl::error FLW 175 "early view, pin $pin: $line"
+      }
+      if {[string match *)\;* $line]} {
+        set in_values 0
+      }
+    }
+    lappend result $line
+  }
+  if {[lsort $shifted] ne {fall rise}} {
+    utl::error FLW 176 "early view, pin $pin: found the tables '$shifted' instead of one cell_rise and one cell_fall"
+  }
+  return $result
+}
+
+proc write_early_view {text path library} {
+  if {![regexp -line {^\s*time_unit\s*:\s*"1ps";} $text]} {
+    utl::error FLW 177 "early view: the view's time unit is not 1ps"
+  }
+  set arrivals [output_arrivals]
+  set gaps {}
+  foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      foreach min_max {max min} {
+        if {![dict exists $arrivals $name $min_max $edge]} {
+          utl::error FLW 178 "early view: no $min_max $edge path from a register to $name"
+        }
+      }
+      dict set gaps $name $edge [expr {[dict get $arrivals $name max $edge] - [dict get $arrivals $name min $edge]}]
+    }
+  }
+
+  set result {}
+  set pin ""
+  set depth 0
+  set group {}
+  set group_depth -1
+  set done {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*pin\("([^"]+)"\)\s*\{\s*$} $line -> name]} {
+      set pin $name
+    }
+    if {$group_depth < 0 && [regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      set group_depth $depth
+    }
+    set opened [expr {[string length $line] - [string length [string map [list "\{" {}] $line]]}]
+    set closed [expr {[string length $line] - [string length [string map [list "\}" {}] $line]]}]
+    incr depth [expr {$opened - $closed}]
+    if {$group_depth < 0} {
+      lappend result $line
+      continue
+    }
+    lappend group $line
+    if {$depth > $group_depth} continue
+
+    # A whole timing group
+    if {[lsearch -regexp $group {^\s*timing_type\s*:\s*rising_edge;}] >= 0} {
+      if {![dict exists $gaps $pin]} {
+        utl::error FLW 178 "early view: $pin has a clock-to-output arc but is no output of the lane"
+      }
+      set group [shifted_group $group $pin [dict get $gaps $pin]]
+      dict incr done $pin
+    }
+    lappend result {*}$group
+    set group {}
+    set group_depth -1
+  }
+  if {$depth != 0 || $group_depth >= 0} {
+    utl::error FLW 176 "early view: the view's groups do not close"
+  }
+  set missing [lmap name [dict keys $gaps] { if {[dict exists $done $name]} continue; set name }]
+  if {[llength $missing]} {
+    utl::error FLW 176 "early view: [llength $missing] outputs have no clock-to-output arc, first [lindex $missing 0]"
+  }
+  set text [join $result \n]
+  if {![regsub {^library \([^)]+\) \{} $text "library ($library) \{" text]} {
+    utl::error FLW 176 "early view: the view has no library group"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+
+  set shifts [lsort -real [concat {*}[lmap {name pair} $gaps {dict values $pair}]]]
+  utl::info FLW 179 [format "early view %s: %d outputs, gaps %.1f to %.1f ps, median %.1f ps" [file tail $path] \
+    [dict size $gaps] [lindex $shifts 0] [lindex $shifts end] [lindex $shifts [expr {[llength $shifts] / 2}]]]
+}
+
 # VIEWS OF THIS SESSION
 # By default a session writes the Liberty view and the SPEF of its corner,
 # and the slow one the abstract LEF and the netlist too. A timing view reads
@@ -146,6 +289,10 @@ if {"lib" in $views} {
   set file [open $out/$model.lib w]
   puts -nonewline $file $text
   close $file
+
+  if {$design eq "sqrd_lane"} {
+    write_early_view $text $out/${model}_early.lib ${model}_early
+  }
 }
 
 # LAYOUT VIEWS

@@ -127,12 +127,8 @@ set balanced_inputs {s_axis_* det_addr*}   ;# port registers the top balances
 set balanced_outputs {s_axis_tready det_*}
 set clock_balance_passes 16
 set clock_balance_buffer BUFx4f_ASAP7_75t_L
-# The lane's views give one clock-to-output table, the late one, for early
-# paths too. Flat timing of run 16 read done_r 353.6 ps after the lane's
-# clock pin at SS against the view's 480.7 ps, and hold at the factor store
-# 81 ps worse than sign-off, so the top's hold repair derates the lanes'
-# arcs early by that ratio.
-set lane_early_derate 0.72
+# With the lanes' early views, 0.92 puts the top's worst hold at flat timing's (runs 46 and 38).
+set lane_early_derate 0.92
 # With lane_clock_in_tree the lanes' clock pins stay on the tree, which
 # balances them by the insertion delay in their views. Neither way meets
 # the aim yet (run 17): fed early from tree nets after the tree was built,
@@ -158,6 +154,14 @@ set setup_margin 0
 set eco_setup_margin 20
 set eco_legalize_reach {10 10}         ;# um, legalization of the routed ECO
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
+set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAIRS overrides
+# A net with a load over slew_split_limit (ps) on the routed parasitics
+# gets buffers at its far half of loads. The limit stands below the
+# Liberty's 320 ps, since sign-off's extraction read 20 ps more than the
+# flow's on the register file's read selects (lane run 38).
+set slew_split_limit 280
+set slew_split_group 16
+set slew_split_buffer BUFx6f_ASAP7_75t_SL
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 
@@ -173,7 +177,19 @@ set routing_adjustment 0.25
 # rounds (run 39). The lane keeps its own.
 set routing_layer_adjustments {M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set grt_critical_nets 0                 ;# percent of nets whose layers global route assigns by resistance
-set incremental_overflow 0              ;# 1: the incremental routes after the repairs keep an overflow (a probe)
+# The incremental routes after the repairs keep an overflow after a few
+# rounds, and a full route at the end of the stage must have none: run 45's
+# incremental route after hold repair kept one, while a full route of the
+# same database had none after 16 of its rounds (2.6 min, run 47).
+set route_full_reroute 1
+set incremental_route_iterations 5
+# Design repair on the global route keeps a margin to the Liberty's slew
+# and capacitance limits: after detailed route, sign-off's extraction of run
+# 46 read 349 pins over the slew limit at SS, 170 of their 298 nets with
+# over 200 ps already at the driver (long nets, such as load_row to four
+# lanes), which the route's estimate had left under the limit.
+set route_slew_margin 30                ;# percent
+set route_cap_margin 20                 ;# percent
 set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
 set congestion_iterations 40
 set route_rounds 12

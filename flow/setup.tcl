@@ -38,8 +38,11 @@ foreach corner $corners {
   }
   read_liberty {*}$scope $platform/lib/NLDM/$factor_master.lib
   read_liberty {*}$scope $platform/lib/NLDM/$history_master.lib
+  # The lane's early view holds the clock-to-output arcs of its earliest
+  # paths, and times hold. The view of the corner times setup.
   if {$design eq "sqrd"} {
-    read_liberty {*}$scope $lane_views/${lane_master}_$corner.lib
+    read_liberty {*}$scope -max $lane_views/${lane_master}_$corner.lib
+    read_liberty {*}$scope -min $lane_views/${lane_master}_${corner}_early.lib
   }
 }
 

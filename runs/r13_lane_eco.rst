@@ -163,10 +163,59 @@ A third pass, the routed form again on run 38's ECO database with run
 cloned cell's net (``clone7906/Y``). It wrote no database, and run 38
 stays the lane's final.
 
+Run 49: the register file's read selects split
+------------------------------------------------
+
+Run 38's slew misses sat on two nets, ``u_regfile/net7902`` (a BUFx16f
+with 60 loads) and ``u_regfile/_07372_`` (an INVx13 with 57). Read on
+run 38's sign-off parasitics at FF, their drivers switched in 9.8 and
+20.7 ps, and the far loads saw 344 ps: 24.6 and 30.1 fF of wire with 8.6
+and 9.6 kOhm in their trees, spread over 35 um of the register file's read
+multiplexers. The nets are resistive rather than overloaded, so a larger
+driver does not help, and ``repair_design`` on the wire load model (no
+estimated parasitics in a routed session, EST-0027) found 2 slew misses
+and changed nothing.
+
+The routed ECO now splits such nets (``split`` in ``eco_repairs``): each
+net with a load over ``slew_split_limit`` (280 ps) keeps its nearer half
+of loads, and the far half moves onto buffers placed at their own
+centroid, one for each 16 loads. The third pass runs it with setup repair
+that clones no gate (gate cloning had stopped run 38's third pass with
+RSZ-0074) and hold repair:
+
+- 11 buffers on 6 nets (the two above and four more over 280 ps), 14 cells
+  resized by setup repair, 4 hold buffers;
+- 30 nets lost their wires and were routed again: 1,170 violations after
+  the first round, then 319, 293, 12, 1, 1 and none after the seventh
+  (75 min at six threads, most of it in the first rounds over the whole
+  lane);
+- on the flow's extraction: setup +10.6 ps, hold +8.8 ps, no slew miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off
+     - Setup (ps)
+     - Hold (ps)
+     - Slew misses (SS / TT / FF)
+   * - run 38
+     - +3.6
+     - +8.7
+     - 9 / 13 / 36
+   * - run 49
+     - +13.4
+     - +8.8
+     - 0 / 0 / 0
+
+Sign-off with ``--record`` failed only on the pending row for the lane's
+electrical check, which nothing under it failed any more. The row is
+removed and sign-off runs again (see the run table for its verdict).
+
 Outcome
 -------
 
-The threshold-voltage form is the first ECO pass and the routed form the
-second, both in the lane's chain to the final database. Not tried:
+The threshold-voltage form is the first ECO pass, the routed form the
+second and the split the third, all in the lane's chain to the final
+database. Not tried:
 routing every net again from the guides after a full repair (3 h 25 min
 for the lane's first route), and spare cells.

@@ -66,6 +66,12 @@ set repair_free_utilization 80
 # the router left most of M5 and M7 empty, so M2 and M3 keep more room for
 # pin access and the layers above it take the rest (run 25).
 set routing_layer_adjustments {M2 0.25 M3 0.40 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
+# The lane's incremental routes never kept an overflow, and its resistive
+# nets are split in the routed ECO, so it keeps no slew margin and no full
+# route at the end of the stage (lane runs 38 and 49).
+set route_slew_margin 0
+set route_cap_margin 0
+set route_full_reroute 0
 
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which
