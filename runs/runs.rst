@@ -684,3 +684,21 @@ without macros.
      - not run
      - not read
      - ``r14_top_route.rst``
+   * - 49 lane, ECO
+     - a third routed ECO pass on run 38: the register file's resistive read selects split (11 buffers on 6 nets), setup repair without gate cloning, 4 hold buffers, 30 nets routed again; fill, GDS, views with the early view a corner
+     - sign-off +13.4
+     - 0
+     - sign-off +8.8
+     - 0 (run 26's)
+     - 0 router violations after seven rounds; sign-off routing, DRC and LVS pass
+     - 7,310 (sign-off)
+     - ``r13_lane_eco.rst``; sign-off with ``--record``: SIGNOFF PASS, 26 checks
+   * - 50 top
+     - run 45's tree, global-route stage with a 30% slew margin in design repair, incremental routes that keep their overflow after five rounds and a full route of every net at the end
+     - -244.3 on the final route
+     - -31,385
+     - -50.6 after the final route (775 hold endpoints repaired before it)
+     - 0 in the final full route (32.7% usage), where run 45's incremental route stopped
+     - not run
+     - not read
+     - ``r14_top_route.rst``
