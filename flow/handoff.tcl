@@ -126,6 +126,11 @@ proc write_early_view {text path library} {
   set gaps {}
   foreach port [get_ports -filter "direction == output" *] {
     set name [get_full_name $port]
+    # An output that no register reaches in this session, such as a scan
+    # output behind the gate that case analysis holds closed in the placed
+    # views, has no clock-to-output arc to move. Any arc left without a gap
+    # stops the session below.
+    if {![dict exists $arrivals $name]} continue
     foreach edge {rise fall} {
       foreach min_max {max min} {
         if {![dict exists $arrivals $name $min_max $edge]} {
