@@ -60,10 +60,12 @@ global_route -start_incremental
 detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental {*}$incremental_args
 
-# With ROUTE_REPAIR=0 setup and hold are left as the tree stage left them.
-# On the congested top, hold repair with the route's parasitics had not
-# ended its first pass after 25 minutes (run 16).
-if {[info exists ::env(ROUTE_REPAIR)] && $::env(ROUTE_REPAIR) eq "0"} {
+# Without route_repair (or with ROUTE_REPAIR=0) setup and hold are left as
+# the tree stage left them.
+if {[info exists ::env(ROUTE_REPAIR)]} {
+  set route_repair [expr {$::env(ROUTE_REPAIR) ne "0"}]
+}
+if {!$route_repair} {
   utl::warn FLW 153 "timing is not repaired on the global route"
 } else {
   estimate_parasitics -global_routing

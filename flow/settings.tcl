@@ -141,7 +141,10 @@ set lane_clock_latency 363              ;# lane clk pin to its registers, mean a
 
 # REPAIR
 set hold_margin 10
-set hold_buffer_percent 12
+# The lanes' early views ask for more hold buffers at the top: at 12% the
+# tree stage stopped at the limit (run 51, RSZ-0060 after 6,229 buffers),
+# and at 20% it finished with 7,719.
+set hold_buffer_percent 20
 # Repair may fill the free core (core less macros and lanes) up to this
 # share. The resizer's own limit counts the macros and lanes, which at the
 # fixed outline are most of the core, so the flow converts (repair_limit).
@@ -182,6 +185,11 @@ set grt_critical_nets 0                 ;# percent of nets whose layers global r
 # incremental route after hold repair kept one, while a full route of the
 # same database had none after 16 of its rounds (2.6 min, run 47).
 set route_full_reroute 1
+# Setup and hold repair on the global route. On the top, hold repair with
+# the route's parasitics had not ended its first pass after 25 minutes in
+# run 16 and after 95 minutes in run 51 (1,812 endpoints), so the top goes
+# to detailed route as the tree left it (run 52) and the lane repairs.
+set route_repair 0
 set incremental_route_iterations 5
 # Design repair on the global route keeps a margin to the Liberty's slew
 # and capacitance limits: after detailed route, sign-off's extraction of run

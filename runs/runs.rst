@@ -702,3 +702,21 @@ without macros.
      - not run
      - not read
      - ``r14_top_route.rst``
+   * - 51 top
+     - the RTL of design review rows 33 to 36 from synthesis: floorplan, placement, tree (hold buffer limit raised to 20% of the instances after RSZ-0060 at 12%), global route with the repairs
+     - +0.4 after placement; -117.8 after the tree; -213.0 after setup repair on the route
+     - -4,806 after setup repair on the route
+     - +1.8 after the tree (7,719 hold buffers); -167.1 on the route before hold repair (1,812 endpoints)
+     - 0 in the first route (36.0% usage)
+     - not run
+     - 36,394 cells at synthesis
+     - ``r15_top_rtl.rst``; stopped in hold repair on the route after about 95 minutes
+   * - 52 top
+     - run 51's tree, global route without setup and hold repair (``ROUTE_REPAIR=0``), the full route, detailed route, the threshold-voltage ECO (2,498 swaps), fill, GDS with run 49's lane
+     - sign-off -328.7 (724 endpoints)
+     - sign-off -37,750
+     - sign-off -94.1 at FF (679 endpoints)
+     - 0 in the final full route (35.8% usage)
+     - 0 router violations after the last of 12 rounds (41 min 47 s at 12 threads); sign-off routing, DRC and LVS pass
+     - 6,632 (sign-off)
+     - ``r15_top_rtl.rst``; sign-off with ``--record``: SIGNOFF OPEN, 26 checks passing, open on slack, clocks and electrical

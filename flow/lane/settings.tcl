@@ -72,6 +72,7 @@ set routing_layer_adjustments {M2 0.25 M3 0.40 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 set route_slew_margin 0
 set route_cap_margin 0
 set route_full_reroute 0
+set route_repair 1
 
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which

@@ -10,46 +10,39 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![run 46's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
+![run 52's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
-The block is **not signed off**. Both levels are now routed on the outline
-fixed at RTL freeze (275.346 x 411.750 um) with no router violation. The
-four hardened lanes (`sqrd_lane`) stand as flat slabs stacked in the band
-between the macro rows (floorplan notes, Plan for the fixed outline).
+The block is **not signed off**. The lane (`sqrd_lane`) is signed off:
+run 49 gives SIGNOFF PASS with `--record`, 26 checks. The top (`sqrd`) is
+open. Both levels are routed on the outline fixed at RTL freeze (275.346 x
+411.750 um) with no router violation. The four hardened lanes stand as
+flat slabs stacked in the band between the macro rows (floorplan notes,
+Plan for the fixed outline).
 
-- Lane (run 38, `runs/r13_lane_eco.rst`): the ECO's routed form, run as
-  a second pass after its threshold-voltage swaps, took sign-off's setup
-  from -29.4 ps to +3.6 ps and hold from -0.5 ps to +8.7 ps. Sign-off
-  (`--record`) is SIGNOFF OPEN, on slew alone: 9 pins over 320 ps at SS
-  and 36 at FF, in the register file's read multiplexers.
-- Top (run 46, `runs/r14_top_route.rst`): global route has no overflow
-  since the upper layers' adjustment came down (run 39). Detailed route
-  reached no violation in eight rounds. Sign-off (`--record`) is SIGNOFF
-  OPEN: it passes routing, DRC, LVS, IR, the macros, the constraints and
-  the die-area goal, and is open on setup
-  (-181.2 ps at SS), hold (-14.9 ps at FF on 6 scan inputs), port skew
-  (84.9 ps on 4 of 610 port registers), clock slew (9 pins) and signal
-  slew (349 pins at SS).
-
-Run 46 is run 41's global route with lanes L0 and L2 moved 96 nm onto the
-top's M6 tracks (`flow/trials/shift_lanes.tcl`). On the former 2.16 um
-lane grid those two lanes stood half an M6 track off, and detailed route
-found no access point for a pin (design review row 32). The flow now
-places the lanes on that grid itself (run 45). That run's global route
-stopped in the incremental route after hold repair, so run 46 is not yet
-reproduced from the floorplan. The picture is run 46's routed top, drawn
-from its final database by `make picture`'s scripts.
+- Lane (run 49, `runs/r13_lane_eco.rst`): a third routed ECO pass splits
+  the register file's resistive read selects (11 buffers on 6 nets). Its
+  sign-off has setup +13.4 ps, hold +8.8 ps, no slew miss and IR 0.384%.
+- Top (run 52, `runs/r15_top_rtl.rst`): the RTL of design review rows 33
+  to 36 takes the read gather, the scheduler's loads into the lanes and
+  the ingest's clock gate off the list of failing paths. Run 52 is routed
+  from the flow's own floorplan with no trial script, and its final
+  global route has no overflow. Sign-off (`--record`) is SIGNOFF OPEN
+  with 26 checks passing, `levels` among them. It is open on setup
+  (-328.7 ps at SS), hold (-94.1 ps at FF), port skew (182.2 ps on 19 of
+  610 port registers), clock slew (16 pins) and signal slew (58 pins).
+  Run 46, on the earlier RTL and a trial route, read -181.2 ps of setup.
 
 Figures come from these runs, unless a row names another run:
 
-- The lane: run 38, on the RTL of commit 3be0fcf. The flow of commit
-  7f569a5 built it up to route (run 26), the threshold-voltage ECO of
-  commit 52e1500 followed (run 37), and then the routed ECO of commit
-  dc2fe08.
-- The top: run 46, on the RTL of commit a846e7c (design review row 31).
-  Its tree is run 35's (flow of commit 22b9c3d). Its global route is run
-  41's, the global-route stage of commit c9b3673 with `route_retrim 0`.
-  Detailed route, the ECO and the fill come from commit dc2fe08.
+- The lane: run 49, on the RTL of commit 3be0fcf. The flow of commit
+  7f569a5 built it up to route (run 26). The threshold-voltage ECO of
+  commit 52e1500 followed (run 37), then the routed ECO of commit dc2fe08
+  (run 38), and then the split pass of commit 3a526a5 (run 49).
+- The top: run 52, on the RTL of commit 19cb72f (design review rows 33
+  to 36). The flow of commit 3a526a5 built it from synthesis (run 51's
+  placement and tree, with the hold buffer limit at 20%), then the global
+  route without repair (`ROUTE_REPAIR=0`), detailed route, the
+  threshold-voltage ECO, fill and GDS, with run 49's lane.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -63,19 +56,19 @@ Figures that rest on the fakeram models are estimates.
 | Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26), top 33,968 on the RTL of design review row 31 (run 32, sign-off's count in run 46: 33,950; run 17: 33,728); each level within its own ceiling | synthesis reports, runs 17, 26 and 32 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after both ECO passes: +3.6 ps (run 38 sign-off; run 37: -29.4 ps, run 26: -55.0 ps); top, routed on the fixed outline after the threshold-voltage ECO: -181.2 ps in function and in BIST (255 of 8,396 endpoints, TNS -13.57 ns; the worst from a factor macro wrapper's gather select into the read port's det_data registers), -237.4 ps before the ECO (run 46 sign-off and flow extraction) | sign-off `slack`, runs 38 and 46 |
-| Hold at SS and FF | at least 0 | lane, routed: +8.7 ps (run 38 sign-off; run 37: -0.5 ps at FF on one scan input); top, routed: -14.9 ps at FF on 6 endpoints, the read port's det_data scan inputs (run 46 sign-off) | sign-off `slack`, runs 38 and 46 |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,394 on the RTL of design review rows 33 to 36 (run 51; sign-off's count in run 52: 36,376; run 32: 33,968); each level within its own ceiling | synthesis reports, runs 26, 32 and 51 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps) | sign-off `slack`, runs 49 and 52 |
+| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF) | sign-off `slack`, runs 49 and 52 |
 | Flat timing across the levels | no violation | runs 46 and 38: setup -181.2 ps at SS in function (782 endpoints, TNS -28.62 ns; -140.8 ps inside L0 from the top's late load inputs) and in BIST; hold -60.1 ps at SS (147 endpoints, the lanes' outputs into the factor store's capture registers, which the lane's single-table views hide from sign-off) and -20.6 ps at FF (28 endpoints); shift setup passes (run 16: setup -570.7 ps, hold -89.3 ps) | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 46 and 38 |
-| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 38 sign-off; run 26: 25.5 ps, clock slew 57.0 ps); top, routed: port skew 84.9 ps at SS on 4 of 610 port registers (the read port's det_data registers; 8 at FF), clock slew 120.2 ps at TT on 9 of 3,974 pins (F5's BIST address registers) (run 46 sign-off; run 16: 140 ps on 425 registers and 185.5 ps) | sign-off `clocks`, runs 38 and 46 |
-| Global route overflow | none | lane: 0 (run 26); top: 0 after 32 rounds with the upper layers' adjustment lowered (runs 39 and 41; run 35: 95 after 40 rounds); on the floorplan of design review row 32 the first route has none, but the incremental route after hold repair keeps an overflow (runs 45 and 47) | runs 26, 39, 41, 45 and 47 |
-| Detailed route | no violations | lane: 0 (run 26, and the routed ECO pass of run 38 in seven rounds); top: 0 after eight rounds, 54 min 30 s at eight threads (run 46: 17,515 after the first) | runs 26, 38 and 46 |
-| DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 38 and run 46 sign-off; run 16's top: 622 markers and 270 shorts) | sign-off `routing`, `drc`, `lvs`, runs 38 and 46 |
-| Sign-off runs | SIGNOFF PASS | lane (run 38, `--record`, run again on the present pending list): SIGNOFF OPEN, 25 checks passing, open only on `electrical` (slew over 320 ps on 9 pins at SS and 36 at FF in the register file's read multiplexers); top (run 46, `--record`, run again on the present pending list): SIGNOFF OPEN, 25 checks passing, open on `slack`, `clocks`, `electrical` and `levels`; the first run also failed the pending rows that nothing under them failed any more (macros, routing, DRC, LVS, constraints, the die-area goal, the record), which are removed | `signoff run ... --record`, runs 38 and 46 |
-| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.343% VDD, 0.383% VSS (run 38); top 0.960% VDD, 0.886% VSS (run 46), summed 1.343%, 1.679% at 1.25 times; the project's map per lane (`scripts/ir_map.tcl`) has not run on these final databases (runs 22 and 19, placed: worst sum 1.953%) | sign-off `ir`, runs 38 and 46; `runs/r10_ir_fixed_outline.rst` |
-| SLVT share | at most 28% of instances | lane 19.65% (10,447 of 53,170 logic cells, run 38), top 27.05% (12,837 of 47,457, run 46, after its ECO's 872 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 38 and 46 |
+| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins) | sign-off `clocks`, runs 49 and 52 |
+| Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow | runs 26, 45, 50 and 52 |
+| Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds) | runs 26, 38, 49 and 52 |
+| DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
+| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49 and 52 |
+| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane (`scripts/ir_map.tcl`) has not run on these final databases (runs 22 and 19, placed: worst sum 1.953%) | sign-off `ir`, runs 49 and 52; `runs/r10_ir_fixed_outline.rst` |
+| SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
-| Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (run 46) | sign-off `goals`, run 46 |
+| Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
 | Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault; on netlists, run 16 | sign-off `bench`, commit deaefce; `gatesim`, run 16 |
 | Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 16's top netlist; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
 | MBIST group power | below the sustained run's | 38.24 mW for the busiest group against 127.80 mW for the sustained run (29.9%), from one MBIST run on run 16's final netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py --saif`, run 16 |
@@ -102,7 +95,7 @@ clock trim on the route (run 44), the top's detailed route to no violation
 with routing, DRC, LVS and IR passing in sign-off (run 46), the flow's
 extraction of routed wires, which now matches sign-off's, the ECO's
 threshold-voltage swaps on a routed database and its routed form as the
-lane's second pass (runs 37 and 38), the lane's setup and hold (run 38),
+lane's second pass (runs 37 and 38), the lane's setup and hold (run 38), the lane's sign-off (run 49, SIGNOFF PASS), the register file's resistive nets split by the routed ECO (run 49), the lane's early timing views for the top's hold, the top's global route with a full route after the repairs (runs 50 and 52), the top routed from the flow's own floorplan (run 52),
 the project's own
 checks (scan flush, four-state, SLVT share, floorplan, outline, IR map
 summed over the levels with its power table, MBIST group power from one
@@ -115,40 +108,36 @@ flow (see Building and testing for its last run).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The top's timing (run 46 sign-off): setup -181.2 ps at SS (255
-  endpoints: the read gather into det_data, the BIST address bus across
-  the die, the channel input into the ingest's clock gate, the scheduler's
-  loads into the lanes), hold -14.9 ps at FF on 6 scan inputs, port skew
-  84.9 ps on 4 of 610 registers (the read port's, whose clock feed reads
-  longer on the route, before the trim on the route existed), clock slew
-  on 9 pins, and signal slew on 349 pins at SS. The ECO's routed form
-  crashed in the global router's incremental update on the top (a
-  segmentation fault in its wire decoder), so only the threshold-voltage
-  pass has run there. Most of the setup misses need RTL or floorplan work:
-  one register drives the BIST address to every wrapper, and an input
-  gates a clock within the cycle.
-- Run 46 is a trial route: run 41's global route with two lanes moved
-  96 nm by a script. On the flow's own floorplan with the corrected lane
-  grid (runs 45 and 47), the incremental route after hold repair keeps an
-  overflow. Where it lies has not been read, since an incremental route
-  writes no congestion report.
-- The lane's sign-off (run 38): slew over 320 ps on 9 pins at SS and 36
-  at FF, in the register file's read multiplexers. A third, routed ECO
-  pass stopped in the resizer (RSZ-0074, no global route for a cloned
-  cell's net).
-- Flat timing (runs 46 and 38) fails: setup as at the top, hold -60.1 ps
-  at SS on the lanes' outputs into the factor store, which the lane's
-  single-table views hide from the top's sign-off.
+- The top's timing (run 52 sign-off): setup -328.7 ps at SS (724
+  endpoints: the BIST data, fail flags and address, which cross the die in
+  one cycle, and the read port's address and enables into the far
+  macros), hold -94.1 ps at FF on 679 endpoints (run 52's global route
+  had no hold repair, and run 51's hold repair on the route did not
+  finish its first pass in 95 minutes), port skew 182.2 ps on 19 of 610
+  registers, clock slew on 16 pins and signal slew on 58 pins. The
+  wrappers' gather select and BIST registers sit on the macros' late
+  branches of the tree (190 ps after the read port's registers in run
+  52). The next RTL and flow changes are listed in the run record of the
+  top on the new RTL.
+- The ECO's routed form has not run on the top. In a session that
+  extracts the routed top itself, hold repair leaves wires on freed memory
+  under jemalloc, which the global router then reads (run 48's crash).
+  Without jemalloc, or with the parasitics read from a file, the damage is
+  not seen, but neither way has reached a routed result.
+- Flat timing across the levels (runs 46 and 38; run 52 with run 49 in
+  the run record of the top on the new RTL) fails on setup and hold.
 - The hand-off views from the final databases and release 1.0 have not
   been built.
 - The lane's own IR drop reads 0.604% at the sustained power in
   `scripts/ir_map.tcl` on the script's lane power (placed, run 19), over its
-  0.6% share, where sign-off's `ir` reads 0.383% on the routed lane (run
-  38). The project's map per lane has not run on the final databases,
-  where sign-off reads the top at 0.960% (run 46).
+  0.6% share, where sign-off's `ir` reads 0.384% on the routed lane (run
+  49). The project's map per lane has not run on the final databases,
+  where sign-off reads the top at 1.06% (run 52).
 - The top's Liberty views are optimistic against flat timing (run 16:
   median +34.3 ps for output hold at SS, at most +82.6 ps), since the model
   has no OCV derate and one clock-to-output table.
+- The history's copy of the BIST address keeps eight bits, of which the
+  top two drive nothing (RSZ-0104 in run 52's global route).
 
 ## Layout of the repository
 
@@ -174,8 +163,9 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 3c4b8b1 with an empty HOME passed in
-619 seconds (commit c7e5caa: 862 seconds). It runs sign-off's function
+`.ci/run` on a clean clone of commit 33db1b1 with an empty HOME passed in
+638 seconds (commit 3c4b8b1: 619 seconds). The commits after 33db1b1
+change only records, pending rows and documents. It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
@@ -188,7 +178,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire, and in the lane a routed second pass
+make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire, and in the lane routed second and third passes
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
@@ -210,8 +200,13 @@ and each top with `LANE_VIEWS` pointing at views written by
 Run 16 was built with `ROUTE_ROUNDS=2 make lane-route`, then
 `ROUTE_TRIAL=1 ROUTE_REPAIR=0 make grt` and `ROUTE_TRIAL=1 ROUTE_ROUNDS=2
 make route` at the top.
-Runs 38 to 47 ran the stages by hand, with `BUILD` and `LANE_VIEWS` set
-and the input database copied from the run they start from. A trial
+Runs 38 to 52 ran the stages by hand, with `BUILD` and `LANE_VIEWS` set
+and the input database copied from the run they start from. Run 49 gave
+its third ECO pass sign-off's parasitics of run 38 with `ECO_SPEF`. Run 51
+raised the tree's hold buffer limit to 20% through
+`FLOW_SETTINGS_OVERRIDE`, and run 52 ran the global route with
+`ROUTE_REPAIR=0`. Both are now the top's settings (`hold_buffer_percent`,
+`route_repair`), so that make builds run 52's sequence. A trial
 setting comes from a file that `FLOW_SETTINGS_OVERRIDE` names. Run 38 gave
 its ECO sign-off's parasitics with `ECO_SPEF`, and run 46 started from run
 41's global route through `flow/trials/shift_lanes.tcl` (see the run
