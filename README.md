@@ -59,7 +59,7 @@ Figures that rest on the fakeram models are estimates.
 | Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,394 on the RTL of design review rows 33 to 36 (run 51; sign-off's count in run 52: 36,376; run 32: 33,968); each level within its own ceiling | synthesis reports, runs 26, 32 and 51 |
 | Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps) | sign-off `slack`, runs 49 and 52 |
 | Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF) | sign-off `slack`, runs 49 and 52 |
-| Flat timing across the levels | no violation | runs 46 and 38: setup -181.2 ps at SS in function (782 endpoints, TNS -28.62 ns; -140.8 ps inside L0 from the top's late load inputs) and in BIST; hold -60.1 ps at SS (147 endpoints, the lanes' outputs into the factor store's capture registers, which the lane's single-table views hide from sign-off) and -20.6 ps at FF (28 endpoints); shift setup passes (run 16: setup -570.7 ps, hold -89.3 ps) | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 46 and 38 |
+| Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
 | Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins) | sign-off `clocks`, runs 49 and 52 |
 | Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow | runs 26, 45, 50 and 52 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds) | runs 26, 38, 49 and 52 |
@@ -70,9 +70,9 @@ Figures that rest on the fakeram models are estimates.
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
 | Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
 | Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault; on netlists, run 16 | sign-off `bench`, commit deaefce; `gatesim`, run 16 |
-| Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 16's top netlist; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
+| Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 52's top netlist with run 49's lane; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
 | MBIST group power | below the sustained run's | 38.24 mW for the busiest group against 127.80 mW for the sustained run (29.9%), from one MBIST run on run 16's final netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py --saif`, run 16 |
-| Scan chains | 16 chains shift on the final netlist | all 16 on run 16's top netlist with the lane's netlist | `scripts/scan_flush.py`, run 16 |
+| Scan chains | 16 chains shift on the final netlist | run 52's netlists: 15 of 16 shift clean, chain 14 (1,518 flip-flops through the BIST address registers of F4 to F8) returns 34 wrong bits of 64 (run 16: all 16) | `scripts/scan_flush.py`, runs 16 and 52 |
 | Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
 | Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 (RTL of commit a846e7c; commit 18def20 the same); lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
 
@@ -124,8 +124,11 @@ Open (each stands in `signoff/pending` with its figure):
   under jemalloc, which the global router then reads (run 48's crash).
   Without jemalloc, or with the parasitics read from a file, the damage is
   not seen, but neither way has reached a routed result.
-- Flat timing across the levels (runs 46 and 38; run 52 with run 49 in
-  the run record of the top on the new RTL) fails on setup and hold.
+- Flat timing across the levels (runs 52 and 49) fails on setup and hold,
+  as the top's sign-off does.
+- The scan flush on run 52's netlists fails on chain 14 (34 wrong bits of
+  64 through the BIST address registers of F4 to F8). The flip-flop at
+  fault has not been found; run 52's shift-mode hold misses at FF.
 - The hand-off views from the final databases and release 1.0 have not
   been built.
 - The lane's own IR drop reads 0.604% at the sustained power in
