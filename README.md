@@ -166,8 +166,8 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 33db1b1 with an empty HOME passed in
-638 seconds (commit 3c4b8b1: 619 seconds). The commits after 33db1b1
+`.ci/run` on a clean clone of commit ffe5190 with an empty HOME passed in
+640 seconds (commit 33db1b1: 638 seconds). The commits after ffe5190
 change only records, pending rows and documents. It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
