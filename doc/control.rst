@@ -192,6 +192,17 @@ is loaded, so each lane sees exactly the values and cycles that the shared
 registers gave. The copies' processes carry the ``keep`` attribute, because
 synthesis would otherwise merge the equal registers into one.
 
+Each copy also forms its own row. Its row multiplexer (the new row or a
+half of the read word, then the permutation) takes registered selects of
+its own, loaded a cycle ahead from the next cycle's row index. The tone,
+the sort's ``full`` flag and both permutations hold from the admission in
+cycle 23 through the load window, so only the row index moves. One shared
+multiplexer had the sort's ``full`` flag drive 512 inputs of the four
+copies and missed setup by 155.0 ps on run 52. The assertion
+``load_select_copy`` compares each lane's selects with the load's own in
+every load cycle. The history's write-back select is likewise a copy of
+the tone's row bit, loaded with the tone (assertion ``write_half_copy``).
+
 .. list-table::
    :header-rows: 1
 
@@ -470,8 +481,11 @@ for the configuration and memory BIST controllers. The stand-in lane hands
 results over in the order they close, as the lane does, so the spread of
 its loop must stay below 128 cycles. ``gen_control_case.py`` builds each case from the reference
 model's channel generator and its norm, order and swap-round functions. For
-every tone it gives the rows that must be loaded, the swaps, the ``full``
-flag, the tag and the write-back word. The bench checks:
+every tone it gives the source rows in their stored column order, the
+permutation, the swaps, the ``full`` flag, the tag and the write-back word.
+The bench applies the permutation itself (``perm_new`` for a full tone,
+``perm_current`` otherwise) and compares every lane's loaded row with it,
+so it does not rest on the scheduler's own selects. The bench checks:
 
 - every history write of the ingest (address and data) against the stream
   position that it tracks itself, and every scheduler read against the

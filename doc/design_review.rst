@@ -393,3 +393,66 @@ requirements and the plan, and worked concrete cases through it.
      - the control unit bench (each lane wired to its own copy, and an
        assertion that the copies agree on every cycle), the top bench;
        synthesis keeps four sets of 133 flip-flops; the top's next route
+   * - 37
+     - The read port kept one row address register for all thirteen
+       macros beside its decode at the east edge, so the whole wire to a
+       far macro lay in the access stage. In run 52, ``rd_addr`` into F7's
+       address missed setup by 250.4 ps at SS, and ``write_row``, also one
+       register for all thirteen, by 145.8 ps.
+     - high
+     - Each macro has its own copy of the spine's row address and of the
+       write row address, kept apart in synthesis. The copies load the
+       same value in the same cycle, so the read latency stays at four
+       cycles and the wire moves into the spine stage, which has only the
+       decode.
+     - top bench (``FIGURE read_latency`` 4, every read compared), the
+       store's unit bench; the top's next route
+   * - 38
+     - One BIST data bit from the controller fed the write registers of both
+       macro rows, 512 multiplexer inputs across the die, with one capture
+       valid as their select. In run 52 it missed setup by 328.7 ps into
+       ``write_word``.
+     - high
+     - The controller keeps three copies of the data bit (history, north
+       row, south row) beside its three address copies, and the factor
+       store keeps a copy of the capture valid for each row's write
+       register. All load the same values in the same cycles, so March C+
+       is unchanged.
+     - bench run ``mbist`` with a fault in every macro, the store's unit
+       bench (assertion ``capture_copies``); the top's next route
+   * - 39
+     - The controller loaded the result from the fourteen macros' fail
+       flags in the cycle after the last flag could change, from across
+       the die. In run 52 F6's flag into ``mbist_pass`` missed setup by
+       221.9 ps.
+     - medium
+     - The flags are registered once in the controller (``fail_q``), and
+       the drain is one cycle longer, so the result still loads one cycle
+       before ``mbist_done`` and a run takes one cycle more.
+     - bench run ``mbist`` (a fault in every macro, each reported in its
+       own fail bit), the register unit bench's MBIST runs
+   * - 40
+     - Each lane's load registers shared one row multiplexer, whose
+       selects (the sort's full flag and permutation) drove 512 inputs of
+       the four copies. In run 52 ``full`` into ``g_load[*].row`` missed
+       setup by 155.0 ps on 315 endpoints. The history's write-back select
+       came from the tone register, and missed by 102.7 ps into the
+       macro's data pins.
+     - high
+     - Each lane's copy has its own row multiplexer and its own selects,
+       registered a cycle ahead from the next cycle's row index. The tone,
+       the sort's result and both permutations hold from the admission
+       through the load window. The write-back select is a copy of the
+       tone's row bit, loaded with the tone.
+     - assertions ``load_select_copy`` and ``write_half_copy`` in every
+       top and control unit bench run, the top bench (every R word
+       compared with the model); the top's next route
+   * - 41
+     - One reset register drove the top, the four lanes and the read port.
+       In run 52 it missed setup by 56.1 ps into lane 0's sequencer and by
+       87.9 ps into the read port's output gate.
+     - medium
+     - The core reset synchronizer keeps an equal copy of its last stage
+       for the top, each lane and the read port. All copies load the same
+       stage in the same cycle, so every reset keeps its length and edge.
+     - bench run ``resets``; the top's next route

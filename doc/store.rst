@@ -113,9 +113,9 @@ A read accepted in cycle ``c`` moves through four registers:
    * - ``c + 1``
      - port register at the east edge holds the address
    * - ``c + 2``
-     - spine register beside the macros holds the row, the one-hot macro
-       select and the range error; ``rd_ce`` and ``rd_addr`` are at the
-       macro pins and the access edge closes the cycle
+     - spine register holds the row, in one copy beside each macro, the
+       one-hot macro select and the range error; ``rd_ce`` and ``rd_addr``
+       are at the macro pins and the access edge closes the cycle
    * - ``c + 3``
      - the selected macro's wrapper gates ``rd_out`` with its registered
        copy of ``rd_ce``, the word passes along its macro row, and the two
@@ -307,13 +307,17 @@ Memory BIST bus
 A wrapper registers the whole BIST bus once. While the registered
 ``bist_sel`` is high the macro pins take the bus: ``ce`` from
 ``bist_valid``, ``we`` from ``bist_we`` and the address. The controller
-drives the address from three registers that load the same value, kept
-apart in synthesis: ``bist_addr`` for the history, ``bist_addr_north`` for
-F0 to F6 and ``bist_addr_south`` for F7 to F12. The data pins
-take ``bist_data`` copied to every bit. The history wrapper does this in
-its data mux. The factor macros get it from the store's write register,
-which loads 256 copies of ``bist_data`` on every BIST write (a cycle with
-``bist_valid``, ``bist_we`` and any of ``bist_sel[12:0]`` high). It loads
+drives the address and the data bit from three sets of registers that
+load the same values, kept apart in synthesis: ``bist_addr[5:0]`` and
+``bist_data`` for the history, ``bist_addr_north`` and ``bist_data_north``
+for F0 to F6, and ``bist_addr_south`` and ``bist_data_south`` for F7 to
+F12. The data pins take the data bit copied to every bit. The history
+wrapper does this in its data mux. The factor macros get it from the
+store's write register of their row, which loads 256 copies of its row's
+data bit on every BIST write (a cycle with ``bist_valid``, ``bist_we`` and
+any of ``bist_sel[12:0]`` high). Each row's write register has its own
+copy of the capture valid as the select between the packed word and the
+BIST bit. It loads
 on the same edge as the wrappers' bus registers, so the timing at the
 pins is the same for every macro.
 
@@ -346,7 +350,9 @@ The controller must keep to these rules:
   reaches its macro two cycles later;
 - release ``bist_sel`` no later than the cycle in which ``mbist_active``
   falls;
-- read the fail flags no earlier than three cycles after the last read;
+- read the fail flags no earlier than three cycles after the last read
+  (the controller registers them once and reads its register a cycle
+  later);
 - start only with no tone in flight (every tone written), because a
   functional write while ``bist_sel`` is high would be lost, and one in
   the cycle of a BIST write would also replace the BIST data in the write
@@ -387,8 +393,9 @@ data-pin path was a functional one with 42 ps of setup slack at SS.
 Yosys merges equal flip-flops. A ``keep`` attribute on the signal does not
 stop that, since the slang frontend puts it on the wire, but one on the
 ``always_ff`` block reaches the flip-flops and keeps each copy. The read
-select copies, the two write registers and the BIST address registers are
-written that way, each copy in a block of its own.
+select copies, the spine's and the write's row address copies, the two
+write registers with their capture valids and the BIST address and data
+registers are written that way, each copy in a block of its own.
 
 Simulation models
 -----------------
@@ -474,20 +481,20 @@ Ports
    * - ``wr_block``
      - out
      - the next cycle's read would meet the write
-   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``
+   * - ``rd_ce[12:0]``, ``rd_addr[12:0][7:0]``
      - in
-     - read access from the read port
+     - read access from the read port, one row address copy for each macro
    * - ``rd_north[255:0]``, ``rd_south[255:0]``
      - out
      - read gather of the north row (macros 0 to 6) and of the south row
        (macros 7 to 12)
-   * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_data``,
-       ``bist_clear``
+   * - ``bist_sel[12:0]``, ``bist_valid``, ``bist_we``, ``bist_clear``
      - in
      - memory BIST bus
-   * - ``bist_addr_north[7:0]``, ``bist_addr_south[7:0]``
+   * - ``bist_addr_north[7:0]``, ``bist_addr_south[7:0]``,
+       ``bist_data_north``, ``bist_data_south``
      - in
-     - BIST address for macros 0 to 6 and 7 to 12
+     - BIST address and data bit for macros 0 to 6 and 7 to 12
    * - ``bist_fail[12:0]``
      - out
      - fail flag of each macro
@@ -515,7 +522,7 @@ Ports
    * - ``wr_block``
      - in
      - from the factor store
-   * - ``rd_ce[12:0]``, ``rd_addr[7:0]``
+   * - ``rd_ce[12:0]``, ``rd_addr[12:0][7:0]``
      - out
      - read access to the factor store
    * - ``rd_north[255:0]``, ``rd_south[255:0]``
@@ -547,12 +554,16 @@ again with its own arithmetic and keeps a model of the macro contents.
        two rounds at the longest and the shortest loop (writes exactly 32
        cycles apart), then three slots in use (idle turns write nothing and
        keep ``det_addr_ready`` high); every word read back, latency 4 on
-       every read
+       every read; every macro's row address copy passed to its macro
+       only while that macro is selected and a random row otherwise, so a
+       macro on another's copy reads a wrong word, and all thirteen copies
+       equal to the detector address of two cycles before
    * - ``order``
      - a word read every cycle around its second write: the old word
        before the blocked cycle, the new one after it
    * - ``reset``
-     - reset synchronizer and synchronizer edges, a reset in mid-traffic
+     - reset synchronizer and synchronizer edges, its three copies equal,
+       a reset in mid-traffic
        with no output active in it, a read in the first cycle after the
        release
    * - ``bist``
@@ -561,7 +572,9 @@ again with its own arithmetic and keeps a model of the macro contents.
        four macros (the history among them) caught by that macro's flag
        alone, the flag three cycles after the read, clears, and function
        afterwards, written over a BIST word of ones so that bits 255:253
-       of the write register must have cleared
+       of the write register must have cleared; marches with the south
+       row's data bit opposite the north row's, read back through the
+       detector port from a north and a south macro
 
 Every test also checks that ``done_ready`` goes only to the lane of the
 turn's slot, one cycle after ``write_turn``, and only for the expected

@@ -279,8 +279,10 @@ time, with solid backgrounds:
 5. down (r1, w0, r0)
 6. down (r0)
 
-Up counts the address from 0 to 255 in binary and down counts from 255 to
-0. An element finishes all of its operations on one address before it
+A fault-free macro therefore holds 0 in every word at the end of a run,
+and the detector reads zero words from the factor store until the engine
+writes them again. Up counts the address from 0 to 255 in binary and down
+counts from 255 to 0. An element finishes all of its operations on one address before it
 moves to the next, and the elements run in the order above. The macro
 address is the bus address as issued, so the history macro sees 0 to 63 and
 63 to 0. This order is part of the test, not a free choice. In every up
@@ -338,18 +340,18 @@ synchronizer stages, one cycle to set ``mbist_pending`` and one to start.
    * - 21,508 to 25,091
      - group 6 (macro 12, history for addresses 0 to 63)
      - the last command is a read of address 0
-   * - 25,092 to 25,094
+   * - 25,092 to 25,095
      - idle
-     - the wrapper compares two cycles after a command, and the flag is read
-       in cycle 25,094
-   * - 25,095
+     - the wrapper compares two cycles after a command, the controller
+       registers the flags once more, and they are read in cycle 25,095
+   * - 25,096
      - idle
      - ``mbist_clear`` pulse, results loaded, ``mbist_active`` still high
-   * - 25,096
+   * - 25,097
      - idle
      - ``mbist_done`` high, ``mbist_active`` low, ``ev_mbist_done`` pulse
 
-A run therefore takes 25,096 cycles from ``mbist_active`` to ``mbist_done``
+A run therefore takes 25,097 cycles from ``mbist_active`` to ``mbist_done``
 (25.5 us at 983.04 MHz). ``mbist_pass`` is high when no fail flag is set.
 ``mbist_fail`` holds each wrapper's flag as it stood at the end of the run.
 
@@ -460,7 +462,7 @@ test:
      - ``trst_n`` of 20 ns with ``tck`` stopped low during a run (the run
        completes), and with ``tck`` stopped high in Shift-DR
    * - ``mbist_apb``
-     - a run from ``TEST``, the full command sequence, 25,096 cycles,
+     - a run from ``TEST``, the full command sequence, 25,097 cycles,
        accesses per macro, ``STATUS`` during and after, a second edge, a
        level held high
    * - ``mbist_stuck``
@@ -469,6 +471,10 @@ test:
    * - ``mbist_tap``
      - APB start ignored under ``MBIST_CTRL``, a TAP start, results through
        ``MBIST_STATUS`` with and without a fault, APB start after release
+   * - ``mbist_late``
+     - a stuck bit in word 0 of macro 12, then of the history, switched on
+       only once the run's last read is on the bus, reported in
+       ``mbist_fail`` and ``MBIST_FAIL``
    * - ``mbist_held``
      - start while the engine is busy, start during a run, ``done`` and
        ``pass`` cleared by a request, TAP start level high across a core
@@ -485,7 +491,7 @@ Icarus. The figures the bench prints are:
    * - Figure
      - Result
    * - ``mbist_active`` to ``mbist_done``
-     - 25,096 cycles
+     - 25,097 cycles
    * - ``TEST`` write completion to ``mbist_active``
      - 3 ``clk`` cycles
    * - worst ``SYMBOLS`` latency, 40 events at random phases

@@ -51,14 +51,21 @@ module sqrd #(
   localparam int MAX_SWAP_ROUNDS = 1;
 
   // RESETS AND TEST ENABLE
-  logic core_rst_n;
-  logic apb_rst_n;
-  logic cg_test;
+  // The core reset has a copy of its last stage for each lane and one for
+  // the read port, so that each can stand beside its loads (run 52: -56.1 ps
+  // into the lanes from one copy).
+  logic             core_rst_n;
+  logic [LANES-1:0] lane_rst_n;
+  logic             port_rst_n;
+  logic             apb_rst_n;
+  logic             cg_test;
 
-  sqrd_reset_sync u_core_reset (
+  sqrd_reset_sync #(
+    .COPIES (LANES + 2)
+  ) u_core_reset (
     .clk       (clk),
     .rst_n_pin (rst_n),
-    .rst_n     (core_rst_n)
+    .rst_n     ({port_rst_n, lane_rst_n, core_rst_n})
   );
 
   sqrd_reset_sync u_apb_reset (
@@ -109,10 +116,12 @@ module sqrd #(
   logic [13:0] bist_sel;
   logic        bist_valid;
   logic        bist_we;
-  logic [7:0]  bist_addr;
+  logic [5:0]  bist_addr;
   logic [7:0]  bist_addr_north;
   logic [7:0]  bist_addr_south;
   logic        bist_data;
+  logic        bist_data_north;
+  logic        bist_data_south;
   logic        bist_clear;
   logic [13:0] bist_fail;
 
@@ -209,7 +218,9 @@ module sqrd #(
     .bist_addr       (bist_addr),
     .bist_addr_north (bist_addr_north),
     .bist_addr_south (bist_addr_south),
-    .bist_data     (bist_data),
+    .bist_data       (bist_data),
+    .bist_data_north (bist_data_north),
+    .bist_data_south (bist_data_south),
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail)
   );
@@ -383,7 +394,7 @@ module sqrd #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     sqrd_lane u_lane (
       .clk         (clk),
-      .rst_n       (core_rst_n),
+      .rst_n       (lane_rst_n[lane]),
       .cg_test     (cg_test),
       .load_valid  (load_valid[lane]),
       .load_ctx    (load_ctx[lane]),
@@ -413,7 +424,7 @@ module sqrd #(
   // FACTOR STORE AND DETECTOR READ PORT
   logic                  wr_block;
   logic [12:0]           rd_ce;
-  logic [7:0]            rd_addr;
+  logic [12:0][7:0]      rd_addr;
   logic [255:0]          rd_north;
   logic [255:0]          rd_south;
 
@@ -446,14 +457,15 @@ module sqrd #(
     .bist_we        (bist_we),
     .bist_addr_north (bist_addr_north),
     .bist_addr_south (bist_addr_south),
-    .bist_data      (bist_data),
+    .bist_data_north (bist_data_north),
+    .bist_data_south (bist_data_south),
     .bist_clear     (bist_clear),
     .bist_fail      (bist_fail[12:0])
   );
 
   sqrd_read_port u_read_port (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (port_rst_n),
     .cg_test          (cg_test),
     .det_addr         (det_addr),
     .det_addr_valid   (det_addr_valid),

@@ -26,7 +26,7 @@ module sqrd_factor_store #(
   // READ PORT
   output logic                    wr_block,
   input  logic [12:0]             rd_ce,
-  input  logic [7:0]              rd_addr,
+  input  logic [12:0][7:0]        rd_addr,       // one copy for each macro
   output logic [255:0]            rd_north,      // F0 to F6 gathered
   output logic [255:0]            rd_south,      // F7 to F12 gathered
 
@@ -36,7 +36,8 @@ module sqrd_factor_store #(
   input  logic                    bist_we,
   input  logic [7:0]              bist_addr_north,
   input  logic [7:0]              bist_addr_south,
-  input  logic                    bist_data,
+  input  logic                    bist_data_north,
+  input  logic                    bist_data_south,
   input  logic                    bist_clear,
   output logic [12:0]             bist_fail
 );
@@ -90,13 +91,21 @@ module sqrd_factor_store #(
   end
 
   // CAPTURE REGISTER
+  // Each macro row's write register has its own copy of the valid, which
+  // selects its 256 data bits. The keep attribute is on every copy, since
+  // synthesis would otherwise fold the plain valid into a kept one.
   logic         capture_valid;
-  logic         capture_clk;
+  logic         capture_north;
+  logic         capture_south;
+  logic         store_clk;
   logic [23:0]  capture_tag;
   logic [1:0]   capture_status;
   logic [351:0] capture_r;
+  logic         bist_write;
 
-  always_ff @(posedge clk) begin
+  assign bist_write = (|bist_sel) && bist_valid && bist_we;
+
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
     end else begin
@@ -104,14 +113,37 @@ module sqrd_factor_store #(
     end
   end
 
-  sqrd_clock_gate u_capture_gate (
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_north <= 1'b0;
+    end else begin
+      capture_north <= |grant;
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      capture_south <= 1'b0;
+    end else begin
+      capture_south <= |grant;
+    end
+  end
+
+  // The capture and the write registers share one clock gate, so that the
+  // packing paths between them start and end on one gated tree. With a
+  // gate each, the write tree spanned both macro rows and arrived 234 ps
+  // after the capture tree at FF but only 78 ps after it at SS, and hold
+  // repair then padded the packing paths until setup missed by 341.8 ps
+  // (run 54, after the tree). The capture registers also load in the write
+  // cycle and in BIST writes, when nothing reads them.
+  sqrd_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      (|grant),
+    .enable      ((|grant) || capture_valid || bist_write),
     .test_enable (cg_test),
-    .gated_clk   (capture_clk)
+    .gated_clk   (store_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
+  always_ff @(posedge store_clk) begin
     capture_tag    <= grant_tag;
     capture_status <= grant_status;
     capture_r      <= grant_r;
@@ -158,18 +190,15 @@ module sqrd_factor_store #(
   // hold repair pads that select next to its macro.
   // The word register has one copy for each macro row, kept apart in
   // synthesis, so that each copy can stand on its own row's side of the
-  // band and drives half the pins.
-  logic         bist_write;
-  logic         write_active;
-  logic [12:0]  write_select;
-  logic         write_clk;
-  logic         write_sym;
-  logic [7:0]   write_row;
-  logic [255:0] write_word;        // north row
-  logic [255:0] write_word_south;
-  logic [255:0] write_next;
-
-  assign bist_write = (|bist_sel) && bist_valid && bist_we;
+  // band and drives half the pins. Each macro has its own copy of the row
+  // address (run 52: -145.8 ps from one copy across the die).
+  logic            write_active;
+  logic [12:0]     write_select;
+  logic            write_sym;
+  logic [255:0]    write_word;        // north row
+  logic [255:0]    write_word_south;
+  logic [255:0]    write_next;
+  logic [255:0]    write_next_south;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,26 +212,19 @@ module sqrd_factor_store #(
     end
   end
 
-  sqrd_clock_gate u_write_gate (
-    .clk         (clk),
-    .enable      (capture_valid || bist_write),
-    .test_enable (cg_test),
-    .gated_clk   (write_clk)
-  );
+  assign write_next       = capture_north ? {3'b000, packed_word} : {256{bist_data_north}};
+  assign write_next_south = capture_south ? {3'b000, packed_word} : {256{bist_data_south}};
 
-  assign write_next = capture_valid ? {3'b000, packed_word} : {256{bist_data}};
-
-  always_ff @(posedge write_clk) begin
+  always_ff @(posedge store_clk) begin
     write_sym <= capture_tag[23];
-    write_row <= capture_tag[7:0];
   end
 
-  (* keep *) always_ff @(posedge write_clk) begin
+  (* keep *) always_ff @(posedge store_clk) begin
     write_word <= write_next;
   end
 
-  (* keep *) always_ff @(posedge write_clk) begin
-    write_word_south <= write_next;
+  (* keep *) always_ff @(posedge store_clk) begin
+    write_word_south <= write_next_south;
   end
 
   // STATUS EVENTS
@@ -250,6 +272,11 @@ module sqrd_factor_store #(
     localparam bit NORTH       = m < SOUTH_START;
 
     logic [255:0] gather_in;
+    logic [7:0]   write_row;
+
+    (* keep *) always_ff @(posedge store_clk) begin
+      write_row <= capture_tag[7:0];
+    end
 
     if (CHAIN_START) begin : g_chain_start
       assign gather_in = '0;
@@ -264,7 +291,7 @@ module sqrd_factor_store #(
       .cg_test       (cg_test),
       .ce            (rd_ce[m] | write_select[m]),
       .we            (write_select[m]),
-      .addr          (write_select[m] ? write_row : rd_addr),
+      .addr          (write_select[m] ? write_row : rd_addr[m]),
       .wdata         (NORTH ? write_word : write_word_south),
       .gather_select (rd_ce[m]),
       .gather_in     (gather_in),
@@ -273,7 +300,7 @@ module sqrd_factor_store #(
       .bist_valid    (bist_valid),
       .bist_we       (bist_we),
       .bist_addr     (NORTH ? bist_addr_north : bist_addr_south),
-      .bist_data     (bist_data),
+      .bist_data     (NORTH ? bist_data_north : bist_data_south),
       .bist_clear    (bist_clear),
       .bist_fail     (bist_fail[m])
     );
@@ -296,6 +323,7 @@ module sqrd_factor_store #(
     end
     if (reset_seen && rst_n) begin
       read_meets_write : assert (!(write_active && (|rd_ce)));
+      capture_copies : assert (capture_north == capture_valid && capture_south == capture_valid);
     end
     if (reset_seen && rst_n && take_valid) begin
       result_in_turn : assert (|grant)

@@ -17,7 +17,7 @@ module sqrd_history (
   input  logic         bist_sel,
   input  logic         bist_valid,
   input  logic         bist_we,
-  input  logic [7:0]   bist_addr,
+  input  logic [5:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_clear,
   output logic         bist_fail

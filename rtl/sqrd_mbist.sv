@@ -25,10 +25,12 @@ module sqrd_mbist (
   output logic [13:0] bist_sel,
   output logic        bist_valid,
   output logic        bist_we,
-  output logic [7:0]  bist_addr,        // history
+  output logic [5:0]  bist_addr,        // history
   output logic [7:0]  bist_addr_north,  // F0 to F6
   output logic [7:0]  bist_addr_south,  // F7 to F12
-  output logic        bist_data,
+  output logic        bist_data,        // history
+  output logic        bist_data_north,
+  output logic        bist_data_south,
   output logic        bist_clear,
   input  logic [13:0] bist_fail
 );
@@ -79,8 +81,12 @@ module sqrd_mbist (
     FINISH
   } state_t;
 
+  // The last read's compare sets its macro's fail flag three edges after
+  // the command leaves, and fail_q takes it one edge later.
+  localparam logic [2:0] DRAIN_LAST = 3'd4;
+
   state_t     state;
-  logic [1:0] wait_count;
+  logic [2:0] wait_count;
   logic [2:0] group;
   logic [2:0] element;
   logic [1:0] operation;
@@ -98,7 +104,7 @@ module sqrd_mbist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
-      wait_count <= 2'd0;
+      wait_count <= 3'd0;
     end else begin
       case (state)
         IDLE: begin
@@ -107,10 +113,10 @@ module sqrd_mbist (
           end
         end
         LEAD: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd1) begin
+          wait_count <= wait_count + 3'd1;
+          if (wait_count == 3'd1) begin
             state      <= CLEAR;
-            wait_count <= 2'd0;
+            wait_count <= 3'd0;
           end
         end
         CLEAR: begin
@@ -122,9 +128,10 @@ module sqrd_mbist (
           end
         end
         DRAIN: begin
-          wait_count <= wait_count + 2'd1;
-          if (wait_count == 2'd3) begin
-            state <= FINISH;
+          wait_count <= wait_count + 3'd1;
+          if (wait_count == DRAIN_LAST) begin
+            state      <= FINISH;
+            wait_count <= 3'd0;
           end
         end
         FINISH: begin
@@ -151,7 +158,7 @@ module sqrd_mbist (
       ev_mbist_done <= 1'b0;
     end else begin
       mbist_active  <= (state == IDLE) ? run_start : !(state == FINISH && !run_start);
-      mbist_clear   <= state == DRAIN && wait_count == 2'd3;
+      mbist_clear   <= state == DRAIN && wait_count == DRAIN_LAST;
       ev_mbist_done <= publish;
       if (request) begin
         mbist_pending <= 1'b1;
@@ -169,11 +176,18 @@ module sqrd_mbist (
   // RESULTS
   // pass and fail clear one cycle after done and load one cycle before it,
   // so a reader that samples them under done never sees a mix of two runs.
-  logic load_results;
-  logic clear_results;
-  logic result_clk;
+  // The macros' fail flags are registered here first, since they come from
+  // across the die, and the drain waits the extra cycle for them.
+  logic        load_results;
+  logic        clear_results;
+  logic        result_clk;
+  logic [13:0] fail_q;
 
-  assign load_results  = state == DRAIN && wait_count == 2'd3 && !mbist_pending && !request;
+  always_ff @(posedge clk) begin
+    fail_q <= bist_fail;
+  end
+
+  assign load_results  = state == DRAIN && wait_count == DRAIN_LAST && !mbist_pending && !request;
   assign clear_results = mbist_pending && !mbist_done;
 
   sqrd_clock_gate u_result_gate (
@@ -188,8 +202,8 @@ module sqrd_mbist (
       mbist_pass <= 1'b0;
       mbist_fail <= 14'd0;
     end else begin
-      mbist_pass <= bist_fail == 14'd0;
-      mbist_fail <= bist_fail;
+      mbist_pass <= fail_q == 14'd0;
+      mbist_fail <= fail_q;
     end
   end
 
@@ -255,43 +269,53 @@ module sqrd_mbist (
       bist_sel   <= 14'd0;
       bist_valid <= 1'b0;
       bist_we    <= 1'b0;
-      bist_data  <= 1'b0;
       bist_clear <= 1'b0;
     end else begin
       bist_sel   <= (state == CLEAR) ? 14'h3fff : (state == MARCH) ? group_sel : 14'd0;
       bist_valid <= state == MARCH;
       bist_we    <= element == 3'd0 || operation == 2'd1;
-      bist_data  <= (operation == 2'd0) ? background : !background;
       bist_clear <= state == CLEAR;
     end
   end
 
-  // ADDRESS REGISTERS
-  // The history and each macro row get their own copy of the address,
-  // kept apart in synthesis. Hold repair for the history wrapper beside the
-  // controller then pads only the history's net, not the trunks that cross
-  // the die to the rows.
+  // ADDRESS AND DATA REGISTERS
+  // The history and each macro row get their own copy of the address and
+  // the data bit, kept apart in synthesis. Hold repair for the history
+  // wrapper beside the controller then pads only the history's net, not the
+  // trunks that cross the die to the rows, and each row's data bit can
+  // stand beside that row's 256 write register bits (run 52: -328.7 ps on
+  // one data bit shared by both rows).
+  logic data_next;
+
+  assign data_next = (operation == 2'd0) ? background : !background;
+
   (* keep *) always_ff @(posedge march_clk) begin
     if (!rst_n) begin
-      bist_addr <= 8'd0;
+      bist_addr <= 6'd0;
+      bist_data <= 1'b0;
     end else begin
-      bist_addr <= address;
+      bist_addr <= address[5:0];
+      bist_data <= data_next;
     end
   end
 
   (* keep *) always_ff @(posedge march_clk) begin
     if (!rst_n) begin
       bist_addr_north <= 8'd0;
+      bist_data_north <= 1'b0;
     end else begin
       bist_addr_north <= address;
+      bist_data_north <= data_next;
     end
   end
 
   (* keep *) always_ff @(posedge march_clk) begin
     if (!rst_n) begin
       bist_addr_south <= 8'd0;
+      bist_data_south <= 1'b0;
     end else begin
       bist_addr_south <= address;
+      bist_data_south <= data_next;
     end
   end
 

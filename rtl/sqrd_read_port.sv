@@ -20,7 +20,7 @@ module sqrd_read_port (
 
   // FACTOR STORE
   output logic [12:0]       rd_ce,
-  output logic [7:0]        rd_addr,
+  output logic [12:0][7:0]  rd_addr,       // one copy for each macro
   input  logic [255:0]      rd_north,
   input  logic [255:0]      rd_south
 );
@@ -52,9 +52,13 @@ module sqrd_read_port (
   end
 
   // SPINE REGISTER
-  logic        spine_err;
-  logic [12:0] spine_select;
-  logic [7:0]  spine_row;
+  // Each macro has its own copy of the row address beside its pins, kept
+  // apart in synthesis, so that the wire across the die lies in this stage,
+  // which has only the decode. One copy for all thirteen left the wire to
+  // the access stage and missed setup by 250 ps (run 52).
+  logic             spine_err;
+  logic [12:0]      spine_select;
+  logic [12:0][7:0] spine_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -66,7 +70,12 @@ module sqrd_read_port (
         spine_select[m] <= port_valid && (port_addr < BAND_WORDS) && (port_addr[11:8] == 4'(m));
       end
     end
-    spine_row <= port_addr[7:0];
+  end
+
+  for (genvar m = 0; m < 13; m++) begin : g_spine
+    (* keep *) always_ff @(posedge clk) begin
+      spine_row[m] <= port_addr[7:0];
+    end
   end
 
   assign rd_ce   = spine_select;

@@ -1,8 +1,10 @@
 // Reset synchronizer that samples the reset pin as data.
-module sqrd_reset_sync (
-  input  logic clk,
-  input  logic rst_n_pin,
-  output logic rst_n
+module sqrd_reset_sync #(
+  parameter int COPIES = 1    // equal copies of the last stage, one for each group of loads
+) (
+  input  logic              clk,
+  input  logic              rst_n_pin,
+  output logic [COPIES-1:0] rst_n
 );
 
   // The pin goes to the data input rather than an asynchronous clear, so
@@ -12,7 +14,12 @@ module sqrd_reset_sync (
 
   always_ff @(posedge clk) begin
     stage <= {stage[0], rst_n_pin};
-    rst_n <= stage[1];
+  end
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *) always_ff @(posedge clk) begin
+      rst_n[c] <= stage[1];
+    end
   end
 
 endmodule

@@ -145,7 +145,9 @@ module sqrd_sched #(
   assign tone_zero = tone.tone == 4'd0;
   assign tone_row  = tone.tone[1:0];
 
-  always_ff @(posedge clk) begin
+  // The keep attribute stops synthesis from folding the tone's row bit
+  // into its copy write_half, which would then drive the tone's loads too.
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n || mbist_clear) begin
       tone_valid <= 1'b0;
     end else if (cycle == CAPTURE) begin
@@ -230,7 +232,18 @@ module sqrd_sched #(
 
   // The write-back is the applied word as read for the loads, with row r
   // replaced by the new row. It goes out while that word is in read_data.
-  assign hist_wdata = tone_row[0] ? {new_row, read_data[127:0]} : {read_data[255:128], new_row};
+  // Its half select is a copy of the tone's row bit, loaded with the tone,
+  // so that it can stand beside the history's data pins.
+  logic write_half;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (cycle == CAPTURE) begin
+      write_half <= queue_head[turn].tone[0];
+    end
+  end
+
+  assign hist_wdata = write_half ? {new_row, read_data[127:0]} : {read_data[255:128], new_row};
 
   logic read_clk;
   logic new_row_clk;
@@ -358,39 +371,66 @@ module sqrd_sched #(
   logic         load_window;
   logic         load_now;
   logic         load_y;
-  logic [127:0] load_source;
+  logic         load_new;
   logic [7:0]   load_perm;
-  logic [127:0] load_permuted;
   logic [1:0]   load_index_next;
+  logic [1:0]   select_row_index;
+  logic         select_y;
+  logic         select_new;
+  logic         select_high;
 
   assign load_row_index = 2'(cycle - LOAD_ROW);
   assign load_window    = admitted && cycle >= LOAD_ROW && cycle < LOAD_ROW + 5'd4;
   assign load_y         = !sort_full && load_row_index == (tone_row == 2'd3 ? 2'd2 : 2'd3);
   assign load_now       = load_window && (sort_full || load_row_index == tone_row || load_y);
-
-  always_comb begin
-    if (load_y || (!tone_zero && load_row_index == tone_row && sort_full)) begin
-      load_source = new_row;
-    end else begin
-      load_source = load_row_index[0] ? read_data[255:128] : read_data[127:0];
-    end
-    load_perm = sort_full ? perm_new : perm_current;
-    for (int i = 0; i < 4; i++) begin
-      load_permuted[32*i +: 32] = load_source[32*load_perm[2*i +: 2] +: 32];
-    end
-  end
+  assign load_new       = load_y || (!tone_zero && load_row_index == tone_row && sort_full);
+  assign load_perm      = sort_full ? perm_new : perm_current;
 
   assign load_index_next = sort_full ? load_row_index : {1'b0, load_y};
 
+  // The selects of the next cycle's load. The tone, the sort's result and
+  // both permutations hold from the admission through the load window, so
+  // only the row index moves on.
+  assign select_row_index = 2'(cycle + 5'd1 - LOAD_ROW);
+  assign select_y         = !sort_full && select_row_index == (tone_row == 2'd3 ? 2'd2 : 2'd3);
+  assign select_new       = select_y || (!tone_zero && select_row_index == tone_row && sort_full);
+  assign select_high      = select_row_index[0];
+
   // Each lane has its own copy of the load registers, to be placed beside its
   // pins, because one register could not reach all four lanes in the cycle.
-  // The keep attribute stops synthesis from merging the equal copies.
+  // Each copy also has its own registered selects and row multiplexer: one
+  // shared select drove the 512 multiplexer inputs of the four copies from
+  // the sort, and missed setup by 155 ps (run 52). The keep attribute stops
+  // synthesis from merging the equal copies.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_load
     logic         load_clk;
     logic [1:0]   ctx;
     logic         full;
     logic [1:0]   index;
     logic [127:0] row;
+    logic         source_new;
+    logic         source_high;
+    logic [7:0]   perm;
+    logic [127:0] source;
+    logic [127:0] permuted;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      source_new  <= select_new;
+      source_high <= select_high;
+      perm        <= load_perm;
+    end
+
+    always_comb begin
+      if (source_new) begin
+        source = new_row;
+      end else begin
+        source = source_high ? read_data[255:128] : read_data[127:0];
+      end
+      for (int i = 0; i < 4; i++) begin
+        permuted[32*i +: 32] = source[32*perm[2*i +: 2] +: 32];
+      end
+    end
 
     sqrd_clock_gate u_gate_load (
       .clk         (clk),
@@ -401,7 +441,7 @@ module sqrd_sched #(
 
     (* keep *)
     always_ff @(posedge load_clk) begin
-      row <= load_permuted;
+      row <= permuted;
     end
 
     // These three decode into the lane's word-gate enables. They stay on
@@ -553,6 +593,26 @@ module sqrd_sched #(
     if (reset_seen && rst_n && wr_done) begin
       assert (symbol_open[wr_done_sym])
         else $error("sched: word written for a closed symbol");
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && tone_valid) begin
+      write_half_copy : assert (write_half == tone_row[0])
+        else $error("sched: write-back half select differs from the tone's row");
+    end
+  end
+
+  // Each lane's registered selects must equal the load's own in every load
+  // cycle.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_load_check
+    always_ff @(posedge clk) begin
+      if (reset_seen && rst_n && load_now) begin
+        load_select_copy : assert (g_load[lane].source_new == load_new &&
+                                   g_load[lane].source_high == load_row_index[0] &&
+                                   g_load[lane].perm == load_perm)
+          else $error("sched: lane %0d load selects differ from the load's own", lane);
+      end
     end
   end
 

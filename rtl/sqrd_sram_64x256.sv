@@ -10,7 +10,7 @@ module sqrd_sram_64x256 (
   input  logic         bist_sel,
   input  logic         bist_valid,
   input  logic         bist_we,
-  input  logic [7:0]   bist_addr,
+  input  logic [5:0]   bist_addr,
   input  logic         bist_data,
   input  logic         bist_clear,
   output logic         bist_fail
@@ -28,7 +28,7 @@ module sqrd_sram_64x256 (
     bist_sel_q   <= bist_sel;
     bist_valid_q <= bist_valid;
     bist_we_q    <= bist_we;
-    bist_addr_q  <= bist_addr[5:0];
+    bist_addr_q  <= bist_addr;
     bist_data_q  <= bist_data;
     bist_clear_q <= bist_clear;
   end

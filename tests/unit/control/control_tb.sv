@@ -168,7 +168,7 @@ module control_tb #(
     .bist_sel     (1'b0),
     .bist_valid   (1'b0),
     .bist_we      (1'b0),
-    .bist_addr    (8'd0),
+    .bist_addr    (6'd0),
     .bist_data    (1'b0),
     .bist_clear   (1'b0),
     .bist_fail    (bist_fail)
@@ -381,7 +381,7 @@ module control_tb #(
     int           ctx;
     int           index;
     logic         full;
-    logic [127:0] row;
+    logic [LANES-1:0][127:0] rows;    // every lane's copy
   } load_t;
 
   load_t        loads [$];
@@ -473,6 +473,15 @@ module control_tb #(
     end
   endfunction
 
+  // Position i of a loaded row holds the source row's column perm[i].
+  function automatic logic [127:0] permuted_row(logic [127:0] source, logic [7:0] perm);
+    logic [127:0] row;
+    for (int position = 0; position < 4; position++) begin
+      row[32*position +: 32] = source[32*int'(perm[2*position +: 2]) +: 32];
+    end
+    return row;
+  endfunction
+
   function automatic void check_start(int lane);
     int           symbol;
     int           addr;
@@ -482,6 +491,8 @@ module control_tb #(
     logic         full;
     logic [5:0]   swaps;
     logic [7:0]   perm_new;
+    logic [7:0]   load_perm;
+    logic [127:0] source;
     logic [1:0]   r_shift;
     int           rows;
     addr   = int'(start_tag[11:0]);
@@ -500,6 +511,8 @@ module control_tb #(
     swaps    = expected[533:528];
     perm_new = expected[519:512];
     r_shift  = expected[536:535];
+
+    load_perm = full ? perm_new : expected[527:520];
     assert (lane == slot % LANES && int'(start_ctx) == slot / LANES)
       else $error("tb: tone %0d started on lane %0d context %0d", addr, lane, start_ctx);
     assert (start_full == full && 6'(start_swaps) == swaps)
@@ -530,9 +543,14 @@ module control_tb #(
           assert (mine[i].index == i)
             else $error("tb: tone %0d full load %0d has index %0d", addr, i, mine[i].index);
         end
-        assert (mine[i].index < rows && mine[i].row == expected[128*mine[i].index +: 128])
-          else $error("tb: tone %0d of symbol %0d row %0d loaded %h, expected %h",
-                      addr, symbol, mine[i].index, mine[i].row, expected[128*mine[i].index +: 128]);
+        assert (mine[i].index < rows)
+          else $error("tb: tone %0d load %0d has index %0d", addr, i, mine[i].index);
+        source = expected[128*mine[i].index +: 128];
+        for (int l = 0; l < LANES; l++) begin
+          assert (mine[i].rows[l] == permuted_row(source, load_perm))
+            else $error("tb: tone %0d of symbol %0d row %0d reached lane %0d as %h, expected %h",
+                        addr, symbol, mine[i].index, l, mine[i].rows[l], permuted_row(source, load_perm));
+        end
       end
       if (!full && mine.size() == 2) begin
         assert (mine[0].index != mine[1].index)
@@ -719,7 +737,7 @@ module control_tb #(
       end
       for (int l = 0; l < LANES; l++) begin
         if (load_valid[l]) begin
-          loads.push_back('{lane: l, ctx: int'(load_ctx[l]), index: int'(load_index[l]), full: load_full[l], row: load_row[l]});
+          loads.push_back('{lane: l, ctx: int'(load_ctx[l]), index: int'(load_index[l]), full: load_full[l], rows: load_row});
         end
         if (start_valid[l]) begin
           check_start(l);

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from model import channel, qr                                      # noqa: E402
 from model.qr import (COLUMNS, ROWS, TONES,                        # noqa: E402
-                      column_norms, magnitude_squared, permute, sort_order,
+                      column_norms, magnitude_squared, sort_order,
                       swap_bits, swap_rounds)
 
 GROUP = 12
@@ -35,9 +35,10 @@ def beat_line(tlast, tuser, data):
 
 
 # TONE RECORD
-# rows 511:0, perm_new 519:512, perm_current 527:520, swaps 533:528,
-# full 534, r_shift 536:535, addr 548:537, symbol 556:549,
-# write-back word 812:557, write-back word index 813.
+# rows 511:0 in the original column order, perm_new 519:512,
+# perm_current 527:520, swaps 533:528, full 534, r_shift 536:535,
+# addr 548:537, symbol 556:549, write-back word 812:557, write-back word
+# index 813. The bench permutes the rows itself.
 
 def tone_line(symbol, addr, r_shift, full, swaps, perm_new, perm_current, rows, writeback, word_index):
     value = 0
@@ -68,7 +69,7 @@ class Slot:
             self.applied = [list(row) for row in estimate]
             self.norms = column_norms(self.applied)
             self.perm = sort_order(self.norms)
-            rows = [permute(row, self.perm) for row in self.applied]
+            rows = [list(row) for row in self.applied]
             return dict(full=True, swaps=0, perm_new=self.perm, perm_current=self.perm, rows=rows,
                         writeback=0, word_index=0, rounds=0)
         r = k % ROWS
@@ -85,10 +86,10 @@ class Slot:
         word_index = r // 2
         writeback = pack_row(self.applied[2 * word_index]) | (pack_row(self.applied[2 * word_index + 1]) << 128)
         if len(rounds) > qr.MAX_SWAP_ROUNDS:
-            rows = [permute(row, perm) for row in self.applied]
+            rows = [list(row) for row in self.applied]
             return dict(full=True, swaps=0, perm_new=perm, perm_current=current, rows=rows,
                         writeback=writeback, word_index=word_index, rounds=len(rounds))
-        rows = [permute(removed, current), permute(added, current), [(0, 0)] * COLUMNS, [(0, 0)] * COLUMNS]
+        rows = [removed, added, [(0, 0)] * COLUMNS, [(0, 0)] * COLUMNS]
         return dict(full=False, swaps=swap_bits(rounds), perm_new=perm, perm_current=current, rows=rows,
                     writeback=writeback, word_index=word_index, rounds=len(rounds))
 

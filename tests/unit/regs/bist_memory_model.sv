@@ -62,6 +62,9 @@ module bist_memory_model #(
         memory[word] <= written;
       end else begin
         read_data <= memory[word];
+        if (stuck_enable && addr_q == stuck_address) begin
+          read_data[stuck_bit] <= stuck_value;
+        end
       end
     end
   end

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/../../.."
-out=build/regs/bench
+out=${BUILD:-build/regs/bench}
 mkdir -p "$out"
 
 verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -12,7 +12,7 @@ verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   tests/unit/regs/bist_memory_model.sv tests/unit/regs/sqrd_regs_tb.sv \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; exit 1; }
 
-tests=${*:-"registers pull status reset_apb reset_core reset_sweep tap tap_reset mbist_apb mbist_stuck mbist_tap mbist_held"}
+tests=${*:-"registers pull status reset_apb reset_core reset_sweep tap tap_reset mbist_apb mbist_stuck mbist_late mbist_tap mbist_held"}
 failed=0
 for test in $tests; do
   for seed in 1 2; do

@@ -3,7 +3,7 @@
 module sqrd_regs_tb;
 
   localparam int MARCH_COMMANDS = 7 * 14 * 256;
-  localparam int RUN_CYCLES     = MARCH_COMMANDS + 8;   // active rise to done
+  localparam int RUN_CYCLES     = MARCH_COMMANDS + 9;   // active rise to done
 
   localparam logic [11:0] ADDR_ID         = 12'h000;
   localparam logic [11:0] ADDR_BAND       = 12'h004;
@@ -90,8 +90,12 @@ module sqrd_regs_tb;
   logic [13:0] bist_sel;
   logic        bist_valid;
   logic        bist_we;
-  logic [7:0]  bist_addr;
-  logic        bist_data;
+  logic [5:0]  bist_addr;          // history
+  logic [7:0]  bist_addr_north;
+  logic [7:0]  bist_addr_south;
+  logic        bist_data;          // history
+  logic        bist_data_north;
+  logic        bist_data_south;
   logic        bist_clear;
   logic [13:0] bist_fail;
 
@@ -195,13 +199,19 @@ module sqrd_regs_tb;
     .bist_sel      (bist_sel),
     .bist_valid    (bist_valid),
     .bist_we       (bist_we),
-    .bist_addr     (bist_addr),
-    .bist_data     (bist_data),
+    .bist_addr       (bist_addr),
+    .bist_addr_north (bist_addr_north),
+    .bist_addr_south (bist_addr_south),
+    .bist_data       (bist_data),
+    .bist_data_north (bist_data_north),
+    .bist_data_south (bist_data_south),
     .bist_clear    (bist_clear),
     .bist_fail     (bist_fail)
   );
 
   // MEMORY STAND-INS
+  // Macros 0 to 6 take the north copies of the address and data bit, 7 to
+  // 12 the south copies and the history its own.
   logic       stuck_enable  [14];
   logic [7:0] stuck_address [14];
   logic [7:0] stuck_bit     [14];
@@ -209,6 +219,20 @@ module sqrd_regs_tb;
   int         accesses      [14];
 
   for (genvar m = 0; m < 14; m++) begin : g_memory
+    logic [7:0] model_addr;
+    logic       model_data;
+
+    if (m == 13) begin : g_history
+      assign model_addr = {2'b00, bist_addr};
+      assign model_data = bist_data;
+    end else if (m < 7) begin : g_north
+      assign model_addr = bist_addr_north;
+      assign model_data = bist_data_north;
+    end else begin : g_south
+      assign model_addr = bist_addr_south;
+      assign model_data = bist_data_south;
+    end
+
     bist_memory_model #(
       .WORDS (m == 13 ? 64 : 256)
     ) u_memory (
@@ -216,8 +240,8 @@ module sqrd_regs_tb;
       .bist_sel      (bist_sel[m]),
       .bist_valid    (bist_valid),
       .bist_we       (bist_we),
-      .bist_addr     (bist_addr),
-      .bist_data     (bist_data),
+      .bist_addr     (model_addr),
+      .bist_data     (model_data),
       .bist_clear    (bist_clear),
       .bist_fail     (bist_fail[m]),
       .stuck_enable  (stuck_enable[m]),
@@ -525,9 +549,15 @@ module sqrd_regs_tb;
       if (bist_valid) begin
         expected_command(command_index, sel, we, address, data);
         check(mbist_active, "BIST command outside a run");
-        check(bist_sel == sel && bist_we == we && bist_addr == address && bist_data == data,
+        check(bist_sel == sel && bist_we == we && bist_addr_north == address && bist_data_north == data,
               $sformatf("command %0d: sel %04h we %0d addr %0d data %0d, expected sel %04h we %0d addr %0d data %0d",
-                        command_index, bist_sel, bist_we, bist_addr, bist_data, sel, we, address, data));
+                        command_index, bist_sel, bist_we, bist_addr_north, bist_data_north, sel, we, address, data));
+        check(bist_addr_south == address && bist_data_south == data,
+              $sformatf("command %0d: south copies addr %0d data %0d, expected %0d %0d",
+                        command_index, bist_addr_south, bist_data_south, address, data));
+        check(bist_addr == address[5:0] && bist_data == data,
+              $sformatf("command %0d: history copies addr %0d data %0d, expected %0d %0d",
+                        command_index, bist_addr, bist_data, address[5:0], data));
         command_index++;
       end else if (!bist_clear) begin
         check(bist_sel == 14'd0, "macros selected while the bus is idle");
@@ -621,6 +651,8 @@ module sqrd_regs_tb;
       test_mbist_tap();
     end else if (test_name == "mbist_held") begin
       test_mbist_held();
+    end else if (test_name == "mbist_late") begin
+      test_mbist_late();
     end else if (test_name == "xcheck") begin
       test_xcheck();
     end else begin

@@ -11,6 +11,32 @@
     end
   end
 
+  // MBIST results load from zero in the cycle before done rises, so a
+  // reader that samples them under done sees one run's results.
+  logic        pass_back1 = 1'b0;
+  logic        pass_back2 = 1'b0;
+  logic [13:0] fail_back1 = 14'd0;
+  logic [13:0] fail_back2 = 14'd0;
+  logic        done_back1 = 1'b0;
+  int          results_published = 0;
+
+  always @(posedge clk) begin
+    if (core_rst_n && core_reset_seen && mbist_done && !done_back1) begin
+      results_published++;
+      check(mbist_pass === pass_back1 && mbist_fail === fail_back1,
+            $sformatf("results changed as done rose: pass %0d fail 0x%04h, a cycle before %0d 0x%04h",
+                      mbist_pass, mbist_fail, pass_back1, fail_back1));
+      check(pass_back2 === 1'b0 && fail_back2 === 14'd0,
+            $sformatf("results set two cycles before done: pass %0d fail 0x%04h", pass_back2, fail_back2));
+      check(mbist_pass === (mbist_fail == 14'd0), "mbist_pass disagrees with mbist_fail");
+    end
+    pass_back2 = pass_back1;
+    fail_back2 = fail_back1;
+    pass_back1 = mbist_pass;
+    fail_back1 = mbist_fail;
+    done_back1 = mbist_done;
+  end
+
   // apb_irq follows EVENTS and IRQ_ENABLE in the same cycle.
   always @(posedge pclk) begin
     #0.5;
@@ -981,6 +1007,35 @@
     check(mbist_pass, "run after the core reset");
   endtask
 
+  // A fault that only the last read of a run can see: the stuck bit is
+  // set once the command before it has left, in word 0, which no other
+  // command of the run's end touches. It must still reach the results.
+  task automatic late_fault(input int macro, input logic [13:0] expected);
+    int published;
+    clear_stuck();
+    published = results_published;
+    apb_start_mbist();
+    wait (mbist_active);
+    wait (command_index == MARCH_COMMANDS - 1);
+    @(negedge clk);
+    check(bist_valid && !bist_we && bist_addr_south == 8'd0 && bist_addr == 6'd0 && bist_sel[macro],
+          "the last command is not a read of word 0");
+    set_stuck(macro, 0, 100 + macro, 1'b1);
+    wait_run_done(RUN_CYCLES + 100);
+    check(mbist_fail == expected && !mbist_pass,
+          $sformatf("fault in the last read of macro %0d: fail 0x%04h pass %0d", macro, mbist_fail, mbist_pass));
+    check(results_published == published + 1, "results not published once");
+    status_settle();
+    apb_expect(ADDR_MBIST_FAIL, 32'(expected));
+    clear_stuck();
+  endtask
+
+  task automatic test_mbist_late();
+    late_fault(12, 14'h1000);
+    late_fault(13, 14'h2000);
+    run_and_expect(14'h0000, "late faults removed");
+  endtask
+
   // FOUR-STATE CHECK
   // Run under Icarus, where every flop starts unknown: no output of the four
   // units may stay unknown once the resets have acted.
@@ -994,7 +1049,8 @@
     core_side  = {cfg_pull_done, cfg_valid, cfg_band, cfg_r_shift, cfg_req, status_ack, status_flags, status_fail,
                   status_symbols, status_events};
     mbist_side = {mbist_active, mbist_clear, mbist_done, mbist_pass, mbist_fail, mbist_pending, ev_mbist_done,
-                  bist_sel, bist_valid, bist_we, bist_addr, bist_data, bist_clear};
+                  bist_sel, bist_valid, bist_we, bist_addr, bist_addr_north, bist_addr_south, bist_data,
+                  bist_data_north, bist_data_south, bist_clear};
     tap_side   = {tap_tdo, tap_mbist_start, tap_mbist_owned};
     check(!$isunknown(apb_side), $sformatf("unknown APB-side output after reset: %b", apb_side));
     check(!$isunknown(core_side), $sformatf("unknown core_cfg output after reset: %b", core_side));

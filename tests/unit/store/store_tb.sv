@@ -39,14 +39,20 @@ module store_tb;
   logic                     ev_saturated;
   logic                     wr_block;
   logic [12:0]              rd_ce;
-  logic [7:0]               rd_addr;
+  logic [12:0][7:0]         rd_addr;          // read port side
+  logic [12:0][7:0]         rd_addr_store;    // store side, unselected copies scrambled
+  logic [12:0][7:0]         rd_addr_filler = '0;
   logic [255:0]             rd_north;
   logic [255:0]             rd_south;
   logic [13:0]              bist_sel = '0;
   logic                     bist_valid = 1'b0;
   logic                     bist_we = 1'b0;
-  logic [7:0]               bist_addr = '0;
-  logic                     bist_data = 1'b0;
+  logic [7:0]               bist_addr_north = '0;
+  logic [7:0]               bist_addr_south = '0;
+  logic [5:0]               bist_addr_history = '0;
+  logic                     bist_data_north = 1'b0;
+  logic                     bist_data_south = 1'b0;
+  logic                     bist_data_history = 1'b0;
   logic                     bist_clear = 1'b0;
   logic [13:0]              bist_fail;
   logic [11:0]              det_addr = '0;
@@ -77,15 +83,16 @@ module store_tb;
     .ev_saturated (ev_saturated),
     .wr_block     (wr_block),
     .rd_ce        (rd_ce),
-    .rd_addr      (rd_addr),
+    .rd_addr      (rd_addr_store),
     .rd_north     (rd_north),
     .rd_south     (rd_south),
     .bist_sel     (bist_sel[12:0]),
     .bist_valid   (bist_valid),
     .bist_we      (bist_we),
-    .bist_addr_north (bist_addr),
-    .bist_addr_south (bist_addr),
-    .bist_data    (bist_data),
+    .bist_addr_north (bist_addr_north),
+    .bist_addr_south (bist_addr_south),
+    .bist_data_north (bist_data_north),
+    .bist_data_south (bist_data_south),
     .bist_clear   (bist_clear),
     .bist_fail    (bist_fail[12:0])
   );
@@ -108,6 +115,14 @@ module store_tb;
     .rd_south       (rd_south)
   );
 
+  // READ ADDRESS COPIES
+  // A copy reaches its macro unchanged only while that macro is selected,
+  // and carries a random row otherwise, so a macro that took another
+  // macro's copy would return the wrong word.
+  for (genvar m = 0; m < 13; m++) begin : g_read_copy
+    assign rd_addr_store[m] = rd_ce[m] ? rd_addr[m] : rd_addr_filler[m];
+  end
+
   // The history wrapper stands alone here, for its BIST path.
   sqrd_sram_64x256 u_history (
     .clk        (clk),
@@ -120,19 +135,21 @@ module store_tb;
     .bist_sel   (bist_sel[13]),
     .bist_valid (bist_valid),
     .bist_we    (bist_we),
-    .bist_addr  (bist_addr),
-    .bist_data  (bist_data),
+    .bist_addr  (bist_addr_history),
+    .bist_data  (bist_data_history),
     .bist_clear (bist_clear),
     .bist_fail  (bist_fail[13])
   );
 
   // SYNCHRONIZERS
   logic       pin_reset_n = 1'b0;
-  logic       synced_reset_n;
+  logic [2:0] synced_reset_n;      // three copies of the last stage
   logic [2:0] sync_in = '0;
   logic [2:0] sync_out;
 
-  sqrd_reset_sync u_reset_sync (
+  sqrd_reset_sync #(
+    .COPIES (3)
+  ) u_reset_sync (
     .clk       (clk),
     .rst_n_pin (pin_reset_n),
     .rst_n     (synced_reset_n)
@@ -140,7 +157,7 @@ module store_tb;
 
   sqrd_sync #(.WIDTH(3)) u_sync (
     .clk   (clk),
-    .rst_n (synced_reset_n),
+    .rst_n (synced_reset_n[1]),
     .d     (sync_in),
     .q     (sync_out)
   );
@@ -289,6 +306,9 @@ module store_tb;
   int        reads_checked = 0;
   int        reads_err = 0;
   int        reads_compared = 0;
+  int        reads_of_macro [13] = '{default: 0};
+  logic [7:0] det_row_back1 = '0;
+  logic [7:0] det_row_back2 = '0;
   int        latency_seen = -1;
   logic [255:0] last_data;
   bit        have_last_data = 1'b0;
@@ -333,6 +353,11 @@ module store_tb;
   always @(negedge clk) begin
     logic [255:0] written_word;
     cycle++;
+    det_row_back2 = det_row_back1;
+    det_row_back1 = det_addr[7:0];
+    for (int m = 0; m < 13; m++) begin
+      rd_addr_filler[m] = 8'($urandom);
+    end
 
     // turn counter and scheduler outputs
     expected_take_lane = due_take_lane;
@@ -406,6 +431,23 @@ module store_tb;
     endcase
 
     #(period_ns / 8.0);
+
+    // read address copies
+    // Every copy holds the detector address of two cycles before, in every
+    // cycle, so a selected copy always names the accepted read's row.
+    if (cycle >= 3) begin
+      for (int m = 0; m < 13; m++) begin
+        if (rd_addr[m] !== det_row_back2) begin
+          fail($sformatf("rd_addr copy %0d is %0d, the address two cycles before had row %0d", m, rd_addr[m],
+                         det_row_back2));
+        end
+      end
+    end
+
+    // reset copies
+    if (cycle >= 2 && synced_reset_n !== 3'b000 && synced_reset_n !== 3'b111) begin
+      fail($sformatf("reset synchronizer copies differ: %b", synced_reset_n));
+    end
 
     // lane handshakes
     // Only the lane of the turn's slot is taken, one cycle after write_turn.
@@ -524,6 +566,7 @@ module store_tb;
           end
           if (memory_known[read.addr]) begin
             reads_compared++;
+            reads_of_macro[read.addr[11:8]]++;
             if (det_data !== memory_word[read.addr]) begin
               fail($sformatf("address %0d read %h, expected %h", read.addr, det_data, memory_word[read.addr]));
             end
@@ -635,12 +678,12 @@ module store_tb;
     sync_in = 3'b101;
     pin_reset_n = 1'b0;
     wait_cycles(6);
-    if (synced_reset_n !== 1'b0 || sync_out !== 3'b000) begin
+    if (synced_reset_n !== 3'b000 || sync_out !== 3'b000) begin
       fail("synchronizers not reset");
     end
     pin_reset_n = 1'b1;
     delay = 0;
-    while (synced_reset_n !== 1'b1 && delay < 10) begin
+    while (synced_reset_n !== 3'b111 && delay < 10) begin
       wait_cycles(1);
       delay++;
     end
@@ -666,7 +709,7 @@ module store_tb;
     end
     pin_reset_n = 1'b0;
     delay = 0;
-    while (synced_reset_n !== 1'b0 && delay < 10) begin
+    while (synced_reset_n !== 3'b000 && delay < 10) begin
       wait_cycles(1);
       delay++;
     end
@@ -686,6 +729,9 @@ module store_tb;
       addr_pool.push_back(addr);
     end
     addr_pool.shuffle();
+    for (int m = 0; m < 13; m++) begin
+      addr_pool.push_front(256 * m + $urandom_range(0, (m == 12) ? BAND_WORDS - 1 - 3072 : 255));
+    end
     addr_pool.push_front(BAND_WORDS - 1);
     addr_pool.push_front(3072);
     addr_pool.push_front(0);
@@ -696,6 +742,11 @@ module store_tb;
     end
     drain();
     read_all_written();
+    for (int m = 0; m < 13; m++) begin
+      if (reads_of_macro[m] == 0) begin
+        fail($sformatf("no written word of macro %0d was read back", m));
+      end
+    end
   endtask
 
   task automatic run_full_rounds();
@@ -874,54 +925,75 @@ module store_tb;
 
   // BIST BUS DRIVER
   // Mimics the controller: an access per cycle, fail flags checked after
-  // the last compare.
-  task automatic bist_pass(logic [13:0] select, int words, logic write, logic value);
+  // the last compare. Each macro row and the history have their own address
+  // and data bit, as the controller drives them.
+  task automatic bist_drive(logic [13:0] select, int addr, logic write, logic north_value, logic south_value);
+    bist_sel          = select;
+    bist_valid        = 1'b1;
+    bist_we           = write;
+    bist_addr_north   = 8'(addr);
+    bist_addr_south   = 8'(addr);
+    bist_addr_history = 6'(addr);
+    bist_data_north   = north_value;
+    bist_data_south   = south_value;
+    bist_data_history = north_value;
+    wait_cycles(1);
+  endtask
+
+  task automatic bist_pass(logic [13:0] select, int words, logic write, logic value, logic south_invert);
     for (int addr = 0; addr < words; addr++) begin
-      bist_sel   = select;
-      bist_valid = 1'b1;
-      bist_we    = write;
-      bist_addr  = 8'(addr);
-      bist_data  = value;
-      wait_cycles(1);
+      bist_drive(select, addr, write, value, value ^ south_invert);
     end
     bist_valid = 1'b0;
   endtask
 
-  task automatic bist_march(logic [13:0] select, int words);
+  // The south row can run the inverse background, which is still a march
+  // for each macro, so a macro that writes the other row's bit fails.
+  task automatic bist_march(logic [13:0] select, int words, logic south_invert);
     bist_clear = 1'b1;
     bist_sel   = select;
     wait_cycles(1);
     bist_clear = 1'b0;
-    bist_pass(select, words, 1'b1, 1'b0);
-    bist_pass(select, words, 1'b0, 1'b0);
-    bist_pass(select, words, 1'b1, 1'b1);
-    bist_pass(select, words, 1'b0, 1'b1);
+    bist_pass(select, words, 1'b1, 1'b0, south_invert);
+    bist_pass(select, words, 1'b0, 1'b0, south_invert);
+    bist_pass(select, words, 1'b1, 1'b1, south_invert);
+    bist_pass(select, words, 1'b0, 1'b1, south_invert);
     wait_cycles(3);
   endtask
 
   task automatic run_bist();
     int stuck_macro;
     int fail_delay;
+    int north_macro;
+    int south_macro;
+    int row;
+    int compared_before;
     mbist_active = 1'b1;
     wait_cycles(3);
 
-    // clean macros
+    // clean macros, both backgrounds on each row
     for (int group = 0; group < 7; group++) begin
       logic [13:0] select;
       select = 14'b11 << (2 * group);
-      bist_march(select, 256);
+      bist_march(select, 256, 1'b0);
+      bist_march(select, 256, 1'b1);
     end
     if (bist_fail !== '0) begin
       fail($sformatf("fail flags %b without a fault", bist_fail));
     end
 
-    // stuck bits
+    // stuck bits in a north macro, a south macro, any macro and the history
     for (int trial = 0; trial < 4; trial++) begin
-      stuck_macro = (trial == 3) ? 13 : $urandom_range(0, 12);
+      case (trial)
+        0:       stuck_macro = $urandom_range(0, 6);
+        1:       stuck_macro = $urandom_range(7, 12);
+        2:       stuck_macro = $urandom_range(0, 12);
+        default: stuck_macro = 13;
+      endcase
       sqrd_sram_fault_pkg::set_stuck(stuck_macro,
                                      (stuck_macro == 13) ? $urandom_range(0, 63) : $urandom_range(0, 255),
                                      $urandom_range(0, 255), trial[0]);
-      bist_march(14'h3fff, (stuck_macro == 13) ? 64 : 256);
+      bist_march(14'h3fff, (stuck_macro == 13) ? 64 : 256, trial[1]);
       if (bist_fail !== (14'd1 << stuck_macro)) begin
         fail($sformatf("stuck bit in macro %0d gave fail flags %b", stuck_macro, bist_fail));
       end
@@ -934,13 +1006,8 @@ module store_tb;
     bist_sel   = 14'h3fff;
     wait_cycles(1);
     bist_clear = 1'b0;
-    bist_pass(14'd1 << 5, 16, 1'b1, 1'b0);
-    bist_sel   = 14'd1 << 5;
-    bist_valid = 1'b1;
-    bist_we    = 1'b0;
-    bist_addr  = 8'd9;
-    bist_data  = 1'b0;
-    wait_cycles(1);
+    bist_pass(14'd1 << 5, 16, 1'b1, 1'b0, 1'b0);
+    bist_drive(14'd1 << 5, 9, 1'b0, 1'b0, 1'b0);
     bist_valid = 1'b0;
     fail_delay = 1;
     while (!bist_fail[5] && fail_delay < 10) begin
@@ -971,19 +1038,44 @@ module store_tb;
     end
     sqrd_sram_fault_pkg::clear_stuck();
 
-    // The store's write register carries the BIST data, so leave ones in it.
-    // The next functional word must still have bits 255:253 clear.
-    bist_pass(14'd1 << 7, 1, 1'b1, 1'b1);
-    bist_sel = '0;
+    // Row data copies. A north and a south macro are written in the same
+    // cycles with opposite bits, and the words are read back through the
+    // detector port once the run is over.
+    north_macro = $urandom_range(0, 6);
+    south_macro = $urandom_range(7, 12);
+    row         = $urandom_range(0, 202);
+    bist_drive((14'd1 << north_macro) | (14'd1 << south_macro), row, 1'b1, 1'b1, 1'b0);
+    bist_drive((14'd1 << north_macro) | (14'd1 << south_macro), row + 1, 1'b1, 1'b0, 1'b1);
+
+    // The store's write register carries the BIST data, so leave ones in
+    // both row copies. The next functional words must still have bits
+    // 255:253 clear.
+    bist_drive(14'b00_0000_1000_1000, 0, 1'b1, 1'b1, 1'b1);
+    bist_valid = 1'b0;
+    bist_sel   = '0;
     wait_cycles(2);
     mbist_active = 1'b0;
     for (int addr = 0; addr < BAND_WORDS; addr++) begin
       memory_known[addr] = 1'b0;
     end
+    memory_word[256 * north_macro + row]      = '1;
+    memory_word[256 * south_macro + row]      = '0;
+    memory_word[256 * north_macro + row + 1]  = '0;
+    memory_word[256 * south_macro + row + 1]  = '1;
+    memory_known[256 * north_macro + row]     = 1'b1;
+    memory_known[256 * south_macro + row]     = 1'b1;
+    memory_known[256 * north_macro + row + 1] = 1'b1;
+    memory_known[256 * south_macro + row + 1] = 1'b1;
     wait_cycles(3);
+    compared_before = reads_compared;
+    read_all_written();
+    if (reads_compared - compared_before != 4) begin
+      fail($sformatf("%0d of 4 BIST words read back", reads_compared - compared_before));
+    end
 
-    // function after BIST: a word written over those ones reads back
-    offer(0, random_result(1792));
+    // function after BIST: words written over those ones read back
+    offer(0, random_result(256 * 7));
+    offer(1, random_result(256 * 3));
     drain();
     read_all_written();
   endtask
