@@ -456,3 +456,18 @@ requirements and the plan, and worked concrete cases through it.
        for the top, each lane and the read port. All copies load the same
        stage in the same cycle, so every reset keeps its length and edge.
      - bench run ``resets``; the top's next route
+   * - 42
+     - The capture and the write registers of the factor store had a clock
+       gate each. The write tree spans both macro rows and is mostly wire,
+       the capture tree is compact behind a chain of alignment buffers, so
+       the write clock came 78 ps after the capture clock at SS but 234 ps
+       after it at FF. Hold repair after run 54's tree padded the packing
+       paths with 6,468 buffers and left setup at -341.8 ps.
+     - high
+     - Both stages share one clock gate, enabled by a grant, the capture
+       valid or a BIST write. The capture registers also load in the write
+       cycle and in BIST writes, when nothing reads them, and the write
+       register loads in the grant cycle, a cycle before the write that it
+       serves.
+     - top bench (every R word compared), the store's unit bench; run 55's
+       tree: setup -132.2 ps on 24 endpoints after hold repair
