@@ -23,6 +23,8 @@ PASS_THROUGH = re.compile(r"^(BUF|HB)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 OUTPUT_GATE = re.compile(r"^AND\d")
 OUTPUT_PINS = {"Y", "Q", "QN", "H", "L", "GCLK", "CON", "SN"}
+FLIP_FLOP = re.compile(r"module (DFF|SDF)")
+FLOP_OUTPUT = re.compile(r"(?m)^(\s*buf )\((QN?), ")
 
 TOKEN = re.compile(r"""
     (?P<escaped>\\\S+)
@@ -659,6 +661,22 @@ def write_harness(module, chains, test_control, path):
 
 # SIMULATION
 
+# Every cell switches in zero time, so a flip-flop whose clock passes more
+# buffers than its predecessor's (the tree's alignment chains) would take the
+# predecessor's new output on the same edge. The copies therefore delay each
+# flip-flop's output by 10 ps, which lets the whole clock tree settle first.
+# Hold in shift is left to static timing.
+def delayed_flip_flops(text):
+    modules = re.split(r"(?m)^(?=module )", text)
+    delayed = [FLOP_OUTPUT.sub(r"\1#0.01 (\2, ", module) if FLIP_FLOP.match(module) else module
+               for module in modules]
+    changed = sum(before != after for before, after in zip(modules, delayed))
+    flip_flops = sum(1 for module in modules if FLIP_FLOP.match(module))
+    if flip_flops == 0 or changed != flip_flops:
+        fail(f"the kit's sequential models have {flip_flops} flip-flops, {changed} of them with an output to delay")
+    return "".join(delayed)
+
+
 # The kit ships RVT models only. LVT and SLVT copies are made by renaming.
 def kit_cell_models(build):
     stdcell = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog/stdcell"
@@ -673,14 +691,21 @@ def kit_cell_models(build):
         fail(f"{models[-1]} not found")
     cells = build / "cells"
     cells.mkdir(parents=True, exist_ok=True)
-    renamed = []
-    for flavor in ("L", "SL"):
-        for model in models:
+    sources = []
+    for model in models:
+        text = model.read_text()
+        if "_SEQ_" in model.name:
+            text = delayed_flip_flops(text)
+            sources.append(cells / model.name)
+            sources[-1].write_text(text)
+        else:
+            sources.append(model)
+        for flavor in ("L", "SL"):
             target = cells / (model.name.replace("_RVT_", f"_{flavor}VT_") if "_RVT_" in model.name
                               else f"{model.stem}_{flavor}{model.suffix}")
-            target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", model.read_text()))
-            renamed.append(target)
-    return models + renamed
+            target.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavor}", text))
+            sources.append(target)
+    return sources
 
 
 # Icarus 13 rejects the initial values of the package's unpacked arrays.

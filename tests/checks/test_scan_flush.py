@@ -271,3 +271,22 @@ def test_wrong_through_line_fails(build, line, message):
     result = toy_scan(TOY_TOP, build, "--report", report)
     assert result.returncode == 1
     assert message in result.stdout, result.stdout[-3000:]
+
+
+# The flip-flop models switch after 10 ps, so a chain whose next flip-flop
+# is clocked six buffers later still shifts one bit an edge (run 52's chain
+# 14 failed in zero-delay simulation), while a clock held off still fails.
+ALIGNED = ROOT / "tests/cases/scan_aligned_clock"
+
+
+def test_aligned_clock_passes(build):
+    result = scan(ALIGNED / "aligned.v", build, "sqrd")
+    assert result.returncode == 0, result.stdout[-3000:]
+    assert "scan: chain 0 shifted 64 bits through 2 flip-flops, 0 mismatches" in result.stdout
+    assert "SCAN PASS" in result.stdout
+
+
+def test_held_clock_fails(build):
+    result = scan(ALIGNED / "held.v", build, "sqrd")
+    assert result.returncode == 1
+    assert "SCAN FAIL" in result.stdout
