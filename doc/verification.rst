@@ -157,7 +157,14 @@ failure. It is not part of the sign-off list.
        specified address order finds, and must end with all 14 fail flags
        set. A clean start from the TAP
        follows, during which an APB start is locked out and ``trst_n`` is
-       pulsed with ``tck`` stopped, and the run must pass. ``test_mode`` is
+       pulsed with ``tck`` stopped, and the run must pass. After it every
+       band address (0 to 3,275) is read through the detector port and
+       must return zero unless a symbol has written it since, and every
+       address must have been read so. Before the two runs that start with
+       the engine idle, the SRAM models record the first write of each of
+       the 14 macros, which must be all zeros at address 0, the first
+       element's background; this is the only check that reaches the
+       history macro's data. ``test_mode`` is
        then raised for 16 cycles, which opens every clock gate, and pass must
        read clear with done still set, in ``STATUS`` and in
        ``MBIST_STATUS``, before a core reset. A new TAP start
@@ -329,13 +336,17 @@ Limits of the bench
   at the 46th edge, which the earlier bound of 34 edges allowed, and failed
   ``resets``, ``apb`` and ``stalls +seed=1``.
 - Sign-off's mutant check catches 26 of 30 in the draw over all modules
-  (bar 26) and 17 of 20 in control logic (bar 14), on commit 18def20. The
-  draw is the same as on commit cb13a7c, where the bench without the
-  decoder delay step caught 25. The step catches ``bist_addr_q[5]``
-  inverted in the history wrapper, which runs each element over addresses
-  32 to 63 and then 0 to 31. ``mbist +seed=1`` then reads ``MBIST_FAIL``
-  as 0x1fff against 0x3fff. Four survivors remain, none visible at the ports
-  in function:
+  (bar 26) and 17 of 20 in control logic (bar 14), on the RTL of design
+  review rows 37 to 42. The draw on that RTL took
+  ``bist_data_north`` inverted in the controller, which runs March C+ on
+  the inverted background in the north row and compares against the same
+  bit, so every run still passed and the bench caught 25. The zero-read
+  and first-write checks of ``mbist +seed=1`` catch it (``read of address
+  2 (macro 0, row 2) after a clean memory BIST run: got ffff...ffff,
+  expected zero``). On the earlier RTL the decoder delay step caught
+  ``bist_addr_q[5]`` inverted in the history wrapper, which runs each
+  element over addresses 32 to 63 and then 0 to 31. Four survivors remain,
+  none visible at the ports in function:
 
   - ``guard[4]`` inverted in ``sqrd_core_cfg``. Sign-off inverts the
     register's output, which also feeds its hold path. The count reads all

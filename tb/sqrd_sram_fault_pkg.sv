@@ -68,6 +68,30 @@ package sqrd_sram_fault_pkg;
     return value;
   endfunction
 
+  // FIRST WRITE AFTER ARMING
+  // The bench arms this while no tone is in flight, so the next write of each
+  // macro is the first write of a memory BIST run.
+  bit           first_armed   [MACROS] = '{default: 1'b0};
+  bit           first_seen    [MACROS] = '{default: 1'b0};
+  int           first_address [MACROS] = '{default: 0};
+  logic [255:0] first_data    [MACROS];
+
+  function automatic void arm_first_write();
+    for (int m = 0; m < MACROS; m++) begin
+      first_armed[m] = 1'b1;
+      first_seen[m]  = 1'b0;
+    end
+  endfunction
+
+  function automatic void note_write(int macro, int addr, logic [255:0] data);
+    if (macro >= 0 && macro < MACROS && first_armed[macro]) begin
+      first_armed[macro]   = 1'b0;
+      first_seen[macro]    = 1'b1;
+      first_address[macro] = addr;
+      first_data[macro]    = data;
+    end
+  endfunction
+
   function automatic logic [255:0] apply_stuck(int macro, int addr, logic [255:0] word);
     logic [255:0] result;
     result = word;

@@ -406,6 +406,8 @@ module sqrd_tb;
   int words_matched = 0;
   int seen_symbol   [ADDRESSES];
   bit word_observed [MAX_SYMBOLS][ADDRESSES];
+  bit bist_zero     [ADDRESSES];     // zero since a clean memory BIST run
+  bit zero_observed [ADDRESSES];
 
   // Watch points for the throughput figure
   int watch_count = 0;
@@ -429,6 +431,7 @@ module sqrd_tb;
   function automatic void clear_scoreboard();
     for (int a = 0; a < ADDRESSES; a++) begin
       seen_symbol[a] = -1;
+      bist_zero[a] = 1'b0;
     end
   endfunction
 
@@ -507,6 +510,14 @@ module sqrd_tb;
       fail($sformatf("read of address %0d (case %s, RB %0d, tone %0d): got %h, expected %h",
                      address, symbol_case[lower], address / TONES_PER_RB, address % TONES_PER_RB,
                      data, expected_word(lower, address)));
+    end else if (bist_zero[address]) begin
+      checks++;
+      if (data == '0) begin
+        zero_observed[address] = 1'b1;
+      end else begin
+        fail($sformatf("read of address %0d (macro %0d, row %0d) after a clean memory BIST run: got %h, expected zero",
+                       address, address / 256, address % 256, data));
+      end
     end
   endfunction
 
@@ -1674,6 +1685,49 @@ module sqrd_tb;
     fail($sformatf("%s: no memory BIST run seen within %0d cycles", what, limit_cycles));
   endtask
 
+  // March C+ begins with up(w0), so the first write that each macro takes
+  // in a run is zeros at address 0. The run must start from an idle engine.
+  task automatic expect_first_writes(string what);
+    for (int m = 0; m < sqrd_sram_fault_pkg::MACROS; m++) begin
+      checks++;
+      if (!sqrd_sram_fault_pkg::first_seen[m]) begin
+        fail($sformatf("%s: macro %0d was not written", what, m));
+      end else if (sqrd_sram_fault_pkg::first_address[m] != 0 || sqrd_sram_fault_pkg::first_data[m] != '0) begin
+        fail($sformatf("%s: first write of macro %0d is %h at address %0d, expected zeros at address 0", what, m,
+                       sqrd_sram_fault_pkg::first_data[m], sqrd_sram_fault_pkg::first_address[m]));
+      end
+    end
+  endtask
+
+  // March C+ ends on a solid background of zeros, so after a clean run every
+  // word of the band reads zero until the engine writes it again.
+  task automatic expect_zero_words(string what);
+    int missing;
+    int first_missing;
+    @(negedge clk);
+    for (int a = 0; a < BAND_TONES; a++) begin
+      bist_zero[a] = 1'b1;
+      zero_observed[a] = 1'b0;
+      readback_queue.push_back(a);
+    end
+    wait_readback(4 * BAND_TONES);
+    missing = 0;
+    first_missing = -1;
+    for (int a = 0; a < BAND_TONES; a++) begin
+      checks++;
+      if (!zero_observed[a]) begin
+        missing++;
+        if (first_missing < 0) begin
+          first_missing = a;
+        end
+      end
+    end
+    if (missing > 0) begin
+      fail($sformatf("%s: %0d words of the band not read as zero, first: address %0d", what, missing,
+                     first_missing));
+    end
+  endtask
+
   task automatic expect_no_run(string what, int cycles);
     for (int i = 0; i < cycles; i++) begin
       @(negedge clk);
@@ -1760,8 +1814,10 @@ module sqrd_tb;
     apb_write(REG_EVENTS, EVENT_MBIST_DONE);
     apb_expect_bits(REG_EVENTS, EVENT_MBIST_DONE, 0, "EVENTS after the clear");
     apb_write(REG_TEST, 0);
+    sqrd_sram_fault_pkg::arm_first_write();
     apb_write(REG_TEST, 1);
     watch_mbist_run("APB start, every macro faulty", 4000, 1'b1, started, length);
+    expect_first_writes("APB start, every macro faulty");
     apb_poll(REG_STATUS, STATUS_BUSY | STATUS_DONE | STATUS_PASS | STATUS_PENDING, STATUS_DONE, 20,
              "STATUS after a run with a stuck bit in every macro");
     apb_expect(REG_MBIST_FAIL, 32'h3FFF, "MBIST_FAIL with a stuck bit in every macro");
@@ -1788,6 +1844,7 @@ module sqrd_tb;
 
     // TAP START
     note("TAP start");
+    sqrd_sram_fault_pkg::arm_first_write();
     tap_mbist_start();
     fork
       watch_mbist_run("TAP start", 4000, 1'b1, started, length);
@@ -1810,12 +1867,15 @@ module sqrd_tb;
     tap_mbist_status(status);
     expect_equal("MBIST_STATUS after a clean run", 64'(status), 64'h3);
     expect_no_run("after the locked-out APB start", 600);
+    expect_first_writes("TAP start");
+    expect_zero_words("after a clean run");
 
     // TEST MODE AFTER A CLEAN RUN
     // test_mode opens every clock gate, and the result register clears at
     // every edge that is not a load, so pass falls while done stays set.
     note("test_mode after a clean run");
     @(negedge clk);
+    forget_words();
     test_mode = 1'b1;
     clk_wait(16);
     test_mode = 1'b0;

@@ -8,6 +8,9 @@ module fakeram7_256x256 (
   input  logic         ce_in
 );
 
+  // Imported, because Icarus takes no package-scoped call as a statement.
+  import sqrd_sram_fault_pkg::note_write;
+
   logic [255:0] memory [256];
   int           macro_index;
   int           previous_address = -1;
@@ -23,6 +26,7 @@ module fakeram7_256x256 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         read_address = int'(addr_in);
+        note_write(macro_index, int'(addr_in), wd_in);
       end else begin
         read_address = sqrd_sram_fault_pkg::decoded_address(macro_index, int'(addr_in), previous_address);
       end

@@ -8,6 +8,9 @@ module fakeram7_64x256 (
   input  logic         ce_in
 );
 
+  // Imported, because Icarus takes no package-scoped call as a statement.
+  import sqrd_sram_fault_pkg::note_write;
+
   // The history macro is the only instance of this master.
   localparam int MACRO_INDEX = 13;
 
@@ -21,6 +24,7 @@ module fakeram7_64x256 (
       if (we_in) begin
         memory[addr_in] <= wd_in;
         read_address = int'(addr_in);
+        note_write(MACRO_INDEX, int'(addr_in), wd_in);
       end else begin
         read_address = sqrd_sram_fault_pkg::decoded_address(MACRO_INDEX, int'(addr_in), previous_address);
       end
