@@ -1157,11 +1157,14 @@ Hand-off views
 
 ``scripts/check_views.py`` reads every LEF, Liberty view, netlist, SPEF and
 SDC of ``make handoff`` back in OpenROAD and OpenSTA and holds each view's
-pins to the netlist's ports. It then times both levels flat and the top's
-Liberty view in a one-instance wrapper, with every port delay at zero, and
-reports the view's slack less the flat slack at each port and corner. It
+pins to the netlist's ports. It reads the top's GDS in KLayout, which must
+hold the top cell alone, place the lane as often as the netlist does, fill
+each abstract's outline and leave no cell empty but the SRAM masters. It
+then times both levels flat and the top's Liberty view in a one-instance
+wrapper, with every port delay at zero, and reports the view's slack less
+the flat slack at each port and corner. It
 fails on a read error, an unexpected warning, a net without parasitics or a
 port that the view leaves untimed, but not on the size of a difference. Its
-tests run on a two-level case with a LEF missing a pin and a truncated
-Liberty among the broken inputs.
+tests run on a two-level case with a LEF missing a pin, a truncated
+Liberty and a GDS whose lane cell is empty among the broken inputs.
 

@@ -11,11 +11,20 @@ block from one abstract LEF and one timing model, and gets the netlist and
 parasitics of both levels for flat timing. Supply reaches the block only
 from the parent's flip-chip bumps over it.
 
-The block is not signed off. Neither level has been routed on the fixed
-outline yet (four attempts, runs 17 to 22), so none of the views below has
-been built from a final database of that outline. Where a figure is quoted, its run is named.
-Run 16 was built on a 520 x 360 um trial outline. Figures that rest on the
-abstract SRAM models are estimates (see the last section).
+The block is not signed off. The views and figures below come from the
+best routed databases of the fixed outline, top run 52 and lane run 49, and
+each figure names its run. Sign-off gives the lane's run 49 SIGNOFF PASS and
+the top's run 52 SIGNOFF OPEN, with four checks open:
+
+- setup, -328.7 ps at SS in function and BIST;
+- hold, -94.1 ps at FF, -72.4 ps at TT and -48.2 ps at SS, in every mode;
+- clocks, with a port skew of 182.2 ps at SS on 19 of 610 port registers
+  and a clock slew of 87.6 ps at TT;
+- electrical, with slew over 320 ps on 58 pins at SS.
+
+The top's final database will change, and every view must then be built
+and checked again. Figures that rest on the abstract SRAM models are
+estimates (see the last section).
 
 Clocks
 ------
@@ -52,11 +61,11 @@ bound of one core period and no hold check. Uncertainty is 30 ps for setup
 and 8 ps for hold on every clock.
 
 ``clk`` and ``pclk`` must run while their resets are asserted, because each
-reset is released through a synchronizer on its own clock. The insertion
-delay of ``clk`` at the block's registers has not been measured on the final
-design. The top's clock tree of run 17 is still open (its lane feeds came
-out 220 to 360 ps late), so the parent must take the insertion delay from
-the final timing model and not from these notes.
+reset is released through a synchronizer on its own clock. On run 52 the
+mean arrival of ``clk`` at the top's registers is 596 ps at SS, 437 ps at TT
+and 346 ps at FF, with 285 ps of skew, as sign-off measures them. The
+parent must take the insertion delay from the timing model of the final
+database and not from these notes.
 
 Resets
 ------
@@ -285,17 +294,53 @@ progress and every tone written), and ``done`` is set 25,088 to 25,100
 is cleared and the macro contents are undefined, so a detector read
 returns undefined data until its tone has been written again.
 
+Memory BIST passes on run 52's and run 49's netlists with the project's
+SRAM models (``scripts/netlist_bench.py``, project checks). Each run below
+starts after its own bring-up from a random state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Ports held (cycles)
+     - ``MBIST_FAIL``
+     - ``MBIST_STATUS``
+   * - started from APB
+     - 25,096
+     - 0x0000
+     - 0x0003
+   * - started from the TAP
+     - 25,092
+     - 0x0000
+     - 0x0003
+   * - APB, macro 7 word 119 bit 45 stuck at 1, history word 8 bit 244
+       stuck at 0
+     - 25,096
+     - 0x2080
+     - 0x8201
+   * - APB, macro 5 word 71 bit 118 stuck at 1, history word 30 bit 33
+       stuck at 1
+     - 25,096
+     - 0x2020
+     - 0x8081
+
+In every run each macro had its 9 reads and 5 writes of every word, and the
+seven groups followed one another without overlap. With stuck bits the run
+flagged exactly the two faulty macros. The macro models are the kit's
+behavioural models with a corrected write, so these runs show that the
+controller and the comparators catch a fault, not which cell faults March
+C+ finds in a real memory.
+
 Scan chains
 -----------
 
 Chains 0 to 11 run through the lanes, three a lane, with no top flip-flop
 on them. Chains 12 to 14 share the top's ``clk`` flip-flops, and chain 15
-takes every ``pclk`` flip-flop. The lengths below come from the chain
-reports of run 16, the latest run whose chains were flushed on its final
-netlists. They agree with the SDFH count of each netlist (6,278 in the
-lane, 3,882 at the top). The lane has been synthesized again since (run
-record on synthesis settings), so the final lengths will differ. They have
-not been measured on the final design.
+takes every ``pclk`` flip-flop. The top's lengths below come from the chain
+report of run 52, and they add up to the 4,645 scan flip-flops of its
+netlist. The lane's chain report was not written for run 49, whose netlist
+holds 6,154 scan flip-flops in its three chains, so its longest chain has
+at least 2,052.
 
 .. list-table::
    :header-rows: 1
@@ -304,31 +349,28 @@ not been measured on the final design.
      - Clock
      - Flip-flops in each
      - Run
-   * - 0, 3, 6, 9 (lane chain 0)
+   * - 0 to 11 (three in each lane)
      - ``clk``
-     - 2,092
-     - 16
-   * - 1, 2, 4, 5, 7, 8, 10, 11 (lane chains 1 and 2)
+     - 6,154 in the three chains of a lane
+     - lane 49
+   * - 12
      - ``clk``
-     - 2,093
-     - 16
-   * - 12, 13
+     - 1,517
+     - top 52
+   * - 13, 14
      - ``clk``
-     - 1,263
-     - 16
-   * - 14
-     - ``clk``
-     - 1,264
-     - 16
+     - 1,518
+     - top 52
    * - 15
      - ``pclk``
      - 92
-     - 16
+     - top 52
 
-At these lengths one load takes 2,093 shifts, or 20.9 us at 100 MHz. The
-final lengths are written to ``scan_chains.txt`` in each level's build
-folder, and the scan flush checks them against the traced netlist (project
-checks, Scan flush).
+The scan flush of run 52's netlists fails on chain 14, so the chains are
+not yet shown to shift end to end on the final design. The final lengths
+are written to ``scan_chains.txt`` in each level's build folder, and the
+scan flush checks them against the traced netlist (project checks, Scan
+flush).
 
 Power grid and bumps
 --------------------
@@ -390,15 +432,15 @@ the package is the parent's.
 Power and IR drop
 -----------------
 
-Neither level is routed on the fixed outline yet, so the figures below come
-from placement: run 22's top after its clock tree and run 19's lane after
-global route, on the grid of ``flow/pdn.tcl`` and the bumps of
-``flow/bumps.csv`` (run record on IR drop on the fixed outline). Power is
-taken at the typical corner with the activity of the testbench's sustained
-100-RB run, in which the detector reads every cycle. ``scripts/ir_map.tcl``
-writes the same table to ``build/sqrd/ir/ir_table.txt``. Each macro draws
-0.3 mW idle plus 5.7 mW (256x256) or 2.7 mW (64x256) times its access rate,
-so the macro rows and every total are estimates.
+The figures below come from run 52's top and run 49's lane, on the grid of
+``flow/pdn.tcl`` and the bumps of ``flow/bumps.csv``. Power is taken at the
+typical corner with the activity of the testbench's sustained 100-RB run on
+the RTL, in which the detector reads every cycle, and each lane is taken on
+the lane's own database with its instance's activity.
+``scripts/ir_map.tcl`` writes the same table to ``ir/ir_table.txt`` in the
+top's build folder. Each macro draws 0.3 mW idle plus 5.7 mW (256x256) or
+2.7 mW (64x256) times its access rate, so the macro rows and every total
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -407,32 +449,32 @@ so the macro rows and every total are estimates.
      - Sustained run (mW)
      - 1.25 times (mW)
    * - top, scheduler (``u_sched``)
-     - 5.002
-     - 6.253
+     - 5.641
+     - 7.051
    * - top, factor store logic (``u_factor_store``)
-     - 2.993
-     - 3.741
+     - 2.996
+     - 3.744
    * - top, read port (``u_read_port``)
-     - 0.963
-     - 1.204
+     - 1.076
+     - 1.345
    * - top, history wrapper (``u_history``)
-     - 0.402
-     - 0.502
+     - 0.608
+     - 0.759
    * - top, ingest (``u_ingest``)
-     - 0.162
-     - 0.203
+     - 0.179
+     - 0.224
    * - top, configuration, APB, TAP, MBIST and reset synchronizers
-     - 0.101
-     - 0.126
+     - 0.103
+     - 0.128
    * - top, port, hold and repair buffers outside the units
-     - 0.449
-     - 0.561
+     - 1.701
+     - 2.126
    * - top, clock tree and clock gates
-     - 4.897
-     - 6.121
+     - 4.215
+     - 5.269
    * - **top logic**
-     - **14.968**
-     - **18.710**
+     - **16.517**
+     - **20.646**
    * - factor store macro 4, access rate 0.433
      - 2.767
      - 3.458
@@ -452,33 +494,33 @@ so the macro rows and every total are estimates.
      - **10.319**
      - **12.899**
    * - each lane, CORDIC (``u_cordic``)
-     - 12.643 to 12.765
-     - 15.803 to 15.957
+     - 12.906 to 13.036
+     - 16.133 to 16.296
    * - each lane, sequencer (``u_sequencer``)
-     - 3.966 to 4.022
-     - 4.958 to 5.027
+     - 3.343 to 3.492
+     - 4.178 to 4.364
    * - each lane, register file (``u_regfile``)
-     - 1.451 to 1.464
-     - 1.813 to 1.830
+     - 1.473 to 1.487
+     - 1.841 to 1.859
    * - each lane, clock tree and clock gates
-     - 3.751 to 3.761
-     - 4.688 to 4.701
+     - 3.946 to 3.957
+     - 4.933 to 4.946
    * - each lane, other cells
-     - 0.163 to 0.166
-     - 0.204 to 0.207
+     - 0.195 to 0.197
+     - 0.243 to 0.246
    * - lanes 0, 1, 2 and 3
-     - 22.111, 22.113, 21.977, 22.059
-     - 27.639, 27.641, 27.471, 27.574
+     - 22.017, 22.133, 21.862, 22.069
+     - 27.521, 27.666, 27.328, 27.586
    * - **lanes**
-     - **88.260**
-     - **110.325**
+     - **88.081**
+     - **110.101**
    * - **total (estimate)**
-     - **113.547**
-     - **141.933**
+     - **114.917**
+     - **143.646**
 
 The static drop at 1.25 times is read at every pin of the top, and for each
 lane as the top's drop at the lane's supply landings plus the lane's own
-drop from its M7 straps. The worst of each rail:
+drop from its M7 straps. The worst of each rail on run 52 and run 49:
 
 .. list-table::
    :header-rows: 1
@@ -489,46 +531,57 @@ drop from its M7 straps. The worst of each rail:
      - Lane's own
      - Sum
    * - VDD
-     - top, clock buffer of the read port's output registers at (269.1,
-       255.7) um, 54 um from the nearest VDD bump
-     - 9.92 mV
+     - top, clock buffer ``clkbuf_leaf_66_clk`` at (270.3, 269.7) um, by the
+       east edge
+     - 8.88 mV
      -
-     - 9.92 mV (1.417%)
+     - 8.88 mV (1.269%)
    * - VDD
-     - lane 0, top's landing at (256.7, 267.8) um, lane cell at (107.4,
-       11.6) um in the lane's frame
-     - 8.39 mV
-     - 5.29 mV
-     - 13.67 mV (1.953%)
+     - lane 0, top's landing at (245.9, 267.8) um, lane cell in
+       ``u_sequencer`` at (94.8, 22.4) um in the lane's frame
+     - 8.14 mV
+     - 4.74 mV
+     - 12.88 mV (1.839%)
    * - VSS
-     - top, clock buffer at (32.6, 113.9) um
-     - 7.38 mV
+     - top, buffer ``load_slew18282`` at (32.1, 133.4) um, by the west edge
+     - 8.02 mV
      -
-     - 7.38 mV (1.054%)
+     - 8.02 mV (1.146%)
    * - VSS
-     - lane 3, top's landing at (255.7, 144.6) um, lane cell at (107.4,
-       11.3) um in the lane's frame
-     - 5.84 mV
-     - 4.65 mV
-     - 10.49 mV (1.499%)
+     - lane 3, top's landing at (255.7, 144.6) um, lane cell at (94.9,
+       22.7) um in the lane's frame
+     - 5.42 mV
+     - 3.94 mV
+     - 9.36 mV (1.337%)
 
-Every lane and rail sums to between 9.55 and 13.67 mV, all within the 21
-mV limit. At the sustained run's power the top's worst pin is 1.134%,
-within its share of 1.8%, and the lane's own drop is 0.604%, just over its
-share of 0.6%. The lanes' power here comes from activity that the timer
-propagates from their registers, which errs high: on run 16 it was 1.76
-times the lane's sign-off figure, which simulates the netlist.
+Every lane and rail sums to between 8.39 and 12.88 mV, all within the 21 mV
+limit (3% of 0.7 V). At the sustained run's power, the top's worst pin is
+at 1.015% and the top's worst landing at 0.930%, within the top's share of
+1.8%. The lane's own drop is at most 0.597% (lane 3, VDD), just within its
+share of 0.6%. Sign-off's own IR check, at the sustained run's power,
+gives 1.064% on run 52's top and 0.384% on run 49's lane.
 
-.. figure:: ../runs/ir_map.png
+The lanes' power here comes partly from activity that the timer propagates
+from their registers where the simulation names no net, and that errs
+high. Sign-off, which simulates the lane's netlist, gives run 49's lane
+12.44 mW, against 22.02 mW for lane 0 here.
 
-   Static drop at 1.25 times the sustained run's power, VDD left and VSS
-   right, worst pin in 2 um bins from 0 to 21 mV (3%). Each lane is painted
-   with its summed drop. Pads are outlined in white, and grey marks areas
-   without a top-level pin, such as the macros. Drawn by
-   ``scripts/ir_picture.py`` from the run of ``scripts/ir_map.tcl`` above.
+.. figure:: ir_map.png
 
-The busiest memory BIST group drew 40.45 mW, 32.0% of the sustained run,
-on run 16 (estimate). It has not been measured on the fixed outline.
+   Static drop at 1.25 times the sustained run's power on run 52 and run
+   49, VDD left and VSS right, worst pin in 2 um bins from 0 to 21 mV (3%).
+   Each lane is painted with its summed drop. Pads are outlined in white,
+   and grey marks areas without a top-level pin, such as the macros. Drawn
+   by ``scripts/ir_picture.py`` from the run of ``scripts/ir_map.tcl``
+   above.
+
+Memory BIST is run in seven groups of two macros, so that no group draws
+as much as the sustained run. On run 52's and run 49's netlists, with the
+activity of one APB-started BIST run in simulation, the busiest group
+(macros 0 and 1) draws 41.00 mW, 35.7% of the sustained run's 114.92 mW
+(estimate). Of that, 15.60 mW is macro power and 25.40 mW logic, of which
+the lanes take 3.52 mW each, because their clock runs at the full rate
+during BIST.
 
 Routing over the block and keep-outs
 ------------------------------------
@@ -553,9 +606,11 @@ Views
 
 ``make handoff`` builds the views from the final databases of both levels
 into ``build/sqrd/handoff`` (top) and ``build/sqrd_lane/handoff`` (lane).
-It has not yet run on a final database of the fixed outline. On run 16's
-databases (trial outline) it built every view in 11.5 minutes on two jobs,
-and ``make check-views`` read them all back without error in 36 minutes. In the file names below, ``CORNER`` is ``slow`` (SS,
+On run 52's top and run 49's lane it built every view in 7.9 minutes on two
+jobs. ``make check-views`` then read them all back without an error or an
+unexpected warning in 28 minutes. It reads the GDS in KLayout, and every
+other view in OpenROAD and OpenSTA, and holds each view's pins to the
+netlist's ports. In the file names below, ``CORNER`` is ``slow`` (SS,
 0.63 V, 100 C), ``typical`` (TT, 0.7 V, 25 C) or ``fast`` (FF, 0.77 V,
 0 C).
 
@@ -583,30 +638,84 @@ and ``make check-views`` read them all back without error in 36 minutes. In the 
        slow clock-to-output. The mode's constraints are read without their
        driving cells, since the model would otherwise count the clock
        port's driver into every arc.
+   * - abstract LEF and Liberty views of the lane
+     - ``sqrd_lane.lef``, ``sqrd_lane_CORNER.lib``,
+       ``sqrd_lane_CORNER_early.lib``
+     - As for the top, one view for every mode. The early view moves each
+       output's clock-to-output tables down by the gap between its late and
+       early arrival, so that the top times hold at the lanes' outputs with
+       their early paths.
    * - Verilog netlist of each level
      - ``sqrd.v``, ``sqrd_lane.v``
-     - OpenROAD ``write_verilog`` from the final database.
+     - OpenROAD ``write_verilog`` from the final database, without fill and
+       tap cells.
    * - SPEF of each level at each corner
      - ``sqrd_CORNER.spef``, ``sqrd_lane_CORNER.spef``
      - OpenROAD ``extract_parasitics`` with the platform's extraction rules,
-       one session a corner.
+       one session a corner. The rules hold one process corner, so the
+       three files of a level hold the same parasitics.
    * - SDC of each mode
-     - ``sqrd_func.sdc``, ``sqrd_shift.sdc``, ``sqrd_mbist.sdc``
+     - ``sqrd_func.sdc``, ``sqrd_shift.sdc``, ``sqrd_mbist.sdc``,
+       ``sqrd_lane_func.sdc``, ``sqrd_lane_shift.sdc``
      - The mode's constraints read into the final database and written
        back, with each port budget resolved at the slow corner.
 
+The check of run 52's views found the following:
+
+- The GDS holds one top cell ``sqrd`` of 275.346 x 411.750 um with four
+  instances of ``sqrd_lane`` (226.800 x 54.000 um). Only the two SRAM
+  masters are empty cells.
+- The abstract LEF, the netlist and all six Liberty views of the top have
+  the 658 port bits of the netlist, and those of the lane have its 563.
+- Every loaded net of both levels has parasitics in each SPEF.
+- Each mode's SDC reads without error on its level's netlist, with three
+  clocks at the top and one in the lane.
+
 The timing model gives one clock-to-output table per arc, the late one,
-which also serves hold, and it carries no OCV derate. ``make check-views``
-times the top's model at its ports against both levels timed flat. On run
-16's databases the model read slack better than flat timing by a median of
-41.1 ps for input setup, 1.1 ps for output setup and 34.3 ps for output
-hold at SS (at most 82.6 ps, on ``s_axis_tready``), and by 26.2, -2.7 and
-22.3 ps at FF. The reset inputs read 255 to 404 ps better in the model,
-because their ``set_max_delay -ignore_clock_latency`` bound is credited with
-the block's clock latency, so the parent must not apply that bound to the
-model. Until these differences are measured on the final database, the
-parent should time hold from the netlists and SPEF of both levels, as our
-flat timing does (project checks, Flat timing).
+which also serves hold. ``write_timing_model`` sets the constraints'
+derates aside, so the model carries no OCV or macro derate of its own.
+``make check-views`` times the top's model at its ports against both
+levels timed flat from their netlists and SPEF, with every port delay at
+zero. The table gives the model's slack less the flat slack in function,
+as the median over the ports and, in parentheses, the largest. A positive
+figure means that the model is optimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Input setup (323 ports)
+     - Output setup (287 ports)
+     - Input hold (337 ports)
+     - Output hold (287 ports)
+   * - SS
+     - +32.6 ps (+84.7 ps, ``trst_n``)
+     - +2.0 ps (+19.5 ps, ``det_symbol_done``)
+     - +44.1 ps (+71.7 ps, ``scan_in[14]``)
+     - +33.5 ps (+145.3 ps, ``s_axis_tready``)
+   * - TT
+     - +23.1 ps (+64.9 ps, ``trst_n``)
+     - +0.8 ps (+12.4 ps, ``s_axis_tready``)
+     - +30.3 ps (+56.1 ps, ``scan_in[14]``)
+     - +21.7 ps (+142.0 ps, ``s_axis_tready``)
+   * - FF
+     - +17.8 ps (+55.1 ps, ``trst_n``)
+     - +0.1 ps (+7.7 ps, ``s_axis_tready``)
+     - +22.7 ps (+46.1 ps, ``scan_in[14]``)
+     - +15.9 ps (+142.9 ps, ``s_axis_tready``)
+
+The most pessimistic port is ``scan_in[1]`` in input hold, at -49.9 ps
+(SS), -39.3 ps (TT) and -10.0 ps (FF). In scan shift the other ports give
+nearly the same figures, and the model reads up to 161.9 ps more setup
+slack at ``scan_in[1]`` and 58.9 ps more at ``scan_out[6]`` (SS).
+
+The reset input ``rst_n`` reads 638.0 ps (SS), 497.3 ps (TT) and 417.3 ps
+(FF) more setup slack in the model and is left out of the table. Its
+``set_max_delay -ignore_clock_latency`` bound is credited with the block's
+clock latency in the model, so the parent must not apply that bound to the
+model. Because output hold is up to 145 ps optimistic in the model, the
+parent must time hold at the block's outputs from the netlists and SPEF of
+both levels, as our flat timing does (project checks, Flat timing).
 
 Abstract SRAM models
 --------------------

@@ -13,7 +13,8 @@ SCRIPT = ROOT / "scripts" / "check_views.tcl"
 
 MESSAGE = re.compile(r"^(\[(WARNING|ERROR|CRITICAL)[^\]]*\]|(Warning|Error)\b)")
 MARKER = re.compile(r"^VIEWS (READ \S+|DO) (.*)$")
-SUMMARY_PREFIXES = ("netlist:", "flat netlist:", "parasitics:", "pins:", "abstract:", "constraints:", "session:")
+SUMMARY_PREFIXES = ("netlist:", "flat netlist:", "parasitics:", "pins:", "abstract:", "constraints:", "layout:",
+                    "session:")
 
 # Warnings that do not matter, each only while a file of the kit is read.
 ALLOWED = [
@@ -36,6 +37,80 @@ def scan_false_path(line):
     pins = re.findall(r"\[get_pins \{([^}]*)\}\]", line)
     return (any(LANE_SCAN_INPUT.match(pin) for pin in pins)
             and all(LANE_SCAN_INPUT.match(pin) or pin.endswith("/SI") for pin in pins))
+
+
+# GDS IN KLAYOUT
+# The top's stream must hold one top cell with the routed lanes merged in.
+# Only the SRAM masters may be empty, since the kit has no layout for them.
+# The layout must lie inside each abstract's outline and reach its edges.
+GDS_SCRIPT = """import os
+import time
+
+import pya
+
+started = time.time()
+path = os.environ["VIEWS_GDS"]
+lanes = int(os.environ["VIEWS_LANES"])
+sizes = {}
+for entry in os.environ["VIEWS_SIZES"].split(";"):
+    name, width, height = entry.split()
+    sizes[name] = (float(width), float(height))
+failures = []
+
+print(f"VIEWS READ gds {path}", flush=True)
+layout = pya.Layout()
+layout.read(path)
+tops = [cell.name for cell in layout.top_cells()]
+if tops != ["sqrd"]:
+    failures.append(f"sqrd.gds has the top cells {', '.join(tops) or 'none'}, not sqrd alone")
+
+empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty())
+unexpected = [name for name in empty if not name.startswith("fakeram7_")]
+if unexpected:
+    failures.append(f"sqrd.gds has {len(unexpected)} empty cells: {', '.join(unexpected[:10])}")
+
+for name, (width, height) in sizes.items():
+    cell = layout.cell(name)
+    if cell is None:
+        failures.append(f"sqrd.gds has no cell {name}")
+        continue
+    box = cell.dbbox()
+    if box.empty():
+        failures.append(f"sqrd.gds: {name} has no layout")
+        continue
+    inside = box.left > -0.001 and box.bottom > -0.001 and box.right < width + 0.001 and box.top < height + 0.001
+    reaches = box.left < 1.0 and box.bottom < 1.0 and box.right > width - 1.0 and box.top > height - 1.0
+    if not inside or not reaches:
+        failures.append(f"sqrd.gds: {name} spans {box}, its abstract 0,0 to {width:.3f},{height:.3f} um")
+    print(f"layout: {name} spans {box.width():.3f} x {box.height():.3f} um from ({box.left:.3f}, {box.bottom:.3f})")
+
+top = layout.cell("sqrd")
+if top is not None:
+    placed = sum(1 for instance in top.each_inst() if instance.cell.name == "sqrd_lane")
+    if placed != lanes:
+        failures.append(f"sqrd.gds places sqrd_lane {placed} times, the netlist {lanes} times")
+    print(f"layout: sqrd places sqrd_lane {placed} times, empty cells {', '.join(empty) or 'none'}")
+
+print(f"session: {time.time() - started:.0f} s")
+if failures:
+    print("CHECK VIEWS FAIL: " + "; ".join(failures))
+else:
+    print("CHECK VIEWS DONE")
+"""
+
+
+def abstract_size(lef, macro):
+    """The SIZE of a macro in a LEF, in um."""
+    found = re.search(rf"^MACRO {re.escape(macro)}\s*$.*?^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;",
+                      lef.read_text(errors="replace"), re.M | re.S)
+    if not found:
+        raise ValueError(f"{lef} gives no SIZE for {macro}")
+    return f"{macro} {found[1]} {found[2]}"
+
+
+def lane_count(netlist):
+    with netlist.open(errors="replace") as stream:
+        return sum(1 for line in stream if re.match(r"^\s*sqrd_lane\s+\S+\s*\(", line))
 
 
 def logical_lines(text):
@@ -124,6 +199,8 @@ def wrapper(found):
 def run_session(name, tool, environment, out, timeout):
     log = out / f"{name}.log"
     command = [tool, "-no_init", "-no_splash", "-exit", "-threads", "1", str(SCRIPT)]
+    if tool == "klayout":
+        command = [tool, "-b", "-r", str(out / "read_gds.py")]
     with log.open("w") as stream:
         try:
             result = subprocess.run(command, cwd=ROOT, env=dict(os.environ, **environment), stdout=stream,
@@ -258,6 +335,10 @@ def main():
         (out / "wrapper.v").write_text(wrapper(top_ports))
         (out / "sqrd_ports.txt").write_text(port_bits(top_ports))
         (out / "sqrd_lane_ports.txt").write_text(port_bits(declarations(lane / "sqrd_lane.v", "sqrd_lane")))
+        (out / "read_gds.py").write_text(GDS_SCRIPT)
+        layout = {"VIEWS_GDS": str(top / "sqrd.gds"), "VIEWS_LANES": str(lane_count(top / "sqrd.v")),
+                  "VIEWS_SIZES": ";".join([abstract_size(top / "sqrd.lef", "sqrd"),
+                                           abstract_size(lane / "sqrd_lane.lef", "sqrd_lane")])}
     except (OSError, ValueError) as error:
         print(f"CHECK VIEWS FAIL: {error}")
         return 1
@@ -267,7 +348,8 @@ def main():
               "VIEWS_TOP_SDC_MODES": " ".join(arguments.sdc_modes)}
     sessions = [(f"flat_{corner}", "sta", dict(common, VIEWS_STEP="flat", VIEWS_CORNER=corner))
                 for corner in arguments.corners]
-    sessions += [("top_layout", "openroad", dict(common, VIEWS_STEP="top_layout")),
+    sessions += [("top_gds", "klayout", dict(common, **layout)),
+                 ("top_layout", "openroad", dict(common, VIEWS_STEP="top_layout")),
                  ("lane_layout", "openroad", dict(common, VIEWS_STEP="lane_layout")),
                  ("top_sdc", "sta", dict(common, VIEWS_STEP="top_sdc")),
                  ("lane_sdc", "sta", dict(common, VIEWS_STEP="lane_sdc"))]

@@ -19,14 +19,22 @@ def views(request):
     inputs = folder / "views"
     inputs.mkdir(parents=True)
     for source in (CASES / "views_tiny").iterdir():
-        if source.suffix != ".tcl":
+        if source.suffix not in (".tcl", ".py"):
             shutil.copy(source, inputs)
+    write_layout(inputs)
     for view in ("lane", "func", "shift"):
         result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(CASES / "views_tiny/liberty.tcl")],
                                 cwd=ROOT, env=dict(os.environ, TINY_OUT=str(inputs), TINY_VIEW=view),
                                 capture_output=True, text=True, timeout=120)
         assert result.returncode == 0, result.stdout + result.stderr
     return folder
+
+
+def write_layout(inputs, kind="whole"):
+    result = subprocess.run(["klayout", "-b", "-r", str(CASES / "views_tiny/layout.py")], cwd=ROOT,
+                            env=dict(os.environ, TINY_OUT=str(inputs), TINY_LAYOUT=kind),
+                            capture_output=True, text=True, timeout=120)
+    assert result.returncode == 0, result.stdout + result.stderr
 
 
 def run(folder):
@@ -49,7 +57,9 @@ def test_tiny_views_pass(views):
     for line in ("pins: sqrd.lef has 4 of 4", "pins: sqrd_lane.lef has 4 of 4", "pins: sqrd_func_slow.lib has 4 of 4",
                  "pins: sqrd_shift_slow.lib has 4 of 4", "pins: sqrd_lane_slow.lib has 4 of 4",
                  "abstract: sqrd is 32.400 x 32.400 um with 4 pins, obstructions on M1 M2 M3 M4 M5 M6 M7",
-                 "flat netlist: 12 leaf instances, lanes g_lane[0].u_lane, g_lane[1].u_lane"):
+                 "flat netlist: 12 leaf instances, lanes g_lane[0].u_lane, g_lane[1].u_lane",
+                 "layout: sqrd spans 32.400 x 32.400 um from (0.000, 0.000)",
+                 "layout: sqrd places sqrd_lane 2 times, empty cells none"):
         assert line in result.stdout
     for mode in ("func", "shift"):
         for check in ("setup", "hold"):
@@ -64,6 +74,14 @@ def test_lef_missing_pin_fails(views):
     result = run(views)
     assert result.returncode == 1
     assert "FAIL: sqrd.lef lacks 1 pins: dout" in result.stdout
+
+
+def test_gds_without_lane_layout_fails(views):
+    write_layout(views / "views", "empty_lane")
+    result = run(views)
+    assert result.returncode == 1
+    assert "FAIL: sqrd.gds has 1 empty cells: sqrd_lane; sqrd.gds: sqrd_lane has no layout" in result.stdout, \
+        result.stdout
 
 
 def test_truncated_liberty_fails(views):
