@@ -86,13 +86,17 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_SETTINGS) 
 # Detailed route runs on jemalloc. With the C library's allocator, freed
 # worker memory stayed resident, and a round reached 41 GB at 30% (run 12).
 JEMALLOC = /lib/x86_64-linux-gnu/libjemalloc.so.2
+# The top's first detailed route only gives the routed ECO its extraction,
+# since that ECO routes the repaired placement again in full, so it stops
+# after TOP_FIRST_ROUTE_ROUNDS rounds.
+TOP_FIRST_ROUTE_ROUNDS = 3
 $(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb flow/detail_route.tcl $(FLOW_SETTINGS)
 	test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt package libjemalloc2)"; exit 1; }
-	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
+	ROUTE_ROUNDS=$(TOP_FIRST_ROUTE_ROUNDS) LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
+$(BUILD)/6_final.odb: $(BUILD)/5_4_eco.odb flow/finish.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	FINISH_INPUT=5_4_eco.odb $(OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 
 # GDS
 # The stream's technology file lists the LEFs relative to the DEF's folder,
@@ -120,11 +124,28 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # database in another, which fails if any wire changed (run record of the
 # lane ECO).
 .PHONY: eco lane-eco
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_4_eco.odb
 lane-eco: $(LANE_BUILD)/5_5_eco.odb
 
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
-	LD_PRELOAD=$(JEMALLOC) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco.log
+# The top's routed ECO repairs the first route's placement: slew split,
+# clock leaf split and port registers, design, setup and hold repair, in
+# two sessions. The repairs run without jemalloc, since repairs in a
+# jemalloc session left wires on freed memory on the top, and the detailed
+# route of the whole repaired placement runs with it, since the C
+# library's allocator held 26 GB at a tenth of the first round (run record
+# of the top's routed ECO).
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/early_clocks.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split clock design setup hold" ECO_SESSION=repair \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco_repair.log
+	test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt package libjemalloc2)"; exit 1; }
+	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb ECO_ROUTE=1 ECO_SESSION=route LD_PRELOAD=$(JEMALLOC) \
+	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco_route.log
+
+# The top's last pass swaps threshold voltages on the routed ECO's result.
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_eco.odb flow/eco.tcl flow/eco_apply.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb LD_PRELOAD=$(JEMALLOC) \
+	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_4_eco.log
 
 $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_apply.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
 	LD_PRELOAD=$(JEMALLOC) $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_3_eco.log
@@ -198,8 +219,10 @@ $(LANE_HANDOFF)/sqrd_lane_%.spef: $(LANE_HANDOFF)/sqrd_lane_%.lib
 $(LANE_HANDOFF)/sqrd_lane.v: $(LANE_HANDOFF)/sqrd_lane_slow.lib
 	test -f $@
 
-$(LANE_HANDOFF)/sqrd_lane_%.sdc: $(LANE_HANDOFF)/sqrd_lane_slow.spef $(HANDOFF_SOURCES) flow/lane/settings.tcl
-	HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF_VIEWS=sdc HANDOFF_SPEF=$< \
+# The lane's SPEF is written before its Liberty view in one session, so the
+# SDC follows the view, which is the newer of the two.
+$(LANE_HANDOFF)/sqrd_lane_%.sdc: $(LANE_HANDOFF)/sqrd_lane_slow.lib $(HANDOFF_SOURCES) flow/lane/settings.tcl
+	HANDOFF_CORNER=slow HANDOFF_MODE=$* HANDOFF_VIEWS=sdc HANDOFF_SPEF=$(LANE_HANDOFF)/sqrd_lane_slow.spef \
 	  $(LANE_OPENROAD) flow/handoff.tcl 2>&1 | tee $(LANE_BUILD)/logs/handoff_sdc_$*.log
 
 # Every view read back in OpenROAD and OpenSTA, and the top's Liberty views

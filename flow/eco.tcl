@@ -19,7 +19,24 @@ if {[info exists ::env(ECO_ROUTE)]} {
 if {[info exists ::env(ECO_REPAIRS)]} {
   set eco_repairs $::env(ECO_REPAIRS)
 }
-read_db $build/$eco_input
+# ECO_SESSION splits the routed form in two sessions: "repair" stops after
+# the incremental global route and writes the repaired database, "route"
+# reads it and runs the detailed route under jemalloc. On the top, repairs
+# in a jemalloc session left wires on freed memory, which the global router
+# or the detailed router then read (run record of the top's routed ECO).
+set eco_session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : ""}]
+if {$eco_session ni {"" repair route}} {
+  utl::error FLW 240 "ECO_SESSION must be repair or route, not '$eco_session'"
+}
+set eco_repaired $build/[file rootname $eco_output]_repaired.odb
+if {$eco_session eq "route"} {
+  if {!$eco_route} {
+    utl::error FLW 241 "ECO_SESSION route needs the routed form (eco_route 1)"
+  }
+  read_db $eco_repaired
+} else {
+  read_db $build/$eco_input
+}
 prepare_design
 
 # PARASITICS
@@ -27,20 +44,24 @@ prepare_design
 # folder (SS.spef and FF.spef), the flow's extraction otherwise. The
 # constraints are read after them, so that the port budgets' reference pin
 # is chosen on the routed clock, as in sign-off.
-if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
-  read_spef -corner slow $::env(ECO_SPEF)/SS.spef
-  read_spef -corner fast $::env(ECO_SPEF)/FF.spef
-} else {
-  extract_routed
+if {$eco_session ne "route"} {
+  if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+    read_spef -corner slow $::env(ECO_SPEF)/SS.spef
+    read_spef -corner fast $::env(ECO_SPEF)/FF.spef
+  } else {
+    extract_routed
+  }
 }
 set ::clock_tree_built 1
 read_constraints $function_sdc
 set_propagated_clock [all_clocks]
-utl::info FLW 190 "before the ECO"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -violators
+if {$eco_session ne "route"} {
+  utl::info FLW 190 "before the ECO"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
 
 # NET SIGNATURES
 # A net whose pins change or move loses its wires, so that detailed route
@@ -72,12 +93,15 @@ proc split_slow_nets {limit group buffer} {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
     if {![string is double -strict $slew] || $slew <= $limit} continue
-    set net [get_nets -of_objects $pin]
-    if {$net eq ""} continue
-    set name [get_full_name $net]
+    # A hierarchical netlist names a net by the module that holds it, so the
+    # database net is taken from the pin.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set name [[$iterm getNet] getName]
     if {[lsearch -exact $nets $name] < 0} { lappend nets $name }
   }
   set count 0
+  set split 0
   foreach name $nets {
     set dbnet [$block findNet $name]
     if {[$dbnet getSigType] ne "SIGNAL" || [$dbnet isSpecial]} continue
@@ -117,9 +141,228 @@ proc split_slow_nets {limit group buffer} {
       incr count
     }
     utl::info FLW 195 "net $name: [llength $far] of [llength $loads] loads moved onto buffers"
+    incr split
   }
-  utl::info FLW 196 "$count buffers split [llength $nets] resistive nets"
+  utl::info FLW 196 "$count buffers split $split of [llength $nets] resistive nets"
   return $count
+}
+
+# CLOCK LEAF SPLIT
+# A leaf of the tree whose registers stand in a long column (the ingest's
+# input registers along the west edge: 24 sinks over 126 um, 87.6 ps of
+# slew at TT against 60 ps in run 52, 94.7 ps at SS) gets a twin of its
+# buffer, fed from the same net and placed at the far half's centroid,
+# which takes the far half of the sinks. Both halves keep the same number
+# of stages, so the latency changes only by the lighter load. The tree's
+# inner nets are left alone, since a split there moves whole branches.
+proc split_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      lappend sinks $iterm
+    }
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    # Leaves only: every sink a flip-flop's clock pin
+    set leaf 1
+    foreach iterm $sinks {
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+    }
+    if {!$leaf} continue
+    set worst 0.0
+    foreach iterm $sinks {
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    if {$worst <= $limit} continue
+    set input [[$buffer findITerm A] getNet]
+    lassign [$driver getAvgXY] ok dx dy
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] ok x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
+    }
+    set ranked [lsort -real -index 0 $ranked]
+    set far [lrange $ranked [expr {[llength $ranked] / 2}] end]
+    set sx 0
+    set sy 0
+    foreach member $far {
+      lassign $member distance iterm x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set name clock_leaf_split_$count
+    set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType CLOCK
+    $twin setLocation [expr {int($sx / [llength $far])}] [expr {int($sy / [llength $far])}]
+    $twin setPlacementStatus PLACED
+    [$twin findITerm A] connect $input
+    [$twin findITerm Y] connect $twin_net
+    foreach member $far {
+      set iterm [lindex $member 1]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    utl::info FLW 245 [format "clock net %s: %.1f ps at its far sinks, %d of %d sinks moved to %s" \
+      [$net getName] $worst [llength $far] [llength $sinks] $name]
+    incr count
+  }
+  utl::info FLW 246 "$count clock leaves split"
+  return $count
+}
+
+source [file join [file dirname [info script]] early_clocks.tcl]
+
+# PORT REGISTERS
+# The registers at the ports must clock within sign-off's port skew of
+# their mean. In run 52, 19 of 610 were later, up to 182.2 ps after it
+# (u_read_port/port_addr[5]), since their leaves of the tree came out late
+# on the route. Such a register moves to the leaf on the same clock gate
+# (or on the free clock) whose sinks come nearest the mean, within reach
+# of it.
+# The nearest clock gate above a net and the clock port above that:
+# {gate port}, with the port's name as the gate on a free branch.
+proc clock_root {net} {
+  set gate ""
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+      return [list [expr {$gate eq "" ? $port : $gate}] $port]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      if {$gate eq ""} { set gate [$inst getName] }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return {}
+    }
+    if {$net eq "NULL"} { return {} }
+  }
+}
+
+proc rehang_port_registers {limit reach {clock clk}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  # The registers that a data input reaches and that reach an output
+  # through logic alone, on one clock, found on the netlist. The clock
+  # ports and the test controls are left out.
+  set clock_port $clock
+  set clock_pins [dict create]
+  foreach direction {INPUT OUTPUT} {
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne $direction || [$bterm getSigType] in {POWER GROUND}} continue
+      set name [$bterm getName]
+      if {$name in $::test_ports || [llength [get_clocks -quiet $name]]} continue
+      set nets [list [$bterm getNet]]
+      set seen [dict create]
+      for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+          dict set seen [$net getName] 1
+          foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {$direction eq "INPUT" && [$iterm isOutputSignal]} continue
+            if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]} continue
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} {
+              if {$clock ne $iterm && [regexp {^(DFF|SDF)} [$master getName]]
+                  && [lindex [clock_root [$clock getNet]] 1] eq $clock_port} {
+                dict set clock_pins [pin_name $clock] $clock
+              }
+              continue
+            }
+            foreach other [$inst getITerms] {
+              if {[$other getSigType] in {POWER GROUND}} continue
+              if {$direction eq "INPUT" && [$other isOutputSignal]} { lappend next [$other getNet] }
+              if {$direction eq "OUTPUT" && [$other isInputSignal]} { lappend next [$other getNet] }
+            }
+          }
+        }
+        set nets $next
+      }
+    }
+  }
+  set arrivals [dict create]
+  foreach name [dict keys $clock_pins] {
+    set arrival [rise_arrival $name]
+    if {$arrival ne ""} { dict set arrivals $name $arrival }
+  }
+  if {![dict size $arrivals]} {
+    utl::error FLW 247 "no port register has a clock arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  utl::info FLW 252 [format "all registers' mean clock arrival %.1f ps" [register_mean_arrival]]
+  utl::info FLW 248 [format "%d port registers on %s, mean clock arrival %.1f ps" [dict size $arrivals] $clock_port $mean]
+
+  # Leaves: a buffer whose sinks are all flip-flops, with their mean arrival
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0; break }
+      lappend sinks [pin_name $iterm]
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    set arrival [mean_of [lrange $sinks 0 3]]
+    if {$arrival eq ""} continue
+    lassign [$driver getAvgXY] ok x y
+    set root [clock_root $net]
+    if {[lindex $root 1] ne $clock_port} continue
+    lappend leaves [list $net [lindex $root 0] $arrival $x $y]
+  }
+
+  set moved 0
+  dict for {name arrival} $arrivals {
+    set error [expr {$arrival - $mean}]
+    if {abs($error) <= $limit} continue
+    set iterm [dict get $clock_pins $name]
+    set current [$iterm getNet]
+    set root [lindex [clock_root $current] 0]
+    lassign [$iterm getAvgXY] ok rx ry
+    set best ""
+    set best_error $error
+    foreach leaf $leaves {
+      lassign $leaf net leaf_root leaf_arrival x y
+      if {$net eq $current || $leaf_root ne $root || $root eq ""} continue
+      if {abs($x - $rx) + abs($y - $ry) > $reach * $dbu} continue
+      if {abs($leaf_arrival - $mean) < abs($best_error)} {
+        set best $net
+        set best_error [expr {$leaf_arrival - $mean}]
+      }
+    }
+    if {$best eq "" || abs($best_error) > abs($error) - 10.0} {
+      utl::info FLW 249 [format "%s: %+.1f ps from the mean, no nearer leaf within %s um" $name $error $reach]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $best
+    utl::info FLW 250 [format "%s: %+.1f ps from the mean, moved to %s (%+.1f ps)" $name $error [$best getName] $best_error]
+    incr moved
+  }
+  utl::info FLW 251 "$moved port registers moved to other leaves"
+  return $moved
 }
 
 # THRESHOLD VOLTAGES ONLY
@@ -199,6 +442,8 @@ if {!$eco_route} {
   foreach {layer adjustment} $routing_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
+}
+if {$eco_route && $eco_session ne "route"} {
 
   # REPAIR
   # The design, setup and hold repairs of the route stage, on the extracted
@@ -216,6 +461,10 @@ if {!$eco_route} {
   utl::info FLW 197 "routed ECO repairs: $eco_repairs"
   if {"split" in $eco_repairs} {
     split_slow_nets $slew_split_limit $slew_split_group $slew_split_buffer
+  }
+  if {"clock" in $eco_repairs} {
+    split_clock_leaves $clock_split_limit
+    rehang_port_registers $port_skew_aim $port_rehang_reach
   }
   unset_case_analysis [get_ports $test_ports]
   if {"design" in $eco_repairs} {
@@ -249,7 +498,13 @@ if {!$eco_route} {
     }
   }
   utl::info FLW 194 "[llength $locked] unchanged cells locked for legalization"
-  detailed_placement -max_displacement $eco_legalize_reach
+  # Around the locked cells a crowded spot may have no free site within the
+  # reach: 50 of run 52's 5,060 hold buffers found none within 10 um. Those
+  # then go as far as eco_legalize_far.
+  if {[catch {detailed_placement -max_displacement $eco_legalize_reach} message]} {
+    utl::warn FLW 243 "legalization within $eco_legalize_reach um failed ($message), again within $eco_legalize_far um"
+    detailed_placement -max_displacement $eco_legalize_far
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -267,9 +522,33 @@ if {!$eco_route} {
     incr changed
   }
   utl::info FLW 191 "$changed nets changed and routed again"
-  
-  # ROUTE
   global_route -end_incremental -congestion_iterations $congestion_iterations
+  if {$eco_session eq "repair"} {
+    write_db $eco_repaired
+    utl::info FLW 242 "repaired database written to $eco_repaired"
+    exit
+  }
+}
+if {$eco_route} {
+
+  # ROUTE
+  # A session that reads the repaired database routes every net from its
+  # guides: the router took the kept wires as its own work and read about a
+  # million violations in the first round, with or without the guides of
+  # those nets (run 52). So every signal net loses its wires here and keeps
+  # its guides, which is a whole detailed route on the repaired placement.
+  if {$eco_session eq "route"} {
+    set destroyed 0
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::info FLW 244 "$destroyed nets routed again from their guides"
+  }
+  set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \
     -output_drc $build/logs/[file rootname $eco_output]_drc.rpt -verbose 1
   global_connect

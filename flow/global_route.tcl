@@ -61,7 +61,7 @@ detailed_placement -max_displacement $legalize_reach
 global_route -end_incremental {*}$incremental_args
 
 # Without route_repair (or with ROUTE_REPAIR=0) setup and hold are left as
-# the tree stage left them.
+# the tree stage left them, and without route_hold_repair hold is.
 if {[info exists ::env(ROUTE_REPAIR)]} {
   set route_repair [expr {$::env(ROUTE_REPAIR) ne "0"}]
 }
@@ -71,12 +71,16 @@ if {!$route_repair} {
   estimate_parasitics -global_routing
   repair_timing -setup -setup_margin $setup_margin -repair_tns $setup_repair_tns \
     -max_iterations $setup_repair_iterations -max_utilization [repair_limit] -skip_last_gasp
-  unset_case_analysis [get_ports $test_ports]
-  derate_lane_arcs
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
-  reset_lane_arcs
-  set_case_analysis 0 [get_ports $test_ports]
+  if {$route_hold_repair} {
+    unset_case_analysis [get_ports $test_ports]
+    derate_lane_arcs
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+      -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+    reset_lane_arcs
+    set_case_analysis 0 [get_ports $test_ports]
+  } else {
+    utl::warn FLW 154 "hold is not repaired on the global route"
+  }
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_reach
   global_route -end_incremental {*}$incremental_args

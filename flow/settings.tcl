@@ -101,7 +101,11 @@ set align_leaf_buffer_ps 17.0          ;# first guess of a leaf buffer's delay (
 # (skew_macros in the flow's early clocks).
 set macro_skew 1
 set macro_skew_early 150               ;# ps before the aim at most
-set macro_skew_late 80                 ;# ps after the aim at most, since each macro input needs 50 ps of hold
+# A macro clock moved later delays the hold of its 256 data pins as well:
+# run 56's tree moved eleven macros 52 to 78 ps later and then stopped at
+# the hold buffer limit (RSZ-0060 after 10,388 buffers), so the top moves
+# a macro's clock at most one trim buffer later.
+set macro_skew_late 26                 ;# ps after the aim at most, since each macro input needs 50 ps of hold
 set macro_skew_buffer_ps 26.0          ;# a trim buffer's delay (run 32: 25.8 to 26.9 ps)
 # Gates aimed after the mean, by ps. The detector data registers behind the
 # read port's output gate had 363.9 ps of setup to the det_data ports and
@@ -156,6 +160,7 @@ set setup_margin 0
 # sequencer: 352.0 against 336.6 ps, and -55.0 against -39.7 ps of slack).
 set eco_setup_margin 20
 set eco_legalize_reach {10 10}         ;# um, legalization of the routed ECO
+set eco_legalize_far {40 40}           ;# um, for the cells that found no site within the reach
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
 set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAIRS overrides
 # A net with a load over slew_split_limit (ps) on the routed parasitics
@@ -165,6 +170,17 @@ set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAI
 set slew_split_limit 280
 set slew_split_group 16
 set slew_split_buffer BUFx6f_ASAP7_75t_SL
+# A clock leaf with a sink over clock_split_limit at the slow corner is
+# split in two parallel leaves by the routed ECO (ECO_REPAIRS "clock").
+# Sign-off's clock slew limit of 60 ps applies at TT. In run 52 the one
+# leaf over it (87.6 ps at TT) read 94.7 ps at SS, and the next leaves,
+# 76.1 ps and below at SS, passed at TT.
+set clock_split_limit 70                ;# ps
+# The same pass moves a port register further than port_skew_aim from the
+# port registers' mean clock arrival (sign-off's limit: 50.9 ps) to a leaf
+# within port_rehang_reach of it that comes nearer the mean.
+set port_skew_aim 35                    ;# ps
+set port_rehang_reach 40                ;# um
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 
@@ -187,9 +203,11 @@ set grt_critical_nets 0                 ;# percent of nets whose layers global r
 set route_full_reroute 1
 # Setup and hold repair on the global route. On the top, hold repair with
 # the route's parasitics had not ended its first pass after 25 minutes in
-# run 16 and after 95 minutes in run 51 (1,812 endpoints), so the top goes
-# to detailed route as the tree left it (run 52) and the lane repairs.
-set route_repair 0
+# run 16 and after 95 minutes in run 51 (1,812 endpoints), so the top
+# repairs only setup there and leaves hold to the routed ECO, which placed
+# 5,060 hold buffers on run 52 in minutes with the routed parasitics.
+set route_repair 1
+set route_hold_repair 0
 set incremental_route_iterations 5
 # Design repair on the global route keeps a margin to the Liberty's slew
 # and capacitance limits: after detailed route, sign-off's extraction of run

@@ -73,6 +73,7 @@ set route_slew_margin 0
 set route_cap_margin 0
 set route_full_reroute 0
 set route_repair 1
+set route_hold_repair 1
 
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which
