@@ -192,15 +192,14 @@ is loaded, so each lane sees exactly the values and cycles that the shared
 registers gave. The copies' processes carry the ``keep`` attribute, because
 synthesis would otherwise merge the equal registers into one.
 
-Each copy also forms its own row. Its row multiplexer (the new row or a
-half of the read word, then the permutation) takes registered selects of
-its own, loaded a cycle ahead from the next cycle's row index. The tone,
-the sort's ``full`` flag and both permutations hold from the admission in
-cycle 23 through the load window, so only the row index moves. One shared
-multiplexer had the sort's ``full`` flag drive 512 inputs of the four
-copies and missed setup by 155.0 ps on run 52. The assertion
-``load_select_copy`` compares each lane's selects with the load's own in
-every load cycle. The history's write-back select is likewise a copy of
+The row multiplexer ahead of the copies (the new row or a half of the
+read word, then the permutation) takes registered selects, loaded a cycle
+ahead from the next cycle's row index. The tone, the sort's ``full`` flag
+and both permutations hold from the admission in cycle 23 through the load
+window, so only the row index moves. Selects taken from the sort's
+``full`` flag directly missed setup by 155.0 ps on run 52. The assertion
+``load_select_copy`` compares the registered selects with the load's own
+in every load cycle. The history's write-back select is likewise a copy of
 the tone's row bit, loaded with the tone (assertion ``write_half_copy``).
 
 .. list-table::

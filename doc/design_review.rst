@@ -439,14 +439,17 @@ requirements and the plan, and worked concrete cases through it.
        came from the tone register, and missed by 102.7 ps into the
        macro's data pins.
      - high
-     - Each lane's copy has its own row multiplexer and its own selects,
-       registered a cycle ahead from the next cycle's row index. The tone,
-       the sort's result and both permutations hold from the admission
-       through the load window. The write-back select is a copy of the
-       tone's row bit, loaded with the tone.
+     - The row multiplexer takes its selects from registers loaded a
+       cycle ahead from the next cycle's row index. The tone, the sort's
+       result and both permutations hold from the admission through the
+       load window. The write-back select is a copy of the tone's row bit,
+       loaded with the tone. A multiplexer and selects for each lane's copy
+       (run 55) added 2,988 cells at synthesis and four 384-bit buses to
+       the lanes, and its first global route had not ended after 92
+       minutes, so the four copies share one multiplexer again.
      - assertions ``load_select_copy`` and ``write_half_copy`` in every
        top and control unit bench run, the top bench (every R word
-       compared with the model); the top's next route
+       compared with the model); run 56
    * - 41
      - One reset register drove the top, the four lanes and the read port.
        In run 52 it missed setup by 56.1 ps into lane 0's sequencer and by

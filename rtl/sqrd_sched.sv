@@ -396,41 +396,41 @@ module sqrd_sched #(
   assign select_new       = select_y || (!tone_zero && select_row_index == tone_row && sort_full);
   assign select_high      = select_row_index[0];
 
+  // The row multiplexer takes registered selects. From the sort's full flag
+  // directly, the select path missed setup by 155 ps into the lanes' load
+  // registers (run 52).
+  logic         source_new;
+  logic         source_high;
+  logic [7:0]   source_perm;
+  logic [127:0] load_source;
+  logic [127:0] load_permuted;
+
+  always_ff @(posedge clk) begin
+    source_new  <= select_new;
+    source_high <= select_high;
+    source_perm <= load_perm;
+  end
+
+  always_comb begin
+    if (source_new) begin
+      load_source = new_row;
+    end else begin
+      load_source = source_high ? read_data[255:128] : read_data[127:0];
+    end
+    for (int i = 0; i < 4; i++) begin
+      load_permuted[32*i +: 32] = load_source[32*source_perm[2*i +: 2] +: 32];
+    end
+  end
+
   // Each lane has its own copy of the load registers, to be placed beside its
   // pins, because one register could not reach all four lanes in the cycle.
-  // Each copy also has its own registered selects and row multiplexer: one
-  // shared select drove the 512 multiplexer inputs of the four copies from
-  // the sort, and missed setup by 155 ps (run 52). The keep attribute stops
-  // synthesis from merging the equal copies.
+  // The keep attribute stops synthesis from merging the equal copies.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_load
     logic         load_clk;
     logic [1:0]   ctx;
     logic         full;
     logic [1:0]   index;
     logic [127:0] row;
-    logic         source_new;
-    logic         source_high;
-    logic [7:0]   perm;
-    logic [127:0] source;
-    logic [127:0] permuted;
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      source_new  <= select_new;
-      source_high <= select_high;
-      perm        <= load_perm;
-    end
-
-    always_comb begin
-      if (source_new) begin
-        source = new_row;
-      end else begin
-        source = source_high ? read_data[255:128] : read_data[127:0];
-      end
-      for (int i = 0; i < 4; i++) begin
-        permuted[32*i +: 32] = source[32*perm[2*i +: 2] +: 32];
-      end
-    end
 
     sqrd_clock_gate u_gate_load (
       .clk         (clk),
@@ -441,7 +441,7 @@ module sqrd_sched #(
 
     (* keep *)
     always_ff @(posedge load_clk) begin
-      row <= permuted;
+      row <= load_permuted;
     end
 
     // These three decode into the lane's word-gate enables. They stay on
@@ -603,16 +603,12 @@ module sqrd_sched #(
     end
   end
 
-  // Each lane's registered selects must equal the load's own in every load
-  // cycle.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_load_check
-    always_ff @(posedge clk) begin
-      if (reset_seen && rst_n && load_now) begin
-        load_select_copy : assert (g_load[lane].source_new == load_new &&
-                                   g_load[lane].source_high == load_row_index[0] &&
-                                   g_load[lane].perm == load_perm)
-          else $error("sched: lane %0d load selects differ from the load's own", lane);
-      end
+  // The registered selects must equal the load's own in every load cycle.
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && load_now) begin
+      load_select_copy : assert (source_new == load_new && source_high == load_row_index[0] &&
+                                 source_perm == load_perm)
+        else $error("sched: registered load selects differ from the load's own");
     end
   end
 
