@@ -334,6 +334,7 @@ proc rehang_port_registers {limit reach {clock clk}} {
   }
 
   set moved 0
+  set rehung [dict create]
   dict for {name arrival} $arrivals {
     set error [expr {$arrival - $mean}]
     if {abs($error) <= $limit} continue
@@ -358,11 +359,80 @@ proc rehang_port_registers {limit reach {clock clk}} {
     }
     $iterm disconnect
     $iterm connect $best
+    dict set rehung $name 1
     utl::info FLW 250 [format "%s: %+.1f ps from the mean, moved to %s (%+.1f ps)" $name $error [$best getName] $best_error]
     incr moved
   }
   utl::info FLW 251 "$moved port registers moved to other leaves"
-  return $moved
+
+  # A register left far from the mean gets, with the others of its leaf
+  # that are as far, a leaf buffer of its own, fed from the net of the
+  # same branch whose loads come nearest the mean less the buffer's delay.
+  set groups [dict create]
+  dict for {name arrival} $arrivals {
+    set error [expr {$arrival - $mean}]
+    if {abs($error) <= $limit || [dict exists $rehung $name]} continue
+    set iterm [dict get $clock_pins $name]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set master [[ord::get_db] findMaster $::port_leaf_buffer]
+  set added 0
+  dict for {net_name iterms} $groups {
+    set current [$block findNet $net_name]
+    set root [lindex [clock_root $current] 0]
+    set sx 0
+    set sy 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set cx [expr {$sx / [llength $iterms]}]
+    set cy [expr {$sy / [llength $iterms]}]
+    set best ""
+    set best_error 1e9
+    foreach net [$block getNets] {
+      if {[$net getSigType] ne "CLOCK" || $net eq $current} continue
+      if {[string match port_leaf_* [$net getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      lassign [$driver getAvgXY] ok x y
+      if {abs($x - $cx) + abs($y - $cy) > $::port_leaf_reach * $dbu} continue
+      if {[lindex [clock_root $net] 0] ne $root} continue
+      set load ""
+      foreach other [$net getITerms] {
+        if {![$other isOutputSignal]} { set load $other; break }
+      }
+      if {$load eq ""} continue
+      set arrival [rise_arrival [pin_name $load]]
+      if {$arrival eq ""} continue
+      set error [expr {$arrival + $::port_leaf_buffer_ps - $mean}]
+      if {abs($error) < abs($best_error)} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best eq "" || abs($best_error) > $limit} {
+      utl::info FLW 253 [format "%d registers of %s: no branch within %s um comes near the mean" [llength $iterms] $net_name $::port_leaf_reach]
+      continue
+    }
+    set name port_leaf_$added
+    set buffer [odb::dbInst_create $block $master $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    $buffer setLocation [expr {int($cx)}] [expr {int($cy)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    utl::info FLW 254 [format "%d registers of %s to %s, fed from %s (%+.1f ps from the mean expected)" \
+      [llength $iterms] $net_name $name [$best getName] $best_error]
+    incr added
+  }
+  return [expr {$moved + $added}]
 }
 
 # THRESHOLD VOLTAGES ONLY

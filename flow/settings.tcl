@@ -181,6 +181,11 @@ set clock_split_limit 70                ;# ps
 # within port_rehang_reach of it that comes nearer the mean.
 set port_skew_aim 35                    ;# ps
 set port_rehang_reach 40                ;# um
+# Port registers that no leaf brings near the mean get a leaf buffer of
+# their own on an earlier net of their branch.
+set port_leaf_buffer BUFx4f_ASAP7_75t_L
+set port_leaf_buffer_ps 20.0           ;# its delay into a few registers at SS
+set port_leaf_reach 80                  ;# um from the registers to the net that feeds the buffer
 set setup_repair_tns 100               ;# percent of failing endpoints
 set setup_repair_iterations 500
 
