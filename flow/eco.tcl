@@ -552,7 +552,8 @@ if {$eco_route && $eco_session ne "route"} {
   if {"hold" in $eco_repairs} {
     derate_lane_arcs
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-      -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
+      -max_utilization [repair_limit] {*}[expr {$eco_hold_over_setup ? "-allow_setup_violations" : ""}] \
+      -max_passes 100000
     reset_lane_arcs
   }
   set_case_analysis 0 [get_ports $test_ports]

@@ -161,6 +161,11 @@ set setup_margin 0
 set eco_setup_margin 20
 set eco_legalize_reach {10 10}         ;# um, legalization of the routed ECO
 set eco_legalize_far {40 40}           ;# um, for the cells that found no site within the reach
+# The top's routed ECO repairs hold only where setup allows it: on run 52's
+# database its hold repair put 5,060 buffers into the shared paths of the
+# factor store's packing cone, and setup fell from -232.1 ps to -1,660.5 ps
+# after the route (run 53).
+set eco_hold_over_setup 0
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
 set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAIRS overrides
 # A net with a load over slew_split_limit (ps) on the routed parasitics

@@ -74,6 +74,7 @@ set route_cap_margin 0
 set route_full_reroute 0
 set route_repair 1
 set route_hold_repair 1
+set eco_hold_over_setup 1                ;# the lane's routed ECO passes (lane runs 38 and 49)
 
 # ROUTING LAYERS
 # The lane uses every signal layer. Its M7 straps are its supply pins, which
