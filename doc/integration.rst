@@ -291,8 +291,11 @@ Either way the request waits until the engine is idle (no symbol in
 progress and every tone written), and ``done`` is set 25,088 to 25,100
 ``clk`` cycles (about 25.5 us) after the run starts. During a run
 ``s_axis_tready`` and ``det_addr_ready`` are low. Afterwards the slot state
-is cleared and the macro contents are undefined, so a detector read
-returns undefined data until its tone has been written again.
+is cleared. After a passing run every macro word holds 0, so a detector
+read returns a zero word until its tone has been written again; after a
+failing run the contents are undefined. The RTL of design review rows 37
+to 42 takes one cycle more for a run (25,097 cycles on the RTL) than run
+52's netlists below.
 
 Memory BIST passes on run 52's and run 49's netlists with the project's
 SRAM models (``scripts/netlist_bench.py``, project checks). Each run below
@@ -366,8 +369,12 @@ at least 2,052.
      - 92
      - top 52
 
-The scan flush of run 52's netlists fails on chain 14, so the chains are
-not yet shown to shift end to end on the final design. The final lengths
+The scan flush shifts all 16 chains of run 52's netlists clean. It failed
+on chain 14 before its simulation gave the flip-flops a 10 ps
+clock-to-output delay: at eight hops whose next flip-flop sits behind six
+more alignment buffers of the tree, the zero-delay simulation passed two
+bits on one edge, where static timing gives the hops +84 to +96 ps of
+hold at FF. The final lengths
 are written to ``scan_chains.txt`` in each level's build folder, and the
 scan flush checks them against the traced netlist (project checks, Scan
 flush).

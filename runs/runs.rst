@@ -720,3 +720,39 @@ without macros.
      - 0 router violations after the last of 12 rounds (41 min 47 s at 12 threads); sign-off routing, DRC and LVS pass
      - 6,632 (sign-off)
      - ``r15_top_rtl.rst``; sign-off with ``--record``: SIGNOFF OPEN, 26 checks passing, open on slack, clocks and electrical
+   * - 53 top
+     - run 52's threshold-voltage database through the routed ECO: repairs without jemalloc (slew split, design, setup, hold), then a whole detailed route of the repaired placement from its guides; run 52's RTL
+     - -232.1 after setup repair; -1,660.5 after the route (flow extraction)
+     - -229,275 after the route
+     - +10.0 after hold repair (5,060 buffers); -14.5 after the route
+     - n/a (incremental route of 9,796 nets)
+     - 20 router violations after 12 rounds (1 h 32 min at five threads, 18.8 GB)
+     - not read
+     - ``r16_top_closure.rst``; hold repair allowed to break setup padded the packing cone, so the top's ECO no longer allows it
+   * - 54 top
+     - the RTL of design review rows 37 to 41 from synthesis to the tree
+     - +0.38 after placement repair; +0.13 after the tree's setup repair; -341.8 after hold repair
+     - -22,811 after hold repair
+     - +4.9 after the tree (6,468 hold buffers)
+     - not run
+     - not run
+     - 39,787 cells at synthesis
+     - ``r16_top_closure.rst``; the capture and write clock gates differed by 78 ps at SS and 234 ps at FF, which led to design review row 42
+   * - 55 top
+     - row 42 added, synthesis to the first global route
+     - -0.11 after placement repair; +0.31 after the tree's setup repair; -132.2 after hold repair (24 endpoints)
+     - -659 after hold repair
+     - -0.2 after the tree (8,038 hold buffers)
+     - first route not ended after 92 minutes (40 extra iterations, then 34 of a second round)
+     - not run
+     - 39,789 cells at synthesis
+     - ``r16_top_closure.rst``; stopped; the per-lane load multiplexers' buses were removed (row 40)
+   * - 56 top
+     - one shared load multiplexer again (RTL of commit 5f64051): synthesis, the tree with ``macro_skew_late`` 26 ps, the global route with setup repair only, three rounds of detailed route, the routed ECO's repair session
+     - -205.6 after the tree; -499.3 after setup repair on the route; -462.5 on the first route's extraction; -229.9 after the ECO's setup repair (296 endpoints)
+     - -61,806 before the ECO
+     - +1.6 after the tree (9,798 hold buffers); -193.0 on the first route; -82.2 after the ECO's 5,020 hold buffers that keep setup
+     - 0 in the first and in the final global route (35.52% usage)
+     - 7,986 after the first route's three rounds; the ECO's whole route not finished when recorded
+     - 36,801 cells at synthesis
+     - ``r16_top_closure.rst``; the first tree stage (``macro_skew_late`` 80 ps) stopped at RSZ-0060 after 10,388 hold buffers

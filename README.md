@@ -31,6 +31,19 @@ Plan for the fixed outline).
   (-328.7 ps at SS), hold (-94.1 ps at FF), port skew (182.2 ps on 19 of
   610 port registers), clock slew (16 pins) and signal slew (58 pins).
   Run 46, on the earlier RTL and a trial route, read -181.2 ps of setup.
+- Top RTL since run 52 (design review rows 37 to 42,
+  `runs/r16_top_closure.rst`): every shared register behind run 52's
+  failing groups has a copy at its loads (row addresses per macro, BIST
+  data and capture valid per row, the reset's last stage per lane), the
+  BIST fail flags are registered once, the load multiplexer takes
+  registered selects, and the capture and write registers share one clock
+  gate. The bench, coverage and mutants (26 of 30) pass in CI.
+- Top flow since run 52: the global route repairs setup only, and a
+  routed ECO in two sessions repairs slew, clock leaves, port registers,
+  setup and hold on the extracted route and then routes the repaired
+  placement again. Run 56, on the new RTL, reached -229.9 ps of setup
+  and -82.2 ps of hold in that ECO's repair session, and its final route
+  and sign-off had not finished when these figures were written.
 
 Figures come from these runs, unless a row names another run:
 
@@ -38,11 +51,14 @@ Figures come from these runs, unless a row names another run:
   7f569a5 built it up to route (run 26). The threshold-voltage ECO of
   commit 52e1500 followed (run 37), then the routed ECO of commit dc2fe08
   (run 38), and then the split pass of commit 3a526a5 (run 49).
-- The top: run 52, on the RTL of commit 19cb72f (design review rows 33
-  to 36). The flow of commit 3a526a5 built it from synthesis (run 51's
+- The top's sign-off: run 52, on the RTL of commit 19cb72f (design
+  review rows 33 to 36). The flow of commit 3a526a5 built it from synthesis (run 51's
   placement and tree, with the hold buffer limit at 20%), then the global
   route without repair (`ROUTE_REPAIR=0`), detailed route, the
   threshold-voltage ECO, fill and GDS, with run 49's lane.
+- The top's latest run: run 56, on the RTL of commit 5f64051 (design
+  review rows 37 to 42) and the flow of commit 705ce3a, to the routed
+  ECO's repair session.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -56,25 +72,25 @@ Figures that rest on the fakeram models are estimates.
 | Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,394 on the RTL of design review rows 33 to 36 (run 51; sign-off's count in run 52: 36,376; run 32: 33,968); each level within its own ceiling | synthesis reports, runs 26, 32 and 51 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps) | sign-off `slack`, runs 49 and 52 |
-| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF) | sign-off `slack`, runs 49 and 52 |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,801 on the RTL of design review rows 37 to 42 (run 56; run 51: 36,394, sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51 and 56 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off) | sign-off `slack`, runs 49 and 52; run 56's ECO log |
+| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off) | sign-off `slack`, runs 49 and 52; run 56's ECO log |
 | Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
 | Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins) | sign-off `clocks`, runs 49 and 52 |
 | Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow | runs 26, 45, 50 and 52 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds) | runs 26, 38, 49 and 52 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
 | Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49 and 52 |
-| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane (`scripts/ir_map.tcl`) has not run on these final databases (runs 22 and 19, placed: worst sum 1.953%) | sign-off `ir`, runs 49 and 52; `runs/r10_ir_fixed_outline.rst` |
+| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
 | Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
-| Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault; on netlists, run 16 | sign-off `bench`, commit deaefce; `gatesim`, run 16 |
+| Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault, and leaves every word zero; on run 52's and run 49's netlists from APB and the TAP, with stuck bits caught (MBIST_FAIL 0x2080 and 0x2020) | sign-off `bench`, commit 7682cd8; `scripts/netlist_bench.py`, runs 52 and 49 |
 | Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 52's top netlist with run 49's lane; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
-| MBIST group power | below the sustained run's | 38.24 mW for the busiest group against 127.80 mW for the sustained run (29.9%), from one MBIST run on run 16's final netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py --saif`, run 16 |
-| Scan chains | 16 chains shift on the final netlist | run 52's netlists: 15 of 16 shift clean, chain 14 (1,518 flip-flops through the BIST address registers of F4 to F8) returns 34 wrong bits of 64 (run 16: all 16) | `scripts/scan_flush.py`, runs 16 and 52 |
+| MBIST group power | below the sustained run's | 41.00 mW for the busiest group (macros 0 and 1) against 114.92 mW for the sustained run (35.7%), from one MBIST run on run 52's and run 49's netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, runs 52 and 49 |
+| Scan chains | 16 chains shift on the final netlist | run 52's netlists: all 16 shift clean with the flip-flop models' 10 ps clock-to-output; chain 14's earlier failure was the zero-delay simulation passing two bits on one edge behind the tree's alignment buffers | `scripts/scan_flush.py`, run 52 |
 | Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 (RTL of commit a846e7c; commit 18def20 the same); lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
 
 ## Closed and open
 
@@ -96,51 +112,50 @@ with routing, DRC, LVS and IR passing in sign-off (run 46), the flow's
 extraction of routed wires, which now matches sign-off's, the ECO's
 threshold-voltage swaps on a routed database and its routed form as the
 lane's second pass (runs 37 and 38), the lane's setup and hold (run 38), the lane's sign-off (run 49, SIGNOFF PASS), the register file's resistive nets split by the routed ECO (run 49), the lane's early timing views for the top's hold, the top's global route with a full route after the repairs (runs 50 and 52), the top routed from the flow's own floorplan (run 52),
-the project's own
+the top's RTL of design review rows 37 to 42 with its unit and top
+benches (runs 54 to 56), the scan flush's race behind the tree's
+alignment buffers, the hand-off views, IR map, MBIST group power and
+netlist memory BIST on runs 52 and 49, the project's own
 checks (scan flush, four-state, SLVT share, floorplan, outline, IR map
 summed over the levels with its power table, MBIST group power from one
 MBIST run on the final netlists, memory BIST on the netlists, flat timing,
 hand-off view read-back), each seen to fail on a bad input, the top's
 mutant bar, the hand-off view scripts (`make handoff`, `make
-check-views`, tried on run 16's databases) and the integration notes
+check-views`, run on runs 52 and 49) and the integration notes
 (`doc/integration.rst`). CI runs sign-off's function checks beside the
 flow (see Building and testing for its last run).
 
 Open (each stands in `signoff/pending` with its figure):
 
 - The top's timing (run 52 sign-off): setup -328.7 ps at SS (724
-  endpoints: the BIST data, fail flags and address, which cross the die in
-  one cycle, and the read port's address and enables into the far
-  macros), hold -94.1 ps at FF on 679 endpoints (run 52's global route
-  had no hold repair, and run 51's hold repair on the route did not
-  finish its first pass in 95 minutes), port skew 182.2 ps on 19 of 610
-  registers, clock slew on 16 pins and signal slew on 58 pins. The
-  wrappers' gather select and BIST registers sit on the macros' late
-  branches of the tree (190 ps after the read port's registers in run
-  52). The next RTL and flow changes are listed in the run record of the
-  top on the new RTL.
-- The ECO's routed form has not run on the top. In a session that
-  extracts the routed top itself, hold repair leaves wires on freed memory
-  under jemalloc, which the global router then reads (run 48's crash).
-  Without jemalloc, or with the parasitics read from a file, the damage is
-  not seen, but neither way has reached a routed result.
+  endpoints), hold -94.1 ps at FF on 679 endpoints, port skew 182.2 ps on
+  19 of 610 registers, clock slew on 16 pins and signal slew on 58 pins.
+  Design review rows 37 to 42 and the routed ECO answer run 52's groups.
+  Run 56 on them read -229.9 ps of setup (296 endpoints, mostly the
+  macros' data and address pins) and -82.2 ps of hold after the ECO's
+  repairs; its whole route and sign-off had not finished. The tree's
+  gated branches still differ across the corners (the alignment chains
+  are gates, the long branches wire), which costs thousands of hold
+  buffers (run 56's tree: 9,798), and a macro's data pins need 50 ps of
+  hold.
 - Flat timing across the levels (runs 52 and 49) fails on setup and hold,
   as the top's sign-off does.
-- The scan flush on run 52's netlists fails on chain 14 (34 wrong bits of
-  64 through the BIST address registers of F4 to F8). The flip-flop at
-  fault has not been found; run 52's shift-mode hold misses at FF.
-- The hand-off views from the final databases and release 1.0 have not
-  been built.
-- The lane's own IR drop reads 0.604% at the sustained power in
-  `scripts/ir_map.tcl` on the script's lane power (placed, run 19), over its
-  0.6% share, where sign-off's `ir` reads 0.384% on the routed lane (run
-  49). The project's map per lane has not run on the final databases,
-  where sign-off reads the top at 1.06% (run 52).
-- The top's Liberty views are optimistic against flat timing (run 16:
-  median +34.3 ps for output hold at SS, at most +82.6 ps), since the model
-  has no OCV derate and one clock-to-output table.
-- The history's copy of the BIST address keeps eight bits, of which the
-  top two drive nothing (RSZ-0104 in run 52's global route).
+- The top's routed ECO runs in two sessions with a whole detailed route of
+  the repaired placement (run record of the top's routed ECO). On run 52's
+  RTL it ended at -1,660.5 ps of setup, since its hold repair, allowed to
+  break setup, padded the factor store's packing cone (run 53); the top's
+  hold repair now keeps setup.
+- The hand-off views, the IR map, the MBIST group power and memory BIST
+  on the netlists were built from run 52 and run 49 (integration notes),
+  not from the top's latest run. Release 1.0 has not been built.
+- The lane's own IR drop reads 0.597% of its 0.6% share at the sustained
+  power in `scripts/ir_map.tcl` on run 49's database, where the lanes draw
+  22.0 mW each against sign-off's 12.44 mW.
+- The top's Liberty views are optimistic against flat timing (runs 52 and
+  49: median +0.1 to +44.1 ps by corner and direction, up to +145.3 ps on
+  output hold at `s_axis_tready`), since the model has no OCV derate and
+  one clock-to-output table. The integration notes ask the parent to time
+  output hold flat.
 
 ## Layout of the repository
 
@@ -166,9 +181,10 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit ffe5190 with an empty HOME passed in
-640 seconds (commit 33db1b1: 638 seconds). The commits after ffe5190
-change only records, pending rows and documents. It runs sign-off's function
+`.ci/run` on a clean clone of commit 5f64051 with an empty HOME passed in
+768 seconds (commit ffe5190: 640 seconds). The commits after 5f64051
+change only the routed ECO, which CI does not run, records, pending rows
+and documents. It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
@@ -181,7 +197,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO on the routed database: threshold-voltage swaps that keep every wire, and in the lane routed second and third passes
+make lane-eco eco                                              # ECO on the routed database: the top's routed repairs and whole route, then threshold-voltage swaps; the lane's swaps and routed second and third passes
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
@@ -208,8 +224,13 @@ and the input database copied from the run they start from. Run 49 gave
 its third ECO pass sign-off's parasitics of run 38 with `ECO_SPEF`. Run 51
 raised the tree's hold buffer limit to 20% through
 `FLOW_SETTINGS_OVERRIDE`, and run 52 ran the global route with
-`ROUTE_REPAIR=0`. Both are now the top's settings (`hold_buffer_percent`,
-`route_repair`), so that make builds run 52's sequence. A trial
+`ROUTE_REPAIR=0`. Run 56 ran its stages by hand in make's order for the
+top (three rounds of first detailed route, the routed ECO's repair and
+route sessions, the threshold-voltage swaps, the final stage and the GDS
+with run 49's lane); its tree stage ran twice, the second time with
+`macro_skew_late` at 26 ps through `FLOW_SETTINGS_OVERRIDE`, which is now
+the top's setting. Run 53 ran the routed ECO's sessions on a copy of run
+52's database (see the run record of the top's routed ECO). A trial
 setting comes from a file that `FLOW_SETTINGS_OVERRIDE` names. Run 38 gave
 its ECO sign-off's parasitics with `ECO_SPEF`, and run 46 started from run
 41's global route through `flow/trials/shift_lanes.tcl` (see the run
