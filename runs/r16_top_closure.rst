@@ -123,9 +123,10 @@ each. The write tree spans both macro rows and is mostly wire, and the
 capture tree is compact behind a chain of 13 alignment buffers. On the
 same database the write clock came 78 ps after the capture clock at SS
 and 234 ps after it at FF, so hold repair padded the shared packing cone
-at the write register's D pins (``capture_r[227]`` into
-``write_word_south[153]``: 14 hold buffers on a path that then missed
-setup by 341.8 ps). Design review row 42 puts both stages on one gate.
+at the write register's D pins: the hold path from ``capture_r[227]``
+into ``write_word_south[153]`` passes 17 hold buffers, and the setup path
+from ``capture_tag[21]`` into the same pin passes 25 and misses by
+341.8 ps. Design review row 42 puts both stages on one gate.
 
 Run 55, with row 42, read -0.11 ps after placement repair, +0.31 ps after
 the tree's setup repair, and -132.2 ps on 24 endpoints after 8,038 hold
@@ -186,8 +187,12 @@ setup -462.5 ps and hold -193.0 ps on the flow's extraction of that route
    * - incremental global route
      - 9,374 nets routed again
 
-The route session, a whole detailed route of the repaired placement, had
-not finished when this record was written.
+The repair session's incremental global route of those 9,374 nets did
+not end: after about an hour it was still in FastRoute's maze routing
+(``mazeRouteMSMD`` under ``endIncremental`` in a stack sample), where run
+53's whole repair session had taken seven minutes. Run 56 was stopped
+there, before its repaired database was written, so it has no route
+after the ECO and no sign-off.
 
 Outcome and next steps
 ----------------------
@@ -211,9 +216,12 @@ macros rather than from the RTL:
   spans a whole macro row.
 - Port registers sit on leaves far from their mean (358 of 617 moved in
   run 56), so the tree itself should balance them as a group.
-- The routed ECO's incremental global route of about 9,400 nets took
-  over 20 minutes on run 56, where run 53's whole repair session took
-  seven.
+- The routed ECO's incremental global route of 9,374 nets did not end in
+  an hour on run 56, in maze routing, where run 53's whole repair session
+  took seven minutes. The 5,020 hold buffers, the 22 port leaf buffers and
+  the 358 moved clock pins land in the macro channels, and the next
+  attempt should read the congestion there before routing again, or
+  route the whole placement from a fresh global route.
 
 Scan flush of run 52
 --------------------

@@ -753,6 +753,6 @@ without macros.
      - -61,806 before the ECO
      - +1.6 after the tree (9,798 hold buffers); -193.0 on the first route; -82.2 after the ECO's 5,020 hold buffers that keep setup
      - 0 in the first and in the final global route (35.52% usage)
-     - 7,986 after the first route's three rounds; the ECO's whole route not finished when recorded
+     - 7,986 after the first route's three rounds; stopped in the ECO's incremental global route after about an hour
      - 36,801 cells at synthesis
      - ``r16_top_closure.rst``; the first tree stage (``macro_skew_late`` 80 ps) stopped at RSZ-0060 after 10,388 hold buffers

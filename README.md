@@ -42,8 +42,9 @@ Plan for the fixed outline).
   routed ECO in two sessions repairs slew, clock leaves, port registers,
   setup and hold on the extracted route and then routes the repaired
   placement again. Run 56, on the new RTL, reached -229.9 ps of setup
-  and -82.2 ps of hold in that ECO's repair session, and its final route
-  and sign-off had not finished when these figures were written.
+  and -82.2 ps of hold in that ECO's repair session; its incremental
+  global route then did not end in an hour, and the run was stopped
+  before its final route and sign-off.
 
 Figures come from these runs, unless a row names another run:
 
@@ -58,7 +59,7 @@ Figures come from these runs, unless a row names another run:
   threshold-voltage ECO, fill and GDS, with run 49's lane.
 - The top's latest run: run 56, on the RTL of commit 5f64051 (design
   review rows 37 to 42) and the flow of commit 705ce3a, to the routed
-  ECO's repair session.
+  ECO's repairs, stopped in its incremental global route.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -133,7 +134,8 @@ Open (each stands in `signoff/pending` with its figure):
   Design review rows 37 to 42 and the routed ECO answer run 52's groups.
   Run 56 on them read -229.9 ps of setup (296 endpoints, mostly the
   macros' data and address pins) and -82.2 ps of hold after the ECO's
-  repairs; its whole route and sign-off had not finished. The tree's
+  repairs; the ECO's incremental global route did not end in an hour,
+  and the run has no final route or sign-off. The tree's
   gated branches still differ across the corners (the alignment chains
   are gates, the long branches wire), which costs thousands of hold
   buffers (run 56's tree: 9,798), and a macro's data pins need 50 ps of
