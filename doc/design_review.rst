@@ -474,3 +474,19 @@ requirements and the plan, and worked concrete cases through it.
        serves.
      - top bench (every R word compared), the store's unit bench; run 55's
        tree: setup -132.2 ps on 24 endpoints after hold repair
+   * - 43
+     - The factor store's gate (row 42) and its result multiplexer took the
+       grant, which comes from the lanes' done outputs through the context
+       compare. The lanes' outputs arrive about 908 ps after the edge at SS,
+       and the gate's clock pin is about 470 ps ahead of its registers, so
+       after run 57's tree the gate's enable missed setup by 198.4 ps and
+       ``capture_r`` by 161.7 ps, through the grant's fan-out to 378 bits.
+     - high
+     - The gate is enabled by ``take_valid``, and the multiplexer selects
+       by ``take_select``, a register equal to the take cycle's lane while
+       ``take_valid`` is high and zero otherwise. The grant, still the
+       lanes' ``done_ready``, lies within ``take_select`` by its definition,
+       and ``result_in_turn`` asserts a grant in every take cycle, so the
+       two are equal; ``take_select_is_grant`` checks it in every cycle.
+     - assertion ``take_select_is_grant`` in the store's unit bench (12
+       runs) and the top bench; run 58

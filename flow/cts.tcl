@@ -114,6 +114,20 @@ if {$design eq "sqrd" && $tree_alignment && $macro_skew} {
 
 unset_case_analysis [get_ports $test_ports]
 derate_lane_arcs
+# With hold cells, a first pass puts them where setup has room for them,
+# and a second pass with the plain buffers, which may break setup as the
+# single pass did, takes the rest. On run 58's tree a single pass with the
+# hold cells placed 3,199 buffers and left setup at -123.2 ps (TNS -10.3
+# ns), against 7,291 buffers and -78.6 ps (TNS -0.58 ns) without them,
+# since a path a few ps short of hold takes a whole cell (HB4xp67: about
+# 34 ps at FF, 67 ps at SS). The two passes placed 3,202 and 13 buffers
+# and left -89.9 ps (TNS -1.07 ns; run 58b).
+if {[llength $hold_delay_cells]} {
+  hold_cells_free
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+    -max_utilization [repair_limit] -max_passes 100000
+  hold_cells_barred
+}
 # Each failing endpoint uses a pass, so the default of 10,000 ends the repair early (RSZ-0064).
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
   -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000

@@ -551,10 +551,12 @@ if {$eco_route && $eco_session ne "route"} {
   unset_case_analysis [get_ports $test_ports]
   if {"hold" in $eco_repairs} {
     derate_lane_arcs
+    hold_cells_free
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
       -max_utilization [repair_limit] {*}[expr {$eco_hold_over_setup ? "-allow_setup_violations" : ""}] \
       -max_passes 100000
     reset_lane_arcs
+    hold_cells_barred
   }
   set_case_analysis 0 [get_ports $test_ports]
   # Cells that the repairs neither added nor resized are locked while the
@@ -593,7 +595,14 @@ if {$eco_route && $eco_session ne "route"} {
     incr changed
   }
   utl::info FLW 191 "$changed nets changed and routed again"
-  global_route -end_incremental -congestion_iterations $congestion_iterations
+  # The two-session form routes the whole repaired placement globally in
+  # its route session (eco_full_global_route): on run 56 the incremental
+  # route of the 9,374 changed nets was still in FastRoute's maze routing
+  # after about an hour, where the stage's full global route of the same
+  # die took 10.5 minutes.
+  if {!($eco_session eq "repair" && $eco_full_global_route)} {
+    global_route -end_incremental -congestion_iterations $congestion_iterations
+  }
   if {$eco_session eq "repair"} {
     write_db $eco_repaired
     utl::info FLW 242 "repaired database written to $eco_repaired"
@@ -618,6 +627,18 @@ if {$eco_route} {
       }
     }
     utl::info FLW 244 "$destroyed nets routed again from their guides"
+    if {$eco_full_global_route} {
+      # The guides come from a whole global route of the repaired
+      # placement, which stops on any overflow as in the route stage.
+      set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+      foreach {layer adjustment} $routing_layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+      }
+      set_routing_layers -signal $signal_layers -clock $clock_layers
+      global_route -congestion_iterations $congestion_iterations -verbose \
+        -congestion_report_file $build/logs/[file rootname $eco_output]_congestion.rpt
+      utl::info FLW 258 "the repaired placement routed globally"
+    }
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers
   detailed_route -droute_end_iter [expr {$route_rounds - 1}] -drc_report_iter_step 1 \

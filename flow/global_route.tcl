@@ -74,9 +74,11 @@ if {!$route_repair} {
   if {$route_hold_repair} {
     unset_case_analysis [get_ports $test_ports]
     derate_lane_arcs
+    hold_cells_free
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
       -max_utilization [repair_limit] -allow_setup_violations -max_passes 100000
     reset_lane_arcs
+    hold_cells_barred
     set_case_analysis 0 [get_ports $test_ports]
   } else {
     utl::warn FLW 154 "hold is not repaired on the global route"

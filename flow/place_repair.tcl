@@ -25,6 +25,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 142 "$sized macro clock gates sized to $macro_gate_master"
 
+# THE TOP'S CLOCK GATES
+# The top's own gates keep the RTL's ICGx1. One with a wide tree drives a
+# long wire to the tree's first buffer: the factor store's gate for the
+# capture and write registers (design review row 42) read 634 ps of slew
+# and 349 ps of delay at SS on run 56's tree (262 and 205 ps at FF), its
+# registers came 175 ps after the aim at SS, and 3,149 of the tree stage's
+# 9,798 hold buffers went onto the capture registers' inputs. A gate with
+# at least tree_gate_min_registers registers is sized to tree_gate_master.
+# The lane (signed off at lane run 49) keeps its gates as they are.
+set tree_gate [[ord::get_db] findMaster $tree_gate_master]
+set tree_gates 0
+foreach inst [expr {$design eq "sqrd" ? [[ord::get_db_block] getInsts] : {}}] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} { incr sinks }
+  }
+  if {$sinks < $tree_gate_min_registers} continue
+  utl::info FLW 255 "[$inst getName]: $sinks sinks, sized to $tree_gate_master"
+  $inst swapMaster $tree_gate
+  incr tree_gates
+}
+utl::info FLW 256 "$tree_gates of the top's clock gates sized to $tree_gate_master"
+
 # MACRO CLOCK PINS
 # Even sized, the gate's 85 um of wire left 208 ps of slew at the macro's
 # clock pin at SS (run 32), where sign-off's clock-pin limit is 60 ps at TT.

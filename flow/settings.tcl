@@ -77,6 +77,8 @@ set utilization_limits {40.0 62.0}      ;# percent of the free core, placed desi
 # CLOCK TREE
 set macro_gate_master ICGx5_ASAP7_75t_R
 set macro_clock_buffer BUFx12f_ASAP7_75t_L   ;# drives each macro's clock pin
+set tree_gate_master ICGx5_ASAP7_75t_R    ;# the top's own clock gates with a wide tree (flow/place_repair.tcl)
+set tree_gate_min_registers 64
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 24
@@ -145,6 +147,12 @@ set lane_clock_latency 363              ;# lane clk pin to its registers, mean a
 
 # REPAIR
 set hold_margin 10
+# The platform's don't-use list bars the hold cells (HB*xp67, under *xp*).
+# Hold repair takes the buffer of most delay for its area: BUFx2 gives
+# about 13 ps at FF for 0.073 um2, HB4xp67 about 34 ps for 0.102 um2, so
+# the same hold takes about half the area and a third of the cells. These
+# are freed for hold repair only (hold_cells_free in the flow's setup).
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The lanes' early views ask for more hold buffers at the top: at 12% the
 # tree stage stopped at the limit (run 51, RSZ-0060 after 6,229 buffers),
 # and at 20% it finished with 7,719.
@@ -168,6 +176,7 @@ set eco_legalize_far {40 40}           ;# um, for the cells that found no site w
 set eco_hold_over_setup 0
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
 set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAIRS overrides
+set eco_full_global_route 1              ;# two-session ECO: a whole global route of the repaired placement in the route session
 # A net with a load over slew_split_limit (ps) on the routed parasitics
 # gets buffers at its far half of loads. The limit stands below the
 # Liberty's 320 ps, since sign-off's extraction read 20 ps more than the

@@ -101,6 +101,20 @@ proc repair_limit {} {
 
 # LANE EARLY DELAYS
 # For hold repair at the top only, since sign-off times the views as given.
+# HOLD CELLS
+# Freed around each hold repair and barred again after it, so that no other
+# repair takes them.
+proc hold_cells_free {} {
+  if {![llength $::hold_delay_cells]} { return }
+  unset_dont_use [get_lib_cells $::hold_delay_cells]
+  utl::info FLW 257 "hold cells freed for hold repair: $::hold_delay_cells"
+}
+
+proc hold_cells_barred {} {
+  if {![llength $::hold_delay_cells]} { return }
+  set_dont_use [get_lib_cells $::hold_delay_cells]
+}
+
 proc derate_lane_arcs {} {
   if {$::design ne "sqrd"} { return }
   set lanes [get_cells -filter "ref_name == $::lane_master" *]

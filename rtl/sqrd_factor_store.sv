@@ -51,6 +51,8 @@ module sqrd_factor_store #(
   // write two cycles after the take.
   logic             take_valid;
   logic [LANES-1:0] take_lane;
+  logic [LANES-1:0] take_lane_next;
+  logic [LANES-1:0] take_select;
   logic [1:0]       take_ctx;
   logic [LANES-1:0] grant;
   logic [23:0]      grant_tag;
@@ -59,34 +61,56 @@ module sqrd_factor_store #(
 
   assign wr_block = write_turn && write_expected;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      take_valid <= 1'b0;
-    end else begin
-      take_valid <= write_turn && write_expected;
-    end
+  always_comb begin
+    take_lane_next = take_lane;
     for (int s = 0; s < SLOTS; s++) begin
       if (write_slot == 4'(s)) begin
-        take_lane <= LANES'(1) << (s % LANES);
-        take_ctx  <= 2'(s / LANES);
+        take_lane_next = LANES'(1) << (s % LANES);
+      end
+    end
+  end
+
+  // take_select is take_lane while take_valid is high and zero otherwise,
+  // registered, so that the result multiplexer and the store gate's enable
+  // start at a register rather than at the lanes' done outputs.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid  <= 1'b0;
+      take_select <= '0;
+    end else begin
+      take_valid  <= write_turn && write_expected;
+      take_select <= (write_turn && write_expected) ? take_lane_next : '0;
+    end
+    take_lane <= take_lane_next;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (write_slot == 4'(s)) begin
+        take_ctx <= 2'(s / LANES);
       end
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_grant
-    assign grant[lane] = take_valid && take_lane[lane] && done_valid[lane] && done_ctx[lane] == take_ctx;
+    assign grant[lane] = take_select[lane] && done_valid[lane] && done_ctx[lane] == take_ctx;
   end
 
   assign done_ready = grant;
 
+  // The result multiplexer selects by take_select, not by grant: from the
+  // lanes' done outputs through the context compare and the grant's
+  // fan-out to 378 bits, capture_r[146] missed setup by 161.7 ps after the
+  // tree (run 57). The two are equal in every take cycle: grant is within
+  // take_select by its definition, and take_select is one-hot while
+  // take_valid is high, where result_in_turn asserts a grant (and
+  // take_select_is_grant below checks it whole). Outside take cycles both
+  // are zero.
   always_comb begin
     grant_tag    = '0;
     grant_status = '0;
     grant_r      = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      grant_tag    |= done_tag[lane] & {24{grant[lane]}};
-      grant_status |= done_status[lane] & {2{grant[lane]}};
-      grant_r      |= done_r[lane] & {352{grant[lane]}};
+      grant_tag    |= done_tag[lane] & {24{take_select[lane]}};
+      grant_status |= done_status[lane] & {2{take_select[lane]}};
+      grant_r      |= done_r[lane] & {352{take_select[lane]}};
     end
   end
 
@@ -129,6 +153,12 @@ module sqrd_factor_store #(
     end
   end
 
+  // The gate's enable is take_valid, which equals |grant under
+  // result_in_turn (see the result multiplexer). Taken from grant, the
+  // enable missed the gate's setup by 198.4 ps after the tree (run 57): the
+  // gate's clock pin is 470 ps ahead of its registers, and the lanes' done
+  // outputs arrive 908 ps after the clock edge at SS.
+  //
   // The capture and the write registers share one clock gate, so that the
   // packing paths between them start and end on one gated tree. With a
   // gate each, the write tree spanned both macro rows and arrived 234 ps
@@ -138,7 +168,7 @@ module sqrd_factor_store #(
   // cycle and in BIST writes, when nothing reads them.
   sqrd_clock_gate u_store_gate (
     .clk         (clk),
-    .enable      ((|grant) || capture_valid || bist_write),
+    .enable      (take_valid || capture_valid || bist_write),
     .test_enable (cg_test),
     .gated_clk   (store_clk)
   );
@@ -328,6 +358,10 @@ module sqrd_factor_store #(
     if (reset_seen && rst_n && take_valid) begin
       result_in_turn : assert (|grant)
         else $error("factor store: no result of context %0d on lane mask %b in its write turn", take_ctx, take_lane);
+    end
+    if (reset_seen && rst_n) begin
+      take_select_is_grant : assert (take_select == grant)
+        else $error("factor store: take select %b against grant %b", take_select, grant);
     end
   end
 

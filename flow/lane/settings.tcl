@@ -74,6 +74,8 @@ set route_cap_margin 0
 set route_full_reroute 0
 set route_repair 1
 set route_hold_repair 1
+set hold_delay_cells {}                  ;# the lane keeps the buffers it was signed off with (lane run 49)
+set eco_full_global_route 0
 set eco_hold_over_setup 1                ;# the lane's routed ECO passes (lane runs 38 and 49)
 
 # ROUTING LAYERS

@@ -23,6 +23,7 @@ all: run
 build: $(BUILD)/Vstore_tb
 
 $(BUILD)/Vstore_tb: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing --assert --timescale 1ns/1ps -j 1 -Wno-fatal -Wno-lint -Wno-style \
 		--x-initial unique --x-assign unique --top-module store_tb --Mdir $(BUILD) $(SOURCES)
 
