@@ -23,6 +23,37 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}$insertion
 set_propagated_clock [all_clocks]
+# GATES BESIDE THEIR ROOTS
+# The tree builder put the root of the factor store's gated tree at the
+# west end of its sinks' region, 222 um from the gate at its registers'
+# mean (runs 58 and 59), and the gate's clock came from the west edge. On
+# the global route the gate's stage and the root's took 431 ps at FF and
+# 494 ps at SS, mostly wire, which hardly speeds up at FF, so the gate's
+# registers missed hold by 266.6 ps there against the lanes' outputs. Each
+# of the top's own gates whose output drives one tree buffer therefore
+# stands beside that buffer; legalization finds its site.
+if {$design eq "sqrd"} {
+  set beside 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} { lappend loads [$iterm getInst] }
+    }
+    if {[llength $loads] != 1 || ![string match clkbuf_* [[lindex $loads 0] getName]]} continue
+    set root [lindex $loads 0]
+    lassign [$inst getLocation] old_x old_y
+    lassign [$root getLocation] x y
+    set x [expr {max([[[ord::get_db_block] getCoreArea] xMin], $x - [[$inst getMaster] getWidth])}]
+    $inst setLocation $x $y
+    utl::info FLW 259 [format "%s: moved %.1f um to its tree's root %s" [$inst getName] \
+      [expr {(abs($x - $old_x) + abs($y - $old_y)) / double([[ord::get_db_block] getDbUnitsPerMicron])}] [$root getName]]
+    incr beside
+  }
+  utl::info FLW 260 "$beside of the top's clock gates beside their trees' roots"
+}
 if {$clock_balance} {
   balance_clock_leaves
 }

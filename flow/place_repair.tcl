@@ -32,8 +32,9 @@ utl::info FLW 142 "$sized macro clock gates sized to $macro_gate_master"
 # and 349 ps of delay at SS on run 56's tree (262 and 205 ps at FF), its
 # registers came 175 ps after the aim at SS, and 3,149 of the tree stage's
 # 9,798 hold buffers went onto the capture registers' inputs. A gate with
-# at least tree_gate_min_registers registers is sized to tree_gate_master.
-# The lane (signed off at lane run 49) keeps its gates as they are.
+# at least tree_gate_min_registers registers is sized to tree_gate_master
+# (and placed beside its tree's root once the tree is built, in the flow's
+# tree stage). The lane (signed off at lane run 49) keeps its gates as they are.
 set tree_gate [[ord::get_db] findMaster $tree_gate_master]
 set tree_gates 0
 foreach inst [expr {$design eq "sqrd" ? [[ord::get_db_block] getInsts] : {}}] {

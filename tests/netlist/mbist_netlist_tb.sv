@@ -8,7 +8,8 @@ module mbist_netlist_tb;
   /* verilator lint_off ZERODLY */
 
   // RUN LENGTH
-  // The specification's run is 25,096 cycles from mbist_active to mbist_done.
+  // A run takes 25,097 cycles from mbist_active to mbist_done on the RTL of
+  // design review rows 37 to 43 (25,096 before row 39's fail register).
   localparam int RUN_MIN_CYCLES   = 25088;
   localparam int RUN_MAX_CYCLES   = 27000;
   localparam int GROUP_CYCLES     = 3584;    // 14 accesses to each of 256 words
