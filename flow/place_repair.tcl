@@ -30,7 +30,7 @@ utl::info FLW 142 "$sized macro clock gates sized to $macro_gate_master"
 # long wire to the tree's first buffer: the factor store's gate for the
 # capture and write registers (design review row 42) read 634 ps of slew
 # and 349 ps of delay at SS on run 56's tree (262 and 205 ps at FF), its
-# registers came 175 ps after the aim at SS, and 3,149 of the tree stage's
+# registers came 246 ps after the aim at SS, and 3,149 of the tree stage's
 # 9,798 hold buffers went onto the capture registers' inputs. A gate with
 # at least tree_gate_min_registers registers is sized to tree_gate_master
 # (and placed beside its tree's root once the tree is built, in the flow's

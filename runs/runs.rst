@@ -756,3 +756,39 @@ without macros.
      - 7,986 after the first route's three rounds; stopped in the ECO's incremental global route after about an hour
      - 36,801 cells at synthesis
      - ``r16_top_closure.rst``; the first tree stage (``macro_skew_late`` 80 ps) stopped at RSZ-0060 after 10,388 hold buffers
+   * - 56e top
+     - run 56's first route through the routed ECO again, with hold cells in its hold repair and a whole global route of the repaired placement in the route session (``eco_full_global_route``)
+     - -229.9 after the ECO's setup repair (296 endpoints)
+     - not read
+     - -82.2 after 2,101 hold buffers that keep setup
+     - 248 after two rounds of 40 extra iterations (GRT-0116), all beside the lanes' pin edge
+     - not run
+     - not read
+     - ``r17_top_gates_hold_cells.rst``; the ECO's buffers beside the lanes' outputs crowd that edge
+   * - 57 top
+     - run 56's placement through placement repair and the tree, the top's clock gates of 64 registers or more sized to ICGx5; with hold cells freed for hold repair (57) and without (57a)
+     - -195.1 before hold repair (the factor store gate's enable); -313.2 (57) and -198.4 (57a) after it
+     - -10,680 (57), -4,340 (57a)
+     - +0.8 after 3,071 hold buffers (57); +1.6 after 7,216 (57a)
+     - not run
+     - not run
+     - 36,801 cells at synthesis (run 56)
+     - ``r17_top_gates_hold_cells.rst``; the enable and the capture multiplexer's select led to design review row 43
+   * - 58 top
+     - the RTL of design review row 43 from synthesis to the tree: hold cells in one pass that may break setup (58), plain buffers (58a), hold cells in a pass that keeps setup before plain buffers (58b); 58b on to the global route with setup repair
+     - +0.15 before hold repair; after it -123.2 (58), -78.6 (58a), -89.9 (58b); 58b: -248.6 after setup repair on the route, -351.0 at the stage's end
+     - -10,276 (58), -584 (58a), -1,073 (58b) after the tree; -23,011 at 58b's route end
+     - after the tree +6.3 (3,199 buffers), +7.3 (7,291), +6.3 (3,202 and 13); 58b: -266.6 at the route's end (the factor store gate's registers at FF)
+     - 0 in 58b's first and final route (35.03% usage)
+     - 58b stopped in its first detailed route
+     - 36,400 cells at synthesis
+     - ``r17_top_gates_hold_cells.rst``; the factor store's gate stood 222 um from its tree's root, which led to placing gates beside their roots
+   * - 59 top
+     - run 58's RTL and placement; the tree stage places each top gate beside its tree's root; global route with setup repair, trim and a full reroute
+     - -116.6 after the tree; -53.2 after setup repair on the route; -300.5 at the stage's end (``det_data`` behind one branch of the register tree)
+     - -1,579 after the tree; -35,256 at the route's end
+     - +7.3 after the tree (2,848 and 7 hold buffers); -251.8 at the route's end (port registers behind the same branch)
+     - 0 in the first and final route (34.35% usage)
+     - 18,352, 3,505 and 2,605 violations in the first route's three rounds; the routed ECO's route session was lost with the machine
+     - 36,400 cells at synthesis
+     - ``r17_top_gates_hold_cells.rst``; the final full route took one non-leaf clock net (``clknet_3_2_0_clk``) onto M2 and M3 for 266 of its 298 guides, 355 ps at FF and 394 ps at SS into ``wire17779``
