@@ -77,10 +77,10 @@ route: $(BUILD)/5_2_route.odb
 final: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/early_clocks.tcl flow/balance_clocks.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/early_clocks.tcl flow/balance_clocks.tcl flow/clock_layers.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/global_route.tcl flow/clock_layers.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
 
 # Detailed route runs on jemalloc. With the C library's allocator, freed
@@ -134,7 +134,7 @@ lane-eco: $(LANE_BUILD)/5_5_eco.odb
 # route of the whole repaired placement runs with it, since the C
 # library's allocator held 26 GB at a tenth of the first round (run record
 # of the top's routed ECO).
-$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/early_clocks.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_route.odb flow/eco.tcl flow/early_clocks.tcl flow/clock_layers.tcl $(FLOW_SETTINGS) $(CONSTRAINTS)
 	ECO_INPUT=5_2_route.odb ECO_OUTPUT=5_3_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split clock design setup hold" ECO_SESSION=repair \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/5_3_eco_repair.log
 	test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (apt package libjemalloc2)"; exit 1; }

@@ -66,6 +66,10 @@ if {$design eq "sqrd" && $early_clock_roots} {
   estimate_parasitics -placement
 }
 repair_clock_nets
+if {$design eq "sqrd"} {
+  source [file join [file dirname [info script]] clock_layers.tcl]
+  split_leaf_branches $clock_branch_reach $clock_branch_buffer
+}
 detailed_placement -max_displacement $legalize_reach
 if {$design eq "sqrd"} {
   estimate_parasitics -placement

@@ -638,6 +638,31 @@ if {$eco_route} {
       global_route -congestion_iterations $congestion_iterations -verbose \
         -congestion_report_file $build/logs/[file rootname $eco_output]_congestion.rpt
       utl::info FLW 258 "the repaired placement routed globally"
+      # Before the detailed route: the clock nets that the route put on M2
+      # and M3 (flow/clock_layers.tcl), and the slack on the route's
+      # parasitics.
+      if {$design eq "sqrd"} {
+        source [file join [file dirname [info script]] clock_layers.tcl]
+        report_clock_layers "repaired placement's route" $clock_layer_report_um
+        estimate_parasitics -global_routing
+        report_worst_slack -max
+        report_worst_slack -min
+        # The whole route moves the tree's wires as the route stage's full
+        # route does, so the gates' chains and the lanes' feeds are trimmed
+        # again on its parasitics (flow/global_route.tcl, TRIM AFTER THE
+        # FULL ROUTE), and only the chains' nets are routed again.
+        if {$route_retrim && $route_final_retrim} {
+          global_route -start_incremental
+          if {[retrim_on_route]} {
+            detailed_placement -max_displacement $legalize_reach
+          }
+          global_route -end_incremental -congestion_iterations $congestion_iterations
+          estimate_parasitics -global_routing
+          retrim_on_route 0
+          report_worst_slack -max
+          report_worst_slack -min
+        }
+      }
     }
   }
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -36,6 +36,10 @@ if {$route_trial} {
   global_route -congestion_iterations $congestion_iterations -verbose {*}$critical_args \
     -congestion_report_file $build/logs/5_1_congestion.rpt
 }
+if {$design eq "sqrd"} {
+  source [file join [file dirname [info script]] clock_layers.tcl]
+  report_clock_layers "first route" $clock_layer_report_um
+}
 
 # CONSTRAINTS
 # The port budgets' reference pin is the register nearest the mean clock
@@ -110,9 +114,27 @@ if {$route_full_reroute && !$route_trial} {
   global_route -congestion_iterations $congestion_iterations -verbose \
     -congestion_report_file $build/logs/5_1_final_congestion.rpt
   estimate_parasitics -global_routing
+  if {$design eq "sqrd"} {
+    report_clock_layers "full route" $clock_layer_report_um
+  }
 }
+# TRIM AFTER THE FULL ROUTE
+# The full route moves the tree's wires again: on run 60 the free
+# registers' mean went from 620.0 ps on the repairs' routes to 680.7 ps on
+# the full route, and the gates and lanes trimmed before it came 50 to 76
+# ps before their aim. With route_final_retrim the trim runs again on the
+# full route's parasitics, and only the chains' nets are routed again.
 if {$design eq "sqrd" && $route_retrim} {
   estimate_parasitics -global_routing
+  if {$route_full_reroute && !$route_trial && $route_final_retrim} {
+    global_route -start_incremental
+    if {[retrim_on_route]} {
+      detailed_placement -max_displacement $legalize_reach
+    }
+    global_route -end_incremental {*}$incremental_args
+    estimate_parasitics -global_routing
+    report_clock_layers "after the final trim" $clock_layer_report_um
+  }
   retrim_on_route 0
 }
 global_connect

@@ -83,6 +83,12 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 40
+# A leaf clock net's buffer and gate loads more than this far from its
+# driver get a net of their own behind a clock buffer, since the global
+# router keeps only non-leaf clock nets on the clock layers (flow/clock_layers.tcl).
+set clock_branch_reach 60.0            ;# um
+set clock_branch_buffer BUFx12f_ASAP7_75t_L
+set clock_layer_report_um 40.0         ;# report clock nets with more M2 and M3 guides than this, after a global route
 set early_clock_buffer BUFx12f_ASAP7_75t_L
 set early_clock_buffer_ps 100           ;# the sink's buffer and the wire buffers that repair adds (trial top: 100 to 130)
 set early_clock_wire_ps 0.15            ;# a micron of M5 clock wire to the sink
@@ -236,6 +242,7 @@ set incremental_route_iterations 5
 set route_slew_margin 30                ;# percent
 set route_cap_margin 20                 ;# percent
 set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
+set route_final_retrim 1                ;# and once more after the full route, and after the routed ECO's global route
 set congestion_iterations 40
 set route_rounds 12
 
