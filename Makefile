@@ -154,16 +154,23 @@ $(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_route.odb flow/eco.tcl flow/eco_app
 # design, setup and hold repair, and only the changed nets routed again
 # (lane run 38: the register file gates' test enable buffered, 58 hold
 # buffers, 186 nets routed again to no violation).
-$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 LD_PRELOAD=$(JEMALLOC) \
+# The flow's extraction rewrites the wires that it reads, so each routed
+# pass reads SPEF extracted in a session of its own (flow/extract.tcl;
+# lane run 60: extracted in the pass's own session, the route of 231
+# changed nets read 713,986 violations at 30% of its first round).
+$(LANE_BUILD)/%_extraction/SS.spef: $(LANE_BUILD)/%_eco.odb flow/extract.tcl $(LANE_SETTINGS)
+	EXTRACT_INPUT=$*_eco.odb EXTRACT_OUTPUT=$(LANE_BUILD)/$*_extraction $(LANE_OPENROAD) flow/extract.tcl 2>&1 | tee $(LANE_BUILD)/logs/$*_extraction.log
+
+$(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_extraction/SS.spef flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 ECO_SPEF=$(LANE_BUILD)/5_3_extraction LD_PRELOAD=$(JEMALLOC) \
 	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_4_eco.log
 
 # The third pass splits the register file's resistive read selects (lane
 # run 49: 11 buffers on 6 nets, 30 nets routed again), with setup repair
 # that clones no gate and hold repair.
-$(LANE_BUILD)/5_5_eco.odb: $(LANE_BUILD)/5_4_eco.odb flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split setup hold" LD_PRELOAD=$(JEMALLOC) \
+$(LANE_BUILD)/5_5_eco.odb: $(LANE_BUILD)/5_4_eco.odb $(LANE_BUILD)/5_4_extraction/SS.spef flow/eco.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split setup hold" ECO_SPEF=$(LANE_BUILD)/5_4_extraction LD_PRELOAD=$(JEMALLOC) \
 	  MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_5_eco.log
 

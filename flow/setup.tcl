@@ -354,7 +354,7 @@ proc first_stage {inst clock} {
 # where the platform's LEF gives none. The platform's own via resistances
 # (setRC.tcl, in kilohms) go there before every extraction of routed wires;
 # V9 joins the supply layers only and takes V8's.
-proc extract_routed {} {
+proc extract_routed {{keep ""}} {
   set resistances {}
   set file [open $::platform/setRC.tcl]
   foreach line [split [read $file] \n] {
@@ -384,8 +384,9 @@ proc extract_routed {} {
     set ::rcx_corner_defined 1
   }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  set spef [file join $::build routed_extraction_[pid].spef]
+  set spef [expr {$keep ne "" ? $keep : [file join $::build routed_extraction_[pid].spef]}]
   write_spef $spef
+  if {$keep ne ""} return
   if {[llength $::corners] > 1} {
     foreach corner $::corners { read_spef -corner $corner $spef }
   } else {
