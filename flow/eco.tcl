@@ -651,7 +651,7 @@ if {$eco_route} {
         # route does, so the gates' chains and the lanes' feeds are trimmed
         # again on its parasitics (flow/global_route.tcl, TRIM AFTER THE
         # FULL ROUTE), and only the chains' nets are routed again.
-        if {$route_retrim && $route_final_retrim} {
+        if {$route_retrim && $eco_final_retrim} {
           global_route -start_incremental
           if {[retrim_on_route]} {
             detailed_placement -max_displacement $legalize_reach

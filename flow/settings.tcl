@@ -242,7 +242,12 @@ set incremental_route_iterations 5
 set route_slew_margin 30                ;# percent
 set route_cap_margin 20                 ;# percent
 set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
-set route_final_retrim 1                ;# and once more after the full route, and after the routed ECO's global route
+set route_final_retrim 1                ;# and once more after the full route
+# The same trim after the routed ECO's whole global route stopped its
+# detailed route (run 61: DRT-0222, the drivers of two read port leaves,
+# whose registers the ECO had moved to leaf buffers, visited by no guide
+# after the trim's incremental route), so it is off there.
+set eco_final_retrim 0
 set congestion_iterations 40
 set route_rounds 12
 
