@@ -627,6 +627,28 @@ if {$eco_route} {
       }
     }
     utl::info FLW 244 "$destroyed nets routed again from their guides"
+    # A leaf buffer whose registers the repair session moved to other
+    # leaves drives nothing, and the detailed route stops on its output pin,
+    # which no guide visits (run 61: DRT-0222 on two leaf buffers of the
+    # read port's output tree). Buffers that drive nothing are removed,
+    # until none is left.
+    set idle_buffers 0
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set found 0
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+        set out [$inst findITerm Y]
+        if {$out eq "NULL"} continue
+        set net [$out getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        incr found
+      }
+      incr idle_buffers $found
+      if {!$found} break
+    }
+    utl::info FLW 267 "$idle_buffers buffers that drove nothing removed"
     if {$eco_full_global_route} {
       # The guides come from a whole global route of the repaired
       # placement, which stops on any overflow as in the route stage.
