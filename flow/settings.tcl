@@ -243,10 +243,11 @@ set route_slew_margin 30                ;# percent
 set route_cap_margin 20                 ;# percent
 set route_retrim 1                      ;# the top's gate chains and lane feeds trimmed again on the global route
 set route_final_retrim 1                ;# and once more after the full route
-# The same trim after the routed ECO's whole global route stopped its
-# detailed route (run 61: DRT-0222, the drivers of two read port leaves,
-# whose registers the ECO had moved to leaf buffers, visited by no guide
-# after the trim's incremental route), so it is off there.
+# The same trim after the routed ECO's whole global route is off there
+# until it is tried again: run 61's route session stopped with DRT-0222
+# with it and then without it; the cause was leaf buffers left driving
+# nothing by the ECO's port register moves, which the route session now
+# removes (flow/eco.tcl).
 set eco_final_retrim 0
 set congestion_iterations 40
 set route_rounds 12
