@@ -792,3 +792,30 @@ without macros.
      - 18,352, 3,505 and 2,605 violations in the first route's three rounds; the routed ECO's route session was lost with the machine
      - 36,400 cells at synthesis
      - ``r17_top_gates_hold_cells.rst``; the final full route took one non-leaf clock net (``clknet_3_2_0_clk``) onto M2 and M3 for 266 of its 298 guides, 355 ps at FF and 394 ps at SS into ``wire17779``
+   * - 60 lane
+     - the rebuild after the machine's replacement, ``make lane THREADS=8`` on commit af595ab to the route and the threshold-voltage pass; the routed ECO passes read SPEF extracted in a session of their own (60b)
+     - -0.38 on the global route; -20.9 at sign-off after the threshold-voltage pass (20 endpoints); -5.4 after the routed pass (60b, flow extraction)
+     - -146.8 at sign-off after the threshold-voltage pass
+     - +10.0 on the global route; +2.9 at sign-off after the threshold-voltage pass; +8.3 after the routed pass (60b)
+     - 0
+     - 0 after nine rounds (2 h 17 min at eight threads); the routed pass extracted in its own session read 713,986 at 30% of its first round; with the separate extraction (60b) 1,917, 729, 624, 2, 2 and 0 over six rounds (1 h 19 min at six threads)
+     - 7,288 (sign-off, threshold-voltage pass)
+     - ``r18_rebuild_clock_trunk.rst``; sign-off with ``--record`` of the threshold-voltage pass: SIGNOFF FAIL on slack, clocks (3 pins at 60.59 ps at TT) and electrical (67 pins over 320 ps at SS in the register file's read multiplexers), which the routed passes answered in runs 38 and 49
+   * - 60 top
+     - the rebuild from synthesis on the lane's global-route views (``views_grt``) to the global route, the clock nets' layer report, leaf branch split at the tree
+     - +0.43 after placement repair; -160.2 after the tree's hold repair; -196.9 at the route's end
+     - -2,736 after the tree; -18,761 at the route's end
+     - +2.1 after the tree (3,259 hold cells and 6 buffers); -131.4 at the route's end
+     - 0 in the first and final route (32.9%)
+     - stopped in its first detailed route for run 61
+     - 36,400 cells at synthesis
+     - ``r18_rebuild_clock_trunk.rst``; a non-leaf clock net (``net17631``) on a 110 um M3 trunk in the final route; the free tree's level-1 stage took 207.8 ps at SS
+   * - 61 top
+     - run 60's tree through the global route with the trim repeated after the full route, first detailed route (three rounds), the routed ECO on the rebuilt lane's views
+     - -175.4 at the route's end; -372.0 on the first route's extraction, -178.2 after the ECO's setup repair (314 endpoints)
+     - -11,479 at the route's end
+     - -109.8 at the route's end; -89.3 on the first route's extraction, +10.0 after the ECO's 1,117 hold cells
+     - 0 in the first and final route
+     - 18,090, 3,298 and 2,784 in the first route's three rounds; the route of the repaired placement stopped twice with DRT-0222 (leaf buffers that drove nothing), then ran
+     - 36,400 cells at synthesis
+     - ``r18_rebuild_clock_trunk.rst``; the trim after the full route took the gates to -18.0 to +27.6 ps of their aim; final route and sign-off open

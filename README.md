@@ -12,39 +12,52 @@ fed from flip-chip bumps.
 
 ![run 52's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
-The block is **not signed off**. The lane (`sqrd_lane`) is signed off:
-run 49 gives SIGNOFF PASS with `--record`, 26 checks. The top (`sqrd`) is
-open. Both levels are routed on the outline fixed at RTL freeze (275.346 x
-411.750 um) with no router violation. The four hardened lanes stand as
-flat slabs stacked in the band between the macro rows (floorplan notes,
-Plan for the fixed outline).
+The block is **not signed off**. The machine that held runs 49 to 59 was
+replaced and its build folder went with it, so both levels were built
+again from the committed files in runs 60 and 61
+(`runs/r18_rebuild_clock_trunk.rst`). Both levels stand on the outline
+fixed at RTL freeze (275.346 x 411.750 um). The four hardened lanes stand
+as flat slabs stacked in the band between the macro rows (floorplan
+notes, Plan for the fixed outline).
 
-- Lane (run 49, `runs/r13_lane_eco.rst`): a third routed ECO pass splits
-  the register file's resistive read selects (11 buffers on 6 nets). Its
-  sign-off has setup +13.4 ps, hold +8.8 ps, no slew miss and IR 0.384%.
-- Top (run 52, `runs/r15_top_rtl.rst`): the RTL of design review rows 33
-  to 36 takes the read gather, the scheduler's loads into the lanes and
-  the ingest's clock gate off the list of failing paths. Run 52 is routed
-  from the flow's own floorplan with no trial script, and its final
-  global route has no overflow. Sign-off (`--record`) is SIGNOFF OPEN
-  with 26 checks passing, `levels` among them. It is open on setup
-  (-328.7 ps at SS), hold (-94.1 ps at FF), port skew (182.2 ps on 19 of
-  610 port registers), clock slew (16 pins) and signal slew (58 pins).
-  Run 46, on the earlier RTL and a trial route, read -181.2 ps of setup.
-- Top RTL since run 52 (design review rows 37 to 42,
-  `runs/r16_top_closure.rst`): every shared register behind run 52's
-  failing groups has a copy at its loads (row addresses per macro, BIST
-  data and capture valid per row, the reset's last stage per lane), the
-  BIST fail flags are registered once, the load multiplexer takes
-  registered selects, and the capture and write registers share one clock
-  gate. The bench, coverage and mutants (26 of 30) pass in CI.
-- Top flow since run 52: the global route repairs setup only, and a
-  routed ECO in two sessions repairs slew, clock leaves, port registers,
-  setup and hold on the extracted route and then routes the repaired
-  placement again. Run 56, on the new RTL, reached -229.9 ps of setup
-  and -82.2 ps of hold in that ECO's repair session; its incremental
-  global route then did not end in an hour, and the run was stopped
-  before its final route and sign-off.
+- Lane: run 49 (`runs/r13_lane_eco.rst`, on the replaced machine) gave
+  SIGNOFF PASS with `--record`, 26 checks: setup +13.4 ps, hold +8.8 ps,
+  no slew miss. The rebuild (run 60) routed to no violation in nine
+  rounds. Its routed ECO pass then read 713,986 router violations at 30%
+  of its first round: the flow's extraction rewrites the wires it reads,
+  and runs 38 and 49 had read sign-off's SPEF from file. The passes now
+  read SPEF extracted in a session of their own (`flow/extract.tcl`),
+  and the same pass read 1,917 after its first round.
+  Sign-off with `--record` of the rebuild's threshold-voltage pass,
+  finished by hand to give the top routed views: SIGNOFF FAIL on setup
+  (-20.9 ps on 20 endpoints), clock slew (3 pins at 60.59 ps at TT) and
+  signal slew (67 pins in the register file's read multiplexers), which
+  the routed passes answered in runs 38 and 49. The first routed pass of
+  the rebuild has since ended at setup -5.4 ps and hold +8.3 ps on the
+  flow's extraction; the second (the split of the read selects) and the
+  lane's sign-off on them are open.
+- Top: run 61 on the RTL of design review rows 37 to 43 (36,400 cells),
+  built on the lane's global-route views up to its first detailed route
+  and on the rebuilt lane's views from its routed ECO on.
+  Its routed ECO's repairs read setup -178.2 ps (314 endpoints, the worst
+  at a factor macro's clock gate enable) and hold +10.0 ps on the flow's
+  extraction of a three-round first route; the route of the repaired
+  placement, its final database and its sign-off are open.
+  Run 52 (`runs/r15_top_rtl.rst`, on the replaced machine) is the top's
+  last recorded sign-off: SIGNOFF OPEN, 26 checks passing, open on setup
+  (-328.7 ps at SS), hold (-94.1 ps at FF), port skew, clock slew and
+  signal slew.
+- What limits the top (run record of runs 60 and 61): the free clock
+  tree's trunk is wire. Its level-1 stage took 207.8 ps at SS and 159.4
+  ps at FF, on a branch that runs about 330 um out to (115, 319) um and
+  back to the west channel, while the gated branches are aligned by
+  chains of buffers, which speed up at FF. The skew between them moves
+  by tens of ps between the corners, so setup at SS and hold at FF pull
+  on the same paths. Each full global route also moves the trunk: run
+  60's free registers' mean went from 620.0 to 680.7 ps, which the trim
+  after the full route (run 61) now follows. The global router left a
+  few non-leaf clock nets on M2 and M3 (run 60: `net17631`, a 110 um M3
+  trunk) although they are clock nets; why is not known.
 
 Figures come from these runs, unless a row names another run:
 
@@ -57,9 +70,14 @@ Figures come from these runs, unless a row names another run:
   placement and tree, with the hold buffer limit at 20%), then the global
   route without repair (`ROUTE_REPAIR=0`), detailed route, the
   threshold-voltage ECO, fill and GDS, with run 49's lane.
-- The top's latest run: run 56, on the RTL of commit 5f64051 (design
-  review rows 37 to 42) and the flow of commit 705ce3a, to the routed
-  ECO's repairs, stopped in its incremental global route.
+- The rebuild: run 60's lane, on the RTL of commit 3be0fcf and the flow
+  of commit af595ab (``make lane THREADS=8``) to its route and
+  threshold-voltage pass, then its routed pass on separately extracted
+  SPEF (commit a2e57b0, run 60b). The top's latest run: run 61, on the RTL
+  of commit 9a83369 (design review rows 37 to 43): run 60's synthesis,
+  placement and tree (flow of commit af595ab with the clock layer
+  procedures of commit 915e816), the global route of commit 915e816, and
+  the routed ECO of commits 3f6d1ee to 5472ce1.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -73,15 +91,15 @@ Figures that rest on the fakeram models are estimates.
 | Read latency (`bench_read_latency`) | at most 4 cycles | 4 | sign-off bench, `+test=workload`, commit deaefce |
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
-| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,801 on the RTL of design review rows 37 to 42 (run 56; run 51: 36,394, sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51 and 56 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off) | sign-off `slack`, runs 49 and 52; run 56's ECO log |
-| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off) | sign-off `slack`, runs 49 and 52; run 56's ECO log |
+| Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,400 on the RTL of design review rows 37 to 43 (runs 58 and 60; run 56: 36,801; sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51, 56 and 60 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -178.2 ps on 314 endpoints after run 61's routed ECO's setup repair (flow extraction, not signed off) | sign-off `slack`, runs 49, 52 and 60; the ECO logs of runs 56, 60b and 61 |
+| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top +10.0 ps after run 61's routed ECO's 1,117 hold cells (flow extraction, not signed off) | sign-off `slack`, runs 49, 52 and 60; the ECO logs of runs 56, 60b and 61 |
 | Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
 | Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins) | sign-off `clocks`, runs 49 and 52 |
-| Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow | runs 26, 45, 50 and 52 |
-| Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds) | runs 26, 38, 49 and 52 |
+| Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route | runs 26, 45, 50, 52, 60 and 61 |
+| Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b) | runs 26, 38, 49, 52 and 60 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
-| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49 and 52 |
+| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52 and 60 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
@@ -128,6 +146,19 @@ flow (see Building and testing for its last run).
 
 Open (each stands in `signoff/pending` with its figure):
 
+- The rebuild after the machine's replacement (runs 60 and 61): the
+  lane's second routed pass (the read selects' split) and its sign-off,
+  the top's route of its repaired placement, its final database, GDS and
+  sign-off, and the project's checks, views, IR map, MBIST power and flat
+  timing on the rebuilt databases. One clean `make signoff` takes the
+  lane about four hours (its first detailed route alone 2 h 17 min at
+  eight threads) before the top's four, more than a session holds.
+- The top's clock tree: the free tree's trunk is wire and detours (a
+  level-1 stage of 207.8 ps at SS, 159.4 ps at FF), the gated branches
+  are chains of cells, and the skew between them moves between the
+  corners; the global router left a few non-leaf clock nets on M2 and M3
+  (runs 60 and 61), cause unknown. The run record of runs 60 and 61 names
+  the branch points.
 - The top's timing (run 52 sign-off): setup -328.7 ps at SS (724
   endpoints), hold -94.1 ps at FF on 679 endpoints, port skew 182.2 ps on
   19 of 610 registers, clock slew on 16 pins and signal slew on 58 pins.
@@ -183,10 +214,11 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 5f64051 with an empty HOME passed in
-768 seconds (commit ffe5190: 640 seconds). The commits after 5f64051
-change only the routed ECO, which CI does not run, records, pending rows
-and documents. It runs sign-off's function
+`.ci/run` on a clean clone of commit 3f6d1ee with an empty HOME passed in
+987 seconds, run at low priority beside two flow runs (commit 5f64051:
+768 seconds on an idle machine); its function checks (design, bench,
+coverage, mutants) all passed. The commits after 3f6d1ee change only
+records, pending rows and documents. It runs sign-off's function
 checks, the lane's placement with the register file array and both levels'
 early checks.
 
@@ -237,5 +269,13 @@ setting comes from a file that `FLOW_SETTINGS_OVERRIDE` names. Run 38 gave
 its ECO sign-off's parasitics with `ECO_SPEF`, and run 46 started from run
 41's global route through `flow/trials/shift_lanes.tcl` (see the run
 records).
+Run 60's lane ran `make lane THREADS=8` to its threshold-voltage pass;
+its routed pass ran by hand with the SPEF of `flow/extract.tcl` (run 60b),
+and its threshold-voltage pass was finished, streamed and written as views
+by hand in a folder of its own with the make rules' commands. Runs 60 and
+61 ran the top's stages by hand in make's order: up to their first
+detailed route on views that `flow/handoff.tcl` wrote with
+`HANDOFF_PLACED=1` from the lane's `5_1_grt.odb`, and from the routed ECO
+on with the lane's routed views; run 61 started from run 60's `4_cts.odb`.
 
 `build/` holds every generated file and is not part of the repository.
