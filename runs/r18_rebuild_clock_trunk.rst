@@ -38,7 +38,11 @@ SPEF extracted in a session of its own (``flow/extract.tcl``, make rules
 ``5_3_extraction`` and ``5_4_extraction``). On the same database its
 route then went 1,917, 729, 624, 2, 2 and 0 violations over six rounds
 (1 h 19 min at six threads, 15.8 GB peak), and the pass ended at setup
--5.4 ps and hold +8.3 ps on the flow's extraction (run 60b).
+-5.4 ps and hold +8.3 ps on the flow's extraction (run 60b). Its session
+then stopped in its closing reports (``invalid command name "12"`` at
+``eco.tcl`` line 696): ``flow/eco.tcl`` had been edited for the top while
+the pass ran, and OpenROAD reads its script as it goes. The pass's
+database had been written before its reports.
 
 To give the top routed lane views before the routed passes ended, the
 threshold-voltage pass was also finished, streamed and written as views

@@ -231,7 +231,7 @@ make synth floorplan pdn scan place cts grt                    # top, on the lan
 make route final gds                                           # top detailed route and GDS, with the lane's GDS merged in
 make lane-checks checks                                        # project checks on each level's final database
 make flat-timing                                               # both levels timed flat from sign-off's netlists and SPEF
-make lane-eco eco                                              # ECO on the routed database: the top's routed repairs and whole route, then threshold-voltage swaps; the lane's swaps and routed second and third passes
+make lane-eco eco                                              # ECO on the routed database: the top's routed repairs and whole route, then threshold-voltage swaps; the lane's swaps and routed second and third passes, each on SPEF extracted in a session of its own (flow/extract.tcl)
 make handoff                                                   # every view of both levels, one corner and mode a session
 make check-views                                               # the views read back, the top's Liberty against flat timing
 make picture                                                   # runs/layout.png from the final database
