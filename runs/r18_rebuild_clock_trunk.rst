@@ -233,6 +233,67 @@ parasitics: setup -294.1 ps, hold -35.3 ps; 179 of 1,178 clock nets had
 more than 40 um of guides on M2 and M3, two of them non-leaf
 (``clock_align_95``, 45.6 of 104.9 um).
 
-The detailed route of the repaired placement was running when this record
-was written; the top's final database, GDS and sign-off on the rebuild are
-open.
+The detailed route of the repaired placement went 18,129, 3,276, 2,548,
+186, 49, 7 and 0 violations over seven rounds (53 minutes at eight
+threads, 19.0 GB peak). After
+it, on the flow's extraction: setup -280.6 ps (TNS -17.9 ns), hold
+-48.5 ps. The threshold-voltage pass then made 1,085 swaps on the routed
+database with every wire kept: setup -225.9 ps (TNS -2.85 ns), hold
+-47.8 ps. Finish and GDS followed, the GDS with the lane of the
+threshold-voltage pass (``build/lane_r60b``).
+
+Run 61's sign-off (``--record``)
+--------------------------------
+
+Against run 52, the top's last sign-off (RTL of design review rows 33 to
+36, on the replaced machine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 52
+     - Run 61
+   * - setup at SS, function
+     - -328.7 ps, 724 endpoints, 37.75 ns
+     - -225.9 ps, 84 endpoints, 2.87 ns (``capture_tag[20]`` into
+       ``write_word[99]``); -13.5 ps on 1 endpoint at TT
+   * - hold
+     - -94.1 ps at FF on 679 endpoints, -48.2 ps at SS
+     - -33.0 ps at FF on 57 endpoints, -47.8 ps at SS on 17
+       (``rd_addr[28]`` into the scan input of ``rd_addr[27]``, so in every
+       mode)
+   * - port skew at SS
+     - 182.2 ps, 19 of 610 registers over 50.9 ps
+     - 80.9 ps, 101 of 610 (``det_data[183]`` 80.9 ps before the mean)
+   * - clock slew at TT
+     - 87.6 ps on 16 pins
+     - 166.4 ps on 249 of 4,964 pins (``u_ingest/hist_wdata[15]``)
+   * - signal slew at SS
+     - 58 pins over 320 ps
+     - 65 pins (``u_factor_store/wire16274/A`` 558 ps), one output at
+       29.7 fF against 23.0 fF
+   * - macros
+     - pass
+     - fail: the lane's LEF differs from the one the layout was made with
+       in 13 items (obstructions on the threshold-voltage layers and more)
+   * - LVS
+     - pass
+     - fail: 10 shorts, most between the lanes' ``done_r`` outputs and the
+       factor store's nets, one into lane 3
+
+The macros and LVS failures come from building the top on the lane's
+global-route views: their LEF has other obstructions than the routed
+lane's, and the top's router used room beside the lanes' pin edge that the
+routed lane's own wires take. ``make`` builds the top on the routed lane's
+views only, which these runs did not do for lack of time; the next top run
+starts from its floorplan on them. DRC failed on two M5 spacing markers
+(M5.S.2) at (37.21, 151.14) um, at the lanes' west edge, which stock
+blocks do not have. ``levels`` failed since no lane run had judged this
+lane GDS: the lane's sign-off folder had been emptied by a second lane
+sign-off that was started by mistake and stopped. Routing, IR,
+equivalence, the bench, coverage, mutants, the goals and the other
+function checks passed.
+
+Verdict: SIGNOFF FAIL, 22 checks passing; failed on macros, drc, lvs and
+levels; open (in pending) on slack, clocks and electrical.

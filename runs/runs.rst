@@ -811,11 +811,11 @@ without macros.
      - 36,400 cells at synthesis
      - ``r18_rebuild_clock_trunk.rst``; a non-leaf clock net (``net17631``) on a 110 um M3 trunk in the final route; the free tree's level-1 stage took 207.8 ps at SS
    * - 61 top
-     - run 60's tree through the global route with the trim repeated after the full route, first detailed route (three rounds), the routed ECO on the rebuilt lane's views
-     - -175.4 at the route's end; -372.0 on the first route's extraction, -178.2 after the ECO's setup repair (314 endpoints)
-     - -11,479 at the route's end
-     - -109.8 at the route's end; -89.3 on the first route's extraction, +10.0 after the ECO's 1,117 hold cells
-     - 0 in the first and final route
-     - 18,090, 3,298 and 2,784 in the first route's three rounds; the route of the repaired placement stopped twice with DRT-0222 (leaf buffers that drove nothing), then ran
+     - run 60's tree through the global route with the trim repeated after the full route, first detailed route (three rounds), the routed ECO on the rebuilt lane's views, its whole route, the threshold-voltage pass, finish, GDS with the lane's threshold-voltage pass, sign-off
+     - -175.4 at the route's end; -178.2 after the ECO's setup repair; sign-off -225.9 at SS (84 endpoints), -13.5 at TT
+     - -11,479 at the route's end; sign-off -2,869
+     - -109.8 at the route's end; +10.0 after the ECO's 1,117 hold cells; sign-off -47.8 at SS, -33.0 at FF (57 endpoints)
+     - 0 in the first and final route, and in the ECO's whole route
+     - first route 18,090, 3,298 and 2,784; the ECO's route 0 after seven rounds (53 min at eight threads), after two stops on DRT-0222 (leaf buffers that drove nothing)
      - 36,400 cells at synthesis
-     - ``r18_rebuild_clock_trunk.rst``; the trim after the full route took the gates to -18.0 to +27.6 ps of their aim; final route and sign-off open
+     - ``r18_rebuild_clock_trunk.rst``; sign-off with ``--record``: SIGNOFF FAIL, 22 checks passing, failed on macros, drc, lvs (the lane's early views under the top's layout) and levels, open on slack, clocks (port skew 80.9 ps on 101 registers, clock slew 166.4 ps on 249 pins) and electrical

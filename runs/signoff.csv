@@ -5,19 +5,19 @@ sqrd,bench_steady_from_ns,5307
 sqrd,bench_steady_to_ns,38119.4
 sqrd,bench_tone_cycles,32
 sqrd,bench_tone_cycles_accepted,32
-sqrd,cell_area_um2,6632.31
+sqrd,cell_area_um2,6403.84
 sqrd,core_area_um2,111246
 sqrd,die_area_um2,113374
-sqrd,excepted_endpoints,9901
+sqrd,excepted_endpoints,10356
 sqrd,exceptions,15
-sqrd,hold_slack_ns,-0.09408
+sqrd,hold_slack_ns,-0.047828
 sqrd,max_delays_ns,11.0173
 sqrd,period_ns,1.01725
-sqrd,power_mw,89.6221
-sqrd,setup_slack_ns,-0.328656
-sqrd,synth_cells,36376
-sqrd,timed_endpoints,33086
-sqrd,wire_length_um,1.31634e+06
+sqrd,power_mw,39.9648
+sqrd,setup_slack_ns,-0.225943
+sqrd,synth_cells,36382
+sqrd,timed_endpoints,33995
+sqrd,wire_length_um,1.24502e+06
 sqrd_lane,bench_read_latency,4
 sqrd_lane,bench_ready_low_percent,2.785
 sqrd_lane,bench_steady_from_ns,5307

@@ -39,10 +39,18 @@ notes, Plan for the fixed outline).
 - Top: run 61 on the RTL of design review rows 37 to 43 (36,400 cells),
   built on the lane's global-route views up to its first detailed route
   and on the rebuilt lane's views from its routed ECO on.
-  Its routed ECO's repairs read setup -178.2 ps (314 endpoints, the worst
-  at a factor macro's clock gate enable) and hold +10.0 ps on the flow's
-  extraction of a three-round first route; the route of the repaired
-  placement, its final database and its sign-off are open.
+  Its routed ECO, whole route (no router violation) and threshold-voltage
+  pass reached sign-off (`--record`): SIGNOFF FAIL, 22 checks passing.
+  Open, as in pending: setup -225.9 ps at SS on 84 endpoints (TNS -2.87
+  ns; run 52: -328.7 ps on 724), hold -47.8 ps at SS and -33.0 ps at FF
+  on 57 endpoints (run 52: -94.1 ps on 679), port skew 80.9 ps on 101 of
+  610 registers, clock slew 166.4 ps at TT on 249 pins, signal slew on 65
+  pins. Failed: macros and LVS (10 shorts beside the lanes) and two M5
+  spacing markers at the lanes' west edge, since the top was laid out on
+  the lane's global-route views, whose obstructions differ from the routed
+  lane's; and levels, since no lane run had judged the lane GDS beneath
+  it. The next top run starts from its floorplan on the routed lane's
+  views, as `make` does.
   Run 52 (`runs/r15_top_rtl.rst`, on the replaced machine) is the top's
   last recorded sign-off: SIGNOFF OPEN, 26 checks passing, open on setup
   (-328.7 ps at SS), hold (-94.1 ps at FF), port skew, clock slew and
@@ -92,14 +100,14 @@ Figures that rest on the fakeram models are estimates.
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
 | Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,400 on the RTL of design review rows 37 to 43 (runs 58 and 60; run 56: 36,801; sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51, 56 and 60 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -178.2 ps on 314 endpoints after run 61's routed ECO's setup repair (flow extraction, not signed off) | sign-off `slack`, runs 49, 52 and 60; the ECO logs of runs 56, 60b and 61 |
-| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top +10.0 ps after run 61's routed ECO's 1,117 hold cells (flow extraction, not signed off) | sign-off `slack`, runs 49, 52 and 60; the ECO logs of runs 56, 60b and 61 |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -225.9 ps on 84 endpoints, TNS -2.87 ns (run 61 sign-off, on the lane's threshold-voltage pass) | sign-off `slack`, runs 49, 52, 60 and 61; the ECO logs of runs 56 and 60b |
+| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top -47.8 ps at SS on 17 endpoints and -33.0 ps at FF on 57 (run 61 sign-off) | sign-off `slack`, runs 49, 52, 60 and 61; the ECO logs of runs 56 and 60b |
 | Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
-| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins) | sign-off `clocks`, runs 49 and 52 |
+| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins); run 61: port skew 80.9 ps at SS on 101 of 610 registers, clock slew 166.4 ps at TT on 249 of 4,964 pins (`u_ingest/hist_wdata[15]`) | sign-off `clocks`, runs 49, 52 and 61 |
 | Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route | runs 26, 45, 50, 52, 60 and 61 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b) | runs 26, 38, 49, 52 and 60 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
-| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52 and 60 |
+| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60 and 61 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
@@ -147,10 +155,11 @@ flow (see Building and testing for its last run).
 Open (each stands in `signoff/pending` with its figure):
 
 - The rebuild after the machine's replacement (runs 60 and 61): the
-  lane's second routed pass (the read selects' split) and its sign-off,
-  the top's route of its repaired placement, its final database, GDS and
-  sign-off, and the project's checks, views, IR map, MBIST power and flat
-  timing on the rebuilt databases. One clean `make signoff` takes the
+  lane's second routed pass (the read selects' split) and its sign-off;
+  the top laid out on the routed lane's views from its floorplan (run
+  61's macros, LVS, DRC and levels failures come from the early views);
+  and the project's checks, views, IR map, MBIST power and flat timing on
+  the rebuilt databases. One clean `make signoff` takes the
   lane about four hours (its first detailed route alone 2 h 17 min at
   eight threads) before the top's four, more than a session holds.
 - The top's clock tree: the free tree's trunk is wire and detours (a
