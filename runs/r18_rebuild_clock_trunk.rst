@@ -60,9 +60,22 @@ routing, IR, equivalence and the function checks passed, and the lane's
 own checks (scan flush, floorplan, SLVT share, clock report) passed on it.
 
 The second routed pass (the split of the register file's read selects,
-``5_5_eco.odb``) on SPEF extracted from the first pass's database was
-running when this record was written, and the lane's sign-off on it is
-open.
+``5_5_eco.odb``) on SPEF extracted from the first pass's database changed
+43 nets; its route went 1,438, 424, 379, 51, 6, 5 and 0 violations over
+seven rounds, and it ended at setup +15.9 ps and hold +9.3 ps on the
+flow's extraction. Finish, GDS and views followed by the make rules'
+commands. Its sign-off with ``--record`` (lane run 60b), SIGNOFF FAIL with 24 checks passing: slack passes (setup +17.0 ps, hold +9.3 ps)
+(setup and hold in every mode and corner), and so do routing, DRC, LVS,
+IR, equivalence and the function checks; it fails on
+
+- clocks: clock slew 60.56 ps at TT on 3 of 6,154 pins
+  (``u_cordic/g_rotate[8].u_rotate.out_control[12]``'s leaf) against
+  60 ps, as after the threshold-voltage pass;
+- electrical: slew over 320 ps on 3 pins at SS (the split pass's own
+  buffer ``slew_split_07810/A`` at 371 ps, ``u_sequencer/_4365_/A`` at
+  350 ps).
+
+Run 49's lane, on the replaced machine, passed both.
 
 The top's early lane views
 --------------------------

@@ -800,7 +800,7 @@ without macros.
      - 0
      - 0 after nine rounds (2 h 17 min at eight threads); the routed pass extracted in its own session read 713,986 at 30% of its first round; with the separate extraction (60b) 1,917, 729, 624, 2, 2 and 0 over six rounds (1 h 19 min at six threads)
      - 7,288 (sign-off, threshold-voltage pass)
-     - ``r18_rebuild_clock_trunk.rst``; sign-off with ``--record`` of the threshold-voltage pass: SIGNOFF FAIL on slack, clocks (3 pins at 60.59 ps at TT) and electrical (67 pins over 320 ps at SS in the register file's read multiplexers), which the routed passes answered in runs 38 and 49
+     - ``r18_rebuild_clock_trunk.rst``; sign-off with ``--record`` of the threshold-voltage pass: SIGNOFF FAIL on slack, clocks (3 pins at 60.59 ps at TT) and electrical (67 pins over 320 ps at SS in the register file's read multiplexers); after both routed passes (60b; second pass's route 0 after seven rounds, setup +15.9 ps, hold +9.3 ps on the flow's extraction) sign-off with ``--record``: slack passes, fails on clocks (3 pins at 60.56 ps at TT) and electrical (3 pins at SS, worst 371 ps)
    * - 60 top
      - the rebuild from synthesis on the lane's global-route views (``views_grt``) to the global route, the clock nets' layer report, leaf branch split at the tree
      - +0.43 after placement repair; -160.2 after the tree's hold repair; -196.9 at the route's end

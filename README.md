@@ -32,10 +32,10 @@ notes, Plan for the fixed outline).
   finished by hand to give the top routed views: SIGNOFF FAIL on setup
   (-20.9 ps on 20 endpoints), clock slew (3 pins at 60.59 ps at TT) and
   signal slew (67 pins in the register file's read multiplexers), which
-  the routed passes answered in runs 38 and 49. The first routed pass of
-  the rebuild has since ended at setup -5.4 ps and hold +8.3 ps on the
-  flow's extraction; the second (the split of the read selects) and the
-  lane's sign-off on them are open.
+  the routed passes answered in runs 38 and 49. After both routed passes
+  (run 60b) the sign-off with `--record` passes slack, routing, DRC, LVS
+  and IR, and fails on clock slew (3 pins at 60.56 ps at TT against 60
+  ps) and signal slew (3 pins at SS, worst 371 ps), both in pending.
 - Top: run 61 on the RTL of design review rows 37 to 43 (36,400 cells),
   built on the lane's global-route views up to its first detailed route
   and on the rebuilt lane's views from its routed ECO on.
@@ -107,7 +107,7 @@ Figures that rest on the fakeram models are estimates.
 | Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route | runs 26, 45, 50, 52, 60 and 61 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b) | runs 26, 38, 49, 52 and 60 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
-| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60 and 61 |
+| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; after its routed passes (run 60b, `--record`): `slack` passes, `clocks` (3 pins) and `electrical` (3 pins) fail; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60 and 61 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
@@ -155,8 +155,8 @@ flow (see Building and testing for its last run).
 Open (each stands in `signoff/pending` with its figure):
 
 - The rebuild after the machine's replacement (runs 60 and 61): the
-  lane's second routed pass (the read selects' split) and its sign-off;
-  the top laid out on the routed lane's views from its floorplan (run
+  lane's last clock slew (3 pins, 0.56 ps over) and signal slew (3 pins)
+  misses after its routed passes; the top laid out on the routed lane's views from its floorplan (run
   61's macros, LVS, DRC and levels failures come from the early views);
   and the project's checks, views, IR map, MBIST power and flat timing on
   the rebuilt databases. One clean `make signoff` takes the
