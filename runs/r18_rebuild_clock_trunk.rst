@@ -75,7 +75,8 @@ IR, equivalence and the function checks; it fails on
   buffer ``slew_split_07810/A`` at 371 ps, ``u_sequencer/_4365_/A`` at
   350 ps).
 
-Run 49's lane, on the replaced machine, passed both.
+Run 49's lane, on the replaced machine, passed both. The lane's own
+checks (scan flush, floorplan, SLVT share, clock report) passed on it.
 
 The top's early lane views
 --------------------------
