@@ -153,8 +153,12 @@ proc split_slow_nets {limit group buffer} {
 # slew at TT against 60 ps in run 52, 94.7 ps at SS) gets a twin of its
 # buffer, fed from the same net and placed at the far half's centroid,
 # which takes the far half of the sinks. Both halves keep the same number
-# of stages, so the latency changes only by the lighter load. The tree's
-# inner nets are left alone, since a split there moves whole branches.
+# of stages, so the latency changes only by the lighter load. Only
+# flip-flop sinks move: a buffer, inverter or clock gate on the same net
+# stays on the original buffer, since moving it would move a whole branch
+# (the lane's leaf in u_cordic/g_rotate[8] drives 7 registers and one
+# buffer, 60.59 ps at TT against the clocks limit of 60 ps in lane run 62's
+# third pass). A net with fewer than 4 flip-flop sinks is left alone.
 proc split_clock_leaves {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -163,19 +167,18 @@ proc split_clock_leaves {limit} {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set sinks {}
+    set others 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm; continue }
-      lappend sinks $iterm
+      if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        incr others
+      }
     }
     if {$driver eq "" || [llength $sinks] < 4} continue
     set buffer [$driver getInst]
     if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    # Leaves only: every sink a flip-flop's clock pin
-    set leaf 1
-    foreach iterm $sinks {
-      if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
-    }
-    if {!$leaf} continue
     set worst 0.0
     foreach iterm $sinks {
       set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -212,8 +215,8 @@ proc split_clock_leaves {limit} {
       $iterm disconnect
       $iterm connect $twin_net
     }
-    utl::info FLW 245 [format "clock net %s: %.1f ps at its far sinks, %d of %d sinks moved to %s" \
-      [$net getName] $worst [llength $far] [llength $sinks] $name]
+    utl::info FLW 245 [format "clock net %s: %.1f ps at its far sinks, %d of %d flip-flop sinks moved to %s, %d other sinks kept" \
+      [$net getName] $worst [llength $far] [llength $sinks] $name $others]
     incr count
   }
   utl::info FLW 246 "$count clock leaves split"
