@@ -126,7 +126,7 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(LANE_BUILD)/6_final.gds
 # lane ECO).
 .PHONY: eco lane-eco
 eco: $(BUILD)/5_4_eco.odb
-lane-eco: $(LANE_BUILD)/5_4_eco.odb
+lane-eco: $(LANE_BUILD)/5_5_eco.odb
 
 # The top's routed ECO repairs the first route's placement: slew split,
 # clock leaf split and port registers, design, setup and hold repair, in
@@ -168,6 +168,14 @@ $(LANE_BUILD)/5_4_eco.odb: $(LANE_BUILD)/5_3_eco.odb $(LANE_BUILD)/5_3_extractio
 	ECO_INPUT=5_3_eco.odb ECO_OUTPUT=5_4_eco.odb ECO_ROUTE=1 ECO_REPAIRS="split leaves design setup hold" ECO_SPEF=$(LANE_BUILD)/5_3_extraction \
 	  LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_4_eco.log
+
+# The lane's last pass swaps threshold voltages on the routed pass's
+# result, on its separately extracted SPEF: setup, then the last hold and
+# slew misses (lane run 62: hold -1.5 ps and one split buffer's input at
+# 337.9 ps after the routed pass), with no wire changed.
+$(LANE_BUILD)/5_5_eco.odb: $(LANE_BUILD)/5_4_eco.odb $(LANE_BUILD)/5_4_extraction/SS.spef flow/eco.tcl flow/eco_apply.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco.odb ECO_SPEF=$(LANE_BUILD)/5_4_extraction LD_PRELOAD=$(JEMALLOC) \
+	  $(LANE_OPENROAD) flow/eco.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_5_eco.log
 
 # HAND-OFF VIEWS
 # Every view comes from the final databases, in sessions of one corner and
@@ -350,8 +358,8 @@ $(LANE_BUILD)/5_2_route.odb: $(LANE_BUILD)/5_1_grt.odb flow/detail_route.tcl $(L
 	LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0 \
 	  $(LANE_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LANE_BUILD)/logs/5_2_route.log
 
-$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_4_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
-	FINISH_INPUT=5_4_eco.odb $(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
+$(LANE_BUILD)/6_final.odb: $(LANE_BUILD)/5_5_eco.odb flow/finish.tcl $(LANE_SETTINGS) $(LANE_CONSTRAINTS)
+	FINISH_INPUT=5_5_eco.odb $(LANE_OPENROAD) flow/finish.tcl 2>&1 | tee $(LANE_BUILD)/logs/6_final.log
 
 $(LANE_BUILD)/6_final.gds: $(LANE_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -438,6 +438,150 @@ proc rehang_port_registers {limit reach {clock clk}} {
   return [expr {$moved + $added}]
 }
 
+# THRESHOLD-VOLTAGE TWINS
+# A cell's twin one threshold voltage slower (step 1) or faster (step -1),
+# with the same outline, or "" where there is none.
+proc vt_twin {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> base vt]} { return "" }
+  set order {SL L R}
+  set index [expr {[lsearch $order $vt] + $step}]
+  if {$index < 0 || $index >= [llength $order]} { return "" }
+  set twin [[ord::get_db] findMaster $base[lindex $order $index]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} { return "" }
+  return $twin
+}
+
+# The worst slack_max or slack_min over an instance's signal pins. The
+# scan pins are left out: with the test controls free, the scan enable's
+# setup reads thousands of ps short (lane run 62: -5,671 ps at SE), which
+# no function or shift path has.
+proc inst_slack {inst property} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getName] in {SE SI}} continue
+    set slack [get_property [get_pins [pin_name $iterm]] $property]
+    if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
+# Hold: each endpoint under vt_hold_target, worst first; the cells of its
+# worst path from the launching register on, the capturing register left
+# out, each tried at its slower twin, kept where the endpoint gains and
+# the cell's setup slack stays over eco_setup_margin.
+proc vt_hold_swaps_run {} {
+  global vt_hold_swaps vt_hold_target eco_setup_margin
+  if {!$vt_hold_swaps} return
+  set swapped 0
+  set left {}
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+      -slack_max $vt_hold_target]
+    if {![llength $ends]} break
+    set gained 0
+    set left {}
+    # The paths are read out before any swap, since a swap frees them.
+    # The timer's names carry no escapes, the database's do, so the cells
+    # go by object.
+    set work {}
+    foreach path_end $ends {
+      set endpoint [get_property $path_end endpoint]
+      set end_inst [sta::sta_to_db_inst [get_cells -of_objects $endpoint]]
+      set cells {}
+      foreach point [get_property $path_end points] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $point pin]]]
+        if {$inst ne $end_inst && $inst ni $cells} { lappend cells $inst }
+      }
+      lappend work [list $endpoint $cells]
+    }
+    foreach entry $work {
+      lassign $entry endpoint cells
+      set end_name [get_full_name $endpoint]
+      foreach inst [lreverse $cells] {
+        set slack [get_property $endpoint slack_min]
+        if {![string is double -strict $slack] || $slack >= $vt_hold_target} break
+        set master [$inst getMaster]
+        set twin [vt_twin $master 1]
+        if {$twin eq ""} continue
+        $inst swapMaster $twin
+        set after [get_property $endpoint slack_min]
+        if {[string is double -strict $after] && $after > $slack + 0.05 && [inst_slack $inst slack_max] >= $eco_setup_margin} {
+          utl::info FLW 272 [format "%s to %s for hold at %s: %.1f to %.1f ps" [$inst getName] [$twin getName] $end_name $slack $after]
+          incr swapped
+          incr gained
+        } else {
+          $inst swapMaster $master
+        }
+      }
+      set slack [get_property $endpoint slack_min]
+      if {[string is double -strict $slack] && $slack < $vt_hold_target} {
+        lappend left [format "%s %.1f ps" $end_name $slack]
+      }
+    }
+    if {!$gained} break
+  }
+  utl::info FLW 273 "$swapped cells took a slower threshold voltage for hold; [llength $left] endpoints left under $vt_hold_target ps"
+  foreach entry [lrange $left 0 19] { utl::info FLW 274 "hold left: $entry" }
+}
+
+# Slew: the loads over vt_slew_limit, and the driver of each net, tried at
+# its faster twin (twice at most), kept where the net's worst load slew
+# falls and the driver's hold slack stays over vt_hold_target.
+proc vt_slew_swaps_run {} {
+  global vt_slew_swaps vt_slew_limit vt_hold_target
+  if {!$vt_slew_swaps} return
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+      if {![string is double -strict $slew] || $slew <= $vt_slew_limit} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver ne "NULL" && [[$driver getInst] getName] ni $drivers} {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+  }
+  set swapped 0
+  set left 0
+  foreach name $drivers {
+    set inst [[ord::get_db_block] findInst $name]
+    set net [[$inst getFirstOutput] getNet]
+    for {set step 0} {$step < 2} {incr step} {
+      set worst [vt_net_slew $net]
+      if {$worst <= $vt_slew_limit} break
+      set master [$inst getMaster]
+      set twin [vt_twin $master -1]
+      if {$twin eq ""} break
+      $inst swapMaster $twin
+      set after [vt_net_slew $net]
+      if {$after < $worst && [inst_slack $inst slack_min] >= $vt_hold_target} {
+        utl::info FLW 275 [format "%s to %s for slew on %s: %.1f to %.1f ps" $name [$twin getName] [$net getName] $worst $after]
+        incr swapped
+      } else {
+        $inst swapMaster $master
+        break
+      }
+    }
+    if {[vt_net_slew $net] > $vt_slew_limit} {
+      incr left
+      utl::info FLW 276 [format "slew left on %s: %.1f ps" [$net getName] [vt_net_slew $net]]
+    }
+  }
+  utl::info FLW 277 "[llength $drivers] drivers of loads over $vt_slew_limit ps, $swapped threshold-voltage steps taken, $left nets left over"
+}
+
+proc vt_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [get_property [get_pins [pin_name $iterm]] slew_max]
+    if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+  }
+  return $worst
+}
+
 # THRESHOLD VOLTAGES ONLY
 # With eco_route 0 the ECO only swaps cells for their twins of another
 # threshold voltage, which have the same outline and pins, and adds, moves
@@ -488,6 +632,21 @@ if {!$eco_route} {
     }
     utl::info FLW 210 "hold guard pass $pass: $back cells given their own threshold voltage back"
     if {!$back} break
+  }
+  # HOLD AND SLEW BY THRESHOLD VOLTAGE
+  # The last misses of a routed pass, mended without a wire change: a
+  # cell on a path that misses hold by a few ps takes its slower twin
+  # where its setup slack stays over eco_setup_margin, and the driver of
+  # a load over the slew limit takes its faster twin where its hold slack
+  # stays over vt_hold_target (lane run 62: hold -1.5 ps from
+  # u_cordic/g_rotate[7] into g_rotate[8], and 337.9 ps at the input of a
+  # split buffer, slew_split_07710/A, in its sign-off). With the test
+  # controls free, as for the hold guard.
+  if {$vt_hold_swaps || $vt_slew_swaps} {
+    unset_case_analysis [get_ports $test_ports]
+    vt_hold_swaps_run
+    vt_slew_swaps_run
+    set_case_analysis 0 [get_ports $test_ports]
   }
   set_case_analysis 0 [get_ports $test_ports]
   foreach inst [[ord::get_db_block] getInsts] {

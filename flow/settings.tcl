@@ -186,6 +186,15 @@ set eco_legalize_far {40 40}           ;# um, for the cells that found no site w
 # factor store's packing cone, and setup fell from -232.1 ps to -1,660.5 ps
 # after the route (run 53).
 set eco_hold_over_setup 0
+# The threshold-voltage pass (eco_route 0) also mends the last hold and
+# slew misses without a wire change (flow/eco.tcl, HOLD AND SLEW BY
+# THRESHOLD VOLTAGE): slower twins on paths under vt_hold_target (ps),
+# faster drivers of loads over vt_slew_limit (ps, under the Liberty's
+# 320 ps).
+set vt_hold_swaps 1
+set vt_slew_swaps 1
+set vt_hold_target 2
+set vt_slew_limit 315
 set eco_route 0                         ;# 1: the ECO also buffers, moves and routes the nets it changed (the lane's second pass, lane run 38)
 set eco_repairs {design setup hold}     ;# repairs of the routed form, ECO_REPAIRS overrides
 set eco_full_global_route 1              ;# two-session ECO: a whole global route of the repaired placement in the route session
