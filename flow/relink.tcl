@@ -23,4 +23,7 @@ if {$lanes != [llength $lane_stack]} {
   utl::error FLW 270 "$lanes lanes in the final DEF, [llength $lane_stack] expected"
 }
 utl::info FLW 271 "[llength [$block getInsts]] instances and [llength [$block getNets]] nets read back with [file normalize $lane_views/$lane_master.lef]"
+# A DEF carries no routing layer settings, which the floorplan check
+# reads from the database (run 62: "routes signals on M2-none").
+set_routing_layers -signal $signal_layers -clock $clock_layers
 write_db $build/6_final.odb
