@@ -66,7 +66,8 @@ repaired. The lane now has one routed pass (``5_4_eco.odb``) on the
 threshold-voltage pass's separately extracted SPEF: the register file's
 resistive read selects split, then clock leaves over 62 ps at SS split
 (new repair ``leaves``; a leaf read about 8% more at SS than at TT in run
-52), then design, setup and hold repair, and the changed nets routed.
+52), then design, setup and hold repair, and the changed nets routed. A
+threshold-voltage pass follows it (``5_5_eco.odb``, below).
 
 The routed lane's abstract, written from the threshold-voltage pass,
 differs from the early views' only in its obstructions: 0 to 226.26 by
@@ -140,17 +141,59 @@ against the free registers' mean of 640.7 ps, where ``mbist_done``
 stands, and the ``tck`` tree's setup skew of 101.6 ps with its 30 ps of
 uncertainty.
 
-The lane's routed pass split the register file's 10 resistive read-select
-nets with 18 buffers, split no clock leaf and added 97 hold buffers, and
-routed 249 changed nets again: 2,383, 784, 636 and 61 violations over
-its first four rounds (run 60b's first pass: 1,917, 729, 624, 2, 2 and
-0), and 49 at half of its fifth round when the session had to end, so the
-lane has no final database, views or sign-off from run 62. It split no leaf although the flow's extraction of the
-threshold-voltage pass read clock nets up to 90.6 ps at SS
-(``clknet_leaf_7_clk``, 13 pins): the split takes only leaves that a
-buffer drives and whose sinks are all flip-flops, and which of the two
-conditions left these out was not checked. The clock slew miss of run 60b
-(a leaf at 60.56 ps at TT) is therefore not answered by this pass.
+The lane's routed pass, first run: it split the register file's 10
+resistive read-select nets with 18 buffers, split no clock leaf and added
+97 hold buffers, and its route of 249 changed nets went 2,383, 784, 636
+and 61 violations over four rounds before the session had to end.
+
+Which condition left the leaves out was found on the threshold-voltage
+pass's extraction, read at TT (one set of RC rules serves every corner):
+the three pins over 60 ps (60.59, 60.48 and 60.44 ps) are registers of
+``u_cordic/g_rotate[8]``, whose leaf drives 7 registers and one buffer,
+so it failed the all-flip-flop condition; the nets at up to 90.6 ps at SS
+(``clknet_leaf_7_clk``) drive clock gates, not registers, and the clocks
+check does not count their pins (its count matched the registers' pins
+alone). The split now takes a buffer-driven clock net's flip-flop sinks
+and keeps its other sinks on the original buffer (commit 413b868).
+
+The routed pass, run again on the same input with that split: 18 buffers
+on the same 10 nets; 2 clock leaves split (``g_rotate[8]``: 63.0 ps at SS,
+4 of 7 registers moved; ``g_rotate[10]``: 62.9 ps, 4 of 8); setup repair
+of 44 cells (28 sized up, 16 threshold-voltage swaps) from -22.6 ps to
++7.2 ps on the SPEF with the changed nets unextracted; 114 hold buffers;
+285 nets routed again, 2,404, 778, 654, 42, 4, 4 and 0 violations over
+seven rounds (about 2 h at eight threads beside the top's route). On the
+flow's extraction after the route it read setup -34.6 ps, hold -1.5 ps
+and one load at 337.9 ps (``slew_split_07710/A``).
+
+Its sign-off (finish, GDS and views by the make rules' commands, then
+``signoff run signoff/sqrd_lane.toml --record`` from the worktree of
+commit 413b868, whose record was not kept): SIGNOFF FAIL with 22 checks
+passing. ``clocks`` passed every item and failed only on the pending row
+that nothing failed under any more; ``slack`` failed on an output budget
+(-40.1 ps at SS, ``u_sequencer/done_ctx[1]`` to ``done_r[271]``, 24 of 384
+outputs), setup -1.7 ps (``rst_n`` into ``g_rotate[3]``'s
+``out_valid``, 3 endpoints) and hold -1.5 ps at FF in function and shift
+(``g_rotate[7].out_control[9]`` into ``g_rotate[8]``'s, a register that the
+leaf split had moved, 2 endpoints); ``electrical`` on 337.9 ps at the
+split buffer's input; DRC, LVS, routing, IR, equivalence and the function
+checks passed.
+
+None of these needs a wire. The threshold-voltage pass now also takes a
+cell on a path under 2 ps of hold at its slower twin where its setup
+slack stays over 20 ps, and the driver of a load over 315 ps at its
+faster twin where its hold slack stays over 2 ps (commit d3e11ef), and
+the lane's final stage reads that pass (``5_5_eco.odb``, on the routed
+pass's separately extracted SPEF). On run 62 it swapped 80 cells for
+setup, the two launching registers to RVT (hold -1.5 and -1.4 ps to
++7.0 ps) and ``u_sequencer/tag[1][2]`` to SLVT (337.9 to 297.1 ps on the
+split buffer's input); on the flow's extraction after it setup read
++8.9 ps and hold +3.5 ps.
+
+Lane sign-off, run 62 lane, ``--record``: **SIGNOFF PASS**, 26 checks;
+setup +9.0 ps, hold +3.5 ps, 48,344 cells (the layout's count), power
+12.43 mW, wire 301,238 um. The lane's own checks (scan flush, floorplan,
+SLVT share, clock report) ran on it by the make rule's commands.
 
 The top's routed ECO (run 62 top)
 ---------------------------------
@@ -176,6 +219,83 @@ with no overflow; on its parasitics setup read -182.2 ps and hold -62.6
 ps (run 61: -294.1 ps and -35.3 ps). Its detailed route went 19,007
 violations after the first round (run 61: 18,129), and it was stopped in
 its second round, since the session had to end before the route, the
-threshold-voltage pass, the final stage and sign-off could run. The
-repaired database (``5_3_eco_repaired.odb``) is where the next run
-starts, on the routed lane's final views.
+threshold-voltage pass, the final stage and sign-off could run.
+
+The route session ran again from the repaired database in the next
+session, on the same ``views_53`` (the first attempt, on ``views_grt`` by
+the script's default, was stopped after its global route): 50,437 nets
+lost their wires, 21 buffers that drove nothing were removed, the whole
+global route needed 10 extra iterations to end with no overflow, and it
+read setup -182.2 ps and hold -62.6 ps on its parasitics, as before. The
+detailed route went 19,007, 3,455, 2,636, 199, 61, 8, 7, 7, 1, 1, 1 and
+1 violations over its 12 rounds (1 h 48 min at six threads, 18.6 GB peak, pin access
+31 min of it); the one left is a metal spacing on M5 between
+``u_read_port/read_bus[241]`` and lane L0's whole-face obstruction at
+(255.94, 317.23), which the final stage's routed lane abstract no longer
+holds. On the flow's extraction after the route: setup -245.0 ps (TNS
+-20.8 ns; ``det_data[116]``), hold -53.0 ps, and loads up to 642 ps on
+hold buffers of the factor store's write nets.
+
+The threshold-voltage pass (commit d3e11ef, on the routed lane's final
+views): 1,237 setup swaps less 40 that the hold guard gave back, then
+151 cells to a slower twin for hold and 71 drivers to a faster one for
+slew (76 drivers of loads over 315 ps, 30 nets left over), 1,426 swaps in
+all, applied with every wire kept. After it, on the flow's extraction:
+setup -188.7 ps (TNS -2.90 ns), hold -39.4 ps (56 endpoints under 2 ps,
+the worst ``u_ingest/hist_wdata[200]``'s scan input and the ingest's
+port registers, 97 ps apart on the tree). The final stage read the
+database back with the routed lane's abstract (FLW-0271: 440,414
+instances, 53,392 nets), and the GDS merged the lane's.
+
+Sign-off of run 62
+------------------
+
+Both levels were signed off with ``--record`` on the committed flow
+(commit d3e11ef), the lane first.
+
+- Lane (run 62 lane): **SIGNOFF PASS**, 26 checks; setup +9.0 ps, hold
+  +3.5 ps, clock slew and signal slew within their limits, so the
+  pending rows ``sqrd_lane:clocks`` and ``sqrd_lane:electrical`` are
+  removed. The lane's own checks (scan flush, floorplan, SLVT share
+  19.26%, clock report) pass on its final database.
+- Top (run 62 top): SIGNOFF OPEN, 26 checks passing, open on ``slack``,
+  ``clocks`` and ``electrical`` (rows in pending). Macros, DRC, LVS,
+  routing, IR, levels, goals, equivalence with the slot map's RTL and the
+  function checks pass; the final stage's read-back with the routed lane
+  abstract answers run 61's macros, LVS and DRC failures beside the
+  lanes.
+
+  - slack: setup -188.7 ps at SS in function on 91 of 9,388 endpoints
+    (TNS -2.81 ns; ``u_read_port/rd_ce[8]`` into F8's clock gate enable),
+    -142.4 ps in BIST on 74 (a lane's ``done_tag[2]`` into
+    ``u_factor_store/capture_tag[2]``); hold -26.6 ps at SS on 21
+    endpoints (``s_axis_tuser`` into ``u_ingest/rbs_left[3]``), -31.9 ps
+    at TT on 18 and -39.4 ps at FF on 43
+    (``u_ingest/hist_wdata[215]`` into ``hist_wdata[200]``'s scan input),
+    the same in every mode;
+  - clocks: port skew 108.6 ps at SS on 136 of 610 port registers
+    (``u_ingest/group_addr[5]``), 87.7 ps at TT on 25 and 75.8 ps at FF
+    on 22; clock slew 184.6 ps at TT on 176 of 4,964 pins
+    (``u_ingest/hist_wdata[15]``);
+  - electrical: slew over 320 ps on 51 pins at SS (``wire17634/A``
+    568.5 ps), 17 at TT and 13 at FF; ``u_factor_store/_8929_/Y`` at
+    24.75 to 25.22 fF against 23.04 fF.
+
+The ingest's port registers carry most of the hold, port skew and clock
+slew misses. The repair session moved them onto other leaves and split
+their leaves on the first route's extraction; the route session then
+routed every net again, and their leaves came out differently (clock
+arrivals 97 ps apart between neighbouring ``hist_wdata`` registers on
+the flow's extraction).
+
+The project's checks on the final top: SLVT share 24.64% (11,857 of
+48,113 logic cells), outline, scan flush and four-state pass. The
+floorplan check failed first on three counts: the read-back database
+kept no routing layer settings (a DEF carries none), which
+``flow/relink.tcl`` now sets (commit d4cd9f5; the read-back was run
+again after sign-off, and only those settings changed), and
+``scan_in[12]`` has a hold buffer (``hold19049``, HB4xp67) between the
+port and its port buffer, put there by hold repair, which the check
+does not accept. That one stays as a miss of run 62. The clock report,
+MBIST activity and group power, IR map and memory BIST on the netlists
+were not run on run 62.

@@ -820,20 +820,20 @@ without macros.
      - 36,400 cells at synthesis
      - ``r18_rebuild_clock_trunk.rst``; sign-off with ``--record``: SIGNOFF FAIL, 22 checks passing, failed on macros, drc, lvs (the lane's early views under the top's layout) and levels, open on slack, clocks (port skew 80.9 ps on 101 registers, clock slew 166.4 ps on 249 pins) and electrical
    * - 62 lane
-     - the rebuild after the second replacement, ``make`` on commits b17ef6a and 85b2ad8 to the threshold-voltage pass's extraction, then the single routed pass (split, clock leaves from 62 ps at SS, design, setup and hold repair) by hand
-     - -0.38 on the global route
-     - -0.38 on the global route
-     - +10.0 on the global route; +2.9 after the threshold-voltage pass
+     - the rebuild after the second replacement, ``make`` on commits b17ef6a and 85b2ad8 to the threshold-voltage pass's extraction, then by the make rules' commands the single routed pass (split, clock leaves split of commit 413b868, design, setup and hold repair), the threshold-voltage pass of commit d3e11ef (setup, hold and slew swaps), finish, GDS, views and sign-off
+     - -0.38 on the global route; -34.6 after the routed pass (flow extraction); sign-off +9.0
+     - -0.38 on the global route; sign-off 0
+     - +10.0 on the global route; -1.5 after the routed pass; sign-off +3.5
      - 0
-     - 0 after nine rounds (3 h 15 min at eight threads beside the top, 14.6 GB peak); the routed pass 2,383, 784, 636 and 61 over four rounds, stopped in its fifth for the session's end
-     - 53,381 cells at synthesis
-     - ``r19_slot_map_early_views.rst``; repeated run 60 step for step up to the routed pass; the routed pass split 10 of 10 resistive nets with 18 buffers, split no clock leaf although the flow's extraction read clock nets up to 90.6 ps at SS (the split takes only leaves that a buffer drives and whose sinks are all flip-flops; which condition left them out was not checked), and added 97 hold buffers
+     - 0 after nine rounds (3 h 15 min at eight threads beside the top, 14.6 GB peak); the routed pass's first run 2,383, 784, 636 and 61, stopped; its second 2,404, 778, 654, 42, 4, 4 and 0 over seven rounds (about 2 h at eight threads)
+     - 7,299.6 (sign-off)
+     - ``r19_slot_map_early_views.rst``; the routed pass split 10 resistive nets with 18 buffers and 2 clock leaves, added 114 hold buffers; its sign-off failed on an output budget (-40.1 ps), setup -1.7 ps, hold -1.5 ps and one load at 337.9 ps; after the threshold-voltage pass (82 swaps) sign-off with ``--record``: SIGNOFF PASS, 26 checks
    * - 62 top
-     - synthesis (RTL of commit b17ef6a, equal at four lanes to the slot map's), floorplan to global route on the global-routed lane's views with whole-face obstructions, a tree buffer every 60 um, first detailed route (three rounds), the routed ECO's repairs on the views of the lane's threshold-voltage pass and its whole route
-     - -113.4 after the tree's hold repair; -169.3 at the route's end; -124.4 after the ECO's setup repair; -182.2 on the ECO's whole global route
-     - -828 after the tree; -7,726 at the route's end
-     - +7.7 after the tree (3,146 and 6 hold cells); -67.7 at the route's end; -3.9 after the ECO's 1,082 hold cells; -62.6 on the ECO's whole global route
-     - 0 in the first route after 25 extra iterations (34.4%), 0 in the ECO's whole route
-     - first route 17,978, 3,264 and 2,541; the ECO's route 19,007 after its first round, stopped in its second for the session's end
+     - synthesis (RTL of commit b17ef6a, equal at four lanes to the slot map's), floorplan to global route on the global-routed lane's views with whole-face obstructions, a tree buffer every 60 um, first detailed route (three rounds), the routed ECO's repairs on the views of the lane's threshold-voltage pass and its whole route, the threshold-voltage pass with hold and slew swaps (commit d3e11ef), finish and read-back on the lane's final views, GDS, sign-off
+     - -113.4 after the tree's hold repair; -169.3 at the route's end; -124.4 after the ECO's setup repair; -182.2 on the ECO's whole global route; -245.0 after its detailed route; sign-off -188.7 (91 endpoints)
+     - -828 after the tree; -7,726 at the route's end; -20,808 after the ECO's route; sign-off -2,809
+     - +7.7 after the tree (3,146 and 6 hold cells); -67.7 at the route's end; -3.9 after the ECO's 1,082 hold cells; -53.0 after its detailed route; sign-off -26.6 at SS (21 endpoints), -39.4 at FF (43)
+     - 0 in the first route after 25 extra iterations (34.4%), 0 in the ECO's whole route after 10
+     - first route 17,978, 3,264 and 2,541; the ECO's route 19,007, 3,455, 2,636, 199, 61, 8, 7, 7, 1, 1, 1 and 1 over 12 rounds (1 h 48 min at six threads); sign-off routing, DRC and LVS pass
      - 36,400 cells at synthesis
-     - ``r19_slot_map_early_views.rst``; the BIST results' bound into tck met by 330.9 ps at the global route
+     - ``r19_slot_map_early_views.rst``; the BIST results' bound into tck met by 330.9 ps at the global route; sign-off with ``--record``: SIGNOFF OPEN, 26 checks passing, open on slack, clocks (port skew 108.6 ps, clock slew 184.6 ps at TT on 176 pins) and electrical (slew on 51 pins at SS, one output over its capacitance)

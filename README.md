@@ -10,49 +10,44 @@ by tone address. It runs at 983.04 MHz in ASAP7, with an APB3 register
 block, full scan, memory BIST behind an IEEE 1149.1 TAP, and a power grid
 fed from flip-chip bumps.
 
-![run 52's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
+![run 62's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
-The block is **not signed off**. The machine was replaced again, so run
-62 builds both levels once more from the committed files
-(`runs/r19_slot_map_early_views.rst`), on the RTL with the slot map,
-which keeps a lane's results in start order with five lanes too, and
-the constraints that keep the BIST results' lead into `tck`. Both levels stand on the outline fixed at RTL freeze
+The block is **not signed off**: the lane is (run 62, SIGNOFF PASS), the
+top is not. The machine was replaced again, so run 62 built both levels
+once more from the committed files (`runs/r19_slot_map_early_views.rst`),
+on the RTL with the slot map, which keeps a lane's results in start order
+with five lanes too, and the constraints that keep the BIST results' lead
+into `tck`. Both levels stand on the outline fixed at RTL freeze
 (275.346 x 411.750 um). The four hardened lanes stand as flat slabs
 stacked in the band between the macro rows (floorplan notes, Plan for
 the fixed outline).
 
-- Lane: run 62 repeated run 60 step for step up to its threshold-voltage
-  pass (nine detailed rounds to no violation), then ran the lane's single
-  routed pass, whose route was stopped in its fifth round (61 violations
-  after the fourth) for the session's end. Its last sign-off is run
-  60b's (`runs/r18_rebuild_clock_trunk.rst`, `--record`): slack, routing,
-  DRC, LVS and IR pass; clock slew (3 pins at 60.56 ps at TT against 60
-  ps) and signal slew (3 pins at SS, worst 371 ps) fail, both in pending.
-  The routed pass now repairs design after its split, which answers the
-  signal slew, but it split no clock leaf. Run 49 (`runs/r13_lane_eco.rst`,
-  on an earlier machine) gave SIGNOFF PASS with `--record`.
+- Lane: run 62, sign-off with `--record`: **SIGNOFF PASS**, 26 checks
+  (setup +9.0 ps, hold +3.5 ps). It ran `make` to its threshold-voltage
+  pass, then the routed pass, whose clock leaf split now takes a leaf's
+  flip-flop sinks when the leaf also drives a buffer (the leaf behind run
+  60b's clock slew miss), and a last threshold-voltage pass that also
+  mends hold and slew by swaps with no wire changed. The lane's own
+  checks (scan flush, floorplan, SLVT share, clock report) pass on it.
 - Top: run 62 was laid out on the global-routed lane's views, whose
-  abstract now obstructs the lane's whole face, and its final stage reads
-  the database back with the routed lane's abstract, which answers run
-  61's macros, LVS and DRC failures beside the lanes. A tree buffer every
-  60 um took setup after the tree's hold repair from -160.2 ps (run 60)
-  to -113.4 ps, and at the global route's end from -175.4 ps to -169.3 ps
-  and hold from -109.8 ps to -67.7 ps (run 61 to run 62). Its routed ECO
-  repaired setup to -124.4 ps and hold to -3.9 ps; its whole route was
-  stopped in its second round, since the session ended before the route,
-  the final stage and sign-off could run. The top's last
-  sign-off is run 61's (SIGNOFF FAIL, 22 checks passing: setup -225.9 ps
-  at SS on 84 endpoints, hold -47.8 ps at SS and -33.0 ps at FF, port
-  skew 80.9 ps, clock slew 166.4 ps at TT on 249 pins, signal slew on 65
-  pins, and macros, LVS, DRC and levels failed). Run 52
-  (`runs/r15_top_rtl.rst`) is the top's last sign-off with those four
-  passing: SIGNOFF OPEN, 26 checks passing.
-- What limits the top: the free tree's level-1 stage is still wire (117.3
-  ps at SS and 77.6 ps at FF on placement parasitics in run 62, 207.8 and
-  159.4 ps in run 61), while the gated branches are aligned by chains of
-  cells, so setup at SS and hold at FF pull on the same paths. The global
-  router leaves leaf clock nets on M2 and M3 (167 of 1,227 clock nets with
-  more than 40 um there after run 62's ECO route).
+  abstract obstructs the lane's whole face, through its routed ECO's two
+  sessions and the threshold-voltage pass, and its final stage reads the
+  database back with the routed lane's abstract. Its sign-off with
+  `--record`: SIGNOFF OPEN, 26 checks passing; macros, DRC, LVS, routing,
+  IR, levels, equivalence and the function checks pass (run 61 failed macros, LVS and DRC beside
+  the lanes); open on slack (setup -188.7 ps at SS on 91 endpoints, hold
+  -39.4 ps at FF on 43), clocks (port skew 108.6 ps, clock slew 184.6 ps
+  at TT on 176 pins) and electrical (slew on 51 pins at SS, one output
+  over its capacitance).
+- What limits the top: its routed ECO judges its leaf splits, port
+  register moves and hold repair on the first route's extraction, and
+  the route session's whole route of every net then moves the tree's
+  leaves again (setup -124.4 to -245.0 ps, hold -3.9 to -53.0 ps on the
+  flow's extraction); the free tree's level-1 stage is still wire (117.3
+  ps at SS and 77.6 ps at FF on placement parasitics), while the gated
+  branches are aligned by chains of cells, so setup at SS and hold at FF
+  pull on the same paths; the global router leaves leaf clock nets on M2
+  and M3 (167 of 1,227 clock nets with more than 40 um there).
 
 Figures come from these runs, unless a row names another run:
 
@@ -75,10 +70,15 @@ Figures come from these runs, unless a row names another run:
   the routed ECO of commits 3f6d1ee to 5472ce1.
 - Run 62: the lane on the RTL of commit 3be0fcf with `make` on commits
   b17ef6a and 85b2ad8 up to its threshold-voltage pass, then the routed
-  pass of commit 8dacdef; the top on the RTL of commit b17ef6a (equal at
-  four lanes to the slot map of commit 625a342) with the flow of commits
-  b924bc6 (early views) and 8248763 (tree buffer distance), its routed ECO
-  on the views of the lane's threshold-voltage pass.
+  pass of commit 413b868 and the threshold-voltage pass of commit d3e11ef
+  (the make rules' commands), and its sign-off; the top on the RTL of
+  commit b17ef6a (equal at four lanes to the slot map of commit 625a342,
+  which sign-off's equivalence check passed) with the flow of commits
+  b924bc6 (early views) and 8248763 (tree buffer distance), its routed
+  ECO's repair session on the views of the lane's first threshold-voltage
+  pass and its route session (the flow of commit 5c89508), then the
+  threshold-voltage pass of commit d3e11ef, finish and read-back on the
+  lane's final views, GDS with the final lane, and sign-off.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -93,16 +93,16 @@ Figures that rest on the fakeram models are estimates.
 | Detector cycles lost to writes | at most 1 in 32 | 2.785% (1 in 35.9) | sign-off bench, `+test=workload`, run 16 |
 | Tone loop | at most 384 cycles | 358 worst case with random neighbours | `scripts/gen_lane_program.py --figures F`, RTL assertion in every run |
 | Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,400 on the RTL of design review rows 37 to 43 (runs 58 and 60; run 56: 36,801; sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51, 56 and 60 |
-| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -225.9 ps on 84 endpoints, TNS -2.87 ns (run 61 sign-off, on the lane's threshold-voltage pass) | sign-off `slack`, runs 49, 52, 60 and 61; the ECO logs of runs 56 and 60b |
-| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top -47.8 ps at SS on 17 endpoints and -33.0 ps at FF on 57 (run 61 sign-off) | sign-off `slack`, runs 49, 52, 60 and 61; the ECO logs of runs 56 and 60b |
+| Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -225.9 ps on 84 endpoints, TNS -2.87 ns (run 61 sign-off, on the lane's threshold-voltage pass); run 62: lane +9.0 ps (sign-off), top -188.7 ps at SS on 91 of 9,388 endpoints, TNS -2.81 ns, and -142.4 ps in BIST (sign-off) | sign-off `slack`, runs 49, 52, 60, 61 and 62; the ECO logs of runs 56 and 60b |
+| Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top -47.8 ps at SS on 17 endpoints and -33.0 ps at FF on 57 (run 61 sign-off); run 62: lane +3.5 ps, top -26.6 ps at SS on 21 endpoints, -31.9 ps at TT on 18 and -39.4 ps at FF on 43 (sign-off) | sign-off `slack`, runs 49, 52, 60, 61 and 62; the ECO logs of runs 56 and 60b |
 | Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
-| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins); run 61: port skew 80.9 ps at SS on 101 of 610 registers, clock slew 166.4 ps at TT on 249 of 4,964 pins (`u_ingest/hist_wdata[15]`) | sign-off `clocks`, runs 49, 52 and 61 |
-| Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route; run 62, on the lane views' whole-face obstructions: 0 after 25 extra iterations in the first route and 9 in the ECO's whole route | runs 26, 45, 50, 52, 60, 61 and 62 |
-| Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b) | runs 26, 38, 49, 52 and 60 |
-| DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off) | sign-off `routing`, `drc`, `lvs`, runs 49 and 52 |
-| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; after its routed passes (run 60b, `--record`): `slack` passes, `clocks` (3 pins) and `electrical` (3 pins) fail; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60 and 61 |
+| Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins); run 61: port skew 80.9 ps at SS on 101 of 610 registers, clock slew 166.4 ps at TT on 249 of 4,964 pins (`u_ingest/hist_wdata[15]`); run 62: lane passes; top port skew 108.6 ps at SS on 136 of 610 registers, clock slew 184.6 ps at TT on 176 of 4,964 pins | sign-off `clocks`, runs 49, 52, 61 and 62 |
+| Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route; run 62, on the lane views' whole-face obstructions: 0 after 25 extra iterations in the first route and 10 in the ECO's whole route | runs 26, 45, 50, 52, 60, 61 and 62 |
+| Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b); run 62: the lane's routed pass 0 after seven rounds, the top's ECO route 1 after twelve (M5 spacing against a lane's whole-face obstruction, which the final stage's routed lane abstract no longer holds; sign-off's routing check passes) | runs 26, 38, 49, 52, 60 and 62 |
+| DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off); run 62: lane routing, DRC and LVS pass, top routing, DRC and LVS pass | sign-off `routing`, `drc`, `lvs`, runs 49, 52 and 62 |
+| Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; after its routed passes (run 60b, `--record`): `slack` passes, `clocks` (3 pins) and `electrical` (3 pins) fail; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical`; run 62 (`--record`): lane SIGNOFF PASS, 26 checks; top SIGNOFF OPEN, 26 checks passing, open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60, 61 and 62 |
 | Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
-| SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps) | `scripts/check_vt.py` on the final databases, runs 49 and 52 |
+| SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps); run 62: lane 19.26% (10,216 of 53,050), top 24.64% (11,857 of 48,113) | `scripts/check_vt.py` on the final databases, runs 49, 52 and 62 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
 | Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
 | Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault, and leaves every word zero; on run 52's and run 49's netlists from APB and the TAP, with stuck bits caught (MBIST_FAIL 0x2080 and 0x2020) | sign-off `bench`, commit 7682cd8; `scripts/netlist_bench.py`, runs 52 and 49 |
@@ -144,25 +144,31 @@ mutant bar, the hand-off view scripts (`make handoff`, `make
 check-views`, run on runs 52 and 49) and the integration notes
 (`doc/integration.rst`), the slot map that keeps a lane's results in
 start order for four to six lanes with its five-lane bench run, the
-constraint that keeps the BIST results' lead into `tck`, and the
+constraint that keeps the BIST results' lead into `tck`, the
 documents' hold-off, accuracy, configuration, reset, TAP and status
-statements. CI runs sign-off's function checks beside the
+statements, the lane rebuilt on the second replacement machine and
+signed off (run 62, SIGNOFF PASS), with the routed ECO's leaf split of a
+leaf's flip-flop sinks that answers run 60b's clock slew miss and the
+threshold-voltage pass's hold and slew swaps, and the top's final stage
+on the routed lane's abstract, whose macros and LVS checks pass (run
+62). CI runs sign-off's function checks beside the
 flow (see Building and testing for its last run).
 
-Open (each stands in `signoff/pending` with its figure):
+Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- Run 62 at both levels: the lane's routed pass, finish, views and
-  sign-off; the top's routed ECO route, threshold-voltage pass, final
-  stage with the routed lane's abstract, GDS and sign-off; then the
-  project's checks, views, IR map, MBIST power and flat timing on the
-  rebuilt databases. Issue 27 (the slot map and the BIST results' lead)
-  waits for these sign-offs. One clean `make signoff` takes the lane
-  about five hours and the top about four beside it, more than a session
-  holds; the early lane views let the top start after the lane's global
-  route.
-- The lane's clock slew miss (3 pins at 60.56 ps at TT in run 60b): the
-  routed pass's leaf split took no lane leaf, and no other lane pass
-  repairs clock nets.
+- The top's sign-off (run 62, `--record`): open on slack, clocks and
+  electrical (figures above and in `signoff/pending`).
+  The project's floorplan check fails on run 62's final top: a hold
+  buffer stands between `scan_in[12]` and its port buffer (hold repair
+  buffered the port's net), and the read-back database kept no routing
+  layer settings, which `flow/relink.tcl` now stores (commit
+  d4cd9f5; run again on the read-back, the check fails only on the hold
+  buffer). Its SLVT share, outline, scan flush and four-state
+  checks pass on it; clock report, MBIST activity and power, IR map,
+  memory BIST on the netlists and flat timing were not run on run 62.
+  One clean `make signoff` takes the lane about five hours and the top
+  about four beside it, more than a session holds; the early lane views
+  let the top start after the lane's global route.
 - The top's clock tree: the free tree's level-1 stage is still wire (117.3
   ps at SS in run 62, 207.8 ps in run 61), the gated branches are chains
   of cells, and the skew between them moves between the corners; the
