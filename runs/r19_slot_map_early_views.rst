@@ -296,6 +296,17 @@ kept no routing layer settings (a DEF carries none), which
 again after sign-off, and only those settings changed), and
 ``scan_in[12]`` has a hold buffer (``hold19049``, HB4xp67) between the
 port and its port buffer, put there by hold repair, which the check
-does not accept. That one stays as a miss of run 62. The clock report,
-MBIST activity and group power, IR map and memory BIST on the netlists
-were not run on run 62.
+does not accept. That one stays as a miss of run 62. MBIST activity and
+group power, IR map and memory BIST on the netlists were not run on run
+62.
+
+After sign-off, the clock report passed on the final top (4,982 clock
+pins of registers, macros and lanes, each with an arrival), and flat
+timing (``scripts/flat_timing.py`` on sign-off's netlists and SPEF of
+both levels) failed: setup -188.7 ps at SS in function on 349 endpoints
+(TNS -8.35 ns): the top -188.7 ps on 88, and inside the lanes from the
+top's load inputs -104.5 ps at L3 on 192, -67.7 ps at L2 on 56 and
+-9.7 ps at L0 on 13 (L1 +21.0 ps); -140.3 ps in BIST; hold -26.6 ps at
+SS on 21 and -39.4 ps at FF on 44 endpoints, all at the top, the same as
+its sign-off; the lanes' own hold passes (+25.1 ps at SS, +3.5 ps at
+FF).

@@ -95,7 +95,7 @@ Figures that rest on the fakeram models are estimates.
 | Cells (locked ceiling 100,000 at the top, 134,000 in the lane) | about 50,000 planned, corrected to about 247,000 over both levels (specification, Size) | lane 53,381 at synthesis (run 26); top 36,400 on the RTL of design review rows 37 to 43 (runs 58 and 60; run 56: 36,801; sign-off's count in run 52: 36,376); each level within its own ceiling | synthesis reports, runs 26, 51, 56 and 60 |
 | Setup at SS, 0.63 V, 100 C with OCV | WNS at least 0 | lane, routed, after its three ECO passes: +13.4 ps (run 49 sign-off; run 38: +3.6 ps, run 26: -55.0 ps); top, routed from the flow's floorplan after the threshold-voltage ECO: -328.7 ps in function (724 of 9,161 endpoints, TNS -37.75 ns; the worst from the BIST data into the write word) and in BIST, -470.0 ps before the ECO (run 52 sign-off and flow extraction; run 46 on the earlier RTL: -181.2 ps); run 56 on the RTL of rows 37 to 42: -229.9 ps on 296 endpoints after its routed ECO's setup repair, before the ECO's route (flow extraction, not signed off); the rebuild: lane -20.9 ps on 20 endpoints after its threshold-voltage pass (run 60 sign-off) and -5.4 ps after its first routed pass (run 60b, flow extraction), top -225.9 ps on 84 endpoints, TNS -2.87 ns (run 61 sign-off, on the lane's threshold-voltage pass); run 62: lane +9.0 ps (sign-off), top -188.7 ps at SS on 91 of 9,388 endpoints, TNS -2.81 ns, and -142.4 ps in BIST (sign-off) | sign-off `slack`, runs 49, 52, 60, 61 and 62; the ECO logs of runs 56 and 60b |
 | Hold at SS and FF | at least 0 | lane, routed: +8.8 ps (run 49 sign-off); top, routed without hold repair on the route: -94.1 ps at FF on 679 endpoints, -48.2 ps at SS (run 52 sign-off; run 46: -14.9 ps at FF); run 56: -82.2 ps left after the routed ECO's 5,020 hold buffers, which keep setup (flow extraction, not signed off); the rebuild: lane +2.9 ps (run 60 sign-off) and +8.3 ps after its first routed pass (run 60b), top -47.8 ps at SS on 17 endpoints and -33.0 ps at FF on 57 (run 61 sign-off); run 62: lane +3.5 ps, top -26.6 ps at SS on 21 endpoints, -31.9 ps at TT on 18 and -39.4 ps at FF on 43 (sign-off) | sign-off `slack`, runs 49, 52, 60, 61 and 62; the ECO logs of runs 56 and 60b |
-| Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49 |
+| Flat timing across the levels | no violation | runs 52 and 49: setup -328.7 ps at SS in function (1,012 endpoints, TNS -43.98 ns; inside L0 -56.1 ps and L3 -18.0 ps from the top's load inputs) and in BIST; hold -48.2 ps at SS (66 endpoints) and -94.1 ps at FF (687), all at the top and the same as its sign-off, since the lanes' early views now show the top their early outputs (runs 46 and 38: -60.1 ps at SS that sign-off did not see); the lanes' own hold passes; shift setup passes; run 62: setup -188.7 ps at SS in function (349 endpoints, TNS -8.35 ns; inside L3 -104.5 ps on 192, L2 -67.7 ps on 56, L0 -9.7 ps on 13) and -140.3 ps in BIST, hold -26.6 ps at SS (21) and -39.4 ps at FF (44), all at the top; the lanes' own hold passes | `scripts/flat_timing.py` on sign-off's netlists and SPEF, runs 52 and 49, and run 62 |
 | Port skew and clock slew | port skew at most 51 ps, clock slew at most 60 ps at TT | lane, routed: pass (run 49 sign-off); top, routed: port skew 182.2 ps at SS on 19 of 610 port registers (`u_read_port/port_addr[5]`), clock slew 87.6 ps at TT on 16 of 4,736 pins (`u_ingest/hist_wdata`) (run 52 sign-off; run 46: 84.9 ps on 4 registers and 120.2 ps on 9 pins); run 61: port skew 80.9 ps at SS on 101 of 610 registers, clock slew 166.4 ps at TT on 249 of 4,964 pins (`u_ingest/hist_wdata[15]`); run 62: lane passes; top port skew 108.6 ps at SS on 136 of 610 registers, clock slew 184.6 ps at TT on 176 of 4,964 pins | sign-off `clocks`, runs 49, 52, 61 and 62 |
 | Global route overflow | none | lane: 0 (run 26); top: 0 in the final full route of every net after the repairs (run 50 on run 45's tree, run 52 on the RTL of rows 33 to 36), where run 45's incremental route after hold repair kept an overflow; runs 60 and 61: 0 in the first and the full route; run 62, on the lane views' whole-face obstructions: 0 after 25 extra iterations in the first route and 10 in the ECO's whole route | runs 26, 45, 50, 52, 60, 61 and 62 |
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b); run 62: the lane's routed pass 0 after seven rounds, the top's ECO route 1 after twelve (M5 spacing against a lane's whole-face obstruction, which the final stage's routed lane abstract no longer holds; sign-off's routing check passes) | runs 26, 38, 49, 52, 60 and 62 |
@@ -163,9 +163,11 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   buffered the port's net), and the read-back database kept no routing
   layer settings, which `flow/relink.tcl` now stores (commit
   d4cd9f5; run again on the read-back, the check fails only on the hold
-  buffer). Its SLVT share, outline, scan flush and four-state
-  checks pass on it; clock report, MBIST activity and power, IR map,
-  memory BIST on the netlists and flat timing were not run on run 62.
+  buffer). Its SLVT share, outline, scan flush, four-state and clock
+  report checks pass on it; flat timing fails as its sign-off does, and
+  also inside lanes L0, L2 and L3 on setup from the top's load inputs
+  (-104.5 ps at L3); MBIST activity and power, IR map and
+  memory BIST on the netlists were not run on run 62.
   One clean `make signoff` takes the lane about five hours and the top
   about four beside it, more than a session holds; the early lane views
   let the top start after the lane's global route.
@@ -186,7 +188,7 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   are gates, the long branches wire), which costs thousands of hold
   buffers (run 56's tree: 9,798), and a macro's data pins need 50 ps of
   hold.
-- Flat timing across the levels (runs 52 and 49) fails on setup and hold,
+- Flat timing across the levels (runs 52 and 49, and run 62) fails on setup and hold,
   as the top's sign-off does.
 - The top's routed ECO runs in two sessions with a whole detailed route of
   the repaired placement (run record of the top's routed ECO). On run 52's
