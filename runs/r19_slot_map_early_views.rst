@@ -310,3 +310,16 @@ top's load inputs -104.5 ps at L3 on 192, -67.7 ps at L2 on 56 and
 SS on 21 and -39.4 ps at FF on 44 endpoints, all at the top, the same as
 its sign-off; the lanes' own hold passes (+25.1 ps at SS, +3.5 ps at
 FF).
+
+Mutants in run 62's sign-offs, whose survivors have no better test yet
+(a listed weakness):
+
+- top, 26 of 30 and 17 of 20 in control logic: ``u_core_cfg.guard[4]``
+  inverted; a lane's ``rst_n`` stuck at 1 in the sequencer's tag and in
+  the CORDIC's ``out_valid``; a lane clock gate's ``test_enable`` stuck
+  at 0; control: ``u_ingest.next_tone_zero`` stuck at 0, and the lane
+  sequencer's ``clear_dy == w`` and ``address == w`` inverted;
+- lane, 28 of 30 and 17 of 20: ``g_rotate[8]``'s direction
+  ``write_index[1]`` stuck at 0; the sequencer's ``address == w`` stuck
+  at 0 in ``ready``; control: the same, ``start_ctx == d`` stuck at 1 in
+  ``older``, and bit 37 of ``pending[c]`` stuck at 0.

@@ -110,7 +110,7 @@ Figures that rest on the fakeram models are estimates.
 | MBIST group power | below the sustained run's | 41.00 mW for the busiest group (macros 0 and 1) against 114.92 mW for the sustained run (35.7%), from one MBIST run on run 52's and run 49's netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, runs 52 and 49 |
 | Scan chains | 16 chains shift on the final netlist | run 52's netlists: all 16 shift clean with the flip-flop models' 10 ps clock-to-output; chain 14's earlier failure was the zero-delay simulation passing two bits on one edge behind the tree's alignment buffers | `scripts/scan_flush.py`, run 52 |
 | Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16) | sign-off `mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16); run 62's sign-offs: top 26 of 30 and 17 of 20, lane 28 of 30 and 17 of 20 (survivors listed in the run record) | sign-off `mutants`, runs 16 and 62 |
 
 ## Closed and open
 
@@ -297,5 +297,14 @@ by hand in a folder of its own with the make rules' commands. Runs 60 and
 detailed route on views that `flow/handoff.tcl` wrote with
 `HANDOFF_PLACED=1` from the lane's `5_1_grt.odb`, and from the routed ECO
 on with the lane's routed views; run 61 started from run 60's `4_cts.odb`.
+Run 62's lane ran `make` to the extraction of its threshold-voltage pass,
+then its routed pass, the SPEF of `flow/extract.tcl`, its last
+threshold-voltage pass (`5_5_eco.odb`), finish, GDS and views by hand with
+the make rules' commands. Run 62's top ran by hand in make's order on
+the views of `make lane-views-grt` up to its first detailed route, its
+routed ECO's two sessions with `LANE_VIEWS` at views written from the
+lane's first threshold-voltage pass (`views_53`), and from its
+threshold-voltage pass on with the lane's final views; its read-back was
+run again after sign-off with commit d4cd9f5.
 
 `build/` holds every generated file and is not part of the repository.
