@@ -231,12 +231,12 @@ Icarus Verilog, KLayout and OpenROAD-flow-scripts with the ASAP7 platform,
 Python 3 with NumPy and pytest, and jemalloc (`libjemalloc2`) for detailed
 route.
 
-`.ci/run` on a clean clone of commit 72a581a with an empty HOME passed in
-1,919 seconds, run at the lowest priority beside two detailed routes;
-its function checks passed (lines 99.2%, branches 98.5%, mutants 26 of 30
-and 17 of 20 in control logic), and so did the lanes run at four, five and
-six lanes. The commits after 72a581a change the flow's final stage, records,
-pending rows and documents. It runs sign-off's function
+`.ci/run` on a clean clone of commit 5fb1888 with an empty HOME passed in
+1,208 seconds, beside the top's flat timing and clock report; its
+function checks passed (coverage, and mutants 26 of 30 and 17 of 20 in
+control logic with the same survivors as run 62's sign-off), and so did
+the lanes run at four, five and six lanes. The commits after 5fb1888
+change records, README and pending rows only. It runs sign-off's function
 checks, the bench's lanes run at four, five and six lanes, the lane's
 placement with the register file array and both levels' early checks.
 
