@@ -296,9 +296,11 @@ kept no routing layer settings (a DEF carries none), which
 again after sign-off, and only those settings changed), and
 ``scan_in[12]`` has a hold buffer (``hold19049``, HB4xp67) between the
 port and its port buffer, put there by hold repair, which the check
-does not accept. That one stays as a miss of run 62. MBIST activity and
-group power, IR map and memory BIST on the netlists were not run on run
-62.
+does not accept. That one stays as a miss of run 62. Memory BIST on the
+netlists (``scripts/netlist_bench.py`` on both final netlists) passes:
+MBIST_FAIL 0x0000 and MBIST_STATUS 0x0003 from APB and from the TAP, and
+0x2080 with the stuck bits (27 checks, 27,011 cycles). MBIST activity and
+group power and the IR map were not run on run 62.
 
 After sign-off, the clock report passed on the final top (4,982 clock
 pins of registers, macros and lanes, each with an arrival), and flat
