@@ -105,7 +105,7 @@ Figures that rest on the fakeram models are estimates.
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps); run 62: lane 19.26% (10,216 of 53,050), top 24.64% (11,857 of 48,113) | `scripts/check_vt.py` on the final databases, runs 49, 52 and 62 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
 | Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
-| Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault, and leaves every word zero; on run 52's and run 49's netlists from APB and the TAP, with stuck bits caught (MBIST_FAIL 0x2080 and 0x2020) ; run 62's netlists: passes from APB and the TAP (MBIST_FAIL 0x0000), stuck bits caught (MBIST_FAIL 0x2080) | sign-off `bench`, commit 7682cd8; `scripts/netlist_bench.py`, runs 52 and 49, and run 62 |
+| Memory BIST in simulation | passes on the final netlist | passes on the RTL from the TAP and APB with a stuck bit in every macro and the late-decoder fault, and leaves every word zero; on run 52's and run 49's netlists from APB and the TAP, with stuck bits caught (MBIST_FAIL 0x2080 and 0x2020); run 62's netlists: passes from APB and the TAP (MBIST_FAIL 0x0000), stuck bits caught (MBIST_FAIL 0x2080) | sign-off `bench`, commit 7682cd8; `scripts/netlist_bench.py`, runs 52 and 49, and run 62 |
 | Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 52's top netlist with run 49's lane; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
 | MBIST group power | below the sustained run's | 41.00 mW for the busiest group (macros 0 and 1) against 114.92 mW for the sustained run (35.7%), from one MBIST run on run 52's and run 49's netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, runs 52 and 49 |
 | Scan chains | 16 chains shift on the final netlist | run 52's netlists: all 16 shift clean with the flip-flop models' 10 ps clock-to-output; chain 14's earlier failure was the zero-delay simulation passing two bits on one edge behind the tree's alignment buffers | `scripts/scan_flush.py`, run 52 |
