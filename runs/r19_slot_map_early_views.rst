@@ -299,8 +299,12 @@ port and its port buffer, put there by hold repair, which the check
 does not accept. That one stays as a miss of run 62. Memory BIST on the
 netlists (``scripts/netlist_bench.py`` on both final netlists) passes:
 MBIST_FAIL 0x0000 and MBIST_STATUS 0x0003 from APB and from the TAP, and
-0x2080 with the stuck bits (27 checks, 27,011 cycles). MBIST activity and
-group power and the IR map were not run on run 62.
+0x2080 with the stuck bits (27 checks, 27,011 cycles). The IR map
+(``scripts/ir_map.tcl`` at 1.25 times the workload's power, after the
+workload activity run) passes: the top's worst pin 9.08 mV on VDD
+(1.297%) and 9.16 mV on VSS (1.308%); summed with each lane's own drop,
+lane 0's VDD 12.93 mV (1.847%) is the worst, within 3%. MBIST activity
+and group power were not run on run 62.
 
 After sign-off, the clock report passed on the final top (4,982 clock
 pins of registers, macros and lanes, each with an arrival), and flat

@@ -101,7 +101,7 @@ Figures that rest on the fakeram models are estimates.
 | Detailed route | no violations | lane: 0 (run 26, and the routed ECO passes of runs 38 and 49 in seven rounds each); top: 0 after twelve rounds, 41 min 47 s at twelve threads (run 52: 19,763 after the first; run 46: eight rounds); the rebuilt lane: 0 after nine rounds (2 h 17 min at eight threads, run 60) and its first routed pass 0 after six (run 60b); run 62: the lane's routed pass 0 after seven rounds, the top's ECO route 1 after twelve (M5 spacing against a lane's whole-face obstruction, which the final stage's routed lane abstract no longer holds; sign-off's routing check passes) | runs 26, 38, 49, 52, 60 and 62 |
 | DRC, LVS | no class beyond a stock block's, no error | lane and top, routed: no marker beyond the stock classes in the deck's windows (the top: 236 of 1,176 windows), 0 shorts and 0 opens (run 49 and run 52 sign-off); run 62: lane routing, DRC and LVS pass, top routing, DRC and LVS pass | sign-off `routing`, `drc`, `lvs`, runs 49, 52 and 62 |
 | Sign-off runs | SIGNOFF PASS | lane (run 49, `--record`): SIGNOFF PASS, 26 checks; its first run failed only on the lane's electrical row in pending, which nothing under it failed any more and which is removed; top (run 52, `--record`): SIGNOFF OPEN, 26 checks passing, `levels` among them, open on `slack`, `clocks` and `electrical`; the rebuilt lane's threshold-voltage pass (run 60, `--record`): SIGNOFF FAIL, 23 checks passing, failing `slack`, `clocks` and `electrical`; after its routed passes (run 60b, `--record`): `slack` passes, `clocks` (3 pins) and `electrical` (3 pins) fail; the rebuilt top (run 61, `--record`): SIGNOFF FAIL, 22 checks passing, failing `macros`, `drc`, `lvs` and `levels` (the lane's early views under its layout), open on `slack`, `clocks` and `electrical`; run 62 (`--record`): lane SIGNOFF PASS, 26 checks; top SIGNOFF OPEN, 26 checks passing, open on `slack`, `clocks` and `electrical` | `signoff run ... --record`, runs 49, 52, 60, 61 and 62 |
-| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337% | sign-off `ir`, runs 49 and 52; `scripts/ir_map.tcl`, runs 52 and 49 |
+| Static IR drop at 1.25 x the sustained power | at most 3% summed over the levels (locked 1.8% top, 0.6% lane at the sustained power) | sign-off at its own power: lane 0.34% VDD, 0.384% VSS (run 49); top 1.01% VDD, 1.06% VSS (run 52), summed 1.45%, 1.81% at 1.25 times; the project's map per lane at 1.25 times on runs 52 and 49: VDD 1.839% (lane 0: 8.14 mV at the top plus 4.74 mV in the lane), VSS 1.337%; run 62: VDD 1.847% (lane 0: 8.19 mV at the top plus 4.74 mV in the lane), VSS 1.330%, sign-off `ir` passing at both levels | sign-off `ir`, runs 49, 52 and 62; `scripts/ir_map.tcl`, runs 52 and 49, and run 62 |
 | SLVT share | at most 28% of instances | lane 19.68% (run 49), top 21.19% (11,016 of 51,996 logic cells, run 52, after its ECO's 2,498 threshold-voltage swaps); run 62: lane 19.26% (10,216 of 53,050), top 24.64% (11,857 of 48,113) | `scripts/check_vt.py` on the final databases, runs 49, 52 and 62 |
 | Utilization | 56% on the routed design | run 46, routed: 48.5% of the free core over both levels (lanes at 7,345 um2), the top's own cells at 35.3% of its rows; the floorplan check on it fails only on run 46's shifted lane gap | `scripts/check_floorplan.tcl`, run 46 |
 | Outline | die at most 113,374 um2 (goal) | both levels routed on 275.346 x 411.750 um (113,374 um2), and sign-off's goal check passes on it (runs 46 and 52) | sign-off `goals`, runs 46 and 52 |
@@ -166,8 +166,9 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   buffer). Its SLVT share, outline, scan flush, four-state and clock
   report checks pass on it; flat timing fails as its sign-off does, and
   also inside lanes L0, L2 and L3 on setup from the top's load inputs
-  (-104.5 ps at L3); memory BIST on the netlists passes. MBIST
-  activity and group power and the IR map were not run on run 62.
+  (-104.5 ps at L3); memory BIST on the netlists and the IR map
+  (1.847% summed at 1.25 times the workload's power) pass. MBIST
+  activity and group power were not run on run 62.
   One clean `make signoff` takes the lane about five hours and the top
   about four beside it, more than a session holds; the early lane views
   let the top start after the lane's global route.
