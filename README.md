@@ -196,9 +196,10 @@ Open (the sign-off items stand in `signoff/pending` with their figures):
   RTL it ended at -1,660.5 ps of setup, since its hold repair, allowed to
   break setup, padded the factor store's packing cone (run 53); the top's
   hold repair now keeps setup.
-- The hand-off views, the IR map, the MBIST group power and memory BIST
-  on the netlists were built from run 52 and run 49 (integration notes),
-  not from the top's latest run. Release 1.0 has not been built.
+- The top's hand-off views, the MBIST group power and the integration
+  notes' IR figure were built from run 52 and run 49 (integration
+  notes), not from run 62 (whose IR map and memory BIST on the netlists
+  ran, figures above). Release 1.0 has not been built.
 - The lane's own IR drop reads 0.597% of its 0.6% share at the sustained
   power in `scripts/ir_map.tcl` on run 49's database, where the lanes draw
   22.0 mW each against sign-off's 12.44 mW.
