@@ -128,6 +128,13 @@ write the same address, the second word is the one that remains.
    * - ``saturation``
      - (4, 3)
      - full-scale entries and large random channels
+   * - ``rank_loss``
+     - (4, 2)
+     - random rows with columns at exactly zero: column 0 held by one row
+       on tone 0 only, column 2 zero throughout, columns 1 and 3 held by
+       one row on tone 0 only, and column 3 held by row 2 on tone 0 only;
+       from the loss of rank on, every downdate is singular in the dead
+       column and the update pivots on two zeros
    * - ``two_symbols``
      - (5, 0), (14, 2)
      - back-to-back symbols of different size and scale

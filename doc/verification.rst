@@ -121,10 +121,13 @@ failure. It is not part of the sign-off list.
      - The directed cases: a full column reversal (at tone 1 and tone 6),
        each adjacent reorder and the two-round and three-round orders,
        hyperbolic worst cases (scaled identity, block-diagonal, upper
-       triangular, a row holding all or almost all of a column), and
-       saturation at ``r_shift`` 3. The run fails if the cases set no
-       ``full``, ``singular`` or ``saturated`` bit, and it checks that
-       ``EVENTS`` shows the singular and saturation events.
+       triangular, a row holding all or almost all of a column),
+       saturation at ``r_shift`` 3, and columns that fall to exactly zero
+       (rank 3 and rank 2), where the zeros that a singular operation
+       writes decide the rotation of the update that follows. The run
+       fails if the cases set no ``full``, ``singular`` or ``saturated``
+       bit, and it checks that ``EVENTS`` shows the singular and
+       saturation events.
      - R1, R4, R5, 12
      -
    * - ``+test=apb``
@@ -203,8 +206,8 @@ matched at seed 1.
 
 The runs use the case files ``sustained_100rb``, ``band_1rb``, ``band_4rb``,
 ``band_273rb``, ``two_symbols``, ``reversal``, ``adjacent_swaps``,
-``hyperbolic``, ``saturation``, ``lanes_12rb`` and ``lanes_mixed``. The
-reference model is described in the model notes.
+``hyperbolic``, ``saturation``, ``rank_loss``, ``lanes_12rb`` and
+``lanes_mixed``. The reference model is described in the model notes.
 
 Figures
 -------
@@ -395,6 +398,20 @@ Limits of the bench
   the design's state, so a random start would not help either: both
   mutants differ only inside a core reset.
 
+- Only ``rank_loss`` shows at the ports whether a singular operation
+  writes zero in ``x``. In the other cases the update that follows a
+  singular downdate in column ``j`` pivots on the written value and a
+  non-zero element of the new row, a turn of nearly 90 degrees, so the
+  written value enters R with a weight near zero. With all ones written
+  in place of zero, the model's lane words change on 11 tones of
+  ``saturation`` by one least significant bit and on no tone of the other
+  cases, and after packing no word of those cases changes
+  (``scripts/singular_zero_probe.py``, which prints these counts). In
+  ``rank_loss`` the new row is zero in the dead column, the update pivots
+  on the written value itself, and all 38 singular words change; the
+  model test ``test_rank_loss_case_shows_singular_zeros`` holds the case
+  to that. A copy of the RTL whose gain stage writes all ones in ``x`` on
+  a singular operation fails ``arith`` at its first read of such a word.
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
   are kept to the cycles they need.

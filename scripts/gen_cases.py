@@ -112,6 +112,33 @@ def case_hyperbolic():
     return [Symbol(len(estimates), 0, estimates)]
 
 
+def dead_columns_rb(rng, columns, holder=1, amplitude=0.3, held=0.1):
+    """Random rows with the given columns at zero; on tone 0 row holder, if any, holds them at rms held."""
+    rb = []
+    for k in range(TONES):
+        matrix = amplitude * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+        for column in columns:
+            matrix[:, column] = 0
+            if k == 0 and holder is not None:
+                matrix[holder, column] = held * random_phases(rng, 1)[0]
+        rb.append(to_port(matrix))
+    return rb
+
+
+# Columns that fall to exactly zero. A dead column sorts to position 0. From
+# the tone on which the last row holding it is replaced, every downdate is
+# singular in column 0, and the update that follows pivots on the zero that
+# the singular operation wrote and the zero of the new row, so the zeros of
+# a singular operation decide the update's rotation of the rest of the row.
+def case_rank_loss():
+    rng = np.random.RandomState(11)
+    estimates = [dead_columns_rb(rng, [0]),                  # rank 3 from tone 1
+                 dead_columns_rb(rng, [2], holder=None),     # rank 3 from tone 0
+                 dead_columns_rb(rng, [1, 3]),               # rank 2 from tone 1
+                 dead_columns_rb(rng, [3], holder=2)]        # rank 3 from tone 2
+    return [Symbol(len(estimates), 2, estimates)]
+
+
 def case_saturation():
     rng = np.random.RandomState(7)
     corner = FULL_SCALE / channel.PORT_SCALE
@@ -157,6 +184,7 @@ CASES = {
     "adjacent_swaps": case_adjacent_swaps,
     "hyperbolic": case_hyperbolic,
     "saturation": case_saturation,
+    "rank_loss": case_rank_loss,
     "two_symbols": case_two_symbols,
     "lanes_12rb": case_lanes_12rb,
     "lanes_mixed": case_lanes_mixed,

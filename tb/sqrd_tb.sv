@@ -1419,6 +1419,7 @@ module sqrd_tb #(
     load_case("adjacent_swaps", first);
     load_case("hyperbolic", first);
     load_case("saturation", first);
+    load_case("rank_loss", first);
     if (errors > 0) begin
       return;
     end

@@ -4,7 +4,8 @@ from pathlib import Path
 import pytest
 
 from model.qr import TONES, unpack
-from model.stream import parse_beat, symbols_from_beats, expected_words
+from model import cordic
+from model.stream import parse_beat, symbols_from_beats, expected_words, symbol_tones
 
 ROOT = Path(__file__).resolve().parents[2]
 CASES = ROOT / "tests" / "cases"
@@ -74,6 +75,35 @@ def test_hyperbolic_case_hits_singular_pivots():
 
 def test_saturation_case_saturates():
     assert all(word["saturated"] for rb in words_by_rb("saturation") for word in rb)
+
+
+def test_rank_loss_case_loses_rank():
+    configs, _, _ = read_case("rank_loss")
+    assert configs == [(4, 2)]
+    rbs = words_by_rb("rank_loss")
+    # Once a column is dead it sorts first and R(0,0) packs to zero.
+    for rb, first in ((0, 1), (1, 0), (2, 1), (3, 2)):
+        assert all(word["diagonal"][0] == 0 for word in rbs[rb][first:])
+    assert sum(word["singular"] for rb in rbs for word in rb) >= 30
+
+
+def test_rank_loss_case_shows_singular_zeros(monkeypatch):
+    """Singular operations that wrote all ones in x instead of zero would change the packed words."""
+    symbols = gen_cases.case_rank_loss()
+    expected = [tone.word for symbol in symbols for tone in symbol_tones(symbol)]
+    run = cordic._run
+
+    def ones_in_x(mode, x, y, directions=None, trace=None):
+        out = run(mode, x, y, directions, trace)
+        if out.directions.singular:
+            return cordic.Output(-1, 0, out.directions, False)
+        return out
+
+    monkeypatch.setattr(cordic, "_run", ones_in_x)
+    changed = [tone.word for symbol in symbols for tone in symbol_tones(symbol)]
+    singular = [word for word in expected if unpack(word)["singular"]]
+    differ = [a for a, b in zip(expected, changed) if a != b]
+    assert singular and len(differ) >= len(singular)
 
 
 def test_two_symbols_case():
