@@ -110,7 +110,7 @@ Figures that rest on the fakeram models are estimates.
 | MBIST group power | below the sustained run's | 41.00 mW for the busiest group (macros 0 and 1) against 114.92 mW for the sustained run (35.7%), from one MBIST run on run 52's and run 49's netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, runs 52 and 49 |
 | Scan chains | 16 chains shift on the final netlist | run 52's netlists: all 16 shift clean with the flip-flop models' 10 ps clock-to-output; chain 14's earlier failure was the zero-delay simulation passing two bits on one edge behind the tree's alignment buffers | `scripts/scan_flush.py`, run 52 |
 | Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane) | sign-off `coverage`, run 16 |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16); run 62's sign-offs: top 26 of 30 and 17 of 20, lane 28 of 30 and 17 of 20 (survivors listed in the run record) | sign-off `mutants`, runs 16 and 62 |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16); run 62's sign-offs: top 26 of 30 and 17 of 20, lane 28 of 30 and 17 of 20 (survivors listed in the run record); commit 6606881 (function checks only): the same figures and survivors; a singular operation writing all ones in `x` in the lane's gain stage, outside the draw, fails `+test=arith` on a copy of the RTL with it (case `rank_loss`) | sign-off `mutants`, runs 16 and 62, commit 6606881 |
 
 ## Closed and open
 
@@ -144,7 +144,9 @@ mutant bar, the hand-off view scripts (`make handoff`, `make
 check-views`, run on runs 52 and 49) and the integration notes
 (`doc/integration.rst`), the slot map that keeps a lane's results in
 start order for four to six lanes with its five-lane bench run, the
-constraint that keeps the BIST results' lead into `tck`, the
+constraint that keeps the BIST results' lead into `tck`, the test case
+of columns that fall to exactly zero (`rank_loss`), which shows at the
+ports what a singular operation writes, the
 documents' hold-off, accuracy, configuration, reset, TAP and status
 statements, the lane rebuilt on the second replacement machine and
 signed off (run 62, SIGNOFF PASS), with the routed ECO's leaf split of a
