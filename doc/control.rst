@@ -251,7 +251,8 @@ would need. Four rows of at most ``2^31`` need 34 bits.
    * - 5
      - 34-bit norms
    * - 6
-     - six pairwise orders, the lower column first on a tie
+     - six pairwise orders, the lower column first on a tie; whether a
+       norm is zero
    * - 7
      - ranks, new permutation, new rank of each current position
    * - 8
@@ -260,8 +261,14 @@ would need. Four rows of at most ``2^31`` need 34 bits.
 The odd-even rounds follow the specification. The sort simulates
 ``MAX_SWAP_ROUNDS`` rounds and sets ``full`` when the order is still unsorted
 after them, so rounds beyond the limit are never built. A tone 0 is always
-full with no swaps. On commit the slot's current permutation takes the new
-order. Reset and ``mbist_clear`` set every slot to the identity.
+full with no swaps. A tone is also full when a norm after it is zero, or
+when the slot's bit ``zero_state`` says that a norm was zero after the
+slot's previous tone (specification, Tone types). The norms before a tone
+are not recomputed, so the bit is the one fact of them that the sort keeps,
+in 12 flip-flops where stored norms would take 1,728. On commit the slot's
+current permutation takes the new order and its ``zero_state`` whether a
+norm after the tone is zero. Reset and ``mbist_clear`` set every slot to
+the identity with ``zero_state`` clear.
 
 Symbol completion and idle
 --------------------------

@@ -46,6 +46,10 @@ Entry points
      - ``model.reference``
      - floating-point sorted QR and the error study
        (``python3 -m model.reference``)
+   * - ``word_factor``, ``gram_error``
+     - ``model.reference``
+     - R of a packed word, and ``R^H R`` against ``A^H A`` of the applied
+       rows, which holds a word to the mathematics and not to the model
 
 ``MAX_SWAP_ROUNDS`` is a constant of ``model.qr`` and is read at every
 tone, so a test can change it.
@@ -62,7 +66,9 @@ the RTL must do the same.
 - The full factorization takes ``h0`` to ``h3`` as the applied rows 0 to 3,
   each permuted to the new column order. Tone 0 and every fallback tone set
   ``full``.
-- A fallback tone runs no downdate, so it never sets ``singular``.
+- A fallback tone runs no downdate, so it never sets ``singular``. A tone
+  falls back when it needs more than ``MAX_SWAP_ROUNDS`` rounds or when a
+  column norm is zero before or after it (``runs_full``).
 - The pairs of one swap round can run in either order with identical
   results, because each pair's followers apply the same operation to every
   column. The model runs them in ascending ``j``.
@@ -129,12 +135,23 @@ write the same address, the second word is the one that remains.
      - (4, 3)
      - full-scale entries and large random channels
    * - ``rank_loss``
-     - (4, 2)
+     - (6, 2)
      - random rows with columns at exactly zero: column 0 held by one row
        on tone 0 only, column 2 zero throughout, columns 1 and 3 held by
-       one row on tone 0 only, and column 3 held by row 2 on tone 0 only;
-       from the loss of rank on, every downdate is singular in the dead
-       column and the update pivots on two zeros
+       one row on tone 0 only, column 3 held by row 2 on tone 0 only,
+       column 1 zero on tones 0 to 4 and live from tone 5, and column 3
+       zero on tones 0 to 7; every tone with a column at zero before or
+       after it falls back, and every word is a QR of its applied rows
+   * - ``zero_column``
+     - (1, 0)
+     - the same four real rows on every tone, column 0 at zero, column
+       norms 0, 0.39, 0.22 and 0.42 (full scale 1.0), order (0, 2, 1, 3)
+   * - ``dependent_columns``
+     - (4, 0)
+     - random rows with column 1 equal to column 0, column 1 equal to
+       column 0 turned by 90 degrees, column 2 the sum of columns 0 and 1,
+       and column 1 equal to column 0 again; ``R(j,j)`` of the dependent
+       column is rounding, and downdates are singular in it (Accuracy)
    * - ``two_symbols``
      - (5, 0), (14, 2)
      - back-to-back symbols of different size and scale
@@ -227,6 +244,95 @@ These bounds hold for that seed, not in general. The same draw with seeds 1
 to 200 gives rms 3.8 to 575 (median 9.7) and max 75 to 34,254 (median
 365). Eleven seeds exceed rms 64 and one exceeds max 8,192 (seed 125: rms
 575, max 34,254).
+
+Columns at zero and dependent columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every QR of the applied rows ``A`` of a tone has ``R^H R = A^H A``.
+``python3 scripts/gram_study.py`` (200 RBs of independent complex Gaussian
+entries of rms amplitude 0.25 for each kind, seed 12, ``r_shift`` 0)
+measures the relative Frobenius error of ``R^H R`` from the packed words
+over the 2,200 incremental tones of each kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Full
+     - Singular
+     - Max
+     - 99%
+     - Median
+     - Over 1%
+   * - no constraint
+     - 703
+     - 0
+     - 0.21%
+     - 0.07%
+     - 0.03%
+     - none
+   * - column 1 at zero throughout
+     - 2,200
+     - 0
+     - 0.08%
+     - 0.06%
+     - 0.03%
+     - none
+   * - column 1 held by one row on tone 0 only
+     - 2,200
+     - 0
+     - 0.08%
+     - 0.06%
+     - 0.03%
+     - none
+   * - column 1 at zero on tones 0 to 4
+     - 1,371
+     - 0
+     - 0.07%
+     - 0.06%
+     - 0.03%
+     - none
+   * - column 1 equal to column 0
+     - 843
+     - 697
+     - 3,244%
+     - 63%
+     - 0.04%
+     - 33.5%
+   * - column 1 equal to column 0 turned by 90 degrees
+     - 843
+     - 707
+     - 679%
+     - 66%
+     - 0.04%
+     - 33.8%
+   * - column 2 the sum of columns 0 and 1
+     - 234
+     - 942
+     - 837%
+     - 203%
+     - 8.1%
+     - 73.3%
+
+Tone 0 of every kind stays within 0.13%. A column at zero makes every tone
+with the zero before or after it a full factorization (Tone types in the
+specification), so such channels are factored to the accuracy of tone 0.
+
+A column that is an exact combination of other columns without being
+zero is not mended. Its ``R(j,j)`` is rounding, a few lane LSBs, and the
+column norms cannot show it. A downdate pivot on two values of that size
+is singular on about a third of the incremental tones and clears a row
+``j`` that holds data, and a pivot just short of singular amplifies the
+rounding by up to ``1 / (1 - ratio**2)``. The error stays until the next
+full factorization. Such a channel has a rank below four. Two columns
+that are non-zero in the same single row only are dependent in the same
+way, until that row is replaced. The status bit ``singular`` is set on
+about a third of the incremental tones of such channels, but not on every
+wrong word. The case ``dependent_columns`` plays four such RBs; its
+words match the model bit for bit and are not a QR of their rows.
+
+Uncorrelated channels
+~~~~~~~~~~~~~~~~~~~~~
 
 Channels that are not correlated across tones give larger errors. We drew
 1,000 RBs with independent complex Gaussian entries of rms amplitude 0.3 on

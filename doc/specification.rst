@@ -341,10 +341,18 @@ Downdate (remove row ``x``), for ``j`` = 0 to 3:
 
 A singular pivot in column ``j`` clears row ``j`` of R and the rest of
 ``x``. The later columns of the downdate then run on a zero ``x`` and leave
-their rows unchanged within rounding. This is exact where ``x`` equals row
-``j`` of R in the columns from ``j`` on, which is the only case in which the
-remaining rows lose rank in column ``j``. Rows after ``j`` keep their
-values, ``R(3,3)`` included, and the update restores row ``j``.
+their rows unchanged within rounding. Rows after ``j`` keep their values,
+``R(3,3)`` included, and the update restores row ``j``. This is exact where
+``x`` equals row ``j`` of R in the columns from ``j`` on. Where ``R(j,j)``
+is not zero, that is the only case in which the remaining rows lose rank in
+column ``j``: their Gram matrix ``R^H R - x^H x`` is positive semidefinite,
+so a zero in its diagonal at ``j`` zeroes its row ``j``, and then
+``R(j,k) = x(k)`` for every ``k >= j``. Where ``R(j,j)`` is zero the test
+also passes for ``x(j) = 0`` and proves nothing, so a downdate never runs on
+an R with a column at zero (Tone types). It still runs where a column is an
+exact combination of the columns before it without being zero, and there
+``R(j,j)`` is rounding and a singular pivot can clear a row ``j`` that is
+not ``x`` (reference model notes, Accuracy).
 
 Swap of columns ``j`` and ``j + 1``:
 
@@ -392,10 +400,15 @@ Tone types
 - Tone ``k`` from 1 to 11, ``r = k mod 4``: ``x`` is the row last applied as
   row ``r`` and ``y`` the new row ``r``, both in the current order. The tone
   runs the downdate, the update, the swap rounds and the closing phase step.
-- An incremental tone that needs more than ``MAX_SWAP_ROUNDS`` rounds runs
-  the full factorization instead, on the rows applied after this tone (the
-  new row ``r`` and the other three as last applied), in the new order. Its
-  status bit ``full`` is set.
+- An incremental tone runs the full factorization instead, on the rows
+  applied after this tone (the new row ``r`` and the other three as last
+  applied), in the new order, when it needs more than ``MAX_SWAP_ROUNDS``
+  rounds, or when a column norm ``N(c)`` is zero before the tone or after
+  it. Its status bit ``full`` is set. A column at zero in the applied rows
+  gives ``R(j,j) = 0``, and an update that pivots on ``(0, 0)`` turns the
+  rest of its row by a fixed angle, so row ``j`` of R holds data that is
+  not a row of the channel, and the downdate cannot remove the old row
+  from it.
 
 Either way the new row ``r`` becomes the applied row ``r`` of the slot, and
 the stored word holds R in the new order.

@@ -122,12 +122,18 @@ failure. It is not part of the sign-off list.
        each adjacent reorder and the two-round and three-round orders,
        hyperbolic worst cases (scaled identity, block-diagonal, upper
        triangular, a row holding all or almost all of a column),
-       saturation at ``r_shift`` 3, and columns that fall to exactly zero
-       (rank 3 and rank 2), where the zeros that a singular operation
-       writes decide the rotation of the update that follows. The run
-       fails if the cases set no ``full``, ``singular`` or ``saturated``
-       bit, and it checks that ``EVENTS`` shows the singular and
-       saturation events.
+       saturation at ``r_shift`` 3, columns at exactly zero (one RB of
+       the same four rows with column 0 at zero, played first after a
+       bring-up with band 1 and ``r_shift`` 0 written in reset, and
+       ``rank_loss``: columns that fall to zero, stay zero or come back),
+       and exactly dependent columns, where the zeros that a singular
+       operation writes decide the rotation of the update that follows.
+       Every word read of ``zero_column`` and ``rank_loss`` is also held
+       to ``R^H R = A^H A`` of the rows the bench sent, within 0.5% of
+       ``A^H A`` (Frobenius). The run fails if the cases set no ``full``,
+       ``singular`` or ``saturated`` bit, or if a word of those two cases
+       was never held to that, and it checks that ``EVENTS`` shows the
+       singular and saturation events.
      - R1, R4, R5, 12
      -
    * - ``+test=apb``
@@ -206,8 +212,8 @@ matched at seed 1.
 
 The runs use the case files ``sustained_100rb``, ``band_1rb``, ``band_4rb``,
 ``band_273rb``, ``two_symbols``, ``reversal``, ``adjacent_swaps``,
-``hyperbolic``, ``saturation``, ``rank_loss``, ``lanes_12rb`` and
-``lanes_mixed``. The reference model is described in the model notes.
+``hyperbolic``, ``saturation``, ``rank_loss``, ``zero_column``,
+``dependent_columns``, ``lanes_12rb`` and ``lanes_mixed``. The reference model is described in the model notes.
 
 Figures
 -------
@@ -398,20 +404,31 @@ Limits of the bench
   the design's state, so a random start would not help either: both
   mutants differ only inside a core reset.
 
-- Only ``rank_loss`` shows at the ports whether a singular operation
-  writes zero in ``x``. In the other cases the update that follows a
-  singular downdate in column ``j`` pivots on the written value and a
-  non-zero element of the new row, a turn of nearly 90 degrees, so the
-  written value enters R with a weight near zero. With all ones written
-  in place of zero, the model's lane words change on 11 tones of
-  ``saturation`` by one least significant bit and on no tone of the other
-  cases, and after packing no word of those cases changes
-  (``scripts/singular_zero_probe.py``, which prints these counts). In
-  ``rank_loss`` the new row is zero in the dead column, the update pivots
-  on the written value itself, and all 38 singular words change; the
-  model test ``test_rank_loss_case_shows_singular_zeros`` holds the case
-  to that. A copy of the RTL whose gain stage writes all ones in ``x`` on
-  a singular operation fails ``arith`` at its first read of such a word.
+- Only ``dependent_columns`` shows at the ports whether a singular
+  operation writes zero in ``x``. In the other cases the update that
+  follows a singular downdate in column ``j`` pivots on the written value
+  and a non-zero element of the new row, a turn of nearly 90 degrees, so
+  the written value enters R with a weight near zero, and columns at zero
+  run no downdate. With all ones written in place of zero, the model's
+  lane words change on 11 tones of ``saturation`` by one least
+  significant bit and on 22 tones of ``dependent_columns`` (up to 134,098
+  LSBs), and on no tone of the other cases; after packing, 19 words of
+  ``dependent_columns`` change and none of any other case
+  (``scripts/singular_zero_probe.py``, which prints these counts). There
+  the new row is also dependent, so the update pivots on the written
+  value and a rounding residue; the model test
+  ``test_dependent_columns_case_shows_singular_zeros`` holds the case to
+  that. A copy of the RTL whose gain stage writes all ones in ``x`` on a
+  singular operation fails ``arith`` at its first read of such a word
+  (address 13, RB 1 tone 1 of ``dependent_columns``; the message names
+  ``rank_loss``, the last case known to have written that address).
+- The ``R^H R`` check of ``arith`` fails on a sort unit without the zero
+  rule of Tone types: a copy of the RTL without ``zero_state`` and the
+  zero test, played with case files from a model without the rule (whose
+  words that RTL matches), fails ``arith`` at its first read of
+  ``zero_column`` tone 1, 19.20% off, and tone 2, 52.75% off. The model
+  test ``test_gram_check_sees_the_singular_rule_on_zero_columns`` holds
+  the model's check to the same.
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
   are kept to the cycles they need.

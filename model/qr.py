@@ -222,6 +222,15 @@ def done_r(factor):
 
 # TONE LEVEL
 
+def runs_full(rounds, norms_before, norms_after):
+    """Whether an incremental tone runs the full factorization instead.
+
+    A column at zero leaves R(j,j) at zero, where a downdate cannot tell the
+    removed row from the rest, so a tone whose applied rows hold a column at
+    zero before it or after it is factored in full."""
+    return len(rounds) > MAX_SWAP_ROUNDS or 0 in norms_before or 0 in norms_after
+
+
 @dataclass
 class Tone:
     word: int
@@ -259,7 +268,7 @@ class Slot:
             rounds = swap_rounds(self.perm, perm)
             self.applied[r] = added
 
-            if len(rounds) > MAX_SWAP_ROUNDS:
+            if runs_full(rounds, self.norms, norms):
                 status.full = True
                 self.factor = full_factorization([to_lane(permute(row, perm)) for row in self.applied], status)
             else:

@@ -3,7 +3,7 @@ import argparse
 import numpy as np
 
 from model import channel
-from model.qr import ROWS, COLUMNS, Slot, column_norms, sort_order
+from model.qr import ROWS, COLUMNS, Slot, column_norms, sort_order, unpack
 
 LANE_SCALE = 1 << 18
 PACKED_LSB_IN_LANE = 1 << 6     # packed LSB at r_shift 0, in lane LSBs
@@ -15,6 +15,32 @@ def sorted_qr(rows):
     _, factor = np.linalg.qr(rows[:, order])
     phases = np.exp(-1j * np.angle(np.diag(factor)))
     return phases[:, None] * factor, order
+
+
+def word_factor(word):
+    """R of a packed word, full scale 1.0, upper triangular in the word's column order, and its perm."""
+    fields = unpack(word)
+    scale = 2.0 ** (3 - fields["r_shift"]) / channel.PORT_SCALE       # packed LSB in port units
+    factor = np.zeros((ROWS, COLUMNS), dtype=complex)
+    for i in range(ROWS):
+        factor[i, i] = fields["diagonal"][i] * scale
+    upper = iter(fields["upper"])
+    for i in range(ROWS):
+        for k in range(i + 1, COLUMNS):
+            re, im = next(upper)
+            factor[i, k] = complex(re, im) * scale
+    return factor, fields["perm"]
+
+
+def gram_error(word, applied):
+    """|R^H R - A^H A| / |A^H A| (Frobenius) of a packed word and the four applied port rows after its tone.
+
+    Every QR of the applied rows A has R^H R = A^H A, whatever the phases of
+    its rows, so this holds a word to the mathematics and not to the model."""
+    factor, perm = word_factor(word)
+    rows = channel.to_complex(applied)[:, perm]
+    gram = rows.conj().T @ rows
+    return np.linalg.norm(factor.conj().T @ factor - gram) / np.linalg.norm(gram)
 
 
 def factor_array(factor):

@@ -25,15 +25,21 @@ module sqrd_sort #(
   localparam logic [7:0] IDENTITY = 8'b11_10_01_00;
 
   // TONE STATE
-  logic [3:0] slot_q;
-  logic       tone_zero_q;
-  logic [7:0] perm_state [SLOTS];
+  // zero_state[s] is set while the applied rows of slot s hold a column at
+  // zero, so that the slot's next tone knows its norms before the tone.
+  logic [3:0]       slot_q;
+  logic             tone_zero_q;
+  logic [7:0]       perm_state [SLOTS];
+  logic [SLOTS-1:0] zero_state;
+  logic             zero_before;      // the tone's slot, before the tone
+  logic             zero_after;       // the tone's applied rows, after the tone
 
   always_ff @(posedge clk) begin
     if (row_valid && row_first && !row_half) begin
       slot_q       <= row_slot;
       tone_zero_q  <= row_tone_zero;
       perm_current <= perm_state[row_slot];
+      zero_before  <= zero_state[row_slot];
     end
   end
 
@@ -41,8 +47,10 @@ module sqrd_sort #(
     for (int s = 0; s < SLOTS; s++) begin
       if (!rst_n || clear) begin
         perm_state[s] <= IDENTITY;
+        zero_state[s] <= 1'b0;
       end else if (commit && slot_q == 4'(s)) begin
         perm_state[s] <= perm_new;
+        zero_state[s] <= zero_after;
       end
     end
   end
@@ -230,6 +238,7 @@ module sqrd_sort #(
 
   logic       order_valid;
   logic [5:0] lower_first;
+  logic       zero_norm;          // a column norm of the applied rows is zero
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -241,6 +250,7 @@ module sqrd_sort #(
       for (int p = 0; p < 6; p++) begin
         lower_first[p] <= norm[PAIR_LOW[2*p +: 2]] <= norm[PAIR_HIGH[2*p +: 2]];
       end
+      zero_norm <= norm[0] == '0 || norm[1] == '0 || norm[2] == '0 || norm[3] == '0;
     end
   end
 
@@ -297,7 +307,10 @@ module sqrd_sort #(
   // SWAP ROUNDS
   // The first round takes pairs (0,1) and (2,3) if either is out of order,
   // else pair (1,2). Rounds then alternate. A tone that is still unsorted
-  // after MAX_SWAP_ROUNDS rounds takes the full factorization instead.
+  // after MAX_SWAP_ROUNDS rounds takes the full factorization instead, and so
+  // does a tone whose applied rows hold a column at zero before or after it:
+  // R(j,j) of such a column is zero, where a downdate cannot tell the removed
+  // row from the rest (specification, Tone types).
   logic [3*MAX_SWAP_ROUNDS-1:0] round_swaps;
   logic                         sorted;
 
@@ -328,8 +341,9 @@ module sqrd_sort #(
       result_valid <= 1'b1;
     end
     if (rank_valid) begin
-      full  <= tone_zero_q | ~sorted;
-      swaps <= (tone_zero_q | ~sorted) ? '0 : round_swaps;
+      full       <= tone_zero_q | ~sorted | zero_norm | zero_before;
+      swaps      <= (tone_zero_q | ~sorted | zero_norm | zero_before) ? '0 : round_swaps;
+      zero_after <= zero_norm;
     end
   end
 

@@ -112,31 +112,76 @@ def case_hyperbolic():
     return [Symbol(len(estimates), 0, estimates)]
 
 
-def dead_columns_rb(rng, columns, holder=1, amplitude=0.3, held=0.1):
-    """Random rows with the given columns at zero; on tone 0 row holder, if any, holds them at rms held."""
+def dead_columns_rb(rng, columns, holder=1, amplitude=0.3, held=0.1, until=TONES):
+    """Random rows with the given columns at zero before tone until; on tone 0 row holder, if any, holds them
+    at rms held."""
     rb = []
     for k in range(TONES):
         matrix = amplitude * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
         for column in columns:
-            matrix[:, column] = 0
+            if k < until:
+                matrix[:, column] = 0
             if k == 0 and holder is not None:
                 matrix[holder, column] = held * random_phases(rng, 1)[0]
         rb.append(to_port(matrix))
     return rb
 
 
-# Columns that fall to exactly zero. A dead column sorts to position 0. From
-# the tone on which the last row holding it is replaced, every downdate is
-# singular in column 0, and the update that follows pivots on the zero that
-# the singular operation wrote and the zero of the new row, so the zeros of
-# a singular operation decide the update's rotation of the rest of the row.
+# Columns that fall to exactly zero, and columns at zero that come back. A
+# dead column sorts to position 0, and its R(j,j) is zero, so every tone
+# whose applied rows hold a column at zero before or after it runs the full
+# factorization.
 def case_rank_loss():
     rng = np.random.RandomState(11)
-    estimates = [dead_columns_rb(rng, [0]),                  # rank 3 from tone 1
-                 dead_columns_rb(rng, [2], holder=None),     # rank 3 from tone 0
-                 dead_columns_rb(rng, [1, 3]),               # rank 2 from tone 1
-                 dead_columns_rb(rng, [3], holder=2)]        # rank 3 from tone 2
+    estimates = [dead_columns_rb(rng, [0]),                          # rank 3 from tone 1
+                 dead_columns_rb(rng, [2], holder=None),             # rank 3 from tone 0
+                 dead_columns_rb(rng, [1, 3]),                       # rank 2 from tone 1
+                 dead_columns_rb(rng, [3], holder=2),                # rank 3 from tone 2
+                 dead_columns_rb(rng, [1], holder=None, until=5),    # rank 3 on tones 0 to 4
+                 dead_columns_rb(rng, [3], holder=None, until=8)]    # rank 3 on tones 0 to 7
     return [Symbol(len(estimates), 2, estimates)]
+
+
+# The same four rows on every tone of one RB, with column 0 at zero.
+def case_zero_column():
+    rows = [[0, 16384, 3277, 6554],
+            [0, 3277, 13107, 3277],
+            [0, 6554, 3277, 19661],
+            [0, 9830, 6554, 3277]]
+    estimate = [[(value, 0) for value in row] for row in rows]
+    return [Symbol(1, 0, [[estimate] * TONES])]
+
+
+def dependent_columns_rb(rng, kind, amplitude=0.25):
+    """Random rows in which one column is an exact function of others on every tone."""
+    rb = []
+    for _ in range(TONES):
+        matrix = amplitude * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+        rows = to_port(matrix)
+        for row in rows:
+            (re0, im0), (re1, im1) = row[0], row[1]
+            if kind == "equal":
+                row[1] = (re0, im0)
+            elif kind == "turned":
+                row[1] = (-im0, re0)
+            elif kind == "sum":
+                row[0] = (re0 // 2, im0 // 2)
+                row[1] = (re1 // 2, im1 // 2)
+                row[2] = (row[0][0] + row[1][0], row[0][1] + row[1][1])
+        rb.append(rows)
+    return rb
+
+
+# Columns that are exactly dependent without being zero: column 1 equal to
+# column 0, column 1 equal to column 0 turned by 90 degrees, and column 2 the
+# sum of columns 0 and 1. R(j,j) of the dependent column is only rounding,
+# so its downdates are often singular although the removed row is not row j
+# of R, and R is not a QR of the applied rows (model notes, Accuracy). The
+# update after such a downdate pivots on what the singular operation wrote.
+def case_dependent_columns():
+    rng = np.random.RandomState(12)
+    estimates = [dependent_columns_rb(rng, kind) for kind in ("equal", "turned", "sum", "equal")]
+    return [Symbol(len(estimates), 0, estimates)]
 
 
 def case_saturation():
@@ -185,6 +230,8 @@ CASES = {
     "hyperbolic": case_hyperbolic,
     "saturation": case_saturation,
     "rank_loss": case_rank_loss,
+    "zero_column": case_zero_column,
+    "dependent_columns": case_dependent_columns,
     "two_symbols": case_two_symbols,
     "lanes_12rb": case_lanes_12rb,
     "lanes_mixed": case_lanes_mixed,

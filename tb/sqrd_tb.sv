@@ -418,6 +418,145 @@ module sqrd_tb #(
   int words_matched = 0;
   int seen_symbol   [ADDRESSES];
   bit word_observed [MAX_SYMBOLS][ADDRESSES];
+
+  // ==========================================================================
+  // R AGAINST THE MATHEMATICS
+  // ==========================================================================
+
+  // Every QR of the applied rows A of a tone has R^H R = A^H A, whatever the
+  // phases of its rows. For the symbols of the cases listed in gram_case,
+  // every word read is held to that, within GRAM_LIMIT of the Frobenius norm
+  // of A^H A (tone 0 of these cases is within 0.03% in the reference model),
+  // on the word read and the rows the bench sent, not on the expected word.
+  localparam real GRAM_LIMIT = 0.005;
+  bit  gram_case    [MAX_SYMBOLS];
+  bit  gram_checked [MAX_SYMBOLS][ADDRESSES];
+  real gram_worst = 0.0;
+
+  // Port value of entry c of row i of tone k of RB rb of a symbol, full scale 1.0.
+  function automatic void port_entry(int symbol, int rb, int k, int i, int c, output real re, output real im);
+    int first;
+    int size;
+    int position;
+    logic [259:0] beat;
+    logic [31:0]  entry;
+    first = (rb / TONES_PER_RB) * TONES_PER_RB;
+    size = symbol_band[symbol] - first < TONES_PER_RB ? symbol_band[symbol] - first : TONES_PER_RB;
+    position = first * TONES_PER_RB * BEATS_PER_TONE + (k * size + rb - first) * BEATS_PER_TONE + i / 2;
+    beat = beat_memory[symbol_beat_base[symbol] + position];
+    entry = beat[128 * (i % 2) + 32 * c +: 32];
+    re = real'($signed(entry[15:0])) / 32768.0;
+    im = real'($signed(entry[31:16])) / 32768.0;
+  endfunction
+
+  // The relative Frobenius error of R^H R against A^H A, A the four rows
+  // applied after tone k: row r from the latest tone k' <= k with
+  // k' mod 4 = r, or from tone 0.
+  function automatic real gram_error(int symbol, int address, logic [255:0] data);
+    int   rb;
+    int   k;
+    int   source;
+    int   perm [4];
+    real  scale;
+    real  r_re [4][4];
+    real  r_im [4][4];
+    real  a_re [4][4];
+    real  a_im [4][4];
+    real  difference;
+    real  total;
+    int   n;
+    rb = address / TONES_PER_RB;
+    k = address % TONES_PER_RB;
+    for (int p = 0; p < 4; p++) begin
+      perm[p] = int'(data[240 + 2 * p +: 2]);
+    end
+    scale = real'(2 ** (3 - int'(data[249:248]))) / 32768.0;
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        r_re[i][c] = 0.0;
+        r_im[i][c] = 0.0;
+      end
+      r_re[i][i] = real'($signed(data[15 * i +: 15])) * scale;
+    end
+    n = 0;
+    for (int i = 0; i < 4; i++) begin
+      for (int c = i + 1; c < 4; c++) begin
+        r_re[i][c] = real'($signed(data[60 + 30 * n +: 15])) * scale;
+        r_im[i][c] = real'($signed(data[75 + 30 * n +: 15])) * scale;
+        n++;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      source = k == 0 ? 0 : k - (k - i + 4) % 4;
+      if (source < 1) begin
+        source = 0;
+      end
+      for (int p = 0; p < 4; p++) begin
+        port_entry(symbol, rb, source, i, perm[p], a_re[i][p], a_im[i][p]);
+      end
+    end
+    difference = 0.0;
+    total = 0.0;
+    for (int p = 0; p < 4; p++) begin
+      for (int q = 0; q < 4; q++) begin
+        real g_re;
+        real g_im;
+        real h_re;
+        real h_im;
+        g_re = 0.0;
+        g_im = 0.0;
+        h_re = 0.0;
+        h_im = 0.0;
+        for (int i = 0; i < 4; i++) begin
+          g_re += a_re[i][p] * a_re[i][q] + a_im[i][p] * a_im[i][q];
+          g_im += a_re[i][p] * a_im[i][q] - a_im[i][p] * a_re[i][q];
+          h_re += r_re[i][p] * r_re[i][q] + r_im[i][p] * r_im[i][q];
+          h_im += r_re[i][p] * r_im[i][q] - r_im[i][p] * r_re[i][q];
+        end
+        difference += (h_re - g_re) * (h_re - g_re) + (h_im - g_im) * (h_im - g_im);
+        total += g_re * g_re + g_im * g_im;
+      end
+    end
+    return total > 0.0 ? $sqrt(difference / total) : 1.0;
+  endfunction
+
+  function automatic void check_gram(int symbol, int address, logic [255:0] data);
+    real error;
+    checks++;
+    error = gram_error(symbol, address, data);
+    gram_checked[symbol][address] = 1'b1;
+    if (error > gram_worst) begin
+      gram_worst = error;
+    end
+    if (!(error <= GRAM_LIMIT)) begin
+      fail($sformatf("read of address %0d (case %s, RB %0d, tone %0d): R^H R is %0.2f%% off A^H A of the applied rows, word %h",
+                     address, symbol_case[symbol], address / TONES_PER_RB, address % TONES_PER_RB,
+                     100.0 * error, data));
+    end
+  endfunction
+
+  // Every word of every listed symbol that was started must have been held
+  // to the mathematics at least once.
+  task automatic check_all_gram();
+    int cases;
+    int missing;
+    cases = 0;
+    missing = 0;
+    for (int s = symbol_floor; s < symbol_count; s++) begin
+      if (!gram_case[s] || !symbol_started[s]) begin
+        continue;
+      end
+      cases++;
+      for (int a = 0; a < symbol_tones(s); a++) begin
+        checks++;
+        missing += int'(!gram_checked[s][a]);
+      end
+    end
+    if (cases == 0 || missing > 0) begin
+      fail($sformatf("R^H R checked on %0d symbols, %0d of their words never", cases, missing));
+    end
+    $display("R^H R against A^H A: %0d symbols, worst %0.4f%%", cases, 100.0 * gram_worst);
+  endtask
   bit bist_zero     [ADDRESSES];     // zero since a clean memory BIST run
   bit zero_observed [ADDRESSES];
 
@@ -499,6 +638,11 @@ module sqrd_tb #(
         match = s;
         break;
       end
+    end
+    // A word that matches no symbol is held to the mathematics only where
+    // one symbol can have written it.
+    if (match >= 0 ? gram_case[match] : lower >= 0 && lower == latest && gram_case[lower]) begin
+      check_gram(match >= 0 ? match : lower, address, data);
     end
     if (match >= 0) begin
       checks++;
@@ -1415,11 +1559,19 @@ module sqrd_tb #(
     int          singular_words;
     int          saturated_words;
     logic [31:0] events;
+    // The first symbol, one RB of the same four rows with column 0 at zero,
+    // is played right after the bring-up with its band and r_shift written
+    // in reset. Its words and those of rank_loss are also held to the
+    // mathematics (R AGAINST THE MATHEMATICS).
+    load_case("zero_column", first);
+    gram_case[first] = 1'b1;
     load_case("reversal", first);
     load_case("adjacent_swaps", first);
     load_case("hyperbolic", first);
     load_case("saturation", first);
     load_case("rank_loss", first);
+    gram_case[first] = 1'b1;
+    load_case("dependent_columns", first);
     if (errors > 0) begin
       return;
     end
@@ -1444,6 +1596,7 @@ module sqrd_tb #(
     start_reads(0, 1);
     play_range(0, symbol_count - 1);
     check_all_observed();
+    check_all_gram();
 
     events = EVENT_SYMBOL_DONE;
     if (singular_words > 0) begin
@@ -2311,8 +2464,10 @@ module sqrd_tb #(
       symbol_hold_last[i] = 1'b0;
       symbol_loose[i] = 1'b0;
       symbol_done_cycle[i] = 0;
+      gram_case[i] = 1'b0;
       for (int a = 0; a < ADDRESSES; a++) begin
         word_observed[i][a] = 1'b0;
+        gram_checked[i][a] = 1'b0;
       end
     end
     watch_address = '{0, 0};

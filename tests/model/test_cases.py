@@ -3,8 +3,9 @@ from pathlib import Path
 
 import pytest
 
-from model.qr import TONES, unpack
-from model import cordic
+from model.qr import TONES, ROWS, column_norms, unpack
+from model import cordic, qr
+from model.reference import gram_error
 from model.stream import parse_beat, symbols_from_beats, expected_words, symbol_tones
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -77,19 +78,67 @@ def test_saturation_case_saturates():
     assert all(word["saturated"] for rb in words_by_rb("saturation") for word in rb)
 
 
+GRAM_LIMIT = 0.005    # tone 0 of these cases stays within 0.03% (model notes, Accuracy)
+
+
+def applied_after_each_tone(estimates):
+    """The four applied port rows of one RB after each of its tones."""
+    applied = [list(row) for row in estimates[0]]
+    tones = [[list(row) for row in applied]]
+    for k in range(1, TONES):
+        applied[k % ROWS] = list(estimates[k][k % ROWS])
+        tones.append([list(row) for row in applied])
+    return tones
+
+
+def gram_errors(name):
+    """R^H R against A^H A for every word of a case's one symbol, by RB and tone."""
+    (symbol,) = gen_cases.CASES[name]()
+    _, _, words = read_case(name)
+    return [[gram_error(words[TONES * rb + k], rows) for k, rows in enumerate(applied_after_each_tone(estimates))]
+            for rb, estimates in enumerate(symbol.estimates)]
+
+
 def test_rank_loss_case_loses_rank():
     configs, _, _ = read_case("rank_loss")
-    assert configs == [(4, 2)]
+    assert configs == [(6, 2)]
     rbs = words_by_rb("rank_loss")
-    # Once a column is dead it sorts first and R(0,0) packs to zero.
-    for rb, first in ((0, 1), (1, 0), (2, 1), (3, 2)):
-        assert all(word["diagonal"][0] == 0 for word in rbs[rb][first:])
-    assert sum(word["singular"] for rb in rbs for word in rb) >= 30
+    # A dead column sorts first and R(0,0) packs to zero.
+    for rb, first, last in ((0, 1, 11), (1, 0, 11), (2, 1, 11), (3, 2, 11), (4, 0, 4), (5, 0, 7)):
+        assert all(word["diagonal"][0] == 0 for word in rbs[rb][first:last + 1])
+        assert rbs[rb][last + 1:] == [] or rbs[rb][last + 1]["diagonal"][0] != 0
 
 
-def test_rank_loss_case_shows_singular_zeros(monkeypatch):
+def test_tones_with_a_column_at_zero_run_full():
+    (symbol,) = gen_cases.case_rank_loss()
+    rbs = words_by_rb("rank_loss")
+    for rb, estimates in enumerate(symbol.estimates):
+        applied = applied_after_each_tone(estimates)
+        for k in range(1, TONES):
+            zero = any(0 in column_norms(applied[tone]) for tone in (k - 1, k))
+            assert not zero or rbs[rb][k]["full"], (rb, k)
+    assert sum(not word["full"] for rb in rbs for word in rb) >= 5
+
+
+@pytest.mark.parametrize("name", ["rank_loss", "zero_column"])
+def test_words_are_a_qr_of_their_rows(name):
+    errors = gram_errors(name)
+    assert max(max(rb) for rb in errors) < GRAM_LIMIT
+
+
+def test_gram_check_sees_the_singular_rule_on_zero_columns(monkeypatch):
+    """With the full factorization on zero columns taken away, the same check fails."""
+    (symbol,) = gen_cases.case_zero_column()
+    monkeypatch.setattr(qr, "runs_full", lambda rounds, before, after: len(rounds) > qr.MAX_SWAP_ROUNDS)
+    words = [tone.word for tone in symbol_tones(symbol)]
+    applied = applied_after_each_tone(symbol.estimates[0])
+    errors = [gram_error(word, rows) for word, rows in zip(words, applied)]
+    assert errors[0] < GRAM_LIMIT and min(errors[1:]) > 0.05
+
+
+def test_dependent_columns_case_shows_singular_zeros(monkeypatch):
     """Singular operations that wrote all ones in x instead of zero would change the packed words."""
-    symbols = gen_cases.case_rank_loss()
+    symbols = gen_cases.case_dependent_columns()
     expected = [tone.word for symbol in symbols for tone in symbol_tones(symbol)]
     run = cordic._run
 
@@ -103,7 +152,7 @@ def test_rank_loss_case_shows_singular_zeros(monkeypatch):
     changed = [tone.word for symbol in symbols for tone in symbol_tones(symbol)]
     singular = [word for word in expected if unpack(word)["singular"]]
     differ = [a for a, b in zip(expected, changed) if a != b]
-    assert singular and len(differ) >= len(singular)
+    assert len(singular) >= 10 and len(differ) >= len(singular)
 
 
 def test_two_symbols_case():

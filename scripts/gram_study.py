@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+"""R^H R against A^H A on channels with columns at zero or exactly dependent.
+
+Every QR of the applied rows A of a tone has R^H R = A^H A. For each kind of
+channel below the reference model factors random RBs of independent complex
+Gaussian entries (rms amplitude 0.25, Q1.15), and the script prints, over
+the incremental tones (1 to 11), how many ran the full factorization and
+how many were singular, and the relative Frobenius error of R^H R from the
+packed words:
+
+  zero          column 1 at zero on every tone
+  zero_held     column 1 at zero, held by row 1 on tone 0 only
+  zero_back     column 1 at zero on tones 0 to 4, live from tone 5 on
+  equal         column 1 equal to column 0 on every tone
+  turned        column 1 equal to column 0 turned by 90 degrees
+  sum           column 2 the sum of columns 0 and 1 (both halved)
+  random        no constraint
+"""
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT))
+
+from model import channel                                   # noqa: E402
+from model.qr import Slot, TONES                            # noqa: E402
+from model.reference import gram_error                      # noqa: E402
+
+KINDS = ("zero", "zero_held", "zero_back", "equal", "turned", "sum", "random")
+
+
+def rb_estimates(rng, kind, amplitude=0.25):
+    rb = []
+    for k in range(TONES):
+        matrix = amplitude * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+        if kind == "zero" or (kind == "zero_back" and k < 5):
+            matrix[:, 1] = 0
+        elif kind == "zero_held":
+            matrix[:, 1] = 0 if k else [0, matrix[1, 1], 0, 0]
+        rows = channel.quantize(matrix[None])[0]
+        for row in rows:
+            (re0, im0), (re1, im1) = row[0], row[1]
+            if kind == "equal":
+                row[1] = (re0, im0)
+            elif kind == "turned":
+                row[1] = (-im0, re0)
+            elif kind == "sum":
+                row[0] = (re0 // 2, im0 // 2)
+                row[1] = (re1 // 2, im1 // 2)
+                row[2] = (row[0][0] + row[1][0], row[0][1] + row[1][1])
+        rb.append(rows)
+    return rb
+
+
+def study(kind, rbs, seed):
+    rng = np.random.RandomState(seed)
+    errors = []
+    counts = {"tones": 0, "full": 0, "singular": 0}
+    tone0 = []
+    for _ in range(rbs):
+        estimates = rb_estimates(rng, kind)
+        slot = Slot()
+        for k, estimate in enumerate(estimates):
+            tone = slot.tone(k, estimate, 0)
+            error = gram_error(tone.word, slot.applied)
+            if k == 0:
+                tone0.append(error)
+                continue
+            errors.append(error)
+            counts["tones"] += 1
+            counts["full"] += tone.status.full
+            counts["singular"] += tone.status.singular
+    errors = np.array(errors)
+    return counts, max(tone0), errors
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--rbs", type=int, default=200)
+    parser.add_argument("--seed", type=int, default=12)
+    parser.add_argument("--kind", action="append", choices=KINDS, help="one kind; repeat for more (default: all)")
+    arguments = parser.parse_args()
+    print(f"rbs {arguments.rbs} seed {arguments.seed}; errors of R^H R relative to A^H A, in percent")
+    print("kind incremental_tones full singular tone0_max max p99 median over_1%_share")
+    for kind in arguments.kind or KINDS:
+        counts, tone0, errors = study(kind, arguments.rbs, arguments.seed)
+        print(f"{kind} {counts['tones']} {counts['full']} {counts['singular']} {100 * tone0:.3f} "
+              f"{100 * errors.max():.3f} {100 * np.quantile(errors, 0.99):.3f} {100 * np.median(errors):.3f} "
+              f"{100 * np.mean(errors > 0.01):.1f}%")
+
+
+if __name__ == "__main__":
+    main()
