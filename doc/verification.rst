@@ -244,8 +244,11 @@ steady part of the workload and can serve as the power window.
 Results
 -------
 
-On the RTL of commit 18def20, every run passes. The times below are single
-runs, one after another, on this machine (Verilator 5.046), 20.0 s in all.
+On the RTL and bench of commit 1272601, every run passes. The times below
+are single runs, one after another, on this machine (Verilator 5.046, a
+build with ``-j 3``), while layout runs shared its cores, 31.6 s in all.
+``arith`` held 84 words of ``zero_column`` and ``rank_loss`` to
+``R^H R = A^H A``, the worst 0.0267% off.
 
 .. list-table::
    :header-rows: 1
@@ -259,42 +262,42 @@ runs, one after another, on this machine (Verilator 5.046), 20.0 s in all.
      - pass
      - 43,473
      - 14,396
-     - 2.6 s
+     - 3.4 s
    * - ``bands``
      - pass
      - 119,187
      - 54,886
-     - 6.4 s
+     - 9.6 s
    * - ``stalls +seed=1``
      - pass
      - 14,925
      - 3,680
-     - 0.9 s
+     - 1.1 s
    * - ``stalls +seed=2``
      - pass
      - 14,778
      - 5,989
-     - 0.7 s
+     - 1.1 s
    * - ``arith``
      - pass
-     - 19,192
-     - 12,236
-     - 0.9 s
+     - 32,954
+     - 21,721
+     - 2.7 s
    * - ``apb``
      - pass
      - 23,812
      - 6,841
-     - 0.9 s
+     - 1.6 s
    * - ``mbist +seed=1``
      - pass
-     - 117,860
-     - 3,358
-     - 5.5 s
+     - 122,042
+     - 3,354
+     - 8.1 s
    * - ``resets +seed=1``
      - pass
      - 50,746
      - 19,557
-     - 2.1 s
+     - 4.0 s
 
 .. list-table::
    :header-rows: 1
