@@ -298,7 +298,10 @@ whose ``z`` is set is *singular*: the pivot and every follower of it write
 status. Column 3 is singular on most downdates, because four rows less one
 leave rank 3, so it does not set the status. The ``z`` test bounds the
 pivot ratio below ``1 - 2**-16``, inside the 7.23 rad range of the
-expansion and iteration stages (ratio ``1 - 1.04e-6``).
+expansion and iteration stages (ratio ``1 - 1.04e-6``). It is also set for
+``x = 0`` and ``y >= 0``, ``(0, 0)`` included, so the algorithm keeps
+hyperbolic pivots off a zero ``R(j,j)`` from a column at zero (Tone
+types).
 
 The circular range is 99.9 degrees after the pre-rotation. A vectoring on
 ``(x, 0)`` with ``x >= 0`` is not an exact identity; its error is a few
