@@ -15,6 +15,11 @@ packed words:
   turned        column 1 equal to column 0 turned by 90 degrees
   sum           column 2 the sum of columns 0 and 1 (both halved)
   random        no constraint
+
+With --rules it prints instead the largest error of any word under four
+rules for the full factorization of tones with a column at zero (none, zero
+after the tone, zero before it, either), on the zero_column and rank_loss
+cases and on one RB with column 1 at zero on tones 0 to 4 (seed 3).
 """
 import argparse
 import sys
@@ -26,8 +31,19 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model import channel                                   # noqa: E402
+from model import qr                                        # noqa: E402
 from model.qr import Slot, TONES                            # noqa: E402
 from model.reference import gram_error                      # noqa: E402
+
+sys.path.insert(0, str(ROOT / "scripts"))
+import gen_cases                                            # noqa: E402
+
+RULES = {
+    "none": lambda rounds, before, after: len(rounds) > qr.MAX_SWAP_ROUNDS,
+    "after": lambda rounds, before, after: len(rounds) > qr.MAX_SWAP_ROUNDS or 0 in after,
+    "before": lambda rounds, before, after: len(rounds) > qr.MAX_SWAP_ROUNDS or 0 in before,
+    "either": qr.runs_full,
+}
 
 KINDS = ("zero", "zero_held", "zero_back", "equal", "turned", "sum", "random")
 
@@ -77,12 +93,45 @@ def study(kind, rbs, seed):
     return counts, max(tone0), errors
 
 
+def worst(estimates, r_shift):
+    slot = Slot()
+    errors = []
+    for k, estimate in enumerate(estimates):
+        tone = slot.tone(k, estimate, r_shift)
+        errors.append(gram_error(tone.word, slot.applied))
+    return max(errors)
+
+
+def rules():
+    (zero_column,) = gen_cases.case_zero_column()
+    (rank_loss,) = gen_cases.case_rank_loss()
+    rng = np.random.RandomState(3)
+    back = []
+    for k in range(TONES):
+        matrix = 0.3 * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+        if k < 5:
+            matrix[:, 1] = 0
+        back.append(channel.quantize(matrix[None])[0])
+    print("rule zero_column rank_loss column_back (largest error of a word, in percent)")
+    for name, rule in RULES.items():
+        qr.runs_full = rule
+        figures = [worst(zero_column.estimates[0], zero_column.r_shift),
+                   max(worst(rb, rank_loss.r_shift) for rb in rank_loss.estimates),
+                   worst(back, 0)]
+        print(name, " ".join(f"{100 * value:.2f}" for value in figures))
+    qr.runs_full = RULES["either"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--rbs", type=int, default=200)
     parser.add_argument("--seed", type=int, default=12)
     parser.add_argument("--kind", action="append", choices=KINDS, help="one kind; repeat for more (default: all)")
+    parser.add_argument("--rules", action="store_true", help="compare the rules for columns at zero")
     arguments = parser.parse_args()
+    if arguments.rules:
+        rules()
+        return
     print(f"rbs {arguments.rbs} seed {arguments.seed}; errors of R^H R relative to A^H A, in percent")
     print("kind incremental_tones full singular tone0_max max p99 median over_1%_share")
     for kind in arguments.kind or KINDS:
