@@ -159,3 +159,26 @@ build/sqrd/5_2_route.odb``:
        (``u_read_port/det_data[179]``); 1,560 hold cells, hold -70.2 ps
        left (``u_factor_store/g_macro[12].write_row[3]``'s scan enable);
        3,853 nets changed
+   * - routed ECO, route session (whole route of the repaired placement)
+     - global route: setup -182.2 ps, hold -62.6 ps; detailed route 1
+       left after 12 rounds (1 h 48 min); flow extraction: setup
+       -245.0 ps, hold -53.0 ps
+     - 30 buffers that drove nothing removed; global route: setup
+       -458.1 ps, hold -203.7 ps; detailed route 18,867, 3,575, 2,708,
+       154, 41, 19, 19 and 0 over eight rounds (1 h 37 min at six
+       threads, 18.6 GB peak); flow extraction: setup -656.4 ps (TNS
+       -46.8 ns), hold -100.7 ps
+
+The lane finished ``make lane``: its routed pass went 2,404, 778, 654,
+42, 4, 4 and 0 violations over seven rounds and read setup -34.6 ps and
+hold -1.5 ps on the flow's extraction, and its threshold-voltage pass
++8.9 ps and +3.5 ps, run 62's figures. Finish, GDS and the lane's views
+were written; its sign-off has not been run on run 63.
+
+The top's routed ECO ends far behind run 62's on the same flow: the
+global route before the repairs already read hold -174.6 ps against
+-67.7 ps, and the whole route of the repaired placement -458.1 ps of
+setup against -182.2 ps. The paths behind these figures were not read
+in this session. The top's threshold-voltage pass, final stage on the
+lane's final views, GDS and both sign-offs have not been run. The
+databases are kept in the build folder.

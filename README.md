@@ -86,10 +86,14 @@ Figures come from these runs, unless a row names another run:
   lane's final views, GDS with the final lane, and sign-off.
 - Run 63 (`runs/r20_zero_columns.rst`): the lane on the RTL of commit
   3be0fcf and the top on the RTL of commit 1272601, `make` on that commit
-  (lane at eight threads, top at six on the lane's global-route views up
+  (lane at eight threads through `make lane`, which repeated run 62's
+  lane figures, setup +8.9 ps and hold +3.5 ps on the flow's extraction,
+  not signed off; top at six threads on the lane's global-route views up
   to its first detailed route), then the top's routed ECO by the make
-  rules' commands on views of the lane's threshold-voltage pass; not
-  finished.
+  rules' commands on views of the lane's threshold-voltage pass, which
+  routed to no violation but read setup -656.4 ps and hold -100.7 ps on
+  the flow's extraction (run 62: -245.0 and -53.0 ps). The top's
+  threshold-voltage pass, final stage and sign-off have not run.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
