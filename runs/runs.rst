@@ -837,3 +837,21 @@ without macros.
      - first route 17,978, 3,264 and 2,541; the ECO's route 19,007, 3,455, 2,636, 199, 61, 8, 7, 7, 1, 1, 1 and 1 over 12 rounds (1 h 48 min at six threads); sign-off routing, DRC and LVS pass
      - 36,400 cells at synthesis
      - ``r19_slot_map_early_views.rst``; the BIST results' bound into tck met by 330.9 ps at the global route; sign-off with ``--record``: SIGNOFF OPEN, 26 checks passing, open on slack, clocks (port skew 108.6 ps, clock slew 184.6 ps at TT on 176 pins) and electrical (slew on 51 pins at SS, one output over its capacitance)
+   * - 63 lane
+     - the rebuild after the third replacement, ``make THREADS=8 lane-views-grt`` and ``make THREADS=8 lane`` on commit 1272601 (lane RTL of commit 3be0fcf); not signed off
+     - -22.6 after the threshold-voltage pass; -34.6 after the routed pass; +8.9 after the last threshold-voltage pass (flow extraction)
+     - -205 after the routed pass; 0 after the last pass
+     - +2.9; -1.5; +3.5 (the same stages)
+     - 0
+     - 0 after nine rounds (2 h 48 min at eight threads beside the top); the routed pass 2,404, 778, 654, 42, 4, 4 and 0
+     - run 62's
+     - ``r20_zero_columns.rst``; run 62's lane figures repeated step for step
+   * - 63 top
+     - synthesis of commit 1272601 (the sort unit's zero rule), floorplan to first detailed route on the lane's global-route views, the routed ECO's repair and route sessions on the lane's threshold-voltage views; stopped before the threshold-voltage pass
+     - -34.0 after the tree; -172.9 at the route's end; -110.5 after the ECO's setup repair; -458.1 on the ECO's whole global route; -656.4 after its detailed route (flow extraction)
+     - -171 after the tree; -5,269 at the route's end; -46,844 after the ECO's route
+     - +2.4 after the tree; -174.6 at the route's end; -70.2 after the ECO's 1,560 hold cells; -100.7 after its detailed route
+     - 0 in the first route and the ECO's whole route
+     - first route 17,895, 3,557 and 2,844; the ECO's route 0 after eight rounds (1 h 37 min at six threads)
+     - not read
+     - ``r20_zero_columns.rst``; not signed off
