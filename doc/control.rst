@@ -273,7 +273,7 @@ the identity with ``zero_state`` clear.
 The sort cannot see R. The scheduler's ``tone_full``, which drives the
 loads, the start and the tag's ``full`` bit, is the sort's ``full`` ORed
 with the slot's ``low_state`` bit: set when a diagonal entry ``Re R(j,j)``
-of the slot's last result was at most 8 lane LSB (specification, Tone
+of the slot's last result was at most 64 lane LSB (specification, Tone
 types). The factor store tests each result as it takes it and hands the
 flag over in cycle 23 of the slot's turn (``r_low_valid``, ``r_low``),
 which is the admission cycle and the first cycle that reads ``tone_full``;

@@ -197,7 +197,7 @@ owner. Their interfaces to the rest are:
    * - ``r_low_valid``, ``r_low``
      - factor store to sched
      - in the admission cycle of the slot's turn: its result was taken, and
-       a diagonal entry of it is at most 8 lane LSB
+       a diagonal entry of it is at most 64 lane LSB
    * - ``engine_idle``
      - sched to mbist
      - no symbol open, every tone written, and ingest can take no beat

@@ -69,7 +69,7 @@ the RTL must do the same.
 - A fallback tone runs no downdate, so it never sets ``singular``. A tone
   falls back when it needs more than ``MAX_SWAP_ROUNDS`` rounds, when a
   column norm is zero before or after it, or when a diagonal entry
-  ``Re R(j,j)`` of the slot's R before it is at most 8 lane LSB
+  ``Re R(j,j)`` of the slot's R before it is at most 64 lane LSB
   (``DIAGONAL_LIMIT``; ``runs_full`` and ``low_diagonal``).
 - The pairs of one swap round can run in either order with identical
   results, because each pair's followers apply the same operation to every
@@ -169,6 +169,13 @@ write the same address, the second word is the one that remains.
        the dependent column with ``x`` equal to row ``j`` of R, so the
        update pivots on the zero that the singular operation wrote; tones
        5 to 11 are full
+   * - ``held_rank_drop``
+     - (12, 0)
+     - one channel held over each RB, with column 1 equal to column 0 (RBs
+       0 to 6) or to column 0 turned by 90 degrees (RBs 7 to 11) in every
+       row but one, which holds column 1 apart on tone 0 only; the tone
+       that replaces that row leaves ``R(1,1)`` at 9 to 18 lane LSB, and
+       every tone after it is full (Accuracy)
    * - ``two_symbols``
      - (5, 0), (14, 2)
      - back-to-back symbols of different size and scale
@@ -356,7 +363,10 @@ rounding: when the removed row is the last one that holds a column apart
 from the columns before it, ``x`` equals row ``j`` of R and the pivot is
 singular as specified (case ``rank_drop``, tone 4). The update then pivots
 on the zero that the singular operation wrote and a rounding residue of
-the new row, and the next tone is full.
+the new row, so ``R(j,j)`` after the tone is rounding again, but not
+always within one port LSB: ``rank_drop`` leaves 1 to 4 lane LSB and
+``held_rank_drop`` 9 to 18. Both stay within the diagonal limit of 64
+lane LSB, so the next tone is full.
 
 Uncorrelated channels
 ~~~~~~~~~~~~~~~~~~~~~

@@ -408,14 +408,18 @@ Tone types
   applied), in the new order, when it needs more than ``MAX_SWAP_ROUNDS``
   rounds, when a column norm ``N(c)`` is zero before the tone or after it,
   or when a diagonal entry ``Re R(j,j)`` of the slot's R before the tone is
-  at most 8 LSB of the lane word (``2**-15``, one LSB of the port). Its
+  at most 64 LSB of the lane word (``2**-12``, 8 LSB of the port). Its
   status bit ``full`` is set. A column at zero in the applied rows gives
   ``R(j,j) = 0``, and an update that pivots on ``(0, 0)`` turns the rest of
   its row by a fixed angle, so row ``j`` of R holds data that is not a row
   of the channel, and the downdate cannot remove the old row from it. A
   column that is an exact combination of the columns before it leaves
   ``R(j,j)`` at rounding, where the downdate's singular test cannot tell
-  the old row from the rest (Algorithm).
+  the old row from the rest (Algorithm). A column loses its rank through
+  a downdate when the removed row was the last to hold it apart from the
+  columns before it. Its ``R(j,j)`` is then the rounding that the singular
+  downdate and the update after it leave, which can exceed one LSB of the
+  port.
 
 Either way the new row ``r`` becomes the applied row ``r`` of the slot, and
 the stored word holds R in the new order.

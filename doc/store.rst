@@ -65,7 +65,7 @@ written and ``det_addr_ready`` stays high.
   ``singular``, ``full``, ``perm`` and ``r_shift`` come from the status and
   the tag.
 - In cycle 22 the store also tests the diagonal of the captured R: its
-  flag ``r_low`` is set when a ``Re R(j,j)`` is at most 8 lane LSB, and it
+  flag ``r_low`` is set when a ``Re R(j,j)`` is at most 64 lane LSB, and it
   reaches the scheduler with ``r_low_valid`` in cycle 23, the admission
   cycle of the same turn. The scheduler keeps it for the slot, and the
   slot's next tone then runs the full factorization (specification, Tone

@@ -129,12 +129,14 @@ failure. It is not part of the sign-off list.
        and exactly dependent columns (``copied_column``: the same rows
        with column 0 a copy of column 2; ``dependent_columns``; and
        ``rank_drop``, whose singular downdates write the zeros that the
-       update after them pivots on). Every word read of ``zero_column``,
-       ``copied_column``, ``rank_loss``, ``dependent_columns`` and
-       ``rank_drop`` is also held to ``R^H R = A^H A`` of the rows the
+       update after them pivots on; ``held_rank_drop``, channels held over
+       the RB whose rank drops at a downdate with ``R(1,1)`` left above one
+       port LSB). Every word read of ``zero_column``, ``copied_column``,
+       ``rank_loss``, ``dependent_columns``, ``rank_drop`` and
+       ``held_rank_drop`` is also held to ``R^H R = A^H A`` of the rows the
        bench sent, within 0.5% of ``A^H A`` (Frobenius). The run fails if
        the cases set no ``full``, ``singular`` or ``saturated`` bit, or if
-       a word of those five cases was never held to that, and it checks
+       a word of those six cases was never held to that, and it checks
        that ``EVENTS`` shows the
        singular and saturation events.
      - R1, R4, R5, 12
@@ -216,7 +218,8 @@ matched at seed 1.
 The runs use the case files ``sustained_100rb``, ``band_1rb``, ``band_4rb``,
 ``band_273rb``, ``two_symbols``, ``reversal``, ``adjacent_swaps``,
 ``hyperbolic``, ``saturation``, ``rank_loss``, ``zero_column``,
-``copied_column``, ``dependent_columns``, ``rank_drop``, ``lanes_12rb`` and
+``copied_column``, ``dependent_columns``, ``rank_drop``, ``held_rank_drop``,
+``lanes_12rb`` and
 ``lanes_mixed``. The reference model is described in the model notes.
 
 Figures
@@ -414,16 +417,17 @@ Limits of the bench
   the design's state, so a random start would not help either: both
   mutants differ only inside a core reset.
 
-- Only ``rank_drop`` shows at the ports whether a singular operation
+- Only ``rank_drop`` and ``held_rank_drop`` show at the ports whether a
+  singular operation
   writes zero in ``x``. In the other cases the update that follows a
   singular downdate in column ``j`` pivots on the written value and a
   non-zero element of the new row, a turn of nearly 90 degrees, so the
   written value enters R with a weight near zero, and columns at zero or
   at rounding run no downdate. With all ones written in place of zero,
   the model's lane words change on the four tones 4 of ``rank_drop`` (up
-  to 14,166 LSBs), and so do their packed words, and on no tone of any
-  other case (``scripts/singular_zero_probe.py``, which prints these
-  counts). There the removed row was the last to hold column ``j`` apart
+  to 14,166 LSBs) and on 9 tones of ``held_rank_drop`` (up to 24,681
+  LSBs), and so do their packed words, and on no tone of any other case
+  (``scripts/singular_zero_probe.py``, which prints these counts). There the removed row was the last to hold column ``j`` apart
   from the columns before it, so the update pivots on the written value
   and a rounding residue; the model test
   ``test_rank_drop_case_shows_singular_zeros`` holds the case to that. A
@@ -446,6 +450,17 @@ Limits of the bench
   and tone 2, 34.48% off. The model test
   ``test_gram_check_sees_the_diagonal_rule`` holds the model's check to
   the same on ``copied_column`` and ``dependent_columns``.
+- The ``R^H R`` check of ``arith`` fails on a diagonal limit of 8 lane LSB
+  (one port LSB): a copy of the RTL with that limit, played with
+  ``held_rank_drop`` from a model with the same limit (whose words that
+  RTL matches), fails ``arith`` at its first read of an RB after its
+  rank drop (address 86, RB 7 tone 2, 8.83% off; then address 39, 10.55%,
+  and address 51, 18.68%). Played with the committed case files, the
+  same copy fails at address 38 and later at address 3, where it reads
+  RB 0's word of the old rule (the messages name ``rank_drop``, the last
+  case known to have written those addresses). The model test
+  ``test_gram_check_sees_a_limit_of_one_port_lsb`` holds every RB of the
+  case over 10% off under that limit.
 - Simulation runs at about 10,000 to 13,000 core cycles a second. Most of
   the time goes to Verilator's evaluation of the gated clocks, so the runs
   are kept to the cycles they need.

@@ -222,7 +222,7 @@ def done_r(factor):
 
 # TONE LEVEL
 
-DIAGONAL_LIMIT = 8             # lane LSB, one port LSB
+DIAGONAL_LIMIT = 64            # lane LSB: 8 port LSB, 2**-12
 
 
 def low_diagonal(factor):

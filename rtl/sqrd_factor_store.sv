@@ -206,11 +206,11 @@ module sqrd_factor_store #(
 
   // DIAGONAL TEST
   // r_low is set when a diagonal entry R(j,j) of the captured result is at
-  // most DIAGONAL_LIMIT lane LSB (one port LSB), which is rounding: the
+  // most DIAGONAL_LIMIT lane LSB (8 port LSB, 2**-12), which is rounding: the
   // slot's next tone then runs the full factorization (specification, Tone
   // types). The test reads the capture register, since the lanes' done
   // outputs arrive late in the take cycle.
-  localparam logic signed [21:0] DIAGONAL_LIMIT = 22'sd8;
+  localparam logic signed [21:0] DIAGONAL_LIMIT = 22'sd64;
 
   logic capture_low;
 

@@ -213,12 +213,50 @@ def rank_drop_rb(rng, kind, amplitude=0.25):
 # 0 of tone 0 alone holds column 1 apart from column 0, and tone 4 removes
 # it. The downdate of tone 4 is singular in the dependent column with x
 # equal to row j of R, as specified, and the update that follows pivots on
-# the zero that the singular operation wrote and a rounding residue. Tone 5
-# on run the full factorization. The four seeds are ones whose tone 4 meets
-# the singular test.
+# the zero that the singular operation wrote and a rounding residue, which
+# leaves R(1,1) within the diagonal limit, so tone 5 on run the full
+# factorization. The four seeds are ones whose tone 4 meets the singular
+# test.
 def case_rank_drop():
     estimates = [rank_drop_rb(np.random.RandomState(seed), kind)
                  for seed, kind in ((8, "equal"), (8, "turned"), (21, "equal"), (24, "turned"))]
+    return [Symbol(len(estimates), 0, estimates)]
+
+
+def held_drop_rb(rng, kind, amplitude=0.25):
+    """One channel on every tone with column 1 a function of column 0 in every row but one, which holds it apart on tone 0 only."""
+    matrix = amplitude * np.sqrt(0.5) * (rng.standard_normal((4, 4)) + 1j * rng.standard_normal((4, 4)))
+    holder = rng.randint(ROWS)
+    rows = to_port(matrix)
+    for row in rows:
+        re0, im0 = row[0]
+        row[1] = (re0, im0) if kind == "equal" else (min(-im0, FULL_SCALE), re0)    # -(-1.0) clips
+    first = [list(row) for row in rows]
+    first[holder][1] = to_port(matrix)[holder][1]
+    return [first] + [rows] * (TONES - 1)
+
+
+# Channels held over the RB that lose their rank through a downdate: one
+# row holds column 1 apart from column 0 on tone 0 only, and the tone that
+# replaces it is singular in column 1. The singular downdate and its update
+# leave R(1,1) at rounding above one port LSB, and every later tone must run
+# the full factorization. RB 0 gives R(1,1) of 9 lane LSB after tone 2. The
+# other RBs are seeds of held_drop_rb with a word over 10% off A^H A under a
+# limit of 8 lane LSB (rms amplitude 0.25 or 0.5).
+HELD_DROP_ROWS = [[(447, 5297), (447, 5297), (-5564, 2892), (2957, -7310)],
+                  [(3894, -1279), (3894, -1279), (-7326, 5483), (-5993, 18859)],
+                  [(-30, 225), (-30, 225), (-7746, -14018), (-2064, 15627)],
+                  [(-1076, 2564), (-1076, 2564), (-7759, -9331), (-7443, -5978)]]
+HELD_DROP_SEEDS = ((1003, "equal", 0.25), (733, "equal", 0.5), (1749, "equal", 0.5), (2280, "equal", 0.5),
+                   (2313, "equal", 0.5), (2655, "equal", 0.5), (57, "turned", 0.5), (1224, "turned", 0.5),
+                   (1333, "turned", 0.5), (2377, "turned", 0.5), (3491, "turned", 0.5))
+
+
+def case_held_rank_drop():
+    first = [list(row) for row in HELD_DROP_ROWS]
+    first[2][1] = (18672, 11964)
+    estimates = [[first] + [HELD_DROP_ROWS] * (TONES - 1)]
+    estimates += [held_drop_rb(np.random.RandomState(seed), kind, amplitude) for seed, kind, amplitude in HELD_DROP_SEEDS]
     return [Symbol(len(estimates), 0, estimates)]
 
 
@@ -272,6 +310,7 @@ CASES = {
     "copied_column": case_copied_column,
     "dependent_columns": case_dependent_columns,
     "rank_drop": case_rank_drop,
+    "held_rank_drop": case_held_rank_drop,
     "two_symbols": case_two_symbols,
     "lanes_12rb": case_lanes_12rb,
     "lanes_mixed": case_lanes_mixed,

@@ -1562,8 +1562,8 @@ module sqrd_tb #(
     // The first symbol, one RB of the same four rows with column 0 at zero,
     // is played right after the bring-up with its band and r_shift written
     // in reset. Its words and those of copied_column (the same rows with
-    // column 0 a copy of column 2), rank_loss, dependent_columns and
-    // rank_drop are also held to the mathematics (R AGAINST THE
+    // column 0 a copy of column 2), rank_loss, dependent_columns, rank_drop
+    // and held_rank_drop are also held to the mathematics (R AGAINST THE
     // MATHEMATICS).
     load_case("zero_column", first);
     gram_case[first] = 1'b1;
@@ -1578,6 +1578,8 @@ module sqrd_tb #(
     load_case("dependent_columns", first);
     gram_case[first] = 1'b1;
     load_case("rank_drop", first);
+    gram_case[first] = 1'b1;
+    load_case("held_rank_drop", first);
     gram_case[first] = 1'b1;
     if (errors > 0) begin
       return;

@@ -131,7 +131,8 @@ def test_tones_after_a_low_diagonal_run_full():
         assert all(word["full"] for word in rb[5:])
 
 
-@pytest.mark.parametrize("name", ["rank_loss", "zero_column", "copied_column", "dependent_columns", "rank_drop"])
+@pytest.mark.parametrize("name", ["rank_loss", "zero_column", "copied_column", "dependent_columns", "rank_drop",
+                                  "held_rank_drop"])
 def test_words_are_a_qr_of_their_rows(name):
     errors = gram_errors(name)
     assert max(max(rb) for rb in errors) < GRAM_LIMIT
@@ -161,6 +162,28 @@ def test_gram_check_sees_the_diagonal_rule(monkeypatch):
               for rb, estimates in enumerate(dependent.estimates)
               for k, rows in enumerate(applied_after_each_tone(estimates))]
     assert max(errors) > 0.3
+
+
+def test_held_rank_drop_runs_full_after_the_drop():
+    """RB 0's tone 2 is singular in column 1 and leaves R(1,1) at 9 lane LSB, so tones 3 to 11 run full."""
+    (symbol,) = gen_cases.case_held_rank_drop()
+    slot = qr.Slot()
+    for k, estimate in enumerate(symbol.estimates[0][:3]):
+        tone = slot.tone(k, estimate, 0)
+    assert tone.status.singular and tone.status.singular_columns == [2]
+    assert 8 < min(slot.factor[j][j][0] for j in range(ROWS)) <= qr.DIAGONAL_LIMIT
+    rbs = words_by_rb("held_rank_drop")
+    assert all(word["full"] for word in rbs[0][3:])
+
+
+def test_gram_check_sees_a_limit_of_one_port_lsb(monkeypatch):
+    """Under a diagonal limit of 8 lane LSB every RB of held_rank_drop has a word over 10% off."""
+    monkeypatch.setattr(qr, "DIAGONAL_LIMIT", 8)
+    (symbol,) = gen_cases.case_held_rank_drop()
+    words = [tone.word for tone in symbol_tones(symbol)]
+    worst = [max(gram_error(words[TONES * rb + k], rows) for k, rows in enumerate(applied_after_each_tone(estimates)))
+             for rb, estimates in enumerate(symbol.estimates)]
+    assert min(worst) > 0.1
 
 
 def test_rank_drop_case_shows_singular_zeros(monkeypatch):

@@ -18,7 +18,7 @@ mend touches, was laid out again and signed off on run 64 (SIGNOFF
 PASS), but the top on the current RTL has no finished layout. Since commit 1272601 an incremental tone runs the full
 factorization when a column norm is zero before or after it, and since
 commit f62d0d8 also when a diagonal entry of the slot's R before it is at
-rounding (at most 8 lane LSB), as it is for a column that is an exact
+rounding (at most 64 lane LSB), as it is for a column that is an exact
 combination of the columns before it (specification, Tone types;
 `runs/r20_zero_columns.rst`, `runs/r21_dependent_columns.rst`). Both
 mends change the top's RTL (the sort unit, the scheduler and the factor
