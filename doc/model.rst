@@ -368,6 +368,46 @@ always within one port LSB: ``rank_drop`` leaves 1 to 4 lane LSB and
 ``held_rank_drop`` 9 to 18. Both stay within the diagonal limit of 64
 lane LSB, so the next tone is full.
 
+A limit of one port LSB (8 lane LSB) misses such residues on channels
+held over the RB. ``python3 scripts/gram_study.py --kind held_equal --kind
+held_turned --kind held_random --rbs 2000 --rms A --limit L`` (seed 12)
+counts the RBs with a word over 10% off ``A^H A``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rms
+     - Limit 8: RBs over 10%, equal / turned
+     - Limit 8: worst
+     - Limit 64: RBs over 10%
+     - Limit 64: worst
+     - Held, no dependency (either limit)
+   * - 0.1
+     - 2 / 1
+     - 27.98% / 21.80%
+     - 0 / 0
+     - 1.36% / 1.24%
+     - 0 RBs, worst 6.27%
+   * - 0.25
+     - 1 / 0
+     - 20.84% / 0.52%
+     - 0 / 0
+     - 0.47% / 0.52%
+     - 1 RB, worst 19.52%
+   * - 0.5
+     - 6 / 1
+     - 271.99% / 22.89%
+     - 0 / 0
+     - 0.24% / 0.39%
+     - 0 RBs, worst 2.41%
+
+Under the limit of 64 the held rank-drop channels stay within the errors
+of held channels without a dependent column, whose worst RBs come from the
+downdate amplification of ill-conditioned channels and run no full tone at
+either limit. The limit adds under one percentage point of full tones on
+the held kinds (9,586 to 9,764 of 22,000 incremental tones at rms 0.5,
+``held_equal``) and none on the kinds of the table above at 300 RBs.
+
 Uncorrelated channels
 ~~~~~~~~~~~~~~~~~~~~~
 
