@@ -258,7 +258,10 @@ build with ``-j 4``), while layout runs shared its cores, 35.7 s in all.
 ``copied_column``, ``rank_loss``, ``dependent_columns`` and ``rank_drop``)
 to ``R^H R = A^H A``, the worst 0.0539% off. With the seventh RB of
 ``rank_loss`` (the commit after f62d0d8), ``arith`` passes with 504 words,
-42,166 core cycles and 26,687 words matched.
+42,166 core cycles and 26,687 words matched. With ``held_rank_drop`` and
+the diagonal limit of 64 lane LSB (commit 432db30), ``arith`` passes with
+648 words, 46,874 core cycles and 26,471 words matched, every word of six
+symbols within 0.0539% of ``A^H A``, at ``LANES`` 4, 5 and 6 (4.6 s).
 
 .. list-table::
    :header-rows: 1

@@ -144,8 +144,8 @@ Figures that rest on the fakeram models are estimates.
 | Four-state run after reset | no control output unknown | passes on the RTL (commit 959fca5) and on run 52's top netlist with run 49's lane; it cannot see an unreset flop inside a lane | `scripts/fourstate.py` |
 | MBIST group power | below the sustained run's | 41.00 mW for the busiest group (macros 0 and 1) against 114.92 mW for the sustained run (35.7%), from one MBIST run on run 52's and run 49's netlists, the lanes clocked at 983.04 MHz as they are in that mode (estimates on the abstract SRAM models) | `scripts/mbist_power.py`, runs 52 and 49 |
 | Scan chains | 16 chains shift on the final netlist | run 52's netlists: all 16 shift clean with the flip-flop models' 10 ps clock-to-output; chain 14's earlier failure was the zero-delay simulation passing two bits on one edge behind the tree's alignment buffers | `scripts/scan_flush.py`, run 52 |
-| Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane); top on commit 1272601: 99.17% and 98.65%; top on commit f62d0d8: 99.18% and 98.56% | sign-off `coverage`, run 16, commits 1272601 and f62d0d8 (function checks only) |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16); run 62's sign-offs: top 26 of 30 and 17 of 20, lane 28 of 30 and 17 of 20 (survivors listed in the run record); commits 6606881 and 1272601 (function checks only): the same figures and survivors; commit f62d0d8 (function checks only): **25 of 30 (below the bar of 85%)** and 17 of 20, a new draw on the new netlist whose new survivor, bit 27 of `norm[2]` inverted in the sort unit's zero test, no case reached; the seventh RB of `rank_loss` (commit 85a09f9) makes a copy of the RTL with that mutant fail `+test=arith` at address 73, and on commit 85a09f9 sign-off's function checks pass with 26 of 30 and 17 of 20 (survivors in the run record `runs/r21_dependent_columns.rst`); a singular operation writing all ones in `x` in the lane's gain stage, outside the draw, fails `+test=arith` on a copy of the RTL with it (case `rank_drop`, tone 4 of every RB) | sign-off `mutants`, runs 16 and 62, commits 6606881, 1272601, f62d0d8 and 85a09f9 |
+| Coverage | 90% of lines and of branches | 99.1% and 98.9% (top), 99.3% and 99.5% (lane); top on commit 1272601: 99.17% and 98.65%; top on commits f62d0d8 and 432db30: 99.18% and 98.56% | sign-off `coverage`, run 16, commits 1272601, f62d0d8 and 432db30 (function checks only) |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top: 26 of 30, control 17 of 20 on the RTL of rows 37 to 42 (CI on commit 5f64051), the new draw's inverted north-row BIST data caught by the zero-word check; lane: 28 of 30 and 17 of 20 (run 16); run 62's sign-offs: top 26 of 30 and 17 of 20, lane 28 of 30 and 17 of 20 (survivors listed in the run record); commits 6606881 and 1272601 (function checks only): the same figures and survivors; commit f62d0d8 (function checks only): **25 of 30 (below the bar of 85%)** and 17 of 20, a new draw on the new netlist whose new survivor, bit 27 of `norm[2]` inverted in the sort unit's zero test, no case reached; the seventh RB of `rank_loss` (commit 85a09f9) makes a copy of the RTL with that mutant fail `+test=arith` at address 73, and on commit 85a09f9 sign-off's function checks pass with 26 of 30 and 17 of 20 (survivors in the run record `runs/r21_dependent_columns.rst`); on commit 432db30 (diagonal limit 64, case `held_rank_drop`) the same figures and survivors; a singular operation writing all ones in `x` in the lane's gain stage, outside the draw, fails `+test=arith` on a copy of the RTL with it (case `rank_drop`, tone 4 of every RB) | sign-off `mutants`, runs 16 and 62, commits 6606881, 1272601, f62d0d8, 85a09f9 and 432db30 |
 
 ## Closed and open
 
@@ -189,7 +189,10 @@ exact combinations of the columns before them, in the specification,
 model, RTL and cases (commit f62d0d8), with every word of `zero_column`,
 `copied_column`, `rank_loss`, `dependent_columns` and `rank_drop` held in
 the bench to `R^H R = A^H A` (worst 0.0539%), the case `rank_drop`, which
-shows at the ports what a singular operation writes, the
+shows at the ports what a singular operation writes, the diagonal limit
+of 64 lane LSB, which also catches a column that loses its rank through
+a downdate (commit 432db30, case `held_rank_drop` held in the bench to
+`R^H R = A^H A`), the
 documents' hold-off, accuracy, configuration, reset, TAP and status
 statements, the lane rebuilt on the second replacement machine and
 signed off (run 62, SIGNOFF PASS), with the routed ECO's leaf split of a
