@@ -177,6 +177,51 @@ build/sqrd/5_2_route.odb``.
   ``u_history/u_sram/u_macro/wd_in[144]``), hold -86.6 ps
   (``u_read_port/rd_addr[67]``'s scan input), 0 overflow (run 64b: -209.4
   ps and -101.6 ps).
-- First detailed route: 18,626 violations after its first round.
+- First detailed route: 18,626, 3,495 and 2,979 violations over its three
+  rounds (2 h 30 min at six threads beside the lane's route).
+- The routed ECO's repair session, on the lane's global-route views
+  (``LANE_VIEWS=build/sqrd_lane/views_grt``, so that it could start before
+  the lane's threshold-voltage pass, which the lane's slower route put
+  past the session's end):
+
+  - before: setup -277.7 ps, hold -89.1 ps;
+  - 77 buffers on 70 of 222 resistive nets; 4 clock leaves split; 20 port
+    registers moved to other leaves and 12 to 4 leaf buffers of their own;
+  - setup repair: 2,046 cells resized and 2 buffers, setup -100.2 ps on
+    313 endpoints (``u_factor_store/capture_tag[22]``);
+  - hold: 1,049 hold cells, hold -18.2 ps left
+    (``u_ingest/hist_wdata[226]``);
+  - 2,726 nets changed (run 64b: setup -209.1 ps and hold -131.4 ps after
+    this session).
+
+- The routed ECO's route session (seven threads) removed 20 buffers that
+  drove nothing; on the whole global route of the repaired placement
+  setup read -327.9 ps and hold -48.1 ps, 0 overflow (run 64b: -235.2 ps
+  and -62.0 ps). 183 of 1,045 clock nets keep more than 40 um of guides
+  on M2 and M3 (``clock_leaf_split_0_net`` 210.3 of 217.7 um). Its
+  detailed route was in its first round when the session ended.
+- The lane's route was in its fourth round at the same time, with
+  run 64's counts so far (24,184, 4,787 and 4,015). Its threshold-voltage pass, routed
+  pass, views and GDS have not run.
+
+What stopped run 65 is time: the lane's route had taken over 4 h 15 min
+to its fourth round at eight threads, against 2 h 12 min for all nine
+rounds in run 64, so neither level reached its final stage, and the top's GDS and sign-off did not run. Nothing of run
+65 is signed off, and the top's last finished layout is still run 62's.
+
+Not done, and next
+------------------
+
+- Run 65's top: the routed ECO's detailed route, the threshold-voltage
+  pass and the final stage on the lane's final views, GDS and sign-off
+  with ``--record``; the lane: the rest of ``make lane`` (its RTL is run
+  64's, which sign-off passed). With the build folder kept, both resume
+  from their saved stages (``build/sqrd/5_3_eco_repaired.odb`` and
+  ``build/sqrd_lane/5_1_grt.odb``); on a new machine the rebuild takes
+  longer than one session, so the lane and the top must run side by
+  side from its start, as here.
+- The tree: on run 65's placement 17 of 131 leaves were over the reach
+  (run 64b: 4), and the tree stage needed 2,881 hold buffers. The east
+  channel has no branch buffer, as in run 64b.
 - Lane: its route repeated run 64's counts round for round (24,184, 4,787,
   ...).

@@ -882,3 +882,21 @@ without macros.
      - first route 19,304, 3,732 and 3,113; the ECO's route 0 after ten rounds
      - not read
      - ``r21_dependent_columns.rst``; not signed off in this record
+   * - 65 lane
+     - the rebuild after the fifth replacement, ``make THREADS=8 lane-views-grt`` and ``make THREADS=8 lane`` on commit 432db30 (lane RTL of commit 3be0fcf); stopped in its detailed route at the session's end
+     - +0.4 after the tree; -0.4 at the global route's end
+     - not read
+     - +9.2 after the tree; +10.0 at the global route's end
+     - 0
+     - 24,184, 4,787 and 4,015 over the first three rounds (run 64's counts)
+     - not read
+     - ``r22_held_rank_drop.rst``; not signed off
+   * - 65 top
+     - synthesis of commit 432db30 (diagonal limit 64 lane LSB), floorplan to first detailed route on the lane's global-route views; the routed ECO's repair session on the same views and its route session; stopped in the ECO's detailed route at the session's end
+     - -130.3 after the tree; -270.8 at the route's end; -277.7 before the ECO; -100.2 after its setup repair; -327.9 on its whole global route
+     - -764 after the tree; -14,922 at the route's end
+     - +7.3 after the tree; -86.6 at the route's end; -89.1 before the ECO; -18.2 after its 1,049 hold cells; -48.1 on its whole global route
+     - 0 at the route's end and in the ECO's whole route
+     - first route 18,626, 3,495 and 2,979; the ECO's route stopped in its first round
+     - not read
+     - ``r22_held_rank_drop.rst``; not signed off

@@ -13,18 +13,24 @@ fed from flip-chip bumps.
 ![run 62's routed top on the fixed outline: SRAM macros in two rows (blue), the four lane slabs in the band (purple), the top's cells in the pin channels, west and east of the lanes and along the rows (green), M8 and M9 supply straps](runs/layout.png)
 
 The block is **not signed off**, and **the current RTL has no finished
-layout of the whole block**: the lane, whose RTL (commit 3be0fcf) neither
-mend touches, was laid out again and signed off on run 64 (SIGNOFF
-PASS), but the top on the current RTL has no finished layout. Since commit 1272601 an incremental tone runs the full
-factorization when a column norm is zero before or after it, and since
-commit f62d0d8 also when a diagonal entry of the slot's R before it is at
-rounding (at most 64 lane LSB), as it is for a column that is an exact
-combination of the columns before it (specification, Tone types;
-`runs/r20_zero_columns.rst`, `runs/r21_dependent_columns.rst`). Both
+layout of the top**. The lane's RTL (commit 3be0fcf) is touched by none of
+the mends below; run 64 laid it out and signed it off with `--record`
+(SIGNOFF PASS). Since commit 1272601 an incremental tone runs the full
+factorization when a column norm is zero before or after it, since commit
+f62d0d8 also when a diagonal entry of the slot's R before it is at
+rounding, as it is for a column that is an exact combination of the
+columns before it, and since commit 432db30 that limit is 64 lane LSB, so
+that a column that loses its rank through a downdate is caught too
+(specification, Tone types; `runs/r20_zero_columns.rst`,
+`runs/r21_dependent_columns.rst`, `runs/r22_held_rank_drop.rst`). The
 mends change the top's RTL (the sort unit, the scheduler and the factor
 store) and not the lane's. The last finished layout of the top is run
-62's, on the RTL of commit b17ef6a, before both mends; the top's figures
-below describe that RTL. Run 64 lays out the current RTL (Open). The machine was
+62's, on the RTL of commit b17ef6a, before the mends; its netlist and GDS
+give wrong words for channels with a column at zero, and the top's
+figures below describe that RTL. Run 64b laid out the RTL of commit
+f62d0d8 to its final stage, and run 65, on the RTL of commit 432db30, was
+stopped in its routed ECO's detailed route when the session ended
+(Open). The machine was
 replaced again, so run 62 built both levels
 once more from the committed files (`runs/r19_slot_map_early_views.rst`),
 on the RTL with the slot map, which keeps a lane's results in start order
@@ -114,6 +120,14 @@ Figures come from these runs, unless a row names another run:
   on the lane's global-route views, the routed ECO on the views of the
   lane's threshold-voltage pass, and the threshold-voltage pass, finish
   and read-back on the lane's final views, by the make rules' commands.
+- Run 65 (`runs/r22_held_rank_drop.rst`): the lane on the RTL of commit
+  3be0fcf with `make THREADS=8 lane-views-grt` and `make THREADS=8 lane`
+  (commit 432db30), and the top on the RTL of commit 432db30 at six
+  threads on the lane's global-route views (`make THREADS=6 synth` and
+  `make THREADS=6 LANE_VIEWS=build/sqrd_lane/views_grt
+  build/sqrd/5_2_route.odb`), then the routed ECO's repair and route
+  sessions on the same views, both levels stopped in detailed route at
+  the session's end.
 - Run 16 (`runs/r07_first_full_pass.rst`, RTL of commit e6841e5, flow of
   commit 79a25c0) is the trial outline's full pass.
 
@@ -204,23 +218,33 @@ flow (see Building and testing for its last run).
 
 Open (the sign-off items stand in `signoff/pending` with their figures):
 
-- The layout of the current RTL (commits 1272601 and f62d0d8): neither
-  level is signed off on it, and the equivalence of run 62's top netlist
-  with the RTL no longer holds. Run 63 (RTL of commit 1272601) stopped
-  after the top's routed ECO route at setup -656.4 ps and hold -100.7 ps;
-  run 64 (RTL of commit f62d0d8) stopped the top after its global route,
-  at setup -580.1 ps and hold -541.7 ps, where a leaf of the register
-  tree hung 230 um from its branch buffer across the lanes' band. With
-  such leaves moved to their nearest branch buffer (`clock_leaf_reach`),
-  the same placement's global route read setup -209.4 ps and hold
-  -101.6 ps (run 64b). Run 64b went on through the routed ECO (0
-  violations; setup -372.8 ps, hold -78.6 ps on the flow's extraction),
-  the threshold-voltage pass and the final stage (setup -183.7 ps, hold
-  -61.8 ps on the routed lane's abstract); its GDS and sign-off were
-  started but are not recorded. The east channel's leaves still hang from
-  buffers west of the band, since the tree builder puts no branch buffer
-  east of it (run record `runs/r21_dependent_columns.rst`).
-
+- The top's layout of the current RTL (commits 1272601, f62d0d8 and
+  432db30): the top has no finished layout and no sign-off on it, and
+  the equivalence of run 62's top netlist with the RTL no longer holds.
+  The lane needs none (run 64, SIGNOFF PASS). Run 63 (RTL of commit
+  1272601) stopped after the top's routed ECO route at setup -656.4 ps
+  and hold -100.7 ps. Run 64 (RTL of commit f62d0d8) stopped the top
+  after its global route (setup -580.1 ps, hold -541.7 ps), where a leaf
+  of the register tree hung 230 um from its branch buffer across the
+  lanes' band. Run 64b, with such leaves moved to their nearest branch
+  buffer (`clock_leaf_reach`), went through the routed ECO and the
+  threshold-voltage pass to the final stage (setup -183.7 ps, hold -61.8
+  ps on the routed lane's abstract); its sign-off with `--record`
+  finished after the session ended, and only its recorded figures were
+  recovered (setup -407.4 ps, hold -56.6 ps; run record
+  `runs/r22_held_rank_drop.rst`). Run 65 (RTL of commit 432db30, the
+  machine's build folder lost again, both levels rebuilt) read setup
+  -270.8 ps and hold -86.6 ps at the top's global route and -327.9 ps
+  and -48.1 ps on its routed ECO's whole global route, and was stopped in
+  that ECO's detailed route when the session ended, with the lane in its
+  detailed route. The east channel's leaves still hang from buffers west of
+  the band, since the tree builder puts no branch buffer east of it.
+- Accuracy of ill-conditioned channels held over the RB: with no
+  dependent column, `scripts/gram_study.py --kind held_random` finds one
+  RB in 2,000 at rms 0.25 with a word 19.52% off `A^H A`, no status bit
+  set and every diagonal far above the limit (model notes, Accuracy). No
+  rule of Tone types reaches it, and its cause inside the downdate was
+  not traced.
 - The top's sign-off (run 62, `--record`): open on slack, clocks and
   electrical (figures above and in `signoff/pending`).
   The project's floorplan check fails on run 62's final top: a hold
