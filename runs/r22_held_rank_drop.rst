@@ -199,13 +199,14 @@ build/sqrd/5_2_route.odb``.
   setup read -327.9 ps and hold -48.1 ps, 0 overflow (run 64b: -235.2 ps
   and -62.0 ps). 183 of 1,045 clock nets keep more than 40 um of guides
   on M2 and M3 (``clock_leaf_split_0_net`` 210.3 of 217.7 um). Its
-  detailed route was in its first round when the session ended.
-- The lane's route was in its fourth round at the same time, with
-  run 64's counts so far (24,184, 4,787 and 4,015). Its threshold-voltage pass, routed
+  detailed route read 18,857 violations after its first round (run 64b:
+  19,664) and was in its second when the session ended.
+- The lane's route was in its sixth round at the same time, with run
+  64's counts so far (24,184, 4,787, 4,015, 336 and 57). Its threshold-voltage pass, routed
   pass, views and GDS have not run.
 
-What stopped run 65 is time: the lane's route had taken over 4 h 15 min
-to its fourth round at eight threads, against 2 h 12 min for all nine
+What stopped run 65 is time: the lane's route had taken about 4 h 50 min
+to its fifth round at eight threads, against 2 h 12 min for all nine
 rounds in run 64, so neither level reached its final stage, and the top's GDS and sign-off did not run. Nothing of run
 65 is signed off, and the top's last finished layout is still run 62's.
 

@@ -888,7 +888,7 @@ without macros.
      - not read
      - +9.2 after the tree; +10.0 at the global route's end
      - 0
-     - 24,184, 4,787 and 4,015 over the first three rounds (run 64's counts)
+     - 24,184, 4,787, 4,015, 336 and 57 over the first five rounds (run 64's counts)
      - not read
      - ``r22_held_rank_drop.rst``; not signed off
    * - 65 top
@@ -897,6 +897,6 @@ without macros.
      - -764 after the tree; -14,922 at the route's end
      - +7.3 after the tree; -86.6 at the route's end; -89.1 before the ECO; -18.2 after its 1,049 hold cells; -48.1 on its whole global route
      - 0 at the route's end and in the ECO's whole route
-     - first route 18,626, 3,495 and 2,979; the ECO's route stopped in its first round
+     - first route 18,626, 3,495 and 2,979; the ECO's route 18,857 after its first round, stopped in its second
      - not read
      - ``r22_held_rank_drop.rst``; not signed off
